@@ -1,0 +1,303 @@
+// Cell-time scheduler
+
+module xbs_scheduler (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [63:0] sc_req_valid,
+  input  logic [63:0] sc_req_multi,
+  input  logic [15:0] credit_available,
+  output logic [15:0] credit_take,
+  output logic [79:0] sc_grant,
+  output logic [79:0] sc_xsel,
+  output logic [63:0] grant_matrix
+);
+
+  logic [3:0]   round;
+  logic [3:0]   round_next;
+  logic [1:0]   round_index_next;
+  logic [3:0]   cell_time;
+  logic [3:0]   cell_time_next;
+  logic [1:0]   phase_next;
+  logic [1:0]   epoch_next;
+  logic [1:0]   turn_next;
+  logic [3:0]   rotation;
+  logic [3:0]   link_start;
+  logic [3:0]   output_start;
+  logic [1:0]   turn;
+  logic [7:0]   position_output;
+  logic [255:0] grant_hit;
+  logic [127:0] grant_link;
+  logic [63:0]  request_now;
+  logic [63:0]  avail;
+  logic [63:0]  candidate;
+  logic [15:0]  link_free;
+  logic [63:0]  picked;
+  logic [63:0]  output_now;
+  logic [63:0]  grant_output;
+  logic [63:0]  won;
+  logic [15:0]  taken;
+  logic [15:0]  taken_output;
+  logic [15:0]  link_granted;
+  logic [15:0]  output_done;
+  logic [79:0]  grant_word;
+  logic [79:0]  xsel_now;
+  logic [79:0]  xsel_hold;
+  logic         xsel_clk;
+
+  // Advance round and cell time
+  assign round_next = {round[2:0], round[3]};
+  assign round_index_next = {round_next[2] | round_next[3], round_next[1] | round_next[3]};
+  assign cell_time_next = cell_time + {3'b000, round[3]};
+  assign phase_next = cell_time_next[1:0];
+  assign epoch_next = cell_time_next[3:2];
+  assign turn_next = phase_next + round_index_next;
+
+  // Register the next round's rotation and start positions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round <= 4'b0001;
+      cell_time <= '0;
+      rotation <= 4'b0001;
+      link_start <= 4'b0001;
+      output_start <= 4'b0001;
+    end else begin
+      round <= round_next;
+      cell_time <= cell_time_next;
+      rotation <= 4'b0001 << turn_next;
+      link_start <= 4'b0001 << (epoch_next + round_index_next);
+      output_start <= 4'b0001 << (epoch_next + {turn_next[0], 1'b0});
+    end
+  end
+
+  assign turn = {rotation[2] | rotation[3], rotation[1] | rotation[3]};
+
+  // Map frame positions to output numbers within a block
+  for (genvar k = 0; k < 4; k++) begin : g_position
+    assign position_output[2*k +: 2] = 2'(k) + turn;
+  end
+
+  // Decode the grant register
+  for (genvar o = 0; o < 16; o++) begin : g_decode_output
+    for (genvar g = 0; g < 4; g++) begin : g_decode_group
+      for (genvar l = 0; l < 4; l++) begin : g_decode_link
+        assign grant_hit[16*o + 4*g + l] = sc_grant[20*g + 5*l + 4] & (sc_grant[20*g + 5*l +: 4] == 4'(o));
+      end
+
+      assign grant_matrix[16*g + o] = |grant_hit[16*o + 4*g +: 4];
+      assign grant_link[2*(16*g + o) +: 2] = {grant_hit[16*o + 4*g + 2] | grant_hit[16*o + 4*g + 3], grant_hit[16*o + 4*g + 1] | grant_hit[16*o + 4*g + 3]};
+    end
+  end
+
+  // Take the request snapshot in round 0
+  assign request_now = {64{round[0]}} & sc_req_valid & (sc_req_multi | ~grant_matrix) & {4{credit_available}};
+
+  // The open requests are kept in the round's own frame, position k of block j
+  // standing for output 4j + (k + p + r) mod 4. Candidates and output requests
+  // then become fixed wires, and the frame moves by one position each round.
+  for (genvar g = 0; g < 4; g++) begin : g_frame_group
+    for (genvar j = 0; j < 4; j++) begin : g_frame_block
+      for (genvar k = 0; k < 4; k++) begin : g_frame_position
+        logic [3:0] rotated;
+
+        for (genvar t = 0; t < 4; t++) begin : g_turn
+          assign rotated[t] = request_now[16*g + 4*j + (k + t) % 4];
+        end
+
+        assign candidate[16*g + 4*j + k] = avail[16*g + 4*j + k] | (|(rotation & rotated));
+      end
+    end
+  end
+
+  // Pick one block per link
+  for (genvar g = 0; g < 4; g++) begin : g_step1_group
+    for (genvar l = 0; l < 4; l++) begin : g_step1_link
+      logic [3:0] eligible;
+      logic [3:0] start;
+      logic [3:0] choice;
+      logic [3:0] number;
+
+      for (genvar j = 0; j < 4; j++) begin : g_block
+        localparam int POSITION = (g + l - j + 4) % 4;
+
+        assign eligible[j] = candidate[16*g + 4*j + POSITION] & link_free[4*g + l];
+        assign start[j] = link_start[(j - l + 4) % 4];
+      end
+
+      xbs_round_robin u_arbiter (
+        .request (eligible),
+        .start   (start),
+        .grant   (choice)
+      );
+
+      assign picked[16*g + 4*l +: 4] = choice;
+
+      // Encode the picked output number
+      always_comb begin
+        number = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (choice[j]) begin
+            number = number | {2'(j), position_output[2*((g + l - j + 4) % 4) +: 2]};
+          end
+        end
+      end
+
+      assign output_now[4*(4*g + l) +: 4] = number;
+    end
+  end
+
+  // Pick one group per output
+  for (genvar j = 0; j < 4; j++) begin : g_step2_block
+    for (genvar k = 0; k < 4; k++) begin : g_step2_position
+      logic [3:0] request;
+      logic [3:0] start;
+
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        localparam int LINK = (k + j - g + 4) % 4;
+
+        assign request[g] = picked[16*g + 4*LINK + j];
+        assign start[g] = output_start[(g - k + 4) % 4];
+      end
+
+      xbs_round_robin u_arbiter (
+        .request (request),
+        .start   (start),
+        .grant   (won[4*(4*j + k) +: 4])
+      );
+
+      assign taken[4*j + k] = |request;
+    end
+  end
+
+  // Collect the granted links
+  for (genvar g = 0; g < 4; g++) begin : g_grant_group
+    for (genvar l = 0; l < 4; l++) begin : g_grant_link
+      logic [3:0] hit;
+
+      for (genvar j = 0; j < 4; j++) begin : g_block
+        assign hit[j] = won[4*(4*j + (g + l - j + 4) % 4) + g];
+      end
+
+      assign link_granted[4*g + l] = |hit;
+    end
+  end
+
+  // Return the taken outputs to natural order
+  for (genvar j = 0; j < 4; j++) begin : g_natural_block
+    for (genvar b = 0; b < 4; b++) begin : g_natural_output
+      logic [3:0] rotated;
+
+      for (genvar t = 0; t < 4; t++) begin : g_turn
+        assign rotated[t] = taken[4*j + (b - t + 4) % 4];
+      end
+
+      assign taken_output[4*j + b] = |(rotation & rotated);
+    end
+  end
+
+  assign credit_take = {16{round[3]}} & (output_done | taken_output);
+
+  // Carry the open requests into the next round's frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail <= '0;
+      link_free <= '1;
+      output_done <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        for (int j = 0; j < 4; j++) begin
+          for (int k = 0; k < 4; k++) begin
+            avail[16*g + 4*j + k] <= ~round[3] & candidate[16*g + 4*j + (k + 1) % 4] & ~taken[4*j + (k + 1) % 4];
+          end
+        end
+      end
+      link_free <= {16{round[3]}} | (link_free & ~link_granted);
+      output_done <= {16{~round[3]}} & (output_done | taken_output);
+    end
+  end
+
+  // Hold each link's granted output until the end of the cell time
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (link_granted[i]) begin
+        grant_output[4*i +: 4] <= output_now[4*i +: 4];
+      end
+    end
+  end
+
+  // Form the grant word after round 3
+  for (genvar i = 0; i < 16; i++) begin : g_word
+    logic       granted;
+    logic [3:0] number;
+
+    assign granted = ~link_free[i] | link_granted[i];
+    assign number = link_granted[i] ? output_now[4*i +: 4] : grant_output[4*i +: 4];
+    assign grant_word[5*i +: 5] = {granted, {4{granted}} & number};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sc_grant <= '0;
+    end else begin
+      sc_grant <= {80{round[3]}} & grant_word;
+    end
+  end
+
+  // Form the crossbar selects from the grant register
+  always_comb begin
+    xsel_now = '0;
+    for (int o = 0; o < 16; o++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (grant_matrix[16*g + o]) begin
+          xsel_now[5*o +: 5] = xsel_now[5*o +: 5] | {1'b1, 2'(g ^ (o / 4)), grant_link[2*(16*g + o) +: 2]};
+        end
+      end
+    end
+  end
+
+  // The selects leave one cycle after the next grant word has loaded, so
+  // they wait in a register of their own.
+  xbs_clock_gate u_xsel_gate (
+    .clk         (clk),
+    .enable      (round[0] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (xsel_clk)
+  );
+
+  always_ff @(posedge xsel_clk) begin
+    if (!rst_n) begin
+      xsel_hold <= '0;
+    end else begin
+      xsel_hold <= xsel_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sc_xsel <= '0;
+    end else begin
+      sc_xsel <= {80{round[0]}} & xsel_hold;
+    end
+  end
+
+  // Check the one-grant rules
+  for (genvar i = 0; i < 16; i++) begin : g_check_link
+    assert property (@(posedge clk) disable iff (!rst_n) link_granted[i] |-> link_free[i])
+      else $error("link %0d of group %0d granted twice in one cell time", i % 4, i / 4);
+  end
+
+  for (genvar o = 0; o < 16; o++) begin : g_check_output
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_hit[16*o +: 16]))
+      else $error("output %0d granted twice in one grant word", o);
+    assert property (@(posedge clk) disable iff (!rst_n) taken_output[o] |-> !output_done[o])
+      else $error("output %0d granted in two rounds", o);
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(won[4*o +: 4]))
+      else $error("frame position %0d granted to two groups", o);
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_check_request
+    assert property (@(posedge clk) disable iff (!rst_n) grant_matrix[i] |-> $past(request_now[i], 4))
+      else $error("group %0d granted output %0d without a request", i / 16, i % 16);
+  end
+
+endmodule
