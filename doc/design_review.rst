@@ -1,0 +1,233 @@
+======================
+Riez-XBS design review
+======================
+
+The plan was reviewed before design work began, against the requirements,
+by working concrete cases through it: areas and pin counts against the
+floorplan, timing budgets across the boundaries, the clock and power plans
+and the design's own hazards. Each finding below comes with the case that
+breaks the plan as first written. The plan was fixed for every finding that
+was taken, and no target was eased.
+
+No cover has been run yet. The cover column names the run or check that
+will show each fix, and each entry is marked "to run" until it has passed.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Two cells on one link in one round. Copy ``i`` projects block ``j``
+       onto link ``(j + i) mod 4``. At phase 0, round 0, group 0 sees output
+       4 (copy 0) and output 1 (copy 1) on link 1. If port 0 sends to output
+       1 and port 1 to output 4, each output has a single candidate and
+       grants it, and link 1 carries two cells. A request (``g``, ``o``)
+       lands on link ``(o div 4 + o mod 4 - g - p - r) mod 4``, so this
+       happens in almost every permutation.
+     - serious
+     - Each link of each group first picks one of its four candidates, and
+       only then does each output choose among the groups, both within the
+       cycle of the round.
+     - To run: the RTL assertion of at most one cell per link and per
+       output in each cell time, in every bench run, and the bench runs
+       ``permutation`` and ``one_group``.
+   * - R2
+     - The grant-to-egress latency is 9 cycles, not 8. The partition
+       registers the grant at T0+1, so link 0's read address is loaded at
+       T0+2 and link 3's at T0+5. The link registers load at T0+6, the first
+       egress register at T0+7 and the output register at T0+8, and the
+       receiver samples beat 0 at T0+9. The spare cycle did not exist, and
+       the fallback register in the spine would have made 10.
+     - serious
+     - The latency table counts edges and gives 9, the limit. The spine has
+       no register and its hops close in one cycle by construction. A cycle
+       could only be won by a head lookup straight from the scheduler's
+       register (about 0.66 ns, estimate).
+     - To run: the RTL assertion of every cell's latency, in every bench
+       run, and the slack of the relay hop in the first placement of the
+       top.
+   * - R3
+     - One cell store per link is overwritten. Under full permutation load,
+       link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
+       and 3 of its current cell are still needed at T0+7 and T0+8, and
+       link 1 loses beat 3. Link 3 had no store, so a read of the same pair
+       at T0+5 changes the macro output before beats 1 to 3 are sent.
+     - serious
+     - Links 0 and 1 keep two cells, link 2 one cell and link 3 beats 1 to
+       3, about 1,470 flops per partition (estimate), counted in the cell
+       estimate.
+     - To run: the bench runs ``permutation`` and ``workload`` at full
+       load, which check the data of every cell.
+   * - R4
+     - A core reset misframes ingress cells. Beats 0 and 1 of cell X are
+       accepted when ``rst_n`` falls, and the upstream keeps X.2 on the
+       port. After initialization the port takes X.2 as beat 0, reads
+       ``ig_dest`` there and stores X.2, X.3, Y.0 and Y.1 as one cell, and
+       every later cell is split the same way. Also, an ``ig_ready`` from a
+       synchronously reset flop stays high until the next edge, so logic
+       already in reset accepts a beat.
+     - serious
+     - ``ig_first`` is added to every ingress port, and after a reset a port
+       drops beats until one carries it. ``ig_ready`` is gated with
+       ``rst_n`` and falls with the asynchronous assertion of the reset.
+     - To run: the bench run ``core_reset``, with a reset in mid-cell on
+       every port while the upstream keeps sending, and the bench run
+       ``first_cycle``.
+   * - R5
+     - Credits after a core reset alone. Output 5's receiver holds 8 cells
+       and its counter is 0. A core reset sets the counter to 8, and the
+       receiver then returns 8 credits, so the counter wraps to 0 and blocks
+       output 5 for good, or saturates at 16 and overruns the receiver.
+       Cells in the 9-cycle pipeline are lost with their credits.
+     - serious
+     - The egress credit protocol belongs to the core reset domain. The
+       counters return to ``EG_CREDITS``, ``eg_valid`` falls with the reset,
+       and every egress receiver must be reset by ``rst_n``, which
+       ``doc/interface.rst`` states as an integration rule.
+     - To run: the bench run ``core_reset``, whose receiver model resets
+       with ``rst_n`` and checks for overrun and for an exact credit count
+       after the reset, and the bench run ``hotspot``, which runs outputs
+       out of credit.
+   * - R6
+     - Threshold copies disagree after one reset (final revision). Software
+       writes group 0's threshold as 100. A core reset alone clears the copy
+       on ``clk`` to 0 while the APB register still reads 100, and every
+       group 0 queue becomes a priority queue. An APB reset alone does the
+       reverse.
+     - serious, final revision
+     - The thresholds are held only on ``clk`` and reached over APB through
+       the handshake, like the counter totals. A core reset returns them to
+       0, which APB then reads, and an APB reset leaves them.
+     - To run: the bench runs ``core_reset`` and ``apb_reset`` on the final
+       revision, with thresholds programmed, read back and the priority
+       order checked, and the bench run ``apb_counters`` for the handshake.
+   * - R7
+     - The scheduler does not fit the centre. The centre is 12 x 12 =
+       144 um2, while the scheduler has about 470 flops (171 um2 of scan
+       flops alone) and about 2,500 gates, about 700 um2 at 60% density
+       (estimates), and the hop pins were grouped at the same arm ends.
+     - serious
+     - The scheduler takes the centre and the 30 um of each arm next to it.
+       The ``sc_`` pins take the 30 um of the partition edges nearest the
+       inner corner, and the hop pins start beyond them.
+     - To run: the first placement and global route of the top, with the
+       congestion map and the worst round path of the scheduler read.
+   * - R8
+     - Buffer macro pins cannot share one channel. Each
+       ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
+       one long edge. A partition 175 to 210 um tall holds two per stack, so
+       eight macros make four stacks, and one channel has only two sides.
+     - serious
+     - Two logic channels, one per bank group, each between an MY stack and
+       an R0 stack.
+     - To run: the floorplan check (macro orientation and pin-edge sides)
+       and the first global route of the partition.
+   * - R9
+     - The utilization measure does not reach 55%. Counting macros, 51% of a
+       30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%
+       more logic gives 51.8%, not 55%. The step from 51% to 55% holds only
+       for standard-cell utilization, under which that outline was 64% too
+       large.
+     - serious
+     - Utilization counts standard cells and taps over the core less the
+       macros. The partition is about 110 um by 175 um and the plane about
+       240 um by 400 um, both fixed from the first synthesis.
+     - To run: the floorplan check, which measures utilization at each
+       placement, and the placement of the final revision in the same
+       outline.
+   * - R10
+     - A next-pointer fetch takes longer than a cell time. Four grants leave
+       four new heads in bank group A, whose register file has one read
+       port, so the fourth fetch lands at T0+6. That VOQ's next grant
+       arrives at T0+5 and pops a stale second pointer.
+     - minor
+     - A fetch is budgeted at five cycles, and a pop with its fetch
+       outstanding takes the pointer from the register file's read output.
+     - To run: the bench run ``bank_heads``, with four heads in one bank
+       group granted in consecutive cell times, the bench run
+       ``buffer_full``, and the Murphi model of the queue manager.
+   * - R11
+     - Independent selector pointers starve a queue. With the link step of
+       R1 and a separate round-robin pointer in each output's selector, the
+       backlogged pattern (group, output) = {(0, 4), (1, 3), (1, 12),
+       (2, 12), (3, 12), (3, 13)} leaves queue (1, 12) without a grant for
+       200 cell times.
+     - serious
+     - Both steps take their priority from the cell-time and round counters
+       (``s1`` and ``s2`` in ``doc/spec.rst``), not from pointers of their
+       own.
+     - To run: the bench run ``fairness`` on that pattern, which fails if a
+       backlogged queue goes 16 cell times without a grant, and the
+       comparison of the scheduler with the reference model.
+
+Bench runs
+==========
+
+Every run of the top-level testbench checks the data of each cell, the order
+per ingress and egress pair, loss, duplication and credit use, and the RTL
+assertions of R1 and R2 run with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Stimulus
+     - Status
+   * - ``permutation``
+     - every port loaded with a permutation, prints
+       ``FIGURE permutation_cells_per_ct``
+     - to run
+   * - ``workload``
+     - sustained uniform random traffic, prints
+       ``FIGURE uniform_cells_per_ct`` and gives the activity for power
+     - to run
+   * - ``one_group``
+     - one group queued for all 16 outputs
+     - to run
+   * - ``hotspot``
+     - several ports sending to one output whose receiver returns credits
+       slowly
+     - to run
+   * - ``buffer_full``
+     - a group's buffer filled until ``ig_ready`` falls, no completed cell
+       lost
+     - to run
+   * - ``bank_heads``
+     - four heads in one bank group granted in consecutive cell times
+     - to run
+   * - ``apb_counters``
+     - totals read during traffic and against spills, exact after traffic
+       stops
+     - to run
+   * - ``core_reset``
+     - core reset alone in mid-cell on every port, receivers reset by
+       ``rst_n``
+     - to run
+   * - ``apb_reset``
+     - APB reset alone during a transfer and during traffic
+     - to run
+   * - ``first_cycle``
+     - an ingress beat and an APB access in the first cycle after each reset
+       ends
+     - to run
+   * - ``fairness``
+     - the backlogged pattern of R11
+     - to run
+
+Finding not taken
+=================
+
+A finding held that the kit's ``fakeregfile_128x64`` and ``fakeram7_128x64``
+models match their LEF. That holds for their Liberty files, which the design
+keeps. Their Verilog models do not match (the register file's has
+single-port pins and the 128 x 64 memory's is an empty stub), so the project's
+own simulation models stand.

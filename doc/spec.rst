@@ -1,0 +1,991 @@
+============================
+Riez-XBS plane specification
+============================
+
+The Riez-XBS plane is one fabric plane of a cell switch. It is a 16-port
+crossbar with shared input buffers and a central scheduler, built in ASAP7 for
+a 900 MHz core clock. Eight such planes make up the 3.2 Tb/s switch.
+
+A cell is 32 bytes and crosses the plane as four 64-bit beats. A cell time is
+therefore four core cycles (4.444 ns). The sixteen ingress ports are gathered
+into four input groups of four ports. Each group stores its cells in a shared
+buffer of 1,024 cells and keeps one virtual output queue (VOQ) per output. In
+each cell time the scheduler grants up to four VOQs in each group, at most one
+cell to each output, and only to outputs whose receiver has credit. A group
+sends each granted cell on one of its four 64-bit links, and the egress port of
+the destination selects that link.
+
+Ingress port ``p`` belongs to group ``p div 4`` as its local port ``p mod 4``.
+Output ``o`` is local egress port ``o mod 4`` of group ``o div 4``.
+
+Cell flow
+=========
+
+A cell takes the following path through the plane:
+
+#. The ingress port assembles the four beats into a cell register.
+#. The buffer writes the cell into a free cell of one bank group, and the
+   queue manager links it to the tail of its VOQ.
+#. The request unit reports each VOQ as non-empty (``sc_req_valid``) and as
+   holding at least two cells (``sc_req_multi``).
+#. The scheduler takes a snapshot of the requests, runs four rounds and loads
+   one grant word per group.
+#. The group pops the head of each granted VOQ and reads the cell from the
+   buffer into the link store of the granted link.
+#. The link spine carries the four beats to the other three groups.
+#. The crossbar slice of the destination group selects the link named by
+   ``sc_xsel`` and drives the cell out on its egress port.
+#. The receiver returns one credit pulse (``eg_credit``) for each cell it
+   frees.
+
+Throughput is measured by the top-level testbench over a sustained workload.
+
+.. list-table:: Throughput targets
+   :header-rows: 1
+
+   * - Traffic
+     - Target (cells per cell time)
+     - Testbench figure
+   * - Permutation, every port loaded
+     - 16
+     - ``FIGURE permutation_cells_per_ct``
+   * - Uniform random, every port loaded
+     - at least 13.6 (85% of 16)
+     - ``FIGURE uniform_cells_per_ct``
+
+Levels and names
+================
+
+The plane is built in two levels. The partition ``xbs_group`` holds one input
+group and one crossbar slice and is placed four times (``u_group0`` to
+``u_group3``). The top ``xbs_plane`` holds the scheduler (``u_sched``), the
+credit counters, the statistics counters, the APB slave, the pass-through
+pipeline, the reset synchronizers and the wiring between the partitions. The
+partitions are identical and take no parameter override from the top.
+
+The plane is estimated at about 105,000 cells and 50 SRAM macros as placed.
+Each partition is estimated at 22,000 cells and 12 macros, and the top at
+17,000 cells and 2 macros. These counts are estimates that the first synthesis
+replaces.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level, partition
+     - ``xbs_plane``, ``xbs_group``
+   * - Core clock, APB clock
+     - ``clk`` (1.111 ns), ``pclk`` (10 ns, asynchronous to ``clk``)
+   * - Resets, active low
+     - ``rst_n`` (core), ``presetn`` (APB)
+   * - Modes
+     - ``func``, ``shift``
+   * - Plane port prefixes
+     - ``ig_`` ingress, ``eg_`` egress and credits, ``pt_`` pass-through,
+       ``apb_`` APB, ``scan_`` and ``test_mode`` test
+   * - Partition-to-top prefixes
+     - ``lk_`` links, ``sc_`` scheduler, credit and counter interface
+   * - Parameters
+     - ``CELLS`` (cells per group, 1,024, with 512 to 1,024 accepted),
+       ``EG_CREDITS`` (credits per output, 8)
+
+You will find the ports of both levels, the register map and the protocol
+rules in ``doc/interface.rst``.
+
+Targets
+=======
+
+The design is timed at the slow corner (SS, 0.63 V, 100 C), with hold checked
+at the fast corner (FF) as well.
+
+.. list-table:: Targets of the specification
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 900 MHz (1.111 ns)
+   * - APB clock ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Clock uncertainty
+     - 33 ps setup, 8 ps hold
+   * - Input and output delay, ingress (``ig_``)
+     - 445 ps
+   * - Input and output delay, egress and credits (``eg_``)
+     - 500 ps
+   * - Input and output delay, pass-through (``pt_``)
+     - 555 ps
+   * - Input and output delay, APB (``apb_``)
+     - 5 ns
+   * - SLVT cells
+     - at most 25% of cells
+   * - Partition utilization
+     - 51% on the base netlist, about 55% for the final revision in the same
+       outline
+   * - Channels between partitions
+     - at most 12 um
+   * - Routing layers
+     - M1 to M6 in the partitions, up to M7 in the top, M8 and M9 for power
+   * - Static IR drop
+     - 3% per rail, with 9 mW per ``fakeram_256x128`` and 3 mW per 128 x 64
+       memory
+   * - Grant to first egress beat
+     - at most 9 cycles
+
+Partition units
+===============
+
+Ingress
+-------
+
+Each of the four local ports assembles beats into a 256-bit cell register.
+A port has two cell registers and can take in the next cell while the
+previous one waits for a write slot. When several ports hold a completed cell,
+the buffer serves them round robin. The port raises ``sc_ig_cell`` for one
+cycle, from a register, for each cell whose fourth beat it has accepted. The
+framing rule and the conditions under which ``ig_ready`` is low are part of
+the port protocol in ``doc/interface.rst``.
+
+Cell buffer
+-----------
+
+The buffer holds eight single-port ``fakeram_256x128`` macros in two bank
+groups. Group A holds pairs 0 and 1 (macros 0 to 3) and group B holds pairs 2
+and 3 (macros 4 to 7). A cell occupies one pair at one address, with beats 0
+and 1 in the first macro of the pair and beats 2 and 3 in the second. A cell
+pointer is therefore 10 bits wide: bank group, pair within the group and
+address[7:0]. With ``CELLS`` below 1,024, only addresses below ``CELLS / 4``
+are put on the free lists.
+
+In each cycle the buffer performs at most one read (a granted cell) and at
+most one write (an ingress cell). The write goes to the bank group that the
+read does not use. In a cycle without a read, the write goes to the group with
+more free cells, and to group A on a tie. If the chosen group has no free
+cell, no cell is written in that cycle.
+
+Queue manager
+-------------
+
+The sixteen VOQs are linked lists. Each VOQ keeps its head, its tail, a second
+pointer (the successor of the head, fetched ahead) and an 11-bit count in
+flops. The next pointers sit in two 1R1W ``fakeregfile_128x64``, one per bank
+group, with four 10-bit pointers per word written under the lane mask. The
+free cells sit in two more register files, one pointer FIFO per bank group,
+which an initialization sweep fills after each core reset.
+
+A grant pops the head at once, making the second pointer the head, and starts
+fetching the new second pointer. Up to four such fetches can fall on one
+register file in a cell time, and a fetch is therefore allowed five cycles. A
+pop that finds its fetch still outstanding takes the pointer from the register
+file's read output. A read and a write of one next pointer in the same cycle
+are bypassed, because the register file returns the old word in that case. A
+cell returns to its free list as soon as its read has been issued, since its
+data is then held in the link store.
+
+A cell is counted in its VOQ only once it has been written and linked. A
+grant that follows can then always read it.
+
+Link output
+-----------
+
+Each group drives four 64-bit links. The reads for links 0 to 3 are issued in
+the four cycles after the grant word arrives. All four links then send their
+beats in the same four cycles. Each egress port thus sees at most one cell
+per cell time, in aligned four-cycle windows.
+
+Under back-to-back grants the next cell of a link is read while its current
+cell is still being sent. Links 0 and 1 therefore keep two cells, link 2 keeps
+one cell and link 3 keeps beats 1 to 3, about 1,470 flops per partition
+(estimate).
+
+Crossbar slice
+--------------
+
+Each of the four local egress ports selects one of the 16 links (its own
+group's four, the column neighbour's, the row neighbour's and the diagonal
+group's) as ``sc_xsel`` names it. The selected beat is registered twice, once
+beside the link pins at the inner corner and once beside the egress pins at
+the outer edge. ``eg_credit`` is registered and forwarded to the top on
+``sc_credit``.
+
+Request unit
+------------
+
+``sc_req_valid[o]`` is set when the count of VOQ ``o`` is at least 1 and
+``sc_req_multi[o]`` when it is at least 2. Both are registered and both
+include all grants that the partition has received. In the base revision
+``sc_req_prio`` is driven 0.
+
+Top units
+=========
+
+Scheduler
+---------
+
+The scheduler runs four phase-rotated diagonal round-robins over the 4 x 16
+request matrix, then a selection per link within each group and a four-way
+conditional selector per output. This follows the three-dimensional
+round-robin scheduler for switches with shared input buffers described by
+Jeong and Lee (section III). Its algorithm is fixed in the section
+"Scheduling algorithm", which the RTL and the reference model both implement
+cycle by cycle.
+
+Credit counters
+---------------
+
+The top keeps one credit counter per output. It resets to ``EG_CREDITS``
+(8 cells), drops by one for each grant of the output and rises by one for each
+``sc_credit`` pulse, which the top registers first. Credit is counted nowhere
+else. The exact update rule is given with the scheduling algorithm.
+
+Statistics counters
+-------------------
+
+The top counts 96 events in 8-bit flop counters:
+
+.. list-table:: Counter index
+   :header-rows: 1
+
+   * - Index ``i``
+     - Event
+   * - ``16g + o`` (0 to 63)
+     - cell granted from group ``g`` to output ``o`` (VOQ counter)
+   * - ``64 + p`` (64 to 79)
+     - cell accepted at ingress port ``p`` (``sc_ig_cell``)
+   * - ``80 + o`` (80 to 95)
+     - cell granted to output ``o``
+
+A spill engine adds each counter into its 64-bit total by read-modify-write in
+two single-port ``fakeram7_128x64``. A sweep over all 96 counters takes at most
+100 core cycles. Each of these events occurs at most once per cell time, so
+an 8-bit counter takes at least 1,024 cycles to wrap and no count is lost.
+An event that falls in the cycle in which its counter is spilled is counted
+once, either in the spilled amount or in the counter. A total read over APB is
+the value as of the last spill of that counter.
+
+APB slave
+---------
+
+The APB3 slave runs on ``pclk``. Accesses that reach core state cross to
+``clk`` by a four-phase request and acknowledge handshake, with address and
+data held stable and each direction passed through an ``xbs_sync`` two-flop
+synchronizer (a qualified crossing). Reading the low word of a total latches
+its high word on the APB side. The clk side serves an APB read of a total in
+the next free slot of the counter memory. A spill of the same counter is
+therefore wholly before or wholly after the read, and the read returns a
+consistent 64-bit total.
+
+Pass-through pipeline
+---------------------
+
+The 576-bit bus from the ingress pipelines to the traffic manager crosses the
+plane through two stages of 576 flops each, one at the north edge and one at
+the south edge. Both are on ``clk`` and have neither reset nor enable.
+``pt_out`` is therefore ``pt_in`` delayed by two cycles in any state of the
+plane. The neighbouring blocks fix the pins and the two-cycle latency.
+
+Wrappers
+--------
+
+Each SRAM, clock gate and synchronizer sits behind a wrapper, and no other
+module instantiates a macro or the clock gate cell.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``xbs_sram_256x128``
+     - ``fakeram_256x128``
+   * - ``xbs_rf_128x64``
+     - ``fakeregfile_128x64``, read and write clocks both on ``clk``
+   * - ``xbs_sram_128x64``
+     - ``fakeram7_128x64``
+   * - ``xbs_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+   * - ``xbs_sync``
+     - two flops without reset, parameter ``WIDTH``
+   * - ``xbs_reset_sync``
+     - two flops with asynchronous clear, bypassed by ``test_mode``
+
+The top instantiates ``u_core_reset`` (``xbs_reset_sync`` on ``clk``) and
+``u_apb_reset`` (on ``pclk``). The partitions take their ``rst_n`` from the
+output of ``u_core_reset``.
+
+Scheduling algorithm
+====================
+
+Counters
+--------
+
+The scheduler keeps a 4-bit cell-time counter ``c``, which advances once per
+cell time, and a round counter ``r`` (0 to 3), which gives the cycle within the
+cell time. A core reset clears both. Round ``r`` runs in cycle ``r`` of the
+cell time. The phase and the epoch of a cell time are
+
+.. code-block:: text
+
+   p = c mod 4
+   e = c div 4
+
+Request matrix
+--------------
+
+The request matrix is taken once per cell time and held for its four rounds:
+
+.. code-block:: text
+
+   req[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
+               & (credit[o] != 0)
+
+``sc_req_valid`` and ``sc_req_multi`` are the values that the top samples at
+the edge that begins the cell time, which the partitions loaded into their
+request registers one edge earlier. ``granted_last[g][o]`` is 1 when the grant
+register, which loads the grants of the previous cell time at that same edge,
+holds a grant of output ``o`` to group ``g``. ``credit[o]`` is the counter as
+it stands in round 0, after the previous cell time's grants have been
+subtracted. The term ``granted_last`` covers the grants that the partitions
+have not yet seen in their counts, and ``sc_req_multi`` lets a VOQ with a
+second cell be granted again.
+
+Candidates
+----------
+
+Output ``o`` is written ``4j + b`` with block ``j = o div 4`` and
+``b = o mod 4``. In round ``r``, link ``l`` of group ``g`` has four
+candidates, one in each block:
+
+.. code-block:: text
+
+   o(g, l, j) = 4j + ((g + p + r + l - j) mod 4)      for j = 0, 1, 2, 3
+
+A candidate is eligible when ``req[g][o]`` is set, output ``o`` has not been
+granted in an earlier round of this cell time, and link ``l`` of group ``g``
+has not been granted in an earlier round of this cell time.
+
+For a fixed group and block the four links see four different outputs.
+Within one round an output is therefore a candidate on one link of each
+group, and on one only.
+Over the four rounds, the pair (``g``, ``o``) is offered on each of the four
+links once.
+
+Step 1, per group and link
+--------------------------
+
+Each link of each group picks the eligible candidate with the first block in
+the order ``s1``, ``s1 + 1``, ``s1 + 2``, ``s1 + 3`` (mod 4), where
+
+.. code-block:: text
+
+   s1 = (e + r + l) mod 4
+
+A link with no eligible candidate picks nothing.
+
+Step 2, per output
+------------------
+
+Among the groups whose step 1 picked output ``o``, the output grants the first
+group in the order ``s2``, ``s2 + 1``, ``s2 + 2``, ``s2 + 3`` (mod 4), where
+
+.. code-block:: text
+
+   s2 = (e + p + r + o) mod 4
+
+The grant pairs group ``g`` and output ``o`` on the link ``l`` that picked it.
+The granted output and the granted (group, link) are excluded from the later
+rounds of the cell time. Both steps and the exclusions settle within the
+cycle of the round.
+
+The first step is needed because without it two outputs of one group can
+land on one link in the same round. Both steps take their priority from the
+counters ``c`` and ``r`` rather than from a pointer in each selector, because
+independent pointers can starve a queue (see ``doc/design_review.rst``).
+
+Grant word and credits
+----------------------
+
+At the end of round 3 the grant register loads, per group and link, a valid
+bit and the granted output. This edge is called T0 in the rest of this
+document. At T0 each credit counter changes by the number of its registered
+``sc_credit`` pulses (0 or 1) less the number of its grants (0 or 1). A
+grant and a credit in the same cycle leave it unchanged. The counter stays
+within 0 to ``EG_CREDITS``.
+
+For output ``o = 4d + k`` granted to group ``s`` on link ``l``, the top drives
+the ``sc_xsel`` field of egress port ``k`` in group ``d`` with
+``{1, s xor d, l}`` from its register at T0+5. The source code ``s xor d`` is
+0 for the group's own links, 1 for the column neighbour, 2 for the row
+neighbour and 3 for the diagonal group.
+
+Properties
+----------
+
+The algorithm grants each (group, link) and each output at most once per cell
+time. Each VOQ is therefore granted at most once per cell time, and each link
+carries at most one cell. Assertions in the RTL check these two rules in each
+simulation.
+
+Worked example
+--------------
+
+Take cell time ``c = 3``, so ``p = 3`` and ``e = 0``. After masking, the
+request matrix holds:
+
+.. list-table:: Requests of the example
+   :header-rows: 1
+
+   * - Group
+     - Outputs requested
+   * - 0
+     - 10
+   * - 1
+     - 0, 7, 8
+   * - 2
+     - 0, 3, 6, 8, 10, 12, 15
+   * - 3
+     - 0, 2, 15
+
+Round 0 grants output 10 to group 0 on link 1, output 8 to group 1 on link 2,
+output 12 to group 2 on link 2, output 2 to group 3 on link 0 and output 0 to
+group 3 on link 2. Round 1 therefore starts with outputs 0, 2, 8, 10 and 12
+excluded, and with link 2 of group 2 excluded.
+
+In round 1 (``r = 1``) group 2 has ``o(2, l, j) = 4j + ((2 + l - j) mod 4)``
+and ``s1 = (1 + l) mod 4``. Each row lists the candidates in step 1 order.
+
+.. list-table:: Round 1, group 2, step 1
+   :header-rows: 1
+
+   * - Link
+     - ``s1``
+     - Candidates in order (block: output)
+     - Pick
+   * - 0
+     - 1
+     - 1: 5 (no request), 2: 8 (output excluded), 3: 15 (eligible),
+       0: 2 (no request)
+     - 15
+   * - 1
+     - 2
+     - 2: 9 (no request), 3: 12 (output excluded), 0: 3 (eligible),
+       1: 6 (eligible)
+     - 3
+   * - 2
+     - 3
+     - link granted in round 0
+     - none
+   * - 3
+     - 0
+     - 0: 1, 1: 4, 2: 11, 3: 14 (no requests)
+     - none
+
+In step 2, output 15 is also picked by link 3 of group 3. Its order starts at
+``s2 = (0 + 3 + 1 + 15) mod 4 = 3``, and group 3 wins output 15 on link 3.
+Output 3 has no other contender and is granted to group 2 on link 1. Output 6,
+which link 1 passed over, is granted to group 2 on link 0 in round 2.
+
+At T0 group 2 receives the grant word {link 0: output 6, link 1: output 3,
+link 2: output 12, link 3: none}. Output 12 is egress port 0 of group 3, and
+its ``sc_xsel`` names source 1 (column) and link 2. Output 3 is egress port 3
+of group 0 (source 2, row, link 1) and output 6 is egress port 2 of group 1
+(source 3, diagonal, link 0).
+
+Final revision
+--------------
+
+In the final revision each step serves eligible priority requests first and
+the other eligible requests after them, with the same round-robin order
+within each level. A request is a priority request when its
+``sc_req_prio`` bit was set in the snapshot. The priority path is computed in
+the same cycle as the base rounds.
+
+Pipeline and latency
+====================
+
+Each row names the clock edge at which a register is loaded, counted from T0.
+Beats 1 to 3 follow beat 0 through each stage in the next three cycles.
+
+.. list-table:: Grant to egress
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Place
+   * - T0
+     - grant register, after round 3 (drives ``sc_grant``)
+     - scheduler
+   * - T0+1
+     - grant input register, VOQ heads popped
+     - source partition
+   * - T0+2 to T0+5
+     - read address of link 0 to 3, sampled by the buffer macros
+     - source partition
+   * - T0+5
+     - ``sc_xsel`` output register
+     - scheduler
+   * - T0+6
+     - beat 0 of links 0 to 3 in the link registers, ``sc_xsel`` input
+       register
+     - source partition (inner corner), destination partition
+   * - T0+7
+     - first egress register, after the spine hop and the 16-to-1 select
+     - destination partition, inner corner
+   * - T0+8
+     - egress output register (``eg_valid``, ``eg_first``, beat 0)
+     - destination partition, outer edge
+   * - T0+9
+     - beat 0 sampled by the receiver
+     - outside the plane
+
+Grant to first egress beat is 9 cycles, which is the limit. There is no room
+for a register in the spine. The spine hops must close in one cycle by
+construction. The only way to win back a cycle would be to drive the head
+lookup straight from the scheduler's grant register across the boundary,
+which is budgeted at about 0.66 ns (estimate).
+
+Requests close the same loop. For a grant of cell time k, loaded at T0, the
+partition changes its counts at T0+2 and its request registers at T0+3, and
+the top samples them at T0+4, the edge that begins cell time k+2. The
+``granted_last`` term of the request matrix covers cell time k+1, whose
+snapshot is taken before the partitions have counted the grant.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per partition
+     - Top
+     - Plane
+   * - cell buffer
+     - ``fakeram_256x128``, 1RW
+     - 8
+     - 0
+     - 32
+   * - next pointers
+     - ``fakeregfile_128x64``, 1R1W
+     - 2
+     - 0
+     - 8
+   * - free lists
+     - ``fakeregfile_128x64``, 1R1W
+     - 2
+     - 0
+     - 8
+   * - forwarded-cell totals
+     - ``fakeram7_128x64``, 1RW
+     - 0
+     - 2
+     - 2
+
+The RTL relies on the following macro behaviour and on nothing more. A read
+is synchronous, and its data is valid after the rising edge that sampled the
+address with a read enabled (``ce_in`` high and ``we_in`` low on the single
+port macros, ``ren_in`` high on the register file). The read data holds until
+the next read. A write updates the addressed word at the edge, under the bit
+mask on the register file. A write cycle leaves the read data of a single
+port macro unchanged. A read and a write of one address in the same cycle of
+the register file return the old word.
+
+The kit ships a single typical Liberty view for each of these macros (clock to
+output 0.218 ns, setup and hold 0.050 ns). The macros are therefore timed with
+a 10% derate, and any figure that rests on their timing or
+power is an estimate. The kit's Verilog models of ``fakeregfile_128x64``
+(single-port pins) and ``fakeram7_128x64`` (an empty stub) do not match their
+LEF, so the project writes its own simulation models, with the pins of the
+LEF, for all three macros.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+``clk`` and ``pclk`` enter at the north edge of the plane and are rising-edge
+only. The top's clock tree drives each partition's clock pin early by that
+partition's insertion delay, taken from its timing view. The registers on
+both sides of a partition port then see the same mean clock arrival.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1.111 ns
+     - 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
+released on its own clock by its reset synchronizer, two edges after the port
+rises. In ``test_mode`` both synchronizers are bypassed. Flops use a
+synchronous reset, because the kit's scan flop has no reset pin. The
+exceptions are the flops of ``xbs_reset_sync``, which clear asynchronously,
+and those of ``xbs_sync``, which have no reset. The large data registers
+(cell registers, link stores, link and egress data, pass-through stages) have
+no reset, and only their valid and control bits do. The partition uses its
+``rst_n`` both as a synchronous reset and, combinationally, to force
+``ig_ready`` and ``eg_valid`` low, so these two fall with the assertion of the
+reset rather than at the next edge.
+
+Core reset alone
+----------------
+
+When you assert ``rst_n`` without ``presetn``, the following happens:
+
+* All state on ``clk`` returns to its reset value, and the scheduler's
+  counters ``c`` and ``r`` return to 0.
+* The buffer is emptied. Cells held in the buffer, the link stores and the
+  egress pipeline are lost.
+* ``ig_ready`` and ``eg_valid`` fall with the assertion.
+* The credit counters return to ``EG_CREDITS``. The egress credit protocol
+  belongs to the core reset domain, and each egress receiver must be reset
+  by ``rst_n`` as well.
+* After the release the plane initializes for 128 cycles. The free lists are
+  rebuilt in this time and the counter totals are cleared in its first 48
+  cycles. No ingress beat is accepted until it ends, and ``STATUS.CORE_READY``
+  reads 1 only after it.
+* APB accesses to core state end at once with an error while the core is in
+  reset or initializing, and an access in progress when the reset arrives
+  ends with an error. The registers on ``pclk`` keep their values.
+* The pass-through pipeline keeps running, because it has no reset.
+
+APB reset alone
+---------------
+
+When you assert ``presetn`` without ``rst_n``, a transfer in progress is
+aborted, and the registers on ``pclk`` (``COUNT_HI`` and the handshake state)
+return to their reset values. Traffic, the counters, their totals and all
+configuration held on ``clk`` are left as they are. The first access to core
+state after the release waits until the clk side has dropped its
+acknowledge.
+
+Scan
+----
+
+The design has full scan. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement. Each partition has 4
+chains, and the top has 3 chains on ``clk`` and 1 on ``pclk``. A chain stays
+within one clock, and no chain ends on the first stage of a synchronizer. The
+chains shift at 100 MHz in the ``shift`` mode. The RTL declares the scan ports
+and ties ``scan_out`` to 0.
+
+Clock gating
+------------
+
+Each register of 32 bits or more that loads under an enable is clocked
+through an ``xbs_clock_gate``, one gate per enable group. ``scan_en`` drives
+the test enable of all the gates, which keeps them open during shift.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a portrait rectangle of about 110 um by 175 um (estimate,
+fixed from the first synthesis). It is described here in its own frame, which
+is that of group 0, placed R0 at the north-west of the plane.
+
+.. list-table:: Partition edges (own frame)
+   :header-rows: 1
+
+   * - Edge
+     - Faces
+     - Pins
+   * - West
+     - outside of the plane
+     - cell ports (``ig_``, ``eg_``)
+   * - East
+     - vertical arm of the spine
+     - ``sc_`` pins in the 30 um nearest the south-east corner, then the row
+       hops (``lk_row_out``, ``lk_row_in``)
+   * - South
+     - horizontal arm of the spine
+     - ``sc_`` pins in the 30 um nearest the south-east corner, then the
+       column hops (``lk_col_out``, ``lk_col_in``)
+
+The eight buffer macros form four stacks of two, each 16.72 um by 168 um. A
+macro has all its pins on one long edge, which is the west edge in R0. The
+stacks are therefore placed in two facing pairs around two logic channels,
+one channel per bank group. In each pair the west stack is placed MY, with
+its pins facing east into the channel, and the east stack is placed R0, with
+its pins facing west. The four register files sit beside the queue manager,
+near the buffer address pins. The link registers and the first egress
+registers sit at the south-east (inner) corner, and the egress output
+registers sit at the west edge.
+
+Plane
+-----
+
+The plane is a rectangle of about 240 um by 400 um. A 24 um strip along the
+north edge holds the APB slave, the statistics counters with their two macros
+and the first pass-through stage. A 12 um strip along the south edge holds the
+second pass-through stage. The partitions sit 2 x 2 between the strips, 12 um
+apart in both directions. The spine is thus a cross of two 12 um arms. The
+scheduler takes the centre of the cross and the 30 um of each arm next to it.
+Margins of 4 um at the west and east edges hold the port buffers.
+
+Each partition is mirrored so that its long spine edge faces the centre and
+its cell ports sit on the outer edge.
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Orientation
+     - Cell ports on
+   * - 0
+     - north-west
+     - R0
+     - west edge
+   * - 1
+     - south-west
+     - MX
+     - west edge
+   * - 2
+     - north-east
+     - MY
+     - east edge
+   * - 3
+     - south-east
+     - R180
+     - east edge
+
+.. list-table:: Plane port edges
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``ig_`` and ``eg_`` of ports 0 to 7
+     - west
+   * - ``ig_`` and ``eg_`` of ports 8 to 15
+     - east
+   * - ``clk``, ``pclk``, ``apb_``
+     - north
+   * - ``rst_n``, ``presetn``, ``scan_``, ``test_mode``
+     - north
+   * - ``pt_in``
+     - north
+   * - ``pt_out``
+     - south
+
+Column pairs are groups 0 and 1 and groups 2 and 3. Row pairs are groups 0
+and 2 and groups 1 and 3. Diagonal pairs are groups 0 and 3 and groups 1 and
+2.
+
+Link spine
+==========
+
+Each slice needs all 16 links. A plain broadcast would make 1,024 nets with a
+pin in each quadrant, each crossing one arm along its length through the
+centre, where a 12 um arm offers only 770 tracks in one direction on M2 to
+M7. The spine is therefore built from short hops across the arms:
+
+* Each partition sends its own four links across the horizontal arm to its
+  column neighbour on ``lk_col_out`` (256 bits), straight from its link
+  registers.
+* Each partition sends its own links together with the links it received
+  from its column neighbour across the vertical arm to its row neighbour on
+  ``lk_row_out`` (512 bits). The passed-on half is wiring and buffers only.
+* Each partition receives ``lk_col_in`` (256 bits) and ``lk_row_in``
+  (512 bits), whose upper half carries the diagonal group's links.
+
+Each hop is 12 um long. The arms carry only short crossings, and the centre
+is left to the scheduler. The diagonal group's links cross both arms, through
+the row neighbour's relay, within the one cycle between the link register and
+the first egress register.
+
+.. list-table:: Spine hops
+   :header-rows: 1
+
+   * - Hop
+     - Pins per partition
+     - Crosses
+     - Pin layers
+     - Edge length
+   * - column
+     - 512 (256 out, 256 in)
+     - horizontal arm
+     - M3, M5
+     - about 11 um
+   * - row
+     - 1,024 (512 out, 512 in)
+     - vertical arm
+     - M4, M6
+     - about 28 um
+
+Layers and power
+================
+
+The partitions route on M1 to M6 and bring their supply pins out on M6. The
+top routes signals up to M7. The pass-through bus runs on M7, over the
+vertical arm and in two bands over the partitions, above the link hops. M8
+and M9 carry power only.
+
+The partition grid has M1 and M2 rails with M5 and M6 straps. The top adds M7
+straps, which meet the partitions' M6 pins, and an M8 and M9 mesh fed from a
+bump array on M9.
+
+The static drop limit of 3% per rail is shared out as 0.75% inside a
+partition and 2.25% in the top, because the drops of the two levels add. The
+macros are counted at 9 mW for each ``fakeram_256x128`` and 3 mW for each
+128 x 64 memory (both ``fakeregfile_128x64`` and ``fakeram7_128x64``).
+
+Sizes and margins
+=================
+
+Utilization
+-----------
+
+Utilization is standard-cell utilization. It counts the standard cells, taps
+and scan flops over the core area less the macros. Only under this measure
+does the final revision's 8% more logic take a partition from 51% to about
+55% in the same outline. Counted with the macros, 8% more logic would raise
+the figure by less than one point.
+
+Partition outline
+-----------------
+
+The macro area of a partition is
+
+.. code-block:: text
+
+   8 x 16.72 um x 84.0 um = 11,235.8 um2   (fakeram_256x128)
+   4 x  8.36 um x 33.6 um =  1,123.6 um2   (fakeregfile_128x64)
+                            12,359.4 um2, about 12,360 um2
+
+The estimate of 22,000 cells comes to about 3,600 um2 of standard cells
+(estimate), so at 51% the core is
+
+.. code-block:: text
+
+   12,360 + 3,600 / 0.51 = 19,420 um2, about 19,400 um2
+
+The stacks of two buffer macros set the height at 168 um plus a few microns
+of margin, 175 um in all, and the area then sets the width at about 110 um.
+The 110 um by 175 um outline (19,250 um2) rounds this down slightly and would
+put the base at 52%. The first synthesis gives the real cell area, from which
+the outline is fixed at 51% and kept for the final revision. In a core of
+19,400 um2 the final revision's 3,900 um2 of cells (estimate) fill about 55%
+of the 7,040 um2 left beside the macros.
+
+The four stacks take 4 x 16.72 = 66.9 um of the width. The remaining 43.1 um
+holds the two bank-group channels and the logic along the west edge and the
+inner corner. Pin access does not limit the channels, because a stack edge of
+168 um offers 3,500 M4 tracks for the 534 pins of its two macros. Their
+split follows the area of each unit in the first synthesis.
+
+Plane outline
+-------------
+
+.. code-block:: text
+
+   width  = 4 + 110 + 12 + 110 + 4       = 240 um
+   height = 24 + 175 + 12 + 175 + 12     = 398 um, about 400 um
+
+The plane is therefore about 0.1 mm2 (estimate, following the partition
+outline).
+
+Channels between partitions
+---------------------------
+
+The channels between partitions are the spine arms, 12 um wide, which is the
+limit of the specification. Along its length a 12 um arm holds 770 tracks, on
+M2, M4 and M6 in the horizontal arm and on M3, M5 and M7 in the vertical arm:
+
+.. code-block:: text
+
+   12/0.036 + 12/0.048 + 12/0.064 = 333 + 250 + 187 = 770
+
+These tracks are enough for hops that cross the arm, but not for a broadcast
+of 1,024 nets along it. The scheduler, about 470 flops and 2,500 gates
+(estimate), needs about 700 um2 at 60% density. The centre alone is only
+12 x 12 = 144 um2, and the scheduler also takes the 30 um of each arm next to
+the centre, 1,584 um2 in all.
+
+Pin edges
+---------
+
+With a pin on each track of both pin layers, the hop pins need the following
+edge:
+
+.. code-block:: text
+
+   row, M4 and M6      1,024 / (1/0.048 + 1/0.064) = 1,024 / 36.5 = 28.1 um
+   column, M3 and M5     512 / (1/0.036 + 1/0.048) =   512 / 48.6 = 10.5 um
+
+After the 30 um of ``sc_`` pins, the east edge therefore uses about 58 um of
+its 175 um and the south edge about 41 um of its 110 um. A coarser pin pitch
+lengthens these in proportion.
+
+The 576 wires of the pass-through bus need 36.9 um of M7 at a 64 nm pitch.
+The vertical arm gives 187 of those tracks, and the two bands over the
+partitions carry the rest.
+
+IR drop and power
+-----------------
+
+At 0.63 V the limit of 3% is 18.9 mV per rail, shared as 4.7 mV in a
+partition and 14.2 mV in the top. The partition's share is the smaller one
+because a partition is fed at each of its M6 straps and its drop is a small
+part of the total.
+
+.. code-block:: text
+
+   partition macros  8 x 9 mW + 4 x 3 mW = 84 mW
+   plane macros      4 x 84 mW + 2 x 3 mW = 342 mW, about 350 mW
+
+The macros take about 350 mW of the plane's estimated 0.45 W. On about
+0.1 mm2 that is over 4 W/mm2, so the bump pitch and the widths of the M8 and
+M9 straps are set by the top's drop analysis, starting from a 40 um bump
+pitch. Power figures are estimates.
+
+Partition port budgets
+======================
+
+The input and output delays of the partition ports are derived from the
+plane's port delays in the constraints.
+
+Final revision and delivery
+===========================
+
+The final revision adds the priority path. Each partition compares each VOQ
+count with ``sc_thresh`` and drives ``sc_req_prio`` when the count is at
+least 1 and at least the threshold. The top gets four per-group threshold
+registers (``THRESH``), held on ``clk`` and reached over APB through the same
+handshake as the totals, so that only one copy exists and each reset alone
+has one defined result. Both steps of the scheduler serve priority requests
+first, as described with the algorithm. The scheme of raising a priority bit
+when a queue passes a threshold, and serving priority requests round robin
+ahead of the others, follows Seo and Cho, "A Design of ATM Switch for High
+Speed Network", section II. The change adds about 8% logic.
+
+The request port already carries the priority bits and each partition has a
+threshold port, both tied off in the base revision, so the final revision
+keeps the outline and the pins. The base RTL and scripts stay as they were
+frozen. The final revision is a patch in ``eco/final/`` that the build applies
+to a copy, implemented again in the same outline and pins under its own
+sign-off configuration, which holds the pins, pin order and outline frozen.
+Its partition utilization is about 55%. Both revisions are delivered, the
+base first, because the final one waits for the customer's approval of its
+traffic behaviour. Software tells them apart by the ``ID`` register.
