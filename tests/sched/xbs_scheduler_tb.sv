@@ -1,0 +1,343 @@
+// Scheduler against the reference model
+
+`timescale 1ns / 1ps
+
+module xbs_scheduler_tb;
+
+  import xbs_ref_scheduler::*;
+
+  localparam real PERIOD_NS = 2.0;
+  localparam real DRIVE_NS = 0.4;
+  localparam int  CELL_TIMES_PER_PHASE = 1500;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] sc_req_valid = '0;
+  logic [63:0] sc_req_multi = '0;
+  logic [15:0] sc_credit = '0;
+  wire  [15:0] credit_available;
+  wire  [15:0] credit_take;
+  wire  [79:0] sc_grant;
+  wire  [79:0] sc_xsel;
+  wire  [63:0] grant_matrix;
+
+  xbs_scheduler u_sched (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .sc_req_valid     (sc_req_valid),
+    .sc_req_multi     (sc_req_multi),
+    .credit_available (credit_available),
+    .credit_take      (credit_take),
+    .sc_grant         (sc_grant),
+    .sc_xsel          (sc_xsel),
+    .grant_matrix     (grant_matrix)
+  );
+
+  xbs_credit u_credit (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sc_credit (sc_credit),
+    .take      (credit_take),
+    .available (credit_available)
+  );
+
+  scheduler_model model;
+
+  // stimulus state
+  typedef enum int {RANDOM, QUEUED, SPARSE} phase_t;
+  phase_t      phase = RANDOM;
+  int          density = 50;
+  int          arrival_percent = 90;
+  int          credit_delay_min = 12;
+  int          credit_delay_max = 20;
+  int          reset_per_mille = 0;
+  int          reset_cycles = 3;
+  int          quiet_cycles = 0;
+  bit          example_armed = 0;
+  bit [63:0]   example_word = '0;
+  int          queue_count [4][16];
+  bit [79:0]   grant_seen [3];
+  longint      credit_due [16][$];
+  longint      cycle = 0;
+  int          passed = 0;
+  int          failed = 0;
+  int          grants_total = 0;
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  // Compare the two grant words: valid bits always, the rest where valid
+  function automatic bit same_grant(bit [79:0] seen, bit [79:0] expected);
+    for (int i = 0; i < 16; i++) begin
+      if (seen[5 * i + 4] != expected[5 * i + 4])
+        return 0;
+      if (expected[5 * i + 4] && seen[5 * i +: 4] != expected[5 * i +: 4])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string show_word(bit [79:0] word, bit select);
+    string text;
+    text = "";
+    for (int i = 0; i < 16; i++) begin
+      if (!word[5 * i + 4])
+        continue;
+      if (select)
+        text = {text, $sformatf(" d%0d.e%0d:src%0d,l%0d", i / 4, i % 4, word[5 * i + 2 +: 2], word[5 * i +: 2])};
+      else
+        text = {text, $sformatf(" g%0d.l%0d:o%0d", i / 4, i % 4, word[5 * i +: 4])};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Check the model alone against the worked example of the specification
+  function automatic void check_worked_example();
+    scheduler_model example;
+    bit [79:0]      expected;
+    bit [79:0]      seen;
+    int             requested [4][$];
+
+    example = new();
+    requested[0] = '{10};
+    requested[1] = '{0, 7, 8};
+    requested[2] = '{0, 3, 6, 8, 10, 12, 15};
+    requested[3] = '{0, 2, 15};
+    example.cell_time = 3;
+    foreach (requested[g])
+      foreach (requested[g][k])
+        example.request[g][requested[g][k]] = 1;
+    for (int r = 0; r < 4; r++)
+      example.run_round(r);
+
+    expected = '0;
+    expected[5 * 1 +: 5] = {1'b1, 4'd10};
+    expected[5 * 6 +: 5] = {1'b1, 4'd8};
+    expected[5 * 7 +: 5] = {1'b1, 4'd7};
+    expected[5 * 8 +: 5] = {1'b1, 4'd6};
+    expected[5 * 9 +: 5] = {1'b1, 4'd3};
+    expected[5 * 10 +: 5] = {1'b1, 4'd12};
+    expected[5 * 12 +: 5] = {1'b1, 4'd2};
+    expected[5 * 14 +: 5] = {1'b1, 4'd0};
+    expected[5 * 15 +: 5] = {1'b1, 4'd15};
+    seen = '0;
+    for (int g = 0; g < 4; g++)
+      for (int l = 0; l < 4; l++)
+        if (example.next_valid[g][l])
+          seen[5 * (4 * g + l) +: 5] = {1'b1, example.next_output[g][l]};
+
+    if (same_grant(seen, expected)) begin
+      passed++;
+      $display("worked example: model grants%s", show_word(seen, 0));
+    end else begin
+      failed++;
+      $display("FAIL worked example: expected%s, model%s", show_word(expected, 0), show_word(seen, 0));
+    end
+  endfunction
+
+  // Compare, step the model, then drive the next inputs
+  always @(posedge clk) begin
+    bit [79:0] expected_grant;
+    bit [79:0] expected_select;
+
+    cycle++;
+    expected_grant = model.grant;
+    expected_select = model.xsel;
+    if (same_grant(sc_grant, expected_grant) && same_grant(sc_xsel, expected_select) && model.error == "") begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 10) begin
+        $display("FAIL cycle %0d cell time %0d round %0d %s", cycle, model.cell_time, model.round, model.error);
+        $display("  sc_grant expected%s", show_word(expected_grant, 0));
+        $display("  sc_grant seen    %s", show_word(sc_grant, 0));
+        $display("  sc_xsel expected%s", show_word(expected_select, 1));
+        $display("  sc_xsel seen    %s", show_word(sc_xsel, 1));
+      end
+      model.error = "";
+    end
+
+    for (int i = 0; i < 16; i++)
+      grants_total += sc_grant[5 * i + 4];
+    model.clock(rst_n, sc_req_valid, sc_req_multi, sc_credit);
+
+    #(DRIVE_NS);
+    drive();
+  end
+
+  // Emulate four partitions and the receivers around the scheduler
+  task automatic drive();
+    bit [63:0] valid_next;
+    bit [63:0] multi_next;
+    bit [15:0] credit_next;
+
+    grant_seen[2] = grant_seen[1];
+    grant_seen[1] = grant_seen[0];
+    grant_seen[0] = sc_grant;
+
+    // hold the reset, then keep the inputs quiet for a while, as the partitions do
+    if (reset_cycles > 0) begin
+      rst_n = 1'b0;
+      reset_cycles--;
+      if (quiet_cycles == 0)
+        quiet_cycles = 1;
+    end else begin
+      rst_n = 1'b1;
+    end
+    if (!rst_n || quiet_cycles > 0) begin
+      if (rst_n)
+        quiet_cycles--;
+      foreach (queue_count[g, o])
+        queue_count[g][o] = 0;
+      foreach (credit_due[o])
+        credit_due[o].delete();
+      sc_req_valid = '0;
+      sc_req_multi = '0;
+      sc_credit = '0;
+
+      // present the worked example around the start of cell time 3
+      if (rst_n && example_armed && model.cell_time == 2 && model.round == 3)
+        sc_req_valid = example_word;
+      if (rst_n && example_armed && model.cell_time == 3 && model.round == 0) begin
+        sc_req_valid = example_word;
+        example_armed = 0;
+      end
+      return;
+    end
+
+    // return a credit for every grant of the scheduler after a delay
+    for (int i = 0; i < 16; i++) begin
+      if (sc_grant[5 * i + 4])
+        credit_due[sc_grant[5 * i +: 4]].push_back(cycle + $urandom_range(credit_delay_max, credit_delay_min));
+    end
+    credit_next = '0;
+    for (int o = 0; o < 16; o++) begin
+      if (credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
+        credit_next[o] = 1'b1;
+        void'(credit_due[o].pop_front());
+      end
+    end
+
+    // draw random request words, or derive them from queue counts with the partition's timing
+    if (phase == RANDOM) begin
+      for (int i = 0; i < 64; i++) begin
+        valid_next[i] = $urandom_range(99) < density;
+        multi_next[i] = valid_next[i] && $urandom_range(1);
+      end
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        for (int o = 0; o < 16; o++) begin
+          valid_next[16 * g + o] = queue_count[g][o] >= 1;
+          multi_next[16 * g + o] = queue_count[g][o] >= 2;
+        end
+      end
+      for (int l = 0; l < 16; l++) begin
+        if (grant_seen[2][5 * l + 4] && queue_count[l / 4][grant_seen[2][5 * l +: 4]] > 0)
+          queue_count[l / 4][grant_seen[2][5 * l +: 4]]--;
+      end
+      for (int g = 0; g < 4; g++) begin
+        if ($urandom_range(99) < arrival_percent) begin
+          int o;
+          o = phase == SPARSE ? 4 * g + $urandom_range(3) : $urandom_range(15);
+          queue_count[g][o]++;
+        end
+      end
+    end
+
+    sc_req_valid = valid_next;
+    sc_req_multi = multi_next;
+    sc_credit = credit_next;
+
+    // reset now and then
+    if ($urandom_range(999) < reset_per_mille)
+      reset_cycles = $urandom_range(4, 1);
+  endtask
+
+  task automatic run_phase(string name, phase_t kind, int requests, int arrivals, int delay_min, int delay_max, int resets);
+    int grants_before;
+    phase = kind;
+    density = requests;
+    arrival_percent = arrivals;
+    credit_delay_min = delay_min;
+    credit_delay_max = delay_max;
+    reset_per_mille = resets;
+    grants_before = grants_total;
+    repeat (4 * CELL_TIMES_PER_PHASE)
+      @(posedge clk);
+    $display("phase %-10s %0d cell times, %0.2f grants per cell time, %0d passed, %0d failed",
+             name, CELL_TIMES_PER_PHASE, real'(grants_total - grants_before) / CELL_TIMES_PER_PHASE, passed, failed);
+  endtask
+
+  // Drive the worked example's requests into cell time 3 after a reset
+  task automatic run_worked_example();
+    int        requested [4][$];
+    bit [79:0] expected;
+
+    requested[0] = '{10};
+    requested[1] = '{0, 7, 8};
+    requested[2] = '{0, 3, 6, 8, 10, 12, 15};
+    requested[3] = '{0, 2, 15};
+    example_word = '0;
+    foreach (requested[g])
+      foreach (requested[g][k])
+        example_word[16 * g + requested[g][k]] = 1'b1;
+
+    reset_per_mille = 0;
+    @(negedge clk);
+    reset_cycles = 2;
+    quiet_cycles = 40;
+    example_armed = 1;
+    do
+      @(negedge clk);
+    while (!(rst_n && model.cell_time == 4 && model.round == 0));
+
+    expected = '0;
+    expected[5 * 1 +: 5] = {1'b1, 4'd10};
+    expected[5 * 6 +: 5] = {1'b1, 4'd8};
+    expected[5 * 7 +: 5] = {1'b1, 4'd7};
+    expected[5 * 8 +: 5] = {1'b1, 4'd6};
+    expected[5 * 9 +: 5] = {1'b1, 4'd3};
+    expected[5 * 10 +: 5] = {1'b1, 4'd12};
+    expected[5 * 12 +: 5] = {1'b1, 4'd2};
+    expected[5 * 14 +: 5] = {1'b1, 4'd0};
+    expected[5 * 15 +: 5] = {1'b1, 4'd15};
+    if (same_grant(sc_grant, expected)) begin
+      passed++;
+      $display("worked example: scheduler grants%s", show_word(sc_grant, 0));
+    end else begin
+      failed++;
+      $display("FAIL worked example: expected%s, scheduler%s", show_word(expected, 0), show_word(sc_grant, 0));
+    end
+    quiet_cycles = 0;
+  endtask
+
+  initial begin
+    int seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    foreach (queue_count[g, o])
+      queue_count[g][o] = 0;
+    foreach (grant_seen[i])
+      grant_seen[i] = '0;
+    $display("scheduler unit test, seed %0d", seed);
+
+    check_worked_example();
+
+    run_phase("random", RANDOM, 50, 0, 12, 24, 0);
+    run_phase("dense", RANDOM, 90, 0, 12, 16, 0);
+    run_phase("starved", RANDOM, 60, 0, 40, 140, 0);
+    run_phase("queued", QUEUED, 0, 95, 12, 20, 0);
+    run_phase("sparse", SPARSE, 0, 60, 12, 60, 0);
+    run_phase("resets", RANDOM, 40, 0, 12, 40, 2);
+    run_worked_example();
+
+    if (failed > 0)
+      $error("the scheduler differs from the reference model");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
