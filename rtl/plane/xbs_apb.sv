@@ -134,8 +134,14 @@ module xbs_apb (
         end
       end
 
-      default: begin
-        state_next = IDLE;
+      DONE: begin
+        if (apb_penable) begin
+          state_next = IDLE;
+        end else begin
+          prdata_next = apb_prdata;
+          pready_next = 1'b1;
+          pslverr_next = apb_pslverr;
+        end
       end
     endcase
   end
