@@ -1,0 +1,34 @@
+// Simulation model of fakeregfile_128x64
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // Read port, old word on a same-cycle write
+  always_ff @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      rdata_out <= memory[raddr_in];
+    end
+    else if (ren_in !== 1'b0) begin
+      rdata_out <= 'x;
+    end
+  end
+
+  // Write port with bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
