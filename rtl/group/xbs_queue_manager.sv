@@ -190,7 +190,8 @@ module xbs_queue_manager #(
   assign write_bank    = read_valid ? ~read_pointer[9] : (free_count[1] > free_count[0]);
   assign write_done    = write_request & available[write_bank] & ~initializing_q;
 
-  // Link the written cell one cycle later
+  // Link the written cell one cycle after its write. The count rises at the edge that
+  // writes the next pointer, so no prefetch can read a pointer before it is written.
   logic       link_valid_q;
   logic [3:0] link_dest_q;
   logic [9:0] link_cell_q;
