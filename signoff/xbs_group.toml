@@ -14,6 +14,68 @@ sdc = ["constraints/xbs_group.sdc"]
 name = "shift"
 sdc = ["constraints/xbs_group_shift.sdc"]
 
+# Port budgets, derived from the plane's in the specification. A bar covers a
+# whole bus, so lk_row_in takes the budget of its own half, the lower one.
+[[timing.port]]
+name = "ig_*"
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = "eg_*"
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+
+[[timing.port]]
+name = "lk_col_out*"
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "lk_row_out*"
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = "lk_col_in*"
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "lk_row_in*"
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "sc_*"
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
