@@ -64,6 +64,6 @@ module xbs_cell_buffer (
 
   // A read and a write must never meet in one bank group
   group_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid && write_valid |-> read_pointer[9] != write_bank);
+    !(read_valid && write_valid) || read_pointer[9] != write_bank);
 
 endmodule

@@ -104,6 +104,6 @@ module xbs_egress_port (
 
   // A new cell never cuts the previous one short
   cell_whole: assert property (@(posedge clk) disable iff (!rst_n)
-    start_q |-> remaining_q == 2'd0);
+    !start_q || remaining_q == 2'd0);
 
 endmodule

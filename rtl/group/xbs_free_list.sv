@@ -131,10 +131,10 @@ module xbs_free_list #(
     end
   end
 
-  allocate_available: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> available);
+  allocate_available: assert property (@(posedge clk) disable iff (!rst_n) !allocate || available);
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) free_count <= 10'(GROUP_CELLS));
-  no_release_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) initializing |-> !release_valid);
+  no_release_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) !(initializing && release_valid));
   not_freed_twice: assert property (@(posedge clk) disable iff (!rst_n)
-    allocate && release_valid |-> free_index != release_index);
+    !(allocate && release_valid) || free_index != release_index);
 
 endmodule

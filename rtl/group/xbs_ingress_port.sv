@@ -126,7 +126,7 @@ module xbs_ingress_port (
     end
   end
 
-  take_valid: assert property (@(posedge clk) disable iff (!rst_n) cell_take |-> head_full_q);
-  assembly_kept: assert property (@(posedge clk) disable iff (!rst_n) waiting_q |-> !accept);
+  take_valid: assert property (@(posedge clk) disable iff (!rst_n) !cell_take || head_full_q);
+  assembly_kept: assert property (@(posedge clk) disable iff (!rst_n) !(waiting_q && accept));
 
 endmodule

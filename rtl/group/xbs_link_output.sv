@@ -144,6 +144,6 @@ module xbs_link_output (
     (link_start & sending_q & ~last_beat) == 4'd0);
   // Link 3 beat 0 is taken in the cycle its read data appears
   link3_aligned: assert property (@(posedge clk) disable iff (!rst_n)
-    sending_q[3] && beat_q == 2'd0 |-> read_data_valid && read_data_link == 2'd3);
+    !(sending_q[3] && beat_q == 2'd0) || (read_data_valid && read_data_link == 2'd3));
 
 endmodule

@@ -341,21 +341,21 @@ module xbs_queue_manager #(
 
   // Grant words arrive one per cell time, each output at most once
   one_word_per_cell_time: assert property (@(posedge clk) disable iff (!rst_n)
-    word_start |-> phase_q == 3'd0);
+    !word_start || phase_q == 3'd0);
   grant_only_queued: assert property (@(posedge clk) disable iff (!rst_n)
     (!grant_valid_q[0] || nonempty[grant_output_q[0]]) && (!grant_valid_q[1] || nonempty[grant_output_q[1]])
     && (!grant_valid_q[2] || nonempty[grant_output_q[2]]) && (!grant_valid_q[3] || nonempty[grant_output_q[3]]));
   grant_outputs_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    word_start |-> !(grant_valid_q[0] && grant_valid_q[1] && grant_output_q[0] == grant_output_q[1])
-                && !(grant_valid_q[0] && grant_valid_q[2] && grant_output_q[0] == grant_output_q[2])
-                && !(grant_valid_q[0] && grant_valid_q[3] && grant_output_q[0] == grant_output_q[3])
-                && !(grant_valid_q[1] && grant_valid_q[2] && grant_output_q[1] == grant_output_q[2])
-                && !(grant_valid_q[1] && grant_valid_q[3] && grant_output_q[1] == grant_output_q[3])
-                && !(grant_valid_q[2] && grant_valid_q[3] && grant_output_q[2] == grant_output_q[3]));
+    !(grant_valid_q[0] && grant_valid_q[1] && grant_output_q[0] == grant_output_q[1])
+    && !(grant_valid_q[0] && grant_valid_q[2] && grant_output_q[0] == grant_output_q[2])
+    && !(grant_valid_q[0] && grant_valid_q[3] && grant_output_q[0] == grant_output_q[3])
+    && !(grant_valid_q[1] && grant_valid_q[2] && grant_output_q[1] == grant_output_q[2])
+    && !(grant_valid_q[1] && grant_valid_q[3] && grant_output_q[1] == grant_output_q[3])
+    && !(grant_valid_q[2] && grant_valid_q[3] && grant_output_q[2] == grant_output_q[3]));
   // Prefetches never read a pointer that is written in the same cycle
   next_read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_valid && next_write |-> fetch_pointer != next_tail);
+    !(fetch_valid && next_write) || fetch_pointer != next_tail);
   no_grant_in_sweep: assert property (@(posedge clk) disable iff (!rst_n)
-    initializing_q |-> grant_valid_q == 4'd0);
+    !initializing_q || grant_valid_q == 4'd0);
 
 endmodule
