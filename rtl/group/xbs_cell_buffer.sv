@@ -4,7 +4,8 @@ module xbs_cell_buffer (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            read_valid,
-  input  logic [9:0]      read_pointer,
+  input  logic [1:0]      read_pair,
+  input  logic [7:0]      read_address,
   input  logic [1:0]      read_link,
   input  logic            write_valid,
   input  logic            write_bank,
@@ -25,11 +26,11 @@ module xbs_cell_buffer (
     logic [8:0] free;
     logic [7:0] address;
 
-    // Take the write address from the own bank group, so that only the read arrives late
+    // Take the write address from the own bank group, so that only the read address arrives late
     assign free         = free_index[p / 2];
-    assign read_hit[p]  = read_valid & (read_pointer[9:8] == p);
+    assign read_hit[p]  = read_valid & (read_pair == p);
     assign write_hit[p] = write_valid & (write_bank == 1'(p / 2)) & (free[8] == 1'(p % 2));
-    assign address      = read_hit[p] ? read_pointer[7:0] : free[7:0];
+    assign address      = read_hit[p] ? read_address : free[7:0];
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       xbs_sram_256x128 u_sram (
@@ -55,7 +56,7 @@ module xbs_cell_buffer (
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_pair_q    <= read_pointer[9:8];
+      read_pair_q    <= read_pair;
       read_data_link <= read_link;
     end
   end
@@ -64,6 +65,6 @@ module xbs_cell_buffer (
 
   // A read and a write must never meet in one bank group
   group_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_valid && write_valid) || read_pointer[9] != write_bank);
+    !(read_valid && write_valid) || read_pair[1] != write_bank);
 
 endmodule

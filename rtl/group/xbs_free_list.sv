@@ -17,7 +17,6 @@ module xbs_free_list #(
 
   logic [9:0]  write_pointer_q;
   logic [9:0]  read_pointer_q;
-  logic [9:0]  stored;
   logic        fetch;
   logic        fetch_pending_q;
   logic [1:0]  fetch_lane_q;
@@ -50,8 +49,7 @@ module xbs_free_list #(
 
   // Keep up to three free pointers queued. The fetch is decided before this cycle's
   // allocation is known, and with two entries back-to-back allocations would stall.
-  assign stored = write_pointer_q - read_pointer_q;
-  assign fetch  = ~initializing & (stored != 10'd0) & ({1'b0, queued_q} + {1'b0, fetch_pending_q} < 3'd3);
+  assign fetch = ~initializing & (write_pointer_q != read_pointer_q) & ({1'b0, queued_q} + {1'b0, fetch_pending_q} < 3'd3);
 
   xbs_rf_128x64 u_rf (
     .clk          (clk),
@@ -70,12 +68,21 @@ module xbs_free_list #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= 10'(GROUP_CELLS);
+    end
+    else if (release_valid) begin
+      write_pointer_q <= write_pointer_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_pointer_q  <= 10'd0;
       fetch_pending_q <= 1'b0;
     end
     else begin
-      write_pointer_q <= write_pointer_q + 10'(release_valid);
-      read_pointer_q  <= read_pointer_q + 10'(fetch);
+      if (fetch) begin
+        read_pointer_q <= read_pointer_q + 10'd1;
+      end
       fetch_pending_q <= fetch;
     end
   end
@@ -121,13 +128,28 @@ module xbs_free_list #(
   assign available  = queued_q != 2'd0;
   assign free_index = queue_q[0];
 
-  // Count free cells, queued ones included
+  // Count free cells, queued ones included. Both neighbours are formed bit by bit,
+  // because the allocation arrives late in the cycle.
+  logic [9:0] count_up;
+  logic [9:0] count_down;
+
+  assign count_up[0]   = ~free_count[0];
+  assign count_down[0] = ~free_count[0];
+
+  for (genvar b = 1; b < 10; b++) begin : g_bit
+    assign count_up[b]   = free_count[b] ^ (&free_count[b-1:0]);
+    assign count_down[b] = free_count[b] ^ ~(|free_count[b-1:0]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 10'(GROUP_CELLS);
     end
-    else begin
-      free_count <= free_count + 10'(release_valid) - 10'(allocate);
+    else if (release_valid && !allocate) begin
+      free_count <= count_up;
+    end
+    else if (allocate && !release_valid) begin
+      free_count <= count_down;
     end
   end
 

@@ -47,7 +47,8 @@ module xbs_group #(
   logic                write_bank;
   logic [1:0][8:0]     free_index;
   logic                read_valid;
-  logic [9:0]          read_pointer;
+  logic [1:0]          read_pair;
+  logic [7:0]          read_address;
   logic [1:0]          read_link;
   logic [3:0]          link_start;
   logic                read_data_valid;
@@ -102,7 +103,8 @@ module xbs_group #(
     .write_bank       (write_bank),
     .free_index       (free_index),
     .read_valid       (read_valid),
-    .read_pointer     (read_pointer),
+    .read_pair        (read_pair),
+    .read_address     (read_address),
     .read_link        (read_link),
     .link_start       (link_start),
     .voq_count        (voq_count),
@@ -113,7 +115,8 @@ module xbs_group #(
     .clk            (clk),
     .rst_n          (rst_n),
     .read_valid     (read_valid),
-    .read_pointer   (read_pointer),
+    .read_pair      (read_pair),
+    .read_address   (read_address),
     .read_link      (read_link),
     .write_valid    (write_done),
     .write_bank     (write_bank),

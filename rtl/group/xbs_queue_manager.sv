@@ -13,7 +13,8 @@ module xbs_queue_manager #(
   output logic              write_bank,
   output logic [1:0][8:0]   free_index,
   output logic              read_valid,
-  output logic [9:0]        read_pointer,
+  output logic [1:0]        read_pair,
+  output logic [7:0]        read_address,
   output logic [1:0]        read_link,
   output logic [3:0]        link_start,
   output logic [15:0][10:0] voq_count,
@@ -44,6 +45,15 @@ module xbs_queue_manager #(
   logic [15:0] nonempty;
   logic [15:0] multiple;
   logic [15:0] deep;
+
+  // Look up the pair of link 0's head while the grant is on its way in, so that the
+  // bank choice and the macro enables do not wait for the head select. The head of a
+  // granted queue never changes at the edge that registers the grant.
+  logic [1:0] head_pair_q;
+
+  always_ff @(posedge clk) begin
+    head_pair_q <= head_q[sc_grant[3:0]][9:8];
+  end
 
   // Decode queue levels
   for (genvar o = 0; o < 16; o++) begin : g_level
@@ -143,7 +153,8 @@ module xbs_queue_manager #(
   end
 
   assign read_valid   = grant_valid_q[0] | |(phase_q & granted_q[3:1]);
-  assign read_pointer = word_start ? head_link[0] : held_pointer;
+  assign read_pair    = grant_valid_q[0] ? head_pair_q : held_pointer[9:8];
+  assign read_address = grant_valid_q[0] ? head_link[0][7:0] : held_pointer[7:0];
   assign link_start   = phase_q[3] ? granted_q : 4'd0;
 
   // Prefetch next pointers on the same schedule
@@ -187,7 +198,7 @@ module xbs_queue_manager #(
   logic [1:0] available;
   logic [9:0] free_count [2];
 
-  assign write_bank    = read_valid ? ~read_pointer[9] : (free_count[1] > free_count[0]);
+  assign write_bank    = read_valid ? ~read_pair[1] : (free_count[1] > free_count[0]);
   assign write_done    = write_request & available[write_bank] & ~initializing_q;
 
   // Link the written cell one cycle after its write. The count rises at the edge that
@@ -227,12 +238,28 @@ module xbs_queue_manager #(
     assign none_left       = ~multiple[o] & (pop | ~nonempty[o]);
     assign second_arriving = capture_valid_q & (capture_voq_q == o);
 
+    // Form both neighbours of the count bit by bit, so that each bit waits for a
+    // short AND or OR of the bits below instead of a carry chain behind pop and append
+    logic [10:0] count_up;
+    logic [10:0] count_down;
+
+    assign count_up[0]   = ~count_q[o][0];
+    assign count_down[0] = ~count_q[o][0];
+
+    for (genvar b = 1; b < 11; b++) begin : g_bit
+      assign count_up[b]   = count_q[o][b] ^ (&count_q[o][b-1:0]);
+      assign count_down[b] = count_q[o][b] ^ ~(|count_q[o][b-1:0]);
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q[o] <= 11'd0;
       end
-      else begin
-        count_q[o] <= count_q[o] - 11'(pop) + 11'(append);
+      else if (pop && !append) begin
+        count_q[o] <= count_down;
+      end
+      else if (append && !pop) begin
+        count_q[o] <= count_up;
       end
     end
 
@@ -318,7 +345,7 @@ module xbs_queue_manager #(
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      release_pointer_q <= read_pointer;
+      release_pointer_q <= {read_pair, read_address};
     end
   end
 
@@ -357,5 +384,7 @@ module xbs_queue_manager #(
     !(fetch_valid && next_write) || fetch_pointer != next_tail);
   no_grant_in_sweep: assert property (@(posedge clk) disable iff (!rst_n)
     !initializing_q || grant_valid_q == 4'd0);
+  head_pair_early: assert property (@(posedge clk) disable iff (!rst_n)
+    !grant_valid_q[0] || head_pair_q == head_link[0][9:8]);
 
 endmodule
