@@ -49,7 +49,8 @@ module xbs_free_list #(
 
   // Keep up to three free pointers queued. The fetch is decided before this cycle's
   // allocation is known, and with two entries back-to-back allocations would stall.
-  assign fetch = ~initializing & (write_pointer_q != read_pointer_q) & ({1'b0, queued_q} + {1'b0, fetch_pending_q} < 3'd3);
+  assign fetch = ~initializing & (write_pointer_q != read_pointer_q)
+               & ({1'b0, queued_q} + {1'b0, fetch_pending_q} < 3'd3);
 
   xbs_rf_128x64 u_rf (
     .clk          (clk),

@@ -370,8 +370,10 @@ module xbs_queue_manager #(
   one_word_per_cell_time: assert property (@(posedge clk) disable iff (!rst_n)
     !word_start || phase_q == 3'd0);
   grant_only_queued: assert property (@(posedge clk) disable iff (!rst_n)
-    (!grant_valid_q[0] || nonempty[grant_output_q[0]]) && (!grant_valid_q[1] || nonempty[grant_output_q[1]])
-    && (!grant_valid_q[2] || nonempty[grant_output_q[2]]) && (!grant_valid_q[3] || nonempty[grant_output_q[3]]));
+    (!grant_valid_q[0] || nonempty[grant_output_q[0]])
+    && (!grant_valid_q[1] || nonempty[grant_output_q[1]])
+    && (!grant_valid_q[2] || nonempty[grant_output_q[2]])
+    && (!grant_valid_q[3] || nonempty[grant_output_q[3]]));
   grant_outputs_apart: assert property (@(posedge clk) disable iff (!rst_n)
     !(grant_valid_q[0] && grant_valid_q[1] && grant_output_q[0] == grant_output_q[1])
     && !(grant_valid_q[0] && grant_valid_q[2] && grant_output_q[0] == grant_output_q[2])
