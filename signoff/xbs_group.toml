@@ -14,8 +14,8 @@ sdc = ["constraints/xbs_group.sdc"]
 name = "shift"
 sdc = ["constraints/xbs_group_shift.sdc"]
 
-# Port budgets, derived from the plane's in the specification. A bar covers a
-# whole bus, so lk_row_in takes the budget of its own half, the lower one.
+# Port budgets, from the plane's and from the split of the spine's cycle. A
+# bar covers a whole bus, so lk_row_in takes the lower budget of its own half.
 [[timing.port]]
 name = "ig_*"
 input_ns = [0.0, 0.52]
