@@ -1,0 +1,1282 @@
+// Plane testbench
+
+`timescale 1ns / 1ps
+
+module xbs_plane_tb;
+
+  import xbs_ref_scheduler::*;
+
+  localparam int        CELLS = 1024;
+  localparam int        CELL_REGISTERS = 2;
+  localparam int        INIT_CYCLES = 128;
+  localparam int        SPILL_CYCLES = 100;
+  localparam bit [31:0] ID_VALUE = 32'h5842_5300;
+  localparam real       PCLK_NS = 10.0;
+  localparam real       APB_DRIVE_NS = 1.0;
+  localparam int        APB_TIMEOUT = 100;
+  localparam real       WATCHDOG_NS = 60000.0;
+
+  typedef enum int {ITEM_CELL, ITEM_STRAY, ITEM_SHORT} item_t;
+
+  // Clocks and resets
+  real  period_ns = 1.111;
+  real  drive_ns = 0.222;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // Plane ports
+  logic [15:0]   ig_valid = '0;
+  wire  [15:0]   ig_ready;
+  logic [15:0]   ig_first = '0;
+  logic [1023:0] ig_data = '0;
+  logic [63:0]   ig_dest = '0;
+  wire  [15:0]   eg_valid;
+  wire  [15:0]   eg_first;
+  wire  [1023:0] eg_data;
+  logic [15:0]   eg_credit = '0;
+  logic [575:0]  pt_in = '0;
+  wire  [575:0]  pt_out;
+  logic [11:0]   apb_paddr = '0;
+  logic          apb_psel = 1'b0;
+  logic          apb_penable = 1'b0;
+  logic          apb_pwrite = 1'b0;
+  logic [31:0]   apb_pwdata = '0;
+  wire  [31:0]   apb_prdata;
+  wire           apb_pready;
+  wire           apb_pslverr;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [19:0]   scan_in = '0;
+  wire  [19:0]   scan_out;
+
+  xbs_plane dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .ig_valid    (ig_valid),
+    .ig_ready    (ig_ready),
+    .ig_first    (ig_first),
+    .ig_data     (ig_data),
+    .ig_dest     (ig_dest),
+    .eg_valid    (eg_valid),
+    .eg_first    (eg_first),
+    .eg_data     (eg_data),
+    .eg_credit   (eg_credit),
+    .pt_in       (pt_in),
+    .pt_out      (pt_out),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run state
+  string          test_name = "";
+  longint         cycle = 0;
+  int             error_count = 0;
+  cell_flow_model flow;
+
+  // Ingress sources
+  cell_t       source_cell [16];
+  item_t       source_kind [16];
+  int          source_beats [16];
+  int          source_length [16];
+  bit          source_open [16];
+  bit          source_cut [16];
+  bit          source_after_short [16];
+  int          source_load [16];
+  int          source_budget [16];
+  int          source_fixed [16];
+  bit [15:0]   source_outputs [16];
+  int          source_list [16][$];
+  int          source_pause_after [16];
+  bit          source_paused [16];
+  bit          pause_release = 1'b0;
+  bit          sources_stopped = 1'b0;
+  int          hotspot_output = 0;
+  int          hotspot_percent = 0;
+  int          framing_percent = 0;
+  bit [15:0]   beat_taken = '0;
+
+  // Egress receivers
+  int          receiver_beats [16];
+  bit [255:0]  receiver_data [16];
+  longint      credit_due [16][$];
+  int          credit_delay_min [16];
+  int          credit_delay_max [16];
+  bit [15:0]   credit_hold = '0;
+  longint      cells_started = 0;
+  longint      last_delivery [4][16];
+  bit [3:0]    bank_marks [longint];
+
+  // APB transfer left running across a reset
+  bit [31:0]   flight_value = '0;
+  bit          flight_error = 1'b0;
+  int          flight_waits = 0;
+  bit          flight_aborted = 1'b0;
+  bit          flight_done = 1'b0;
+  bit [11:0]   unmapped_addresses [9] = '{12'h008, 12'h00C, 12'h010, 12'h01C, 12'h020, 12'h100, 12'h3FC, 12'h700, 12'hFFC};
+
+  // Reset and pass-through tracking
+  bit          core_in_reset = 1'b1;
+  longint      core_release_cycle = 0;
+  bit [575:0]  pt_sent [3];
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    drive_ns = 0.2 * period_ns;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  // Report a failure with the cycle, stop after twenty
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 20)
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    if (error_count == 20) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Sample at each rising edge, drive just after it
+  always begin
+    @(posedge clk);
+    cycle++;
+    observe();
+    #(drive_ns);
+    drive();
+  end
+
+  task automatic observe();
+    if (cycle > 3 && pt_out !== pt_sent[2])
+      fail("pt_out differs from pt_in of two cycles earlier");
+
+    if (!rst_n) begin
+      if (ig_ready != '0)
+        fail($sformatf("ig_ready %h high during core reset", ig_ready));
+      if (eg_valid != '0)
+        fail($sformatf("eg_valid %h high during core reset", eg_valid));
+      core_in_reset = 1'b1;
+      beat_taken = '0;
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+    end
+    if (ig_ready != '0 && cycle - core_release_cycle < INIT_CYCLES)
+      fail($sformatf("ig_ready %h high %0d cycles after the core reset, before the initialization ends", ig_ready, cycle - core_release_cycle));
+
+    observe_ingress();
+    observe_egress();
+  endtask
+
+  task automatic drive();
+    pt_sent[2] = pt_sent[1];
+    pt_sent[1] = pt_sent[0];
+    for (int i = 0; i < 18; i++)
+      pt_sent[0][32 * i +: 32] = $urandom();
+    pt_in = pt_sent[0];
+
+    drive_ingress();
+    drive_credits();
+  endtask
+
+  // Ingress
+
+  task automatic observe_ingress();
+    for (int p = 0; p < 16; p++) begin
+      beat_taken[p] = ig_valid[p] && ig_ready[p];
+      if (!beat_taken[p])
+        continue;
+      source_beats[p]++;
+      if (source_beats[p] == source_length[p]) begin
+        if (source_kind[p] == ITEM_CELL && !source_cut[p])
+          flow.accepted(source_cell[p]);
+        source_open[p] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic int pick_destination(int p);
+    int o;
+    if (source_fixed[p] >= 0)
+      return source_fixed[p];
+    if (hotspot_percent > 0 && $urandom_range(99) < hotspot_percent)
+      return hotspot_output;
+    do
+      o = $urandom_range(15);
+    while (!source_outputs[p][o]);
+    return o;
+  endfunction
+
+  // Open the next item of a port, a cell or in framing tests a stray beat or a cut-short cell
+  function automatic bit start_item(int p);
+    int destination;
+
+    if (source_list[p].size() == 0 && source_budget[p] == 0)
+      return 0;
+    source_open[p] = 1'b1;
+    source_beats[p] = 0;
+    source_cut[p] = 1'b0;
+    source_paused[p] = 1'b0;
+
+    if (framing_percent > 0 && !source_after_short[p] && $urandom_range(99) < framing_percent) begin
+      if ($urandom_range(1)) begin
+        source_kind[p] = ITEM_STRAY;
+        source_length[p] = 1;
+      end else begin
+        source_kind[p] = ITEM_SHORT;
+        source_length[p] = $urandom_range(3, 1);
+        source_cell[p] = flow.make_cell(p, $urandom_range(15));
+        source_after_short[p] = 1'b1;
+      end
+      return 1;
+    end
+
+    if (source_list[p].size() > 0) begin
+      destination = source_list[p].pop_front();
+    end else begin
+      if (source_budget[p] > 0)
+        source_budget[p]--;
+      destination = pick_destination(p);
+    end
+    source_kind[p] = ITEM_CELL;
+    source_length[p] = 4;
+    source_cell[p] = flow.make_cell(p, destination);
+    source_after_short[p] = 1'b0;
+    return 1;
+  endfunction
+
+  task automatic drive_ingress();
+    for (int p = 0; p < 16; p++) begin
+      int b;
+
+      // keep an offered beat on the port until it is taken
+      if (ig_valid[p] && !beat_taken[p])
+        continue;
+
+      ig_valid[p] = 1'b0;
+      ig_first[p] = $urandom_range(1);
+      ig_dest[4 * p +: 4] = 4'($urandom());
+      ig_data[64 * p +: 64] = {$urandom(), $urandom()};
+
+      if (!source_open[p] && !start_item(p))
+        continue;
+      if (source_kind[p] == ITEM_CELL && source_pause_after[p] > 0 && source_beats[p] == source_pause_after[p] && !pause_release) begin
+        source_paused[p] = 1'b1;
+        continue;
+      end
+      if (sources_stopped || $urandom_range(99) >= source_load[p])
+        continue;
+
+      b = source_beats[p];
+      ig_valid[p] = 1'b1;
+      if (source_kind[p] == ITEM_STRAY) begin
+        ig_first[p] = 1'b0;
+      end else begin
+        ig_first[p] = b == 0;
+        ig_data[64 * p +: 64] = source_cell[p].data[64 * b +: 64];
+        if (b == 0)
+          ig_dest[4 * p +: 4] = source_cell[p].destination;
+      end
+    end
+  endtask
+
+  // Egress receivers
+
+  task automatic observe_egress();
+    for (int o = 0; o < 16; o++) begin
+      bit [63:0] beat;
+      string     message;
+
+      if (!eg_valid[o]) begin
+        if (receiver_beats[o] != 0)
+          fail($sformatf("egress %0d: eg_valid low after %0d beats of a cell", o, receiver_beats[o]));
+        receiver_beats[o] = 0;
+        continue;
+      end
+
+      beat = eg_data[64 * o +: 64];
+      if (eg_first[o]) begin
+        if (receiver_beats[o] != 0)
+          fail($sformatf("egress %0d: eg_first on beat %0d of a cell", o, receiver_beats[o]));
+        message = flow.receiver_take(o);
+        if (message != "")
+          fail(message);
+        receiver_beats[o] = 1;
+        receiver_data[o] = '0;
+        receiver_data[o][63:0] = beat;
+        cells_started++;
+        if (beat[63:56] == TAG_MARK) begin
+          last_delivery[beat[55:54]][o] = cycle;
+          if (beat[55:52] == 0 && o < 4)
+            bank_marks[cycle] = bank_marks.exists(cycle) ? bank_marks[cycle] | 4'(1 << o) : 4'(1 << o);
+        end
+        continue;
+      end
+
+      if (receiver_beats[o] == 0) begin
+        fail($sformatf("egress %0d: beat without eg_first outside a cell", o));
+        continue;
+      end
+      receiver_data[o][64 * receiver_beats[o] +: 64] = beat;
+      receiver_beats[o]++;
+      if (receiver_beats[o] == 4) begin
+        message = flow.delivered(o, receiver_data[o]);
+        if (message != "")
+          fail(message);
+        credit_due[o].push_back(cycle + $urandom_range(credit_delay_max[o], credit_delay_min[o]));
+        receiver_beats[o] = 0;
+      end
+    end
+  endtask
+
+  task automatic drive_credits();
+    eg_credit = '0;
+    if (!rst_n)
+      return;
+    for (int o = 0; o < 16; o++) begin
+      if (!credit_hold[o] && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
+        eg_credit[o] = 1'b1;
+        void'(credit_due[o].pop_front());
+        flow.receiver_release(o);
+      end
+    end
+  endtask
+
+  // Cut open cells and empty the receivers and the expected flow on a core reset
+  always @(negedge rst_n) begin
+    for (int p = 0; p < 16; p++)
+      if (source_open[p] && source_beats[p] > 0)
+        source_cut[p] = 1'b1;
+    for (int o = 0; o < 16; o++) begin
+      credit_due[o].delete();
+      receiver_beats[o] = 0;
+    end
+    eg_credit = '0;
+    if (flow != null)
+      flow.flush();
+  end
+
+  // APB master
+
+  always @(negedge presetn) begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  end
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error, output int waits,
+                              output bit aborted, input bit at_once = 1'b0);
+    read_data = '0;
+    error = 1'b0;
+    waits = 0;
+    aborted = 1'b0;
+    if (!at_once) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+    end
+
+    // drive the setup phase
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    if (!presetn) begin
+      aborted = 1'b1;
+      return;
+    end
+
+    // wait out the access phase
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("APB 0x%03h: apb_pready is %b", address, apb_pready));
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB 0x%03h: no apb_pready after %0d cycles", address, waits));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown({apb_prdata, apb_pslverr}))
+      fail($sformatf("APB 0x%03h: unknown response %h %b", address, apb_prdata, apb_pslverr));
+    if (error && read_data != '0)
+      fail($sformatf("APB 0x%03h: apb_prdata %h with apb_pslverr", address, read_data));
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_expect(string what, bit write, bit [11:0] address, bit [31:0] data,
+                            bit [31:0] expected, bit expect_error, int max_waits, bit at_once = 1'b0);
+    bit [31:0] read_data;
+    bit        error;
+    int        waits;
+    bit        aborted;
+
+    apb_transfer(write, address, data, read_data, error, waits, aborted, at_once);
+    if (aborted) begin
+      fail($sformatf("%s: APB transfer aborted", what));
+      return;
+    end
+    if (error != expect_error)
+      fail($sformatf("%s at 0x%03h: apb_pslverr %0d, expected %0d", what, address, error, expect_error));
+    if (!write && read_data != expected)
+      fail($sformatf("%s at 0x%03h: read %h, expected %h", what, address, read_data, expected));
+    if (waits > max_waits)
+      fail($sformatf("%s at 0x%03h: %0d wait states, expected at most %0d", what, address, waits, max_waits));
+  endtask
+
+  task automatic start_flight(bit [11:0] address);
+    flight_done = 1'b0;
+    fork
+      begin
+        apb_transfer(1'b0, address, '0, flight_value, flight_error, flight_waits, flight_aborted);
+        flight_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  function automatic bit [11:0] count_lo(int i);
+    return 12'(12'h400 + 8 * i);
+  endfunction
+
+  // Count the 96 counter events since the last core reset
+  function automatic longint unsigned counter_lower(int i);
+    if (i < 64)
+      return flow.delivered_voq[i / 16][i % 16];
+    if (i < 80)
+      return flow.accepted_cells[i - 64];
+    return flow.delivered_output[i - 80];
+  endfunction
+
+  function automatic longint unsigned counter_upper(int i);
+    longint unsigned total;
+    if (i < 64) begin
+      total = flow.delivered_voq[i / 16][i % 16];
+      for (int q = 0; q < 4; q++)
+        total += flow.pending(4 * (i / 16) + q, i % 16);
+      return total;
+    end
+    if (i < 80)
+      return flow.accepted_cells[i - 64];
+    return flow.delivered_output[i - 80] + flow.pending_output(i - 80);
+  endfunction
+
+  // Read a total in traffic and check it against an earlier count and the present one
+  task automatic check_counter_bounds(int i, longint unsigned lower, string what);
+    bit [31:0] value;
+    bit [31:0] high;
+    bit        error;
+    int        waits;
+    bit        aborted;
+
+    apb_transfer(1'b0, count_lo(i), '0, value, error, waits, aborted);
+    if (aborted || error) begin
+      fail($sformatf("%s: COUNT_LO[%0d] read failed (aborted %0d, apb_pslverr %0d)", what, i, aborted, error));
+      return;
+    end
+    if (value < lower || value > counter_upper(i))
+      fail($sformatf("%s: COUNT_LO[%0d] read %0d, expected %0d to %0d", what, i, value, lower, counter_upper(i)));
+    apb_transfer(1'b0, count_lo(i) + 12'd4, '0, high, error, waits, aborted);
+    if (aborted || error || high != 0 || waits != 0)
+      fail($sformatf("%s: COUNT_HI[%0d] read %h (apb_pslverr %0d, %0d wait states), expected 0", what, i, high, error, waits));
+  endtask
+
+  // Read every total once events have stopped, against the bench's counts
+  task automatic check_all_counters(string what);
+    int mismatches;
+    mismatches = 0;
+    wait_cycles(2 * SPILL_CYCLES);
+    for (int i = 0; i < 96; i++) begin
+      bit [31:0] value;
+      bit        error;
+      int        waits;
+      bit        aborted;
+      apb_transfer(1'b0, count_lo(i), '0, value, error, waits, aborted);
+      if (aborted || error || value != counter_lower(i)) begin
+        mismatches++;
+        fail($sformatf("%s: COUNT_LO[%0d] read %0d (apb_pslverr %0d), expected %0d", what, i, value, error, counter_lower(i)));
+      end
+      if (i % 16 == 15)
+        apb_expect($sformatf("%s COUNT_HI[%0d]", what, i), 1'b0, count_lo(i) + 12'd4, '0, '0, 1'b0, 0);
+    end
+    note($sformatf("%s: 96 totals read, %0d differ from the bench's counts", what, mismatches));
+  endtask
+
+  // Waits, resets and traffic settings
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_pclk(int n);
+    repeat (n)
+      @(posedge pclk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (ig_ready !== '1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ig_ready %h not all high after %0d cycles", ig_ready, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Ready must rise once the 128-cycle initialization after the synchronizer ends
+  task automatic wait_initialization();
+    wait_ready(INIT_CYCLES + 16);
+    if (cycle - core_release_cycle > INIT_CYCLES + 8)
+      fail($sformatf("ig_ready rose %0d cycles after the core reset, initialization is %0d", cycle - core_release_cycle, INIT_CYCLES));
+    note($sformatf("ingress ready %0d cycles after the core reset", cycle - core_release_cycle));
+  endtask
+
+  task automatic set_receivers(int delay_min, int delay_max);
+    for (int o = 0; o < 16; o++) begin
+      credit_delay_min[o] = delay_min;
+      credit_delay_max[o] = delay_max;
+    end
+  endtask
+
+  task automatic set_sources(int first, int last, bit [15:0] outputs, int load, int budget);
+    for (int p = first; p <= last; p++) begin
+      source_outputs[p] = outputs;
+      source_fixed[p] = -1;
+      source_load[p] = load;
+      source_budget[p] = budget;
+    end
+  endtask
+
+  function automatic bit sources_idle();
+    for (int p = 0; p < 16; p++)
+      if (source_open[p] || source_list[p].size() > 0 || source_budget[p] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit lists_sent(int first, int last);
+    for (int p = first; p <= last; p++)
+      if (source_open[p] || source_list[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Stop the sources and wait until every accepted cell has left and every credit is back
+  task automatic drain(int limit);
+    int waited;
+    for (int p = 0; p < 16; p++) begin
+      source_budget[p] = 0;
+      source_pause_after[p] = 0;
+      if (source_load[p] == 0)
+        source_load[p] = 100;
+    end
+    framing_percent = 0;
+    credit_hold = '0;
+    pause_release = 1'b1;
+    sources_stopped = 1'b0;
+    waited = 0;
+    while (!sources_idle() || flow.pending_total() != 0 || receivers_busy()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        for (int s = 0; s < 16; s++)
+          for (int d = 0; d < 16; d++)
+            if (flow.pending(s, d) != 0)
+              fail($sformatf("cells lost: %0d from port %0d to output %0d never delivered", flow.pending(s, d), s, d));
+        if (!sources_idle())
+          fail("sources still busy at the end of the drain");
+        return;
+      end
+    end
+    note($sformatf("drained in %0d cycles, %0d cells delivered since the last core reset", waited, flow.delivered_total));
+  endtask
+
+  function automatic bit receivers_busy();
+    for (int o = 0; o < 16; o++)
+      if (receiver_beats[o] != 0 || credit_due[o].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic measure(int warm, int window, output real rate);
+    longint start;
+    wait_cycles(4 * warm);
+    start = cells_started;
+    wait_cycles(4 * window);
+    rate = real'(cells_started - start) / window;
+  endtask
+
+  // Assert both resets by a falling edge, so that the synchronizers clear at once
+  task automatic power_up();
+    #(0.1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(10);
+    #(0.37 * period_ns);
+    presetn = 1'b1;
+    #(0.1);
+    rst_n = 1'b1;
+    wait_initialization();
+  endtask
+
+  // Check that a held receiver got exactly its credits' worth of cells
+  function automatic void check_held(bit [15:0] outputs, string what);
+    for (int o = 0; o < 16; o++) begin
+      if (!outputs[o])
+        continue;
+      if (flow.receiver_held[o] != EG_CREDITS)
+        fail($sformatf("%s: output %0d received %0d cells against %0d credits, %0d more were waiting",
+                       what, o, flow.receiver_held[o], EG_CREDITS, flow.pending_output(o)));
+      else if (flow.pending_output(o) == 0)
+        fail($sformatf("%s: output %0d had no waiting cells, the credit check proves nothing", what, o));
+    end
+  endfunction
+
+  // Tests
+
+  task automatic test_permutation();
+    int  permutation [16];
+    real rate;
+
+    foreach (permutation[p])
+      permutation[p] = p;
+    permutation.shuffle();
+    set_receivers(0, 2);
+    for (int p = 0; p < 16; p++) begin
+      source_fixed[p] = permutation[p];
+      source_load[p] = 100;
+      source_budget[p] = -1;
+    end
+    begin
+      string text;
+      text = "";
+      foreach (permutation[p])
+        text = {text, $sformatf(" %0d", permutation[p])};
+      note($sformatf("outputs of ports 0 to 15:%s, every port at full load", text));
+    end
+
+    measure(150, 1000, rate);
+    $display("FIGURE permutation_cells_per_ct %0.3f", rate);
+    if (rate < 16.0)
+      fail($sformatf("permutation throughput %0.3f cells per cell time, below 16.0", rate));
+    drain(2000);
+  endtask
+
+  task automatic test_uniform_workload();
+    real rate;
+
+    set_receivers(0, 2);
+    set_sources(0, 15, 16'hFFFF, 100, -1);
+    note("uniform random destinations, every port at full load");
+
+    measure(250, 1500, rate);
+    $display("FIGURE uniform_cells_per_ct %0.3f", rate);
+    if (rate < 13.6)
+      fail($sformatf("uniform throughput %0.3f cells per cell time, below 13.6", rate));
+    drain(6000);
+  endtask
+
+  // R1: one group with all sixteen VOQs backlogged must fill its four links
+  task automatic test_one_group();
+    longint start;
+    real    rate;
+
+    set_receivers(0, 2);
+    credit_hold = '1;
+    for (int p = 0; p < 4; p++) begin
+      source_load[p] = 100;
+      for (int k = 0; k < 12; k++)
+        for (int o = 0; o < 16; o++)
+          source_list[p].push_back((o + 4 * p) % 16);
+    end
+    note("group 0 queues 48 cells for every output, receivers hold their credits");
+    while (!lists_sent(0, 3))
+      wait_cycles(16);
+    wait_cycles(100);
+    check_held('1, "one group, credits after power-up");
+
+    credit_hold = '0;
+    set_sources(0, 3, 16'hFFFF, 100, -1);
+    wait_cycles(4 * 10);
+    start = cells_started;
+    wait_cycles(4 * 200);
+    rate = real'(cells_started - start) / 200.0;
+    note($sformatf("group 0 alone delivers %0.3f cells per cell time", rate));
+    if (rate < 4.0)
+      fail($sformatf("group 0 with every VOQ backlogged delivered %0.3f cells per cell time, expected 4", rate));
+    drain(4000);
+  endtask
+
+  task automatic test_hotspot();
+    set_receivers(0, 4);
+    for (int o = 8; o < 12; o++)
+      credit_delay_max[o] = 100;
+    credit_delay_min[5] = 20;
+    credit_delay_max[5] = 60;
+    set_sources(0, 15, 16'hFFFF, 30, -1);
+    hotspot_output = 5;
+    hotspot_percent = 12;
+    note("output 5 takes 12% of the cells and frees space slowly, outputs 8 to 11 are slow");
+    wait_cycles(2000);
+
+    credit_hold[9] = 1'b1;
+    credit_hold[14] = 1'b1;
+    note("receivers of outputs 9 and 14 stop returning credits");
+    wait_cycles(1500);
+    check_held(16'h4200, "credit stall");
+    credit_hold = '0;
+    wait_cycles(2000);
+    drain(12000);
+  endtask
+
+  task automatic test_buffer_full();
+    longint          delivered_before;
+    longint unsigned accepted;
+    int              low_cycles;
+    int              waited;
+
+    set_receivers(0, 2);
+    credit_hold[1:0] = 2'b11;
+    set_sources(0, 3, 16'h0003, 100, -1);
+    set_sources(4, 7, 16'hFFFC, 50, -1);
+    note("group 0 sends only to outputs 0 and 1, whose receivers hold their credits");
+
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 64) begin
+      wait_cycles(1);
+      waited++;
+      low_cycles = ig_ready[3:0] == 4'b0000 ? low_cycles + 1 : 0;
+      if (waited > 5000) begin
+        fail("group 0 never pushed back with its buffer full");
+        break;
+      end
+    end
+    note($sformatf("group 0 pushes back after %0d cycles", waited));
+
+    delivered_before = 0;
+    for (int o = 2; o < 16; o++)
+      for (int p = 4; p < 8; p++)
+        delivered_before += flow.delivered_pair[p][o];
+    wait_cycles(400);
+    if (ig_ready[3:0] != 4'b0000)
+      fail($sformatf("group 0 ig_ready %b rose with its buffer still full", ig_ready[3:0]));
+    begin
+      longint delivered_after;
+      delivered_after = 0;
+      for (int o = 2; o < 16; o++)
+        for (int p = 4; p < 8; p++)
+          delivered_after += flow.delivered_pair[p][o];
+      if (delivered_after - delivered_before < 100)
+        fail($sformatf("group 1 delivered only %0d cells in 400 cycles while group 0 was full", delivered_after - delivered_before));
+    end
+    check_held(16'h0003, "buffer full");
+
+    accepted = 0;
+    for (int p = 0; p < 4; p++)
+      accepted += flow.accepted_cells[p];
+    note($sformatf("group 0 accepted %0d cells", accepted));
+    if (accepted != CELLS + 2 * EG_CREDITS + 4 * CELL_REGISTERS)
+      fail($sformatf("group 0 accepted %0d cells before pushing back, expected %0d (buffer, two receivers, cell registers)",
+                     accepted, CELLS + 2 * EG_CREDITS + 4 * CELL_REGISTERS));
+
+    credit_hold = '0;
+    wait_cycles(200);
+    if (ig_ready[3:0] == 4'b0000)
+      fail("group 0 ig_ready stays low after the credits came back");
+    drain(6000);
+  endtask
+
+  // R10: four VOQ heads of one bank group granted in consecutive cell times
+  task automatic test_bank_groups();
+    int best;
+    int run;
+    longint previous;
+
+    set_receivers(0, 0);
+    credit_hold[3:0] = 4'b1111;
+    source_load[4] = 100;
+    for (int k = 0; k < 8; k++)
+      for (int o = 0; o < 4; o++)
+        source_list[4].push_back(o);
+    note("port 4 uses up the credits of outputs 0 to 3");
+    while (!lists_sent(4, 4) || flow.pending_output(0) + flow.pending_output(1) + flow.pending_output(2) + flow.pending_output(3) != 0)
+      wait_cycles(8);
+    for (int o = 0; o < 4; o++)
+      if (flow.receiver_held[o] != EG_CREDITS)
+        fail($sformatf("output %0d holds %0d cells, expected %0d", o, flow.receiver_held[o], EG_CREDITS));
+
+    // Without reads, writes alternate between bank groups A and B starting
+    // with A, so the cells of these four VOQs share a bank group at every depth.
+    source_load[0] = 100;
+    for (int k = 0; k < 4; k++)
+      for (int o = 0; o < 4; o++) begin
+        source_list[0].push_back(o);
+        source_list[0].push_back(o);
+      end
+    note("port 0 queues 8 cells for each of outputs 0 to 3 with no grant possible");
+    while (!lists_sent(0, 0))
+      wait_cycles(8);
+    wait_cycles(40);
+    bank_marks.delete();
+    credit_hold = '0;
+    note("credits return, the four VOQs are granted together");
+    drain(2000);
+
+    best = 0;
+    run = 0;
+    previous = -100;
+    foreach (bank_marks[c]) begin
+      if (bank_marks[c] != 4'b1111)
+        continue;
+      run = c == previous + 4 ? run + 1 : 1;
+      previous = c;
+      if (run > best)
+        best = run;
+    end
+    note($sformatf("outputs 0 to 3 took a cell from port 0 together in %0d consecutive cell times", best));
+    if (best < 4)
+      fail($sformatf("the four VOQs were granted together in at most %0d consecutive cell times, the case needs 4", best));
+  endtask
+
+  task automatic test_apb_counters();
+    set_receivers(0, 20);
+
+    // check the pclk registers and unmapped addresses
+    apb_expect("ID", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
+    apb_expect("ID with paddr[1:0] set", 1'b0, 12'h003, '0, ID_VALUE, 1'b0, 0);
+    apb_expect("STATUS", 1'b0, 12'h004, '0, 32'h1, 1'b0, 0);
+    apb_expect("write to ID", 1'b1, 12'h000, 32'hFFFF_FFFF, '0, 1'b0, 0);
+    apb_expect("write to STATUS", 1'b1, 12'h004, 32'h0, '0, 1'b0, 0);
+    apb_expect("ID after the write", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
+    apb_expect("STATUS after the write", 1'b0, 12'h004, '0, 32'h1, 1'b0, 0);
+    foreach (unmapped_addresses[k]) begin
+      apb_expect("unmapped read", 1'b0, unmapped_addresses[k], '0, '0, 1'b1, 0);
+      apb_expect("unmapped write", 1'b1, unmapped_addresses[k], 32'h1234_5678, '0, 1'b1, 0);
+    end
+    note("ID, STATUS and unmapped addresses answer as specified");
+
+    // check that the totals start at zero
+    for (int i = 0; i < 96; i += 5)
+      apb_expect($sformatf("COUNT_LO[%0d] after power-up", i), 1'b0, count_lo(i), '0, '0, 1'b0, APB_TIMEOUT);
+    apb_expect("COUNT_HI after power-up", 1'b0, count_lo(95) + 12'd4, '0, '0, 1'b0, 0);
+    apb_expect("write to COUNT_LO", 1'b1, count_lo(7), 32'hFFFF_FFFF, '0, 1'b0, 0);
+    apb_expect("write to COUNT_HI", 1'b1, count_lo(7) + 12'd4, 32'hFFFF_FFFF, '0, 1'b0, 0);
+
+    // read totals in traffic
+    set_sources(0, 15, 16'hFFFF, 80, -1);
+    note("uniform traffic at 80% load with totals read in flight");
+    wait_cycles(1000);
+    for (int k = 0; k < 12; k++) begin
+      int              i;
+      longint unsigned lower;
+      i = (37 * k + 5) % 96;
+      lower = counter_lower(i);
+      wait_cycles(2 * SPILL_CYCLES);
+      check_counter_bounds(i, lower, "in traffic");
+    end
+    drain(4000);
+    check_all_counters("after traffic");
+  endtask
+
+  // R4 and R5: core reset alone with every port in mid-cell
+  task automatic test_core_reset();
+    set_receivers(0, 30);
+    set_sources(0, 15, 16'hFFFF, 90, -1);
+    note("uniform traffic at 90% load");
+    wait_cycles(1500);
+
+    // line every port up in mid-cell, holding after one, two or three beats
+    for (int p = 0; p < 16; p++)
+      source_pause_after[p] = 1 + p % 3;
+    pause_release = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while (!all_paused()) begin
+        wait_cycles(1);
+        if (++waited > 3000) begin
+          fail("ports never all reached mid-cell");
+          break;
+        end
+      end
+    end
+    note("every port holds in mid-cell, egress traffic in flight");
+
+    // Assert the reset just after the setup phase of a COUNT_LO read is
+    // sampled, so that the request cannot have been served on clk before it.
+    start_flight(count_lo(80));
+    wait (apb_psel === 1'b1);
+    @(posedge pclk);
+    @(posedge clk);
+    pause_release = 1'b1;
+    #(0.5 * period_ns);
+    rst_n = 1'b0;
+    #(0.05);
+    if (ig_ready !== '0)
+      fail($sformatf("ig_ready %h did not fall with the core reset", ig_ready));
+    if (eg_valid !== '0)
+      fail($sformatf("eg_valid %h did not fall with the core reset", eg_valid));
+    note("core reset asserted with the upstream still sending");
+
+    wait (flight_done);
+    if (flight_aborted || !flight_error || flight_value != 0)
+      fail($sformatf("COUNT_LO read during the core reset: aborted %0d apb_pslverr %0d data %h, expected an error",
+                     flight_aborted, flight_error, flight_value));
+
+    wait_pclk(3);
+    apb_expect("STATUS in core reset", 1'b0, 12'h004, '0, '0, 1'b0, 0);
+    apb_expect("COUNT_LO in core reset", 1'b0, count_lo(3), '0, '0, 1'b1, 0);
+    apb_expect("ID in core reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
+    wait_cycles(20);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    apb_expect("COUNT_LO in initialization", 1'b0, count_lo(64), '0, '0, 1'b1, 0);
+    apb_expect("STATUS in initialization", 1'b0, 12'h004, '0, '0, 1'b0, 0);
+    wait_initialization();
+    wait_core_ready();
+
+    // check that every held receiver gets exactly its eight cells
+    set_sources(0, 15, 16'hFFFF, 30, -1);
+    credit_hold = '1;
+    note("receivers hold their credits after the reset");
+    wait_cycles(1200);
+    check_held('1, "credits after the core reset");
+    credit_hold = '0;
+    wait_cycles(500);
+    drain(4000);
+    check_all_counters("after the core reset");
+  endtask
+
+  function automatic bit all_paused();
+    for (int p = 0; p < 16; p++)
+      if (!source_paused[p] || ig_valid[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_core_ready();
+    bit [31:0] status;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    for (int k = 0; k < 40; k++) begin
+      apb_transfer(1'b0, 12'h004, '0, status, error, waits, aborted);
+      if (!aborted && !error && status == 32'h1)
+        return;
+    end
+    fail($sformatf("STATUS.CORE_READY never set, STATUS %h", status));
+  endtask
+
+  // APB reset alone in mid-transfer, traffic running
+  task automatic test_apb_reset();
+    longint unsigned lower_voq;
+    longint unsigned lower_output;
+
+    set_receivers(0, 20);
+    set_sources(0, 15, 16'hFFFF, 80, -1);
+    note("uniform traffic at 80% load");
+    wait_cycles(1000);
+    lower_voq = counter_lower(16 + 3);
+    lower_output = counter_lower(80 + 3);
+    wait_cycles(2 * SPILL_CYCLES);
+    check_counter_bounds(80 + 3, lower_output, "before the APB reset");
+
+    // reset the APB side in the access phase of a read crossing to clk
+    start_flight(count_lo(80 + 3));
+    wait (apb_penable === 1'b1);
+    #(2.0);
+    presetn = 1'b0;
+    note("APB reset asserted during a COUNT_LO read");
+    wait (flight_done);
+    if (!flight_aborted)
+      fail("the COUNT_LO read was not aborted by the APB reset");
+    wait_pclk(4);
+    #(2.0);
+    presetn = 1'b1;
+
+    // read another total at once, which must not take the aborted read's acknowledge
+    check_counter_bounds(16 + 3, lower_voq, "first read after the APB reset");
+    apb_expect("ID after the APB reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
+    apb_expect("STATUS after the APB reset", 1'b0, 12'h004, '0, 32'h1, 1'b0, 0);
+    wait_cycles(2000);
+    drain(4000);
+    check_all_counters("after the APB reset");
+  endtask
+
+  // An access on every interface in the first cycle after each reset ends
+  task automatic test_reset_first_cycle();
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    bit        aborted;
+
+    set_receivers(0, 0);
+    set_sources(0, 15, 16'hFFFF, 60, -1);
+    wait_cycles(800);
+    drain(2000);
+
+    // hold beats on every port through a core reset and start an APB access in its first pclk cycle
+    @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b0;
+    note("core reset asserted with the plane idle");
+    for (int p = 0; p < 16; p++) begin
+      source_list[p].push_back(15 - p);
+      source_load[p] = 100;
+    end
+    wait_pclk(4);
+    #(APB_DRIVE_NS);
+    rst_n = 1'b1;
+    apb_transfer(1'b0, count_lo(64), '0, value, error, waits, aborted, 1'b1);
+    if (aborted || !error || value != 0 || waits != 0)
+      fail($sformatf("COUNT_LO read in the first cycle after the core reset: apb_pslverr %0d data %h, %0d wait states, expected an error at once",
+                     error, value, waits));
+    if (ig_valid !== '1 || ig_first !== '1)
+      fail($sformatf("beat 0 not waiting on every port during the initialization: ig_valid %h ig_first %h", ig_valid, ig_first));
+    wait_initialization();
+    wait_core_ready();
+    drain(1000);
+    wait_cycles(2 * SPILL_CYCLES);
+    apb_expect("COUNT_LO[64] once ready", 1'b0, count_lo(64), '0, 32'h1, 1'b0, APB_TIMEOUT);
+
+    // check credits returned in the cycle after each cell
+    credit_hold = '1;
+    for (int p = 0; p < 16; p++)
+      for (int k = 0; k < 10; k++)
+        source_list[p].push_back(p);
+    while (!lists_sent(0, 15))
+      wait_cycles(8);
+    wait_cycles(60);
+    check_held('1, "credits after the core reset");
+    drain(2000);
+
+    // offer beats, credits and an APB access in the first cycle after an APB reset
+    set_sources(0, 15, 16'hFFFF, 60, -1);
+    wait_cycles(400);
+    credit_hold = '1;
+    wait_cycles(200);
+    sources_stopped = 1'b1;
+    wait_cycles(60);
+    @(posedge pclk);
+    #(2.0);
+    presetn = 1'b0;
+    note("APB reset asserted, credits and beats held back");
+    wait_pclk(3);
+    @(posedge clk);
+    credit_hold = '0;
+    sources_stopped = 1'b0;
+    for (int p = 0; p < 16; p++)
+      source_load[p] = 100;
+    #(0.3 * period_ns);
+    presetn = 1'b1;
+    apb_expect("ID in the first cycle after the APB reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 3, 1'b1);
+    apb_expect("COUNT_HI after the APB reset", 1'b0, count_lo(0) + 12'd4, '0, '0, 1'b0, 0);
+    apb_expect("STATUS after the APB reset", 1'b0, 12'h004, '0, 32'h1, 1'b0, 0);
+    wait_cycles(200);
+
+    // check the credits again
+    credit_hold = '1;
+    set_sources(0, 15, 16'hFFFF, 30, -1);
+    wait_cycles(1000);
+    check_held('1, "credits after the APB reset");
+    drain(3000);
+    check_all_counters("after both resets");
+  endtask
+
+  // R11: no backlogged queue of the pattern waits 16 cell times
+  task automatic test_fairness();
+    int     queue_group [6] = '{0, 1, 1, 2, 3, 3};
+    int     queue_output [6] = '{4, 3, 12, 12, 12, 13};
+    int     worst [6];
+    longint window_start;
+    longint window_end;
+    bit     backlogged;
+
+    set_receivers(0, 2);
+    for (int p = 0; p < 16; p++)
+      source_load[p] = 100;
+    // feed queues served about once a cell time from two ports and the contenders of output 12 from one
+    for (int k = 0; k < 650; k++) begin
+      source_list[0].push_back(4);
+      source_list[1].push_back(4);
+      source_list[4].push_back(3);
+      source_list[5].push_back(3);
+      source_list[14].push_back(13);
+      source_list[15].push_back(13);
+    end
+    for (int k = 0; k < 450; k++) begin
+      source_list[6].push_back(12);
+      source_list[8].push_back(12);
+      source_list[12].push_back(12);
+    end
+    note("backlogged pattern (0,4) (1,3) (1,12) (2,12) (3,12) (3,13)");
+
+    wait_cycles(4 * 100);
+    foreach (worst[q])
+      worst[q] = 0;
+    for (int q = 0; q < 6; q++)
+      last_delivery[queue_group[q]][queue_output[q]] = cycle;
+    window_start = cycle;
+    backlogged = 1'b1;
+    while (backlogged && cycle - window_start < 4 * 1200) begin
+      wait_cycles(1);
+      for (int q = 0; q < 6; q++) begin
+        int g;
+        int o;
+        int waiting;
+        longint gap;
+        g = queue_group[q];
+        o = queue_output[q];
+        waiting = 0;
+        for (int p = 4 * g; p < 4 * g + 4; p++)
+          waiting += flow.pending(p, o);
+        if (waiting == 0)
+          backlogged = 1'b0;
+        gap = (cycle - last_delivery[g][o]) / 4;
+        if (gap > worst[q])
+          worst[q] = int'(gap);
+        if (gap > 16 && waiting > 0) begin
+          fail($sformatf("queue (%0d,%0d) went %0d cell times without a delivered cell, %0d cells waiting", g, o, gap, waiting));
+          last_delivery[g][o] = cycle;
+        end
+      end
+    end
+    window_end = cycle;
+    note($sformatf("watched %0d cell times, longest waits %0d %0d %0d %0d %0d %0d cell times",
+                   (window_end - window_start) / 4, worst[0], worst[1], worst[2], worst[3], worst[4], worst[5]));
+    if (window_end - window_start < 4 * 800)
+      fail($sformatf("the pattern stayed backlogged only %0d cell times", (window_end - window_start) / 4));
+    drain(8000);
+  endtask
+
+  // Stray beats and cut-short cells between whole ones
+  task automatic test_framing();
+    set_receivers(0, 10);
+    set_sources(0, 15, 16'hFFFF, 70, -1);
+    framing_percent = 15;
+    note("uniform traffic with stray beats and cut-short cells");
+    wait_cycles(3000);
+    drain(4000);
+    wait_cycles(2 * SPILL_CYCLES);
+    for (int p = 0; p < 16; p++)
+      apb_expect($sformatf("COUNT_LO[%0d], whole cells of port %0d", 64 + p, p), 1'b0, count_lo(64 + p), '0,
+                 32'(flow.accepted_cells[p]), 1'b0, APB_TIMEOUT);
+    note("ingress totals count whole cells only");
+  endtask
+
+  initial begin
+    int seed;
+
+    flow = new();
+    for (int p = 0; p < 16; p++) begin
+      source_beats[p] = 0;
+      source_length[p] = 4;
+      source_open[p] = 1'b0;
+      source_cut[p] = 1'b0;
+      source_after_short[p] = 1'b0;
+      source_kind[p] = ITEM_CELL;
+      source_load[p] = 100;
+      source_budget[p] = 0;
+      source_fixed[p] = -1;
+      source_outputs[p] = 16'hFFFF;
+      source_pause_after[p] = 0;
+      source_paused[p] = 1'b0;
+      source_list[p].delete();
+      receiver_beats[p] = 0;
+      receiver_data[p] = '0;
+      credit_due[p].delete();
+      credit_delay_min[p] = 0;
+      credit_delay_max[p] = 2;
+      for (int g = 0; g < 4; g++)
+        last_delivery[g][p] = 0;
+    end
+    foreach (pt_sent[i])
+      pt_sent[i] = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "permutation";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("plane testbench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      begin
+        #(WATCHDOG_NS);
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "permutation":          test_permutation();
+      "workload":             test_uniform_workload();
+      "one_group":            test_one_group();
+      "hotspot":              test_hotspot();
+      "buffer_full":          test_buffer_full();
+      "bank_heads":           test_bank_groups();
+      "apb_counters":         test_apb_counters();
+      "core_reset":           test_core_reset();
+      "apb_reset":            test_apb_reset();
+      "first_cycle":          test_reset_first_cycle();
+      "fairness":             test_fairness();
+      "framing":              test_framing();
+      default:                fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (error_count != 0)
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
