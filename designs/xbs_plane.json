@@ -49,7 +49,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=first_cycle",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=framing"
     ]
   },
   "spec": "doc/spec.rst",
