@@ -129,7 +129,6 @@ module xbs_plane_tb;
   bit [11:0]   unmapped_addresses [9] = '{12'h008, 12'h00C, 12'h010, 12'h01C, 12'h020, 12'h100, 12'h3FC, 12'h700, 12'hFFC};
 
   // Reset and pass-through tracking
-  bit          core_in_reset = 1'b1;
   longint      core_release_cycle = 0;
   bit [575:0]  pt_sent [3];
 
@@ -182,13 +181,8 @@ module xbs_plane_tb;
         fail($sformatf("ig_ready %h high during core reset", ig_ready));
       if (eg_valid != '0)
         fail($sformatf("eg_valid %h high during core reset", eg_valid));
-      core_in_reset = 1'b1;
       beat_taken = '0;
       return;
-    end
-    if (core_in_reset) begin
-      core_in_reset = 1'b0;
-      core_release_cycle = cycle;
     end
     if (ig_ready != '0 && cycle - core_release_cycle < INIT_CYCLES)
       fail($sformatf("ig_ready %h high %0d cycles after the core reset, before the initialization ends", ig_ready, cycle - core_release_cycle));
@@ -384,6 +378,11 @@ module xbs_plane_tb;
     if (flow != null)
       flow.flush();
   end
+
+  // Count the initialization from the first edge after the release, which
+  // also catches a reset pulse that falls between two edges.
+  always @(posedge rst_n)
+    core_release_cycle = cycle + 1;
 
   // APB master
 
@@ -992,6 +991,38 @@ module xbs_plane_tb;
     wait_cycles(500);
     drain(4000);
     check_all_counters("after the core reset");
+
+    // reset again at random moments, first by a pulse shorter than a cycle, then once during the initialization
+    set_receivers(0, 30);
+    set_sources(0, 15, 16'hFFFF, 80, -1);
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles($urandom_range(800, 300));
+      @(posedge clk);
+      #(k == 0 ? 0.1 * period_ns : 0.1 * $urandom_range(9, 1) * period_ns);
+      rst_n = 1'b0;
+      #(0.05);
+      if (ig_ready !== '0 || eg_valid !== '0)
+        fail($sformatf("ig_ready %h eg_valid %h did not fall with the core reset", ig_ready, eg_valid));
+      if (k == 0) begin
+        #(0.4 * period_ns);
+        note("core reset pulse shorter than a cycle");
+      end else begin
+        wait_cycles($urandom_range(6, 1));
+        #(0.3 * period_ns);
+      end
+      rst_n = 1'b1;
+      if (k == 1) begin
+        wait_cycles(40);
+        rst_n = 1'b0;
+        wait_cycles(3);
+        rst_n = 1'b1;
+        note("core reset asserted again during the initialization");
+      end
+      wait_initialization();
+    end
+    wait_cycles(500);
+    drain(4000);
+    check_all_counters("after three more core resets");
   endtask
 
   function automatic bit all_paused();
@@ -1023,26 +1054,33 @@ module xbs_plane_tb;
     set_sources(0, 15, 16'hFFFF, 80, -1);
     note("uniform traffic at 80% load");
     wait_cycles(1000);
-    lower_voq = counter_lower(16 + 3);
     lower_output = counter_lower(80 + 3);
     wait_cycles(2 * SPILL_CYCLES);
     check_counter_bounds(80 + 3, lower_output, "before the APB reset");
 
-    // reset the APB side in the access phase of a read crossing to clk
-    start_flight(count_lo(80 + 3));
-    wait (apb_penable === 1'b1);
-    #(2.0);
-    presetn = 1'b0;
-    note("APB reset asserted during a COUNT_LO read");
-    wait (flight_done);
-    if (!flight_aborted)
-      fail("the COUNT_LO read was not aborted by the APB reset");
-    wait_pclk(4);
-    #(2.0);
-    presetn = 1'b1;
+    // reset the APB side 0, 1 and 2 cycles into the access phase of a read crossing to clk
+    for (int k = 0; k < 3; k++) begin
+      lower_voq = counter_lower(16 * k + 3);
+      wait_cycles(2 * SPILL_CYCLES);
+      start_flight(count_lo(80 + k));
+      wait (apb_penable === 1'b1);
+      wait_pclk(k);
+      #(2.0);
+      presetn = 1'b0;
+      wait (flight_done);
+      if (flight_aborted)
+        note($sformatf("APB reset %0d cycles into the access phase aborted the read", k));
+      else
+        note($sformatf("APB reset %0d cycles into the access phase came after the read", k));
+      if (k == 0 && !flight_aborted)
+        fail("the COUNT_LO read was not aborted by the APB reset");
+      wait_pclk(4);
+      #(2.0);
+      presetn = 1'b1;
 
-    // read another total at once, which must not take the aborted read's acknowledge
-    check_counter_bounds(16 + 3, lower_voq, "first read after the APB reset");
+      // read another total at once, which must not take the aborted read's acknowledge
+      check_counter_bounds(16 * k + 3, lower_voq, "first read after the APB reset");
+    end
     apb_expect("ID after the APB reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
     apb_expect("STATUS after the APB reset", 1'b0, 12'h004, '0, 32'h1, 1'b0, 0);
     wait_cycles(2000);
