@@ -116,6 +116,7 @@ module xbs_plane_tb;
   int          credit_delay_min [16];
   int          credit_delay_max [16];
   bit [15:0]   credit_hold = '0;
+  bit          reset_credit_noise = 1'b0;
   longint      cells_started = 0;
   longint      last_delivery [4][16];
   bit [3:0]    bank_marks [longint];
@@ -354,8 +355,11 @@ module xbs_plane_tb;
 
   task automatic drive_credits();
     eg_credit = '0;
-    if (!rst_n)
+    if (!rst_n) begin
+      if (reset_credit_noise)
+        eg_credit = 16'($urandom());
       return;
+    end
     for (int o = 0; o < 16; o++) begin
       if (!credit_hold[o] && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
         eg_credit[o] = 1'b1;
@@ -917,7 +921,7 @@ module xbs_plane_tb;
       longint unsigned lower;
       i = (37 * k + 5) % 96;
       lower = counter_lower(i);
-      wait_cycles(2 * SPILL_CYCLES);
+      wait_cycles(SPILL_CYCLES + 8);
       check_counter_bounds(i, lower, "in traffic");
     end
     drain(4000);
@@ -969,11 +973,15 @@ module xbs_plane_tb;
       fail($sformatf("COUNT_LO read during the core reset: aborted %0d apb_pslverr %0d data %h, expected an error",
                      flight_aborted, flight_error, flight_value));
 
+    // pulse eg_credit at random while in reset, which the plane must ignore
+    reset_credit_noise = 1'b1;
     wait_pclk(3);
     apb_expect("STATUS in core reset", 1'b0, 12'h004, '0, '0, 1'b0, 0);
     apb_expect("COUNT_LO in core reset", 1'b0, count_lo(3), '0, '0, 1'b1, 0);
     apb_expect("ID in core reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
-    wait_cycles(20);
+    wait_cycles(19);
+    reset_credit_noise = 1'b0;
+    wait_cycles(1);
     #(0.3 * period_ns);
     rst_n = 1'b1;
     apb_expect("COUNT_LO in initialization", 1'b0, count_lo(64), '0, '0, 1'b1, 0);
