@@ -10,6 +10,13 @@ module xbs_scheduler_tb;
   localparam real DRIVE_NS = 0.4;
   localparam int  CELL_TIMES_PER_PHASE = 1500;
 
+  localparam int EXAMPLE_GROUP0 [1] = '{10};
+  localparam int EXAMPLE_GROUP1 [3] = '{0, 7, 8};
+  localparam int EXAMPLE_GROUP2 [7] = '{0, 3, 6, 8, 10, 12, 15};
+  localparam int EXAMPLE_GROUP3 [3] = '{0, 2, 15};
+  localparam int EXAMPLE_GRANTS [9][3] = '{'{0, 1, 10}, '{1, 2, 8}, '{1, 3, 7}, '{2, 0, 6}, '{2, 1, 3},
+                                          '{2, 2, 12}, '{3, 0, 2}, '{3, 2, 0}, '{3, 3, 15}};
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [63:0] sc_req_valid = '0;
@@ -91,35 +98,46 @@ module xbs_scheduler_tb;
     return text == "" ? " none" : text;
   endfunction
 
-  // Check the model alone against the worked example of the specification
+  // Requests and grants of the worked example in the specification (cell time 3)
+  function automatic bit [63:0] example_requests();
+    bit [63:0] word;
+    word = '0;
+    foreach (EXAMPLE_GROUP0[k])
+      word[EXAMPLE_GROUP0[k]] = 1'b1;
+    foreach (EXAMPLE_GROUP1[k])
+      word[16 + EXAMPLE_GROUP1[k]] = 1'b1;
+    foreach (EXAMPLE_GROUP2[k])
+      word[32 + EXAMPLE_GROUP2[k]] = 1'b1;
+    foreach (EXAMPLE_GROUP3[k])
+      word[48 + EXAMPLE_GROUP3[k]] = 1'b1;
+    return word;
+  endfunction
+
+  // Set fields as {group, link, output}
+  function automatic bit [79:0] example_grant();
+    bit [79:0] word;
+    word = '0;
+    foreach (EXAMPLE_GRANTS[k])
+      word[5 * (4 * EXAMPLE_GRANTS[k][0] + EXAMPLE_GRANTS[k][1]) +: 5] = {1'b1, 4'(EXAMPLE_GRANTS[k][2])};
+    return word;
+  endfunction
+
+  // Check the model alone against the worked example
   function automatic void check_worked_example();
     scheduler_model example;
+    bit [63:0]      requests;
     bit [79:0]      expected;
     bit [79:0]      seen;
-    int             requested [4][$];
 
     example = new();
-    requested[0] = '{10};
-    requested[1] = '{0, 7, 8};
-    requested[2] = '{0, 3, 6, 8, 10, 12, 15};
-    requested[3] = '{0, 2, 15};
+    requests = example_requests();
     example.cell_time = 3;
-    foreach (requested[g])
-      foreach (requested[g][k])
-        example.request[g][requested[g][k]] = 1;
+    for (int i = 0; i < 64; i++)
+      example.request[i / 16][i % 16] = requests[i];
     for (int r = 0; r < 4; r++)
       example.run_round(r);
 
-    expected = '0;
-    expected[5 * 1 +: 5] = {1'b1, 4'd10};
-    expected[5 * 6 +: 5] = {1'b1, 4'd8};
-    expected[5 * 7 +: 5] = {1'b1, 4'd7};
-    expected[5 * 8 +: 5] = {1'b1, 4'd6};
-    expected[5 * 9 +: 5] = {1'b1, 4'd3};
-    expected[5 * 10 +: 5] = {1'b1, 4'd12};
-    expected[5 * 12 +: 5] = {1'b1, 4'd2};
-    expected[5 * 14 +: 5] = {1'b1, 4'd0};
-    expected[5 * 15 +: 5] = {1'b1, 4'd15};
+    expected = example_grant();
     seen = '0;
     for (int g = 0; g < 4; g++)
       for (int l = 0; l < 4; l++)
@@ -270,17 +288,9 @@ module xbs_scheduler_tb;
 
   // Drive the worked example's requests into cell time 3 after a reset
   task automatic run_worked_example();
-    int        requested [4][$];
     bit [79:0] expected;
 
-    requested[0] = '{10};
-    requested[1] = '{0, 7, 8};
-    requested[2] = '{0, 3, 6, 8, 10, 12, 15};
-    requested[3] = '{0, 2, 15};
-    example_word = '0;
-    foreach (requested[g])
-      foreach (requested[g][k])
-        example_word[16 * g + requested[g][k]] = 1'b1;
+    example_word = example_requests();
 
     reset_per_mille = 0;
     @(negedge clk);
@@ -291,16 +301,7 @@ module xbs_scheduler_tb;
       @(negedge clk);
     while (!(rst_n && model.cell_time == 4 && model.round == 0));
 
-    expected = '0;
-    expected[5 * 1 +: 5] = {1'b1, 4'd10};
-    expected[5 * 6 +: 5] = {1'b1, 4'd8};
-    expected[5 * 7 +: 5] = {1'b1, 4'd7};
-    expected[5 * 8 +: 5] = {1'b1, 4'd6};
-    expected[5 * 9 +: 5] = {1'b1, 4'd3};
-    expected[5 * 10 +: 5] = {1'b1, 4'd12};
-    expected[5 * 12 +: 5] = {1'b1, 4'd2};
-    expected[5 * 14 +: 5] = {1'b1, 4'd0};
-    expected[5 * 15 +: 5] = {1'b1, 4'd15};
+    expected = example_grant();
     if (same_grant(sc_grant, expected)) begin
       passed++;
       $display("worked example: scheduler grants%s", show_word(sc_grant, 0));
