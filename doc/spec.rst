@@ -341,9 +341,10 @@ The request matrix is taken once per cell time and held for its four rounds:
    req[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
                & (credit[o] != 0)
 
-``sc_req_valid`` and ``sc_req_multi`` are the values that the top samples at
-the edge that begins the cell time, which the partitions loaded into their
-request registers one edge earlier. ``granted_last[g][o]`` is 1 when the grant
+``sc_req_valid`` and ``sc_req_multi`` are read during round 0, the first
+cycle of the cell time, straight from the partitions' request registers, which
+load at the edge that begins the cell time. The scheduler keeps the request
+matrix for rounds 1 to 3 in its own registers. ``granted_last[g][o]`` is 1 when the grant
 register, which loads the grants of the previous cell time at that same edge,
 holds a grant of output ``o`` to group ``g``. ``credit[o]`` is the counter as
 it stands in round 0, after the previous cell time's grants have been
@@ -484,8 +485,9 @@ and ``s1 = (1 + l) mod 4``. Each row lists the candidates in step 1 order.
 
 In step 2, output 15 is also picked by link 3 of group 3. Its order starts at
 ``s2 = (0 + 3 + 1 + 15) mod 4 = 3``, and group 3 wins output 15 on link 3.
-Output 3 has no other contender and is granted to group 2 on link 1. Output 6,
-which link 1 passed over, is granted to group 2 on link 0 in round 2.
+Output 3 has no other contender and is granted to group 2 on link 1. In the
+same round group 1 is granted output 7 on link 3. Output 6, which link 1 passed
+over, is granted to group 2 on link 0 in round 2.
 
 At T0 group 2 receives the grant word {link 0: output 6, link 1: output 3,
 link 2: output 12, link 3: none}. Output 12 is egress port 0 of group 3, and
@@ -547,8 +549,9 @@ lookup straight from the scheduler's grant register across the boundary,
 which is budgeted at about 0.66 ns (estimate).
 
 Requests close the same loop. For a grant of cell time k, loaded at T0, the
-partition changes its counts at T0+2 and its request registers at T0+3, and
-the top samples them at T0+4, the edge that begins cell time k+2. The
+partition changes its counts at T0+2 and its request registers follow at
+every later edge, so that round 0 of cell time k+2, the cycle after T0+4,
+reads them. The
 ``granted_last`` term of the request matrix covers cell time k+1, whose
 snapshot is taken before the partitions have counted the grant.
 
