@@ -1,0 +1,197 @@
+# Riez-XBS build
+
+NAME ?= xbs_group
+THREADS ?= 8
+LEVELS := xbs_group xbs_plane
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+BUILD := build/$(NAME)
+OUT := $(BUILD)/out
+STAMPS := $(BUILD)/stamps
+FLOW := $(BUILD)/flow
+RESULTS := $(FLOW)/results/asap7/$(NAME)/base
+CONFIG := flow/$(NAME)/config.mk
+SDC := constraints/$(NAME).sdc
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+define newline
+
+
+endef
+
+# Level settings; everything the level's flow file defines, and any
+# variable given on the command line, counts towards the stage stamps
+DESIGN_DIR := $(abspath flow/$(NAME))
+VARIABLES_BEFORE := $(.VARIABLES)
+-include $(CONFIG)
+SETTINGS := $(sort $(filter-out $(VARIABLES_BEFORE) VARIABLES_BEFORE,$(.VARIABLES)) \
+  $(filter-out NAME THREADS,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
+
+# Synthesis settings for a level whose flow file does not give them yet
+MACROS.xbs_group := fakeram_256x128 fakeregfile_128x64
+MACROS.xbs_plane := fakeram7_128x64
+ASAP7_USE_VT ?= RVT LVT SLVT
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+ADDITIONAL_LIBS ?= $(foreach m,$(MACROS.$(NAME)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+ADDITIONAL_LEFS ?= $(foreach m,$(MACROS.$(NAME)),$(PLATFORM_DIR)/lef/$(m).lef)
+NEEDS_CONFIG = @test -f $(CONFIG) || { echo "$(CONFIG) is missing"; exit 1; }
+
+include tools/tools.mk
+
+# RTL of each level; the plane reads the partition as a black box
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
+RTL.xbs_group := $(RTL_COMMON) $(sort $(wildcard rtl/group/*.sv))
+RTL.xbs_plane := $(RTL.xbs_group) $(sort $(wildcard rtl/plane/*.sv))
+BLACKBOXES.xbs_group :=
+BLACKBOXES.xbs_plane := xbs_group
+RTL := $(RTL.$(NAME))
+BLACKBOXES := $(BLACKBOXES.$(NAME))
+
+# Slow corner cells, regular threshold first, then the level's macros
+VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_LIBS := $(foreach vt,$(VT_TAGS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib*)))
+# Views of a lower level that is not built yet are left out, so that it
+# stays a black box without timing
+LIBS := $(CELL_LIBS) $(wildcard $(ADDITIONAL_LIBS))
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(wildcard $(ADDITIONAL_LEFS))
+MISSING_VIEWS := $(filter-out $(wildcard $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)),$(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS))
+
+# Stock flow, with the level's settings
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
+
+.PHONY: help synth floorplan place flow-check equivalence floorplan-check \
+  test test-floorplan-cases test-scheduler placed-partition model ci clean FORCE
+
+help:
+	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [THREADS=8]"
+	@echo "make flow-check equivalence floorplan-check   checks of the placed partition"
+	@echo "make test      the project's own tests"
+	@echo "make model     the protocol models"
+	@echo "make ci        what CI runs"
+
+# Stage stamps: each holds a hash of its stage's inputs and is rewritten
+# only when that hash changes; a stage stamp includes the one before it
+$(shell mkdir -p $(STAMPS))
+$(file >$(STAMPS)/settings.txt,$(foreach v,$(SETTINGS),$(v)=$(strip $($(v)))$(newline)))
+STAGE_HASH = $(PYTHON) flow/common/stage_hash.py
+FLOW_SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
+
+$(STAMPS)/synth.hash: FORCE
+	@$(STAGE_HASH) $@ --files $(RTL) $(SDC) $(SYNTH_SCRIPT) $(LIBS) $(LEFS) \
+	  --values "top=$(NAME)" "blackboxes=$(BLACKBOXES)" "dont_use=$(DONT_USE_CELLS)" \
+	  "libs=$(LIBS)" "rtl=$(RTL)"
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	@$(STAGE_HASH) $@ --after $< --stage floorplan --settings $(STAMPS)/settings.txt \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(FLOW_SCRIPTS)
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	@$(STAGE_HASH) $@ --after $< --stage place --settings $(STAMPS)/settings.txt \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml
+
+# Synthesis
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.v: $(STAMPS)/synth.hash
+	@echo "synthesis: $(NAME)"
+	$(if $(MISSING_VIEWS),@echo "synthesis: views not built yet and left out: $(MISSING_VIEWS)")
+	@mkdir -p $(OUT) $(BUILD)/synth
+	$(SYNTHESIZE)
+
+# Floorplan, from the synthesized netlist
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(OUT)/synth.v
+	@echo "floorplan: $(NAME)"
+	$(NEEDS_CONFIG)
+	@mkdir -p $(RESULTS)
+	cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global and detailed placement, then the placed design as DEF and netlist
+place: $(OUT)/placed.def
+
+$(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	@echo "placement: $(NAME)"
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  EXPORT_DB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_DEF=$(abspath $(OUT)/placed.def) \
+	  EXPORT_NETLIST=$(abspath $(OUT)/placed.v)
+
+# Checks of the placed design
+flow-check: $(OUT)/placed.def
+	@echo "flow check: $(NAME)"
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/flow_check.tcl) \
+	  CHECK_SDC=$(abspath $(SDC))
+
+equivalence: $(OUT)/placed.def
+	@echo "equivalence: $(NAME) placed netlist against the RTL"
+	$(EQUIVALENCE)
+
+floorplan-check: $(OUT)/placed.def
+	@echo "floorplan check: $(NAME)"
+	CHECK_DEF=$(OUT)/placed.def CHECK_CONFIG=$(CONFIG) CHECK_LEFS="$(LEFS)" \
+	  $(OPENROAD) tests/floorplan_check.tcl
+
+# Project tests
+TESTS := test-floorplan-cases test-scheduler
+
+test: $(TESTS)
+
+# Floorplan check on inputs that must fail
+test-floorplan-cases: placed-partition
+	CHECK_DEF=build/xbs_group/out/placed.def CHECK_CONFIG=flow/xbs_group/config.mk \
+	  CHECK_LEFS="$(LEFS)" CHECK_WORK=build/tests $(OPENROAD) tests/cases/floorplan_bad_inputs.tcl
+
+placed-partition:
+	@$(MAKE) --no-print-directory NAME=xbs_group place
+
+# Scheduler against the reference model; the command comes with the testbench
+SCHEDULER_TEST ?=
+test-scheduler:
+	$(if $(strip $(SCHEDULER_TEST)),$(SCHEDULER_TEST),@echo "test-scheduler: no command yet"; exit 1)
+
+# Protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+
+# Continuous integration
+CI_STEPS := \
+  "signoff run signoff/xbs_group.toml --only lock,design,bench" \
+  "signoff run signoff/xbs_plane.toml --only lock,design,bench" \
+  "$(MAKE) NAME=xbs_group place" \
+  "$(MAKE) NAME=xbs_group flow-check" \
+  "$(MAKE) NAME=xbs_group equivalence" \
+  "signoff run signoff/xbs_group.toml --early build/xbs_group/out/placed.def" \
+  "$(MAKE) NAME=xbs_plane synth" \
+  "signoff run signoff/xbs_plane.toml --early build/xbs_plane/out/synth.v" \
+  "$(MAKE) NAME=xbs_group floorplan-check" \
+  "$(MAKE) test"
+
+ci:
+	@failed=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if sh -c "$$step"; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$result after $$(( $$(date +%s) - start )) s: $$step"; \
+	done; \
+	echo "ci: $$failed step(s) failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
