@@ -124,22 +124,36 @@ scheme = "qualified"
 from = ["u_counters.count_total"]
 reason = "the total is held by the core from before its acknowledge until the request falls, and the APB side loads it under the synchronized acknowledge"
 
-# Bumps on M9 at a 40 um pitch for each rail, one point a bump. The VDD
-# straps run at x = 20 + 40k um and the VSS straps at x = 40 + 40k um.
+# One point a bump, where a net's M8 and M9 straps cross. The grid's 40 um
+# pitch puts VSS at x = 10 + 40i, y = 10.27 + 40j um and VDD 20 um further
+# in both directions.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0], ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 20.0, 300.0], ["M9", 20.0, 340.0], ["M9", 20.0, 380.0],
-  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0], ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 60.0, 300.0], ["M9", 60.0, 340.0], ["M9", 60.0, 380.0],
-  ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0], ["M9", 100.0, 260.0], ["M9", 100.0, 300.0], ["M9", 100.0, 340.0], ["M9", 100.0, 380.0],
-  ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0], ["M9", 140.0, 260.0], ["M9", 140.0, 300.0], ["M9", 140.0, 340.0], ["M9", 140.0, 380.0],
-  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0], ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 180.0, 300.0], ["M9", 180.0, 340.0], ["M9", 180.0, 380.0],
-  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0], ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0], ["M9", 220.0, 300.0], ["M9", 220.0, 340.0], ["M9", 220.0, 380.0],
+  ["M9", 30.00, 30.27], ["M9", 30.00, 70.27], ["M9", 30.00, 110.27], ["M9", 30.00, 150.27], ["M9", 30.00, 190.27],
+  ["M9", 30.00, 230.27], ["M9", 30.00, 270.27], ["M9", 30.00, 310.27], ["M9", 30.00, 350.27], ["M9", 30.00, 390.27],
+  ["M9", 70.00, 30.27], ["M9", 70.00, 70.27], ["M9", 70.00, 110.27], ["M9", 70.00, 150.27], ["M9", 70.00, 190.27],
+  ["M9", 70.00, 230.27], ["M9", 70.00, 270.27], ["M9", 70.00, 310.27], ["M9", 70.00, 350.27], ["M9", 70.00, 390.27],
+  ["M9", 110.00, 30.27], ["M9", 110.00, 70.27], ["M9", 110.00, 110.27], ["M9", 110.00, 150.27], ["M9", 110.00, 190.27],
+  ["M9", 110.00, 230.27], ["M9", 110.00, 270.27], ["M9", 110.00, 310.27], ["M9", 110.00, 350.27], ["M9", 110.00, 390.27],
+  ["M9", 150.00, 30.27], ["M9", 150.00, 70.27], ["M9", 150.00, 110.27], ["M9", 150.00, 150.27], ["M9", 150.00, 190.27],
+  ["M9", 150.00, 230.27], ["M9", 150.00, 270.27], ["M9", 150.00, 310.27], ["M9", 150.00, 350.27], ["M9", 150.00, 390.27],
+  ["M9", 190.00, 30.27], ["M9", 190.00, 70.27], ["M9", 190.00, 110.27], ["M9", 190.00, 150.27], ["M9", 190.00, 190.27],
+  ["M9", 190.00, 230.27], ["M9", 190.00, 270.27], ["M9", 190.00, 310.27], ["M9", 190.00, 350.27], ["M9", 190.00, 390.27],
+  ["M9", 230.00, 30.27], ["M9", 230.00, 70.27], ["M9", 230.00, 110.27], ["M9", 230.00, 150.27], ["M9", 230.00, 190.27],
+  ["M9", 230.00, 230.27], ["M9", 230.00, 270.27], ["M9", 230.00, 310.27], ["M9", 230.00, 350.27], ["M9", 230.00, 390.27],
 ]
 sources.VSS = [
-  ["M9", 40.0, 20.0], ["M9", 40.0, 60.0], ["M9", 40.0, 100.0], ["M9", 40.0, 140.0], ["M9", 40.0, 180.0], ["M9", 40.0, 220.0], ["M9", 40.0, 260.0], ["M9", 40.0, 300.0], ["M9", 40.0, 340.0], ["M9", 40.0, 380.0],
-  ["M9", 80.0, 20.0], ["M9", 80.0, 60.0], ["M9", 80.0, 100.0], ["M9", 80.0, 140.0], ["M9", 80.0, 180.0], ["M9", 80.0, 220.0], ["M9", 80.0, 260.0], ["M9", 80.0, 300.0], ["M9", 80.0, 340.0], ["M9", 80.0, 380.0],
-  ["M9", 120.0, 20.0], ["M9", 120.0, 60.0], ["M9", 120.0, 100.0], ["M9", 120.0, 140.0], ["M9", 120.0, 180.0], ["M9", 120.0, 220.0], ["M9", 120.0, 260.0], ["M9", 120.0, 300.0], ["M9", 120.0, 340.0], ["M9", 120.0, 380.0],
-  ["M9", 160.0, 20.0], ["M9", 160.0, 60.0], ["M9", 160.0, 100.0], ["M9", 160.0, 140.0], ["M9", 160.0, 180.0], ["M9", 160.0, 220.0], ["M9", 160.0, 260.0], ["M9", 160.0, 300.0], ["M9", 160.0, 340.0], ["M9", 160.0, 380.0],
-  ["M9", 200.0, 20.0], ["M9", 200.0, 60.0], ["M9", 200.0, 100.0], ["M9", 200.0, 140.0], ["M9", 200.0, 180.0], ["M9", 200.0, 220.0], ["M9", 200.0, 260.0], ["M9", 200.0, 300.0], ["M9", 200.0, 340.0], ["M9", 200.0, 380.0],
+  ["M9", 10.00, 10.27], ["M9", 10.00, 50.27], ["M9", 10.00, 90.27], ["M9", 10.00, 130.27], ["M9", 10.00, 170.27],
+  ["M9", 10.00, 210.27], ["M9", 10.00, 250.27], ["M9", 10.00, 290.27], ["M9", 10.00, 330.27], ["M9", 10.00, 370.27],
+  ["M9", 50.00, 10.27], ["M9", 50.00, 50.27], ["M9", 50.00, 90.27], ["M9", 50.00, 130.27], ["M9", 50.00, 170.27],
+  ["M9", 50.00, 210.27], ["M9", 50.00, 250.27], ["M9", 50.00, 290.27], ["M9", 50.00, 330.27], ["M9", 50.00, 370.27],
+  ["M9", 90.00, 10.27], ["M9", 90.00, 50.27], ["M9", 90.00, 90.27], ["M9", 90.00, 130.27], ["M9", 90.00, 170.27],
+  ["M9", 90.00, 210.27], ["M9", 90.00, 250.27], ["M9", 90.00, 290.27], ["M9", 90.00, 330.27], ["M9", 90.00, 370.27],
+  ["M9", 130.00, 10.27], ["M9", 130.00, 50.27], ["M9", 130.00, 90.27], ["M9", 130.00, 130.27], ["M9", 130.00, 170.27],
+  ["M9", 130.00, 210.27], ["M9", 130.00, 250.27], ["M9", 130.00, 290.27], ["M9", 130.00, 330.27], ["M9", 130.00, 370.27],
+  ["M9", 170.00, 10.27], ["M9", 170.00, 50.27], ["M9", 170.00, 90.27], ["M9", 170.00, 130.27], ["M9", 170.00, 170.27],
+  ["M9", 170.00, 210.27], ["M9", 170.00, 250.27], ["M9", 170.00, 290.27], ["M9", 170.00, 330.27], ["M9", 170.00, 370.27],
+  ["M9", 210.00, 10.27], ["M9", 210.00, 50.27], ["M9", 210.00, 90.27], ["M9", 210.00, 130.27], ["M9", 210.00, 170.27],
+  ["M9", 210.00, 210.27], ["M9", 210.00, 250.27], ["M9", 210.00, 290.27], ["M9", 210.00, 330.27], ["M9", 210.00, 370.27],
 ]
