@@ -91,6 +91,8 @@ set_max_delay -ignore_clock_latency 1611 -from [get_ports rst_n] -to [get_ports 
 # The release from u_core_reset never reaches ig_ready and eg_valid, because
 # their registers stay low through the 128-cycle initialization, so the path
 # through the partitions' reset pins gets two cycles.
+# The release_quiet assertions of the ingress and egress ports check this in
+# every bench run.
 set_multicycle_path -setup 2 -through [get_pins u_group*/rst_n] -to [get_ports {ig_ready* eg_valid*}]
 set_multicycle_path -hold 1 -through [get_pins u_group*/rst_n] -to [get_ports {ig_ready* eg_valid*}]
 

@@ -24,7 +24,8 @@
     "files": [
       "rtl/mem/xbs_sram_128x64.sv",
       "rtl/plane/*.sv",
-      "tb/*.sv",
+      "tb/xbs_ref_scheduler.sv",
+      "tb/xbs_plane_tb.sv",
       "sim/*.sv"
     ],
     "inc": [],

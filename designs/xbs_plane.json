@@ -34,7 +34,8 @@
   "bench": {
     "top": "xbs_plane_tb",
     "files": [
-      "tb/*.sv",
+      "tb/xbs_ref_scheduler.sv",
+      "tb/xbs_plane_tb.sv",
       "sim/*.sv"
     ],
     "inc": [],
