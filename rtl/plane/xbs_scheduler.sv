@@ -28,6 +28,8 @@ module xbs_scheduler (
   logic [7:0]   position_output;
   logic [255:0] grant_hit;
   logic [127:0] grant_link;
+  logic [63:0]  earlier_grant;
+  logic [63:0]  won_output;
   logic [63:0]  request_now;
   logic [63:0]  avail;
   logic [63:0]  candidate;
@@ -75,18 +77,6 @@ module xbs_scheduler (
   // Map frame positions to output numbers within a block
   for (genvar k = 0; k < 4; k++) begin : g_position
     assign position_output[2*k +: 2] = 2'(k) + turn;
-  end
-
-  // Decode the grant register
-  for (genvar o = 0; o < 16; o++) begin : g_decode_output
-    for (genvar g = 0; g < 4; g++) begin : g_decode_group
-      for (genvar l = 0; l < 4; l++) begin : g_decode_link
-        assign grant_hit[16*o + 4*g + l] = sc_grant[20*g + 5*l + 4] & (sc_grant[20*g + 5*l +: 4] == 4'(o));
-      end
-
-      assign grant_matrix[16*g + o] = |grant_hit[16*o + 4*g +: 4];
-      assign grant_link[2*(16*g + o) +: 2] = {grant_hit[16*o + 4*g + 2] | grant_hit[16*o + 4*g + 3], grant_hit[16*o + 4*g + 1] | grant_hit[16*o + 4*g + 3]};
-    end
   end
 
   // Take the request snapshot in round 0
@@ -243,6 +233,46 @@ module xbs_scheduler (
     end
   end
 
+  // Keep the grants of the cell time as a group-by-output matrix beside the
+  // grant word. The snapshot reads it without decoding the word, which would
+  // add four gate levels to round 0.
+  for (genvar g = 0; g < 4; g++) begin : g_matrix_group
+    for (genvar o = 0; o < 16; o++) begin : g_matrix_output
+      logic [3:0] earlier;
+      logic [3:0] rotated;
+
+      for (genvar l = 0; l < 4; l++) begin : g_link
+        assign earlier[l] = ~link_free[4*g + l] & (grant_output[4*(4*g + l) +: 4] == 4'(o));
+      end
+
+      for (genvar t = 0; t < 4; t++) begin : g_turn
+        assign rotated[t] = won[4*(4*(o / 4) + (o - t + 4) % 4) + g];
+      end
+
+      assign earlier_grant[16*g + o] = |earlier;
+      assign won_output[16*g + o] = |(rotation & rotated);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_matrix <= '0;
+    end else begin
+      grant_matrix <= {64{round[3]}} & (earlier_grant | won_output);
+    end
+  end
+
+  // Decode the grant word for the crossbar selects
+  for (genvar o = 0; o < 16; o++) begin : g_decode_output
+    for (genvar g = 0; g < 4; g++) begin : g_decode_group
+      for (genvar l = 0; l < 4; l++) begin : g_decode_link
+        assign grant_hit[16*o + 4*g + l] = sc_grant[20*g + 5*l + 4] & (sc_grant[20*g + 5*l +: 4] == 4'(o));
+      end
+
+      assign grant_link[2*(16*g + o) +: 2] = {grant_hit[16*o + 4*g + 2] | grant_hit[16*o + 4*g + 3], grant_hit[16*o + 4*g + 1] | grant_hit[16*o + 4*g + 3]};
+    end
+  end
+
   // Form the crossbar selects from the grant register
   always_comb begin
     xsel_now = '0;
@@ -296,6 +326,8 @@ module xbs_scheduler (
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_check_request
+    assert property (@(posedge clk) disable iff (!rst_n) grant_matrix[i] == |grant_hit[16*(i % 16) + 4*(i / 16) +: 4])
+      else $error("grant matrix and grant word disagree for group %0d output %0d", i / 16, i % 16);
     assert property (@(posedge clk) disable iff (!rst_n) grant_matrix[i] |-> $past(request_now[i], 4))
       else $error("group %0d granted output %0d without a request", i / 16, i % 16);
   end
