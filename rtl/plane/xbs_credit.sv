@@ -24,13 +24,20 @@ module xbs_credit #(
     end
   end
 
-  // Count one credit per output
+  // Count one credit per output. The take arrives late from round 3, so
+  // both sums are formed ahead of it.
   for (genvar o = 0; o < 16; o++) begin : g_output
+    logic [WIDTH-1:0] kept;
+    logic [WIDTH-1:0] spent;
+
+    assign kept = count[o] + WIDTH'(returned[o]);
+    assign spent = kept - WIDTH'(1);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[o] <= WIDTH'(EG_CREDITS);
       end else begin
-        count[o] <= count[o] + WIDTH'(returned[o]) - WIDTH'(take[o]);
+        count[o] <= take[o] ? spent : kept;
       end
     end
 
