@@ -25,12 +25,12 @@ define newline
 
 endef
 
-# Level settings; everything the level's flow file defines, and any
-# variable given on the command line, counts towards the stage stamps
+# Level settings; every variable that the level's flow file assigns, and
+# any variable given on the command line, counts towards the stage stamps
 DESIGN_DIR := $(abspath flow/$(NAME))
-VARIABLES_BEFORE := $(.VARIABLES)
 -include $(CONFIG)
-SETTINGS := $(sort $(filter-out $(VARIABLES_BEFORE) VARIABLES_BEFORE,$(.VARIABLES)) \
+SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
+  's/^[[:space:]]*\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\2/p' $(CONFIG))) \
   $(filter-out NAME THREADS,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
 
 # Synthesis settings for a level whose flow file does not give them yet

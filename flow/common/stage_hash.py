@@ -41,7 +41,7 @@ def stage_settings(settings_file, stage, variables_yaml):
     chosen = []
     with open(settings_file) as stream:
         for line in stream:
-            line = line.rstrip("\n")
+            line = line.strip()
             if "=" not in line:
                 continue
             name = line.split("=", 1)[0]

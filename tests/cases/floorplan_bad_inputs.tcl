@@ -1,0 +1,86 @@
+# Floorplan check against broken layouts
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set work $::env(CHECK_WORK)
+file mkdir $work
+
+# Write one broken copy of the placed design, then undo the change
+proc broken_copy {name change undo} {
+  global work
+  uplevel #0 $change
+  write_def $work/$name.def
+  uplevel #0 $undo
+  return $work/$name.def
+}
+
+# Flip a buffer macro of a west stack, so that its pins face away from the channel
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    set macro $inst
+  }
+}
+set cases {}
+lappend cases flipped-macro macro-stacks [broken_copy flipped_macro {
+  $macro setPlacementStatus PLACED
+  $macro setOrient R0
+} {
+  $macro setOrient MY
+  $macro setPlacementStatus FIRM
+}]
+
+# Move a row hop output to the west edge
+set pin [lindex [[$block findBTerm {lk_row_out[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set width [expr {[$box xMax] - [$box xMin]}]
+lappend cases moved-pin pin-sides [broken_copy moved_pin {
+  odb::dbBox_destroy $box
+  set box [odb::dbBox_create $pin $layer 0 [lindex $old 1] $width [lindex $old 3]]
+} {
+  odb::dbBox_destroy $box
+  set box [odb::dbBox_create $pin $layer {*}$old]
+}]
+
+# Cut the first scan chain after its first flop
+set first ""
+foreach iterm [[[$block findBTerm {scan_in[0]}] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set first $iterm
+  }
+}
+set chain_net [[[$first getInst] findITerm QN] getNet]
+set second ""
+foreach iterm [$chain_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set second $iterm
+  }
+}
+lappend cases cut-chain scan-chains [broken_copy cut_chain {
+  $second disconnect
+} {
+  $second connect $chain_net
+}]
+
+# Each broken copy must fail the check on its own item
+set missed 0
+foreach {name item def} $cases {
+  set log $work/$name.log
+  set status [catch {
+    exec env CHECK_DEF=$def openroad -no_init -no_splash -exit tests/floorplan_check.tcl > $log 2>@1
+  }]
+  set text [read [set stream [open $log]]]
+  close $stream
+  if {$status && [string match "*$item: FAIL*" $text]} {
+    puts "floorplan case $name: caught by $item"
+  } else {
+    puts "floorplan case $name: MISSED, $item did not fail (see $log)"
+    incr missed
+  }
+}
+puts "floorplan cases: [expr {[llength $cases] / 3 - $missed}] of [expr {[llength $cases] / 3}] caught"
+exit [expr {$missed ? 1 : 0}]
