@@ -31,7 +31,7 @@ module xbs_scheduler (
   logic [63:0]  earlier_grant;
   logic [63:0]  won_output;
   logic [63:0]  request_now;
-  logic [63:0]  avail;
+  logic [63:0]  pending;
   logic [63:0]  candidate;
   logic [15:0]  link_free;
   logic [63:0]  picked;
@@ -94,7 +94,7 @@ module xbs_scheduler (
           assign rotated[t] = request_now[16*g + 4*j + (k + t) % 4];
         end
 
-        assign candidate[16*g + 4*j + k] = avail[16*g + 4*j + k] | (|(rotation & rotated));
+        assign candidate[16*g + 4*j + k] = pending[16*g + 4*j + k] | (|(rotation & rotated));
       end
     end
   end
@@ -190,14 +190,14 @@ module xbs_scheduler (
   // Carry the open requests into the next round's frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      avail <= '0;
+      pending <= '0;
       link_free <= '1;
       output_done <= '0;
     end else begin
       for (int g = 0; g < 4; g++) begin
         for (int j = 0; j < 4; j++) begin
           for (int k = 0; k < 4; k++) begin
-            avail[16*g + 4*j + k] <= ~round[3] & candidate[16*g + 4*j + (k + 1) % 4] & ~taken[4*j + (k + 1) % 4];
+            pending[16*g + 4*j + k] <= ~round[3] & candidate[16*g + 4*j + (k + 1) % 4] & ~taken[4*j + (k + 1) % 4];
           end
         end
       end
