@@ -50,6 +50,7 @@ module xbs_counters (
   logic [6:0]  write_index;
   logic [63:0] read_total;
   logic [7:0]  spill_count;
+  logic [7:0]  spill_value;
   logic [63:0] sum;
   logic        total_load;
   logic        total_clk;
@@ -150,9 +151,18 @@ module xbs_counters (
   end
 
   // Capture the total and the counter, and restart the counter
+  always_comb begin
+    spill_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (read1_index == 7'(i)) begin
+        spill_value = count[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_total <= read1_index[0] ? ram1_read_data : ram0_read_data;
-    spill_count <= count[read1_index];
+    spill_count <= spill_value;
     sum <= read_total + {56'd0, spill_count};
   end
 
