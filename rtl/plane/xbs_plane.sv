@@ -210,7 +210,7 @@ module xbs_plane #(
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The top's own chains are stitched after placement
+  // Tie the top's own scan outputs until its chains are stitched
   assign scan_out[19:16] = 4'd0;
 
   // Schedule the cells
