@@ -133,7 +133,7 @@ $(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 # Checks of the placed design
 flow-check: $(OUT)/placed.def
 	@echo "flow check: $(NAME)"
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/flow_check.tcl) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/flow_check.tcl) CHECK_DB=3_place.odb \
 	  CHECK_SDC=$(abspath $(SDC))
 
 equivalence: $(OUT)/placed.def

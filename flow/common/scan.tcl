@@ -68,6 +68,7 @@ proc scan_swap {enable_port} {
     [$flop findITerm SE] connect $enable
     incr swapped
   }
+  global_connect
   puts "Scan: $swapped flops swapped to scan flops, [llength $kept] sequential cells kept"
   foreach item $kept {
     puts "Scan: kept $item"
@@ -254,4 +255,7 @@ proc scan_stitch {groups avoid_last band buffer_master} {
   dict for {clock flops} $by_clock {
     error "Scan: [llength $flops] scan flops on clock '$clock' belong to no chain"
   }
+
+  # Join the new output buffers to the supplies
+  global_connect
 }
