@@ -359,8 +359,8 @@ side and captured by a register on the other within one cycle.
        samples it at T0+9.
    * - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio``
      - Registered in the partition at each edge. For a grant at T0 the counts
-       change at T0+2 and the request registers at T0+3. The scheduler reads
-       the bits during round 0, the first cycle of each cell time.
+       change at T0+2 and the request registers at T0+3. The top samples the
+       bits at the edge that begins each cell time.
    * - ``sc_credit``
      - One-cycle pulse, ``eg_credit`` registered once.
    * - ``sc_ig_cell``

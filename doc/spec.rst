@@ -341,10 +341,10 @@ The request matrix is taken once per cell time and held for its four rounds:
    req[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
                & (credit[o] != 0)
 
-``sc_req_valid`` and ``sc_req_multi`` are read during round 0, the first
-cycle of the cell time, straight from the partitions' request registers, which
-load at the edge that begins the cell time. The scheduler keeps the request
-matrix for rounds 1 to 3 in its own registers. ``granted_last[g][o]`` is 1 when the grant
+``sc_req_valid`` and ``sc_req_multi`` are the values that the scheduler's
+snapshot register samples at the edge that begins the cell time, which the
+partitions loaded into their request registers one edge earlier. The mask
+below is applied in round 0, and the result is held for rounds 1 to 3. ``granted_last[g][o]`` is 1 when the grant
 register, which loads the grants of the previous cell time at that same edge,
 holds a grant of output ``o`` to group ``g``. ``credit[o]`` is the counter as
 it stands in round 0, after the previous cell time's grants have been
@@ -549,9 +549,9 @@ lookup straight from the scheduler's grant register across the boundary,
 which is budgeted at about 0.66 ns (estimate).
 
 Requests close the same loop. For a grant of cell time k, loaded at T0, the
-partition changes its counts at T0+2 and its request registers follow at
-every later edge, so that round 0 of cell time k+2, the cycle after T0+4,
-reads them. The
+partition changes its counts at T0+2 and its request registers at T0+3, and
+the scheduler's snapshot register samples them at T0+4, the edge that begins
+cell time k+2. The
 ``granted_last`` term of the request matrix covers cell time k+1, whose
 snapshot is taken before the partitions have counted the grant.
 

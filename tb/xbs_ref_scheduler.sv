@@ -24,6 +24,8 @@ package xbs_ref_scheduler;
     bit [79:0] xsel;
     int        credit [OUTPUTS];
     bit [15:0] credit_pulse;
+    bit [63:0] snapshot_valid;
+    bit [63:0] snapshot_multi;
     string     error;
 
     function new();
@@ -36,6 +38,8 @@ package xbs_ref_scheduler;
       grant = '0;
       xsel = '0;
       credit_pulse = '0;
+      snapshot_valid = '0;
+      snapshot_multi = '0;
       error = "";
       foreach (grant_delay[i])
         grant_delay[i] = '0;
@@ -154,12 +158,12 @@ package xbs_ref_scheduler;
         return;
       end
 
-      // take the request matrix from the inputs, grant register and credits of round 0
+      // take the request matrix from the snapshot, grant register and credits of round 0
       if (round == 0) begin
         clear_cell_time();
         for (int g = 0; g < GROUPS; g++)
           for (int o = 0; o < OUTPUTS; o++)
-            request[g][o] = req_valid[16 * g + o] && (req_multi[16 * g + o] || !granted_last(g, o)) && credit[o] != 0;
+            request[g][o] = snapshot_valid[16 * g + o] && (snapshot_multi[16 * g + o] || !granted_last(g, o)) && credit[o] != 0;
       end
 
       run_round(round);
@@ -194,6 +198,12 @@ package xbs_ref_scheduler;
       for (int i = 3; i > 0; i--)
         grant_delay[i] = grant_delay[i - 1];
       grant_delay[0] = grant;
+
+      // sample the request inputs at the edge that begins the cell time
+      if (round == 3) begin
+        snapshot_valid = req_valid;
+        snapshot_multi = req_multi;
+      end
 
       grant = grant_next;
       if (round == 3)

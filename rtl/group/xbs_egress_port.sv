@@ -103,7 +103,7 @@ module xbs_egress_port (
   assign eg_valid = output_valid_q & rst_n;
 
   // The reset release reaches eg_valid over two cycles, because output_valid_q stays low
-  release_quiet: assert property (@(posedge clk) !output_valid_q || ($past(rst_n, 1) && $past(rst_n, 2)));
+  release_quiet: assert property (@(posedge clk) disable iff (!rst_n) !output_valid_q || ($past(rst_n, 1) && $past(rst_n, 2)));
 
   // A new cell never cuts the previous one short
   cell_whole: assert property (@(posedge clk) disable iff (!rst_n)

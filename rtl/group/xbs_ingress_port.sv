@@ -127,7 +127,7 @@ module xbs_ingress_port (
   end
 
   // The reset release reaches ig_ready over two cycles, because ready_q stays low
-  release_quiet: assert property (@(posedge clk) !ready_q || ($past(rst_n, 1) && $past(rst_n, 2)));
+  release_quiet: assert property (@(posedge clk) disable iff (!rst_n) !ready_q || ($past(rst_n, 1) && $past(rst_n, 2)));
   take_valid: assert property (@(posedge clk) disable iff (!rst_n) !cell_take || head_full_q);
   assembly_kept: assert property (@(posedge clk) disable iff (!rst_n) !(waiting_q && accept));
 

@@ -46,6 +46,9 @@ module xbs_scheduler (
   logic [79:0]  xsel_now;
   logic [79:0]  xsel_hold;
   logic         xsel_clk;
+  logic [63:0]  request_valid_q;
+  logic [63:0]  request_multi_q;
+  logic         snapshot_clk;
 
   // Advance round and cell time
   assign round_next = {round[2:0], round[3]};
@@ -79,8 +82,26 @@ module xbs_scheduler (
     assign position_output[2*k +: 2] = 2'(k) + turn;
   end
 
+  // Register the partitions' requests at the edge that begins the cell time
+  xbs_clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (round[3] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!rst_n) begin
+      request_valid_q <= '0;
+      request_multi_q <= '0;
+    end else begin
+      request_valid_q <= sc_req_valid;
+      request_multi_q <= sc_req_multi;
+    end
+  end
+
   // Take the request snapshot in round 0
-  assign request_now = {64{round[0]}} & sc_req_valid & (sc_req_multi | ~grant_matrix) & {4{credit_available}};
+  assign request_now = {64{round[0]}} & request_valid_q & (request_multi_q | ~grant_matrix) & {4{credit_available}};
 
   // The open requests are kept in the round's own frame, position k of block j
   // standing for output 4j + (k + p + r) mod 4. Candidates and output requests
