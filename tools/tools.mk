@@ -35,9 +35,7 @@ $(SYNTH_EXE) ref --top $(NAME) $(foreach lib,$(LIBS),--lib $(lib)) \
   $(foreach box,$(BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
   --findings $(EQ_WORK)/in/ref.found -o $(EQ_WORK)/in/ref.v $(RTL) > $(EQ_WORK)/ref.log 2>&1 \
   || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
-sed -e '/^module $(NAME)/,/);/s/\bscan_out,\?\s*//' \
-  -e 's/^\(\s*\)output\(\s*\[[0-9]*:[0-9]*\]\)\?\s*scan_out;/\1wire\2 scan_out;/' \
-  $(OUT)/placed.v > $(EQ_WORK)/in/placed.v
+perl tools/eqcheck/drop_port.pl $(NAME) scan_out < $(OUT)/placed.v > $(EQ_WORK)/in/placed.v
 cp -r $(BUILD)/synth/stages $(EQ_WORK)/in/stages
 sed -e 's|@TOP@|$(NAME)|g' -e 's|@THREADS@|$(THREADS)|g' \
   -e 's|@LIBS@|$(foreach lib,$(LIBS),"$(lib)",)|' -e 's|,\]|]|' $(EQ_JOB) > $(EQ_WORK)/job.yaml
