@@ -85,7 +85,6 @@ help:
 $(shell mkdir -p $(STAMPS))
 $(file >$(STAMPS)/settings.txt,$(foreach v,$(SETTINGS),$(v)=$(strip $($(v)))$(newline)))
 STAGE_HASH = $(PYTHON) flow/common/stage_hash.py
-FLOW_SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
 
 $(STAMPS)/synth.hash: FORCE
 	@$(STAGE_HASH) $@ --files $(RTL) $(SDC) $(SYNTH_SCRIPT) $(LIBS) $(LEFS) \
@@ -94,11 +93,11 @@ $(STAMPS)/synth.hash: FORCE
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	@$(STAGE_HASH) $@ --after $< --stage floorplan --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(FLOW_SCRIPTS)
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files flow/common/scan.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@$(STAGE_HASH) $@ --after $< --stage place --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files flow/common/export.tcl
 
 # Synthesis
 synth: $(OUT)/synth.v

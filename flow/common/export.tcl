@@ -4,5 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EXPORT_DB) $::env(EXPORT_SDC)
 
 write_def $::env(EXPORT_DEF)
-write_verilog $::env(EXPORT_NETLIST)
+
+# Leave the taps out of the netlist, which have no logic
+write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_LEC) $::env(EXPORT_NETLIST)
 puts "Export: $::env(EXPORT_DEF) and $::env(EXPORT_NETLIST)"
