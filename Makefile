@@ -70,12 +70,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place flow-check equivalence floorplan-check \
+.PHONY: help synth floorplan place flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler placed-partition model ci clean FORCE
 
 help:
 	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [THREADS=8]"
 	@echo "make flow-check equivalence floorplan-check   checks of the placed partition"
+	@echo "make report    timing, congestion map and picture of the placed level"
 	@echo "make test      the project's own tests"
 	@echo "make model     the protocol models"
 	@echo "make ci        what CI runs"
@@ -134,6 +135,23 @@ flow-check: $(OUT)/placed.def
 	@echo "flow check: $(NAME)"
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/flow_check.tcl) CHECK_DB=3_place.odb \
 	  CHECK_SDC=$(abspath $(SDC))
+
+# Timing by path kind, a trial global route with its congestion map, and a
+# picture of the placed level
+report: $(OUT)/placed.def
+	@echo "report: $(NAME)"
+	@mkdir -p $(BUILD)/report
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/timing_report.tcl) \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_FILE=$(abspath $(OUT)/placed_timing.rpt)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/congestion.tcl) \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_CONGESTION=$(abspath $(BUILD)/report/congestion.rpt) \
+	  > $(BUILD)/report/congestion.log 2>&1
+	@grep -A11 "Final congestion report" $(BUILD)/report/congestion.log
+	CONGESTION_REPORT=$(BUILD)/report/congestion.rpt CONGESTION_DEF=$(OUT)/placed.def \
+	  CONGESTION_PNG=$(abspath $(OUT)/congestion.png) \
+	  $(PYTHON) flow/common/congestion.py
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=$(abspath $(OUT)/placed.png) \
+	  $(PYTHON) flow/common/picture.py
 
 equivalence: $(OUT)/placed.def
 	@echo "equivalence: $(NAME) placed netlist against the RTL"

@@ -2,9 +2,10 @@
 
 import os
 
-import pya
+import klayout.db as db
+import klayout.lay as lay
 
-options = pya.LoadLayoutOptions()
+options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = os.environ["PICTURE_LEFS"].split()
 config.produce_cell_outlines = True
@@ -12,7 +13,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE"
 
-view = pya.LayoutView()
+view = lay.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.set_config("background-color", "#ffffff")
 view.max_hier()

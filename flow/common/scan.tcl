@@ -202,7 +202,7 @@ proc scan_order {flops band} {
     lappend keyed [list $column $along $x $flop]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $keyed]]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $keyed]]] {
     lappend ordered [lindex $item 3]
   }
   return $ordered
