@@ -30,15 +30,15 @@ EQ_JOB := tools/eqcheck/job.yaml.in
 EQ_LOG = $(EQ_WORK)/eqcheck.log
 
 define EQUIVALENCE
-rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
-$(SYNTH_EXE) ref --top $(NAME) $(foreach lib,$(LIBS),--lib $(lib)) \
+@rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
+@$(SYNTH_EXE) ref --top $(NAME) $(foreach lib,$(LIBS),--lib $(lib)) \
   $(foreach box,$(BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
   --findings $(EQ_WORK)/in/ref.found -o $(EQ_WORK)/in/ref.v $(RTL) > $(EQ_WORK)/ref.log 2>&1 \
   || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
-perl tools/eqcheck/drop_port.pl $(NAME) scan_out < $(OUT)/placed.v > $(EQ_WORK)/in/placed.v
-cp -r $(BUILD)/synth/stages $(EQ_WORK)/in/stages
-sed -e 's|@TOP@|$(NAME)|g' -e 's|@THREADS@|$(THREADS)|g' \
+@perl tools/eqcheck/drop_port.pl $(NAME) scan_out < $(OUT)/placed.v > $(EQ_WORK)/in/placed.v
+@cp -r $(BUILD)/synth/stages $(EQ_WORK)/in/stages
+@sed -e 's|@TOP@|$(NAME)|g' -e 's|@THREADS@|$(THREADS)|g' \
   -e 's|@LIBS@|$(foreach lib,$(LIBS),"$(lib)",)|' -e 's|,\]|]|' $(EQ_JOB) > $(EQ_WORK)/job.yaml
-cd $$(realpath $(EQ_WORK)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
+@cd $$(realpath $(EQ_WORK)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; exit $$status
 endef
