@@ -1,54 +1,70 @@
 """Picture of a placed level."""
 
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = os.environ["PICTURE_LEFS"].split()
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "BLOCKAGE"
+def_file = os.environ["PICTURE_DEF"]
 
+# Cell sizes from the LEF files
+sizes = {}
+for lef in os.environ["PICTURE_LEFS"].split():
+    for name, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M):
+        sizes[name] = (float(width), float(height))
+
+text = open(def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+
+# Draw every cell in grey, the macros in outline and the flops of each unit
+# of the level, named by the first part of their instance names, in colour
+layout = db.Layout()
+layout.dbu = 1.0 / units
+top = layout.create_cell("placed")
+cells = layout.layer(1, 0)
+macros = layout.layer(2, 0)
+groups = {}
+placed = re.compile(r"- (\S+) (\S+) \+ \w+ \( (-?\d+) (-?\d+) \)")
+for name, master, x, y in placed.findall(components):
+    width, height = sizes.get(master, (0.0, 0.0))
+    box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+    if master.startswith("fake"):
+        top.shapes(macros).insert(box)
+    elif re.match(r"(SDF|DFF)", master):
+        unit = re.sub(r"\\?\[.*", "", name.split(".")[0])
+        if unit not in groups:
+            groups[unit] = layout.layer(10 + len(groups), 0)
+        top.shapes(groups[unit]).insert(box)
+    else:
+        top.shapes(cells).insert(box)
+top.shapes(macros).insert(db.Box(*die))
+
+palette = [0xe41a1c, 0x377eb8, 0x4daf4a, 0x984ea3, 0xff7f00, 0xa65628, 0xf781bf, 0x999900, 0x00a0a0]
 view = lay.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.set_config("background-color", "#ffffff")
+view.show_layout(layout, False)
+properties = view.begin_layers()
+while not properties.at_end():
+    props = properties.current().dup()
+    number = int(props.source.split("/")[0])
+    if number == 1:
+        color, pattern = 0xc8c8c8, 0
+    elif number == 2:
+        color, pattern = 0x303030, 1
+    else:
+        color, pattern = palette[(number - 10) % len(palette)], 0
+    props.fill_color = color
+    props.frame_color = color
+    props.dither_pattern = pattern
+    view.set_layer_properties(properties, props)
+    properties.next()
 view.max_hier()
-
-# Show cell outlines, macro keep-outs and pins; hide the wiring
-styles = {
-    "OUTLINE": (0x3060c0, 1),
-    "BLOCKAGE": (0xe08040, 2),
-    "M3.PIN": (0xc00000, 0),
-    "M4.PIN": (0xc00000, 0),
-    "M5.PIN": (0x008000, 0),
-    "M6.PIN": (0x008000, 0),
-}
-layers = view.begin_layers()
-while not layers.at_end():
-    props = layers.current().dup()
-    name = props.source.split()[0] if props.source else ""
-    name = name.split("@")[0]
-    label = next((key for key in styles if props.source.startswith(key) or props.name == key), None)
-    if label is None:
-        for key in styles:
-            if key in str(props):
-                label = key
-    props.visible = label is not None
-    if label:
-        color, pattern = styles[label]
-        props.fill_color = color
-        props.frame_color = color
-        props.dither_pattern = pattern
-    view.set_layer_properties(layers, props)
-    layers.next()
-
 view.zoom_fit()
-width = int(os.environ.get("PICTURE_WIDTH", "800"))
-box = view.box()
-height = int(width * box.height() / box.width())
-view.save_image(os.environ["PICTURE_PNG"], width, height)
+width = int(os.environ.get("PICTURE_WIDTH", "500"))
+view.save_image(os.environ["PICTURE_PNG"], width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
+for index, unit in enumerate(groups):
+    print(f"picture: {unit} in #{palette[index % len(palette)]:06x}")
 print(f"picture: {os.environ['PICTURE_PNG']}")

@@ -32,7 +32,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # place
-export PLACE_DENSITY = 0.62
+# A denser target keeps each unit's cells together, which shortens the
+# traffic across the middle stacks; 0.70 beat 0.55, 0.62 and 0.78
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
