@@ -1,0 +1,9 @@
+run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,notes
+001,2026-12-19,add2fbe,xbs_group,synth,17749,2838.8,0.005,,,,,first full synthesis; 5371 flops; slack is the synthesis estimate; macros not counted
+002,2026-12-19,add2fbe,xbs_plane,synth,10338,2122.9,0.003,,,,,first synthesis of the top with the partition as a black box; slack is the synthesis estimate
+003,2026-12-19,68e05ec,xbs_group,place,22667,3722,-0.094,-0.954,,322376,,first placement; 56.7% of the free core; scan chains ordered across each band; trial global route 106% used
+004,2026-12-19,f7854db,xbs_group,place,21343,3623,-0.014,-0.056,,36000,,scan chains ordered along each band; 55.2% of the free core; trial global route 67% used
+005,2026-12-19,f7854db,xbs_group,place,,,-0.107,-1.327,,72410,,trial: link registers and egress select registers held in a region beside the hop pins; rejected
+006,2026-12-20,f7854db,xbs_group,place,,,-0.023,-0.040,,37550,,trial: placement density 0.55; trial global route 67.9% used
+007,2026-12-20,f7854db,xbs_group,place,,,-0.042,-0.103,,29147,,trial: placement density 0.78; trial global route 65.6% used
+008,2026-12-20,090cf48,xbs_group,place,21362,3623,0.019,0.000,,26524,,placement density 0.70 kept; trial global route 62.7% used; every path kind met before repair
