@@ -5,6 +5,9 @@ PNR_EXE ?= $(shell command -v laypnr)
 EQCHECK_EXE ?= eqcheck
 SIM_EXE ?= poppy
 
+# Scheduler unit test against the reference model
+SCHEDULER_TEST = $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1
+
 # The stock flow runs its layout steps in the router
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
