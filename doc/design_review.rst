@@ -9,8 +9,12 @@ and the design's own hazards. Each finding below comes with the case that
 breaks the plan as first written. The plan was fixed for every finding that
 was taken, and no target was eased.
 
-No cover has been run yet. The cover column names the run or check that
-will show each fix, and each entry is marked "to run" until it has passed.
+The cover column names the run or check that shows each fix. The bench
+runs, the scheduler unit test and the Murphi models have run, and the
+partition has been synthesized and placed. Every bench run named below
+passed at commit e4880b7 in the sign-off bench. Routing, clock trees and
+sign-off have not run yet on either level, and the top has not been placed.
+A cover that needs them is marked "to run".
 
 Findings
 ========
@@ -36,9 +40,11 @@ Findings
      - Each link of each group first picks one of its four candidates, and
        only then does each output choose among the groups, both within the
        cycle of the round.
-     - To run: the RTL assertion of at most one cell per link and per
+     - Passed: the RTL assertions of at most one grant per link and per
        output in each cell time, in every bench run, and the bench runs
-       ``permutation`` and ``one_group``.
+       ``permutation`` (16.0 cells per cell time) and ``one_group``. The
+       scheduler unit test passes 36,021 checks against the reference
+       model.
    * - R2
      - The grant-to-egress latency is 9 cycles, not 8. The partition
        registers the grant at T0+1, so link 0's read address is loaded at
@@ -51,9 +57,10 @@ Findings
        no register and its hops close in one cycle by construction. A cycle
        could only be won by a head lookup straight from the scheduler's
        register (about 0.66 ns, estimate).
-     - To run: the RTL assertion of every cell's latency, in every bench
-       run, and the slack of the relay hop in the first placement of the
-       top.
+     - Passed: the RTL assertion of every cell's latency, in every bench
+       run. The relay path of the placed partition has +29.9 ps before
+       repair (``runs/008-place-density.rst``). To run: the relay hop in
+       the top's placement, and its timing after clock trees and routing.
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
@@ -64,7 +71,7 @@ Findings
      - Links 0 and 1 keep two cells, link 2 one cell and link 3 beats 1 to
        3, about 1,470 flops per partition (estimate), counted in the cell
        estimate.
-     - To run: the bench runs ``permutation`` and ``workload`` at full
+     - Passed: the bench runs ``permutation`` and ``workload`` at full
        load, which check the data of every cell.
    * - R4
      - A core reset misframes ingress cells. Beats 0 and 1 of cell X are
@@ -78,9 +85,9 @@ Findings
      - ``ig_first`` is added to every ingress port, and after a reset a port
        drops beats until one carries it. ``ig_ready`` is gated with
        ``rst_n`` and falls with the asynchronous assertion of the reset.
-     - To run: the bench run ``core_reset``, with a reset in mid-cell on
-       every port while the upstream keeps sending, and the bench run
-       ``first_cycle``.
+     - Passed: the bench run ``core_reset``, with a reset in mid-cell on
+       every port while the upstream keeps sending, and the bench runs
+       ``first_cycle`` and ``framing``.
    * - R5
      - Credits after a core reset alone. Output 5's receiver holds 8 cells
        and its counter is 0. A core reset sets the counter to 8, and the
@@ -92,10 +99,13 @@ Findings
        counters return to ``EG_CREDITS``, ``eg_valid`` falls with the reset,
        and every egress receiver must be reset by ``rst_n``, which
        ``doc/interface.rst`` states as an integration rule.
-     - To run: the bench run ``core_reset``, whose receiver model resets
+     - Passed: the bench run ``core_reset``, whose receiver model resets
        with ``rst_n`` and checks for overrun and for an exact credit count
-       after the reset, and the bench run ``hotspot``, which runs outputs
-       out of credit.
+       after the reset, the bench run ``hotspot``, which runs outputs out
+       of credit, and the Murphi model of requests and credits (11,144
+       states, no error). The model's variant with receivers that are not
+       reset with the core fails with a credit beyond the receiver's
+       space, which confirms the integration rule.
    * - R6
      - Threshold copies disagree after one reset (final revision). Software
        writes group 0's threshold as 100. A core reset alone clears the copy
@@ -108,7 +118,8 @@ Findings
        0, which APB then reads, and an APB reset leaves them.
      - To run: the bench runs ``core_reset`` and ``apb_reset`` on the final
        revision, with thresholds programmed, read back and the priority
-       order checked, and the bench run ``apb_counters`` for the handshake.
+       order checked. The handshake that the thresholds will use passes
+       the base revision's runs ``apb_counters`` and ``apb_reset``.
    * - R7
      - The scheduler does not fit the centre. The centre is 12 x 12 =
        144 um2, while the scheduler has about 470 flops (171 um2 of scan
@@ -118,8 +129,10 @@ Findings
      - The scheduler takes the centre and the 30 um of each arm next to it.
        The ``sc_`` pins take the 30 um of the partition edges nearest the
        inner corner, and the hop pins start beyond them.
-     - To run: the first placement and global route of the top, with the
-       congestion map and the worst round path of the scheduler read.
+     - Partly run: the partition's relay path has +29.9 ps at placement
+       (``runs/008-place-density.rst``). To run: the first placement and
+       global route of the top, with the congestion map and the worst
+       round path of the scheduler read.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
@@ -128,8 +141,11 @@ Findings
      - serious
      - Two logic channels, one per bank group, each between an MY stack and
        an R0 stack.
-     - To run: the floorplan check (macro orientation and pin-edge sides)
-       and the first global route of the partition.
+     - Passed: the floorplan check (macro orientation and pin-edge sides)
+       on the placed partition (``runs/008-place-density.rst``). Its trial
+       global route uses 62.7% of the tracks, with 26,524 tracks of
+       overflow left over the middle and east stacks. To run: detailed
+       routing of the partition.
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%
@@ -138,22 +154,27 @@ Findings
        large.
      - serious
      - Utilization counts standard cells and taps over the core less the
-       macros. The partition is about 110 um by 175 um and the plane about
-       240 um by 400 um, both fixed from the first synthesis.
-     - To run: the floorplan check, which measures utilization at each
-       placement, and the placement of the final revision in the same
-       outline.
+       macros. The partition is 111.672 um by 174.96 um, fixed from the
+       first synthesis at 51%, and the plane about 243 um by 398 um.
+     - Passed: the floorplan check measures 51.0% at the floorplan
+       (``runs/001-first-synthesis.rst``) and 55.2% after placement, which
+       adds buffers (``runs/008-place-density.rst``). To run: the placement
+       of the final revision in the same outline.
    * - R10
      - A next-pointer fetch takes longer than a cell time. Four grants leave
        four new heads in bank group A, whose register file has one read
        port, so the fourth fetch lands at T0+6. That VOQ's next grant
        arrives at T0+5 and pops a stale second pointer.
      - minor
-     - A fetch is budgeted at five cycles, and a pop with its fetch
-       outstanding takes the pointer from the register file's read output.
-     - To run: the bench run ``bank_heads``, with four heads in one bank
-       group granted in consecutive cell times, the bench run
-       ``buffer_full``, and the Murphi model of the queue manager.
+     - The prefetch of link ``l`` is issued at T0+2+l, and a pop that
+       meets its own prefetch on the register file's read output takes the
+       new head from there. A pop starts a prefetch only from a count of 3
+       or more, and an append that leaves the head with exactly one successor
+       loads the second pointer directly.
+     - Passed: the Murphi model of the queue manager (598,445 states, no
+       error), which reaches the pop that takes its head from the read
+       output, and the bench runs ``bank_heads``, with four heads in one
+       bank group granted in consecutive cell times, and ``buffer_full``.
    * - R11
      - Independent selector pointers starve a queue. With the link step of
        R1 and a separate round-robin pointer in each output's selector, the
@@ -164,64 +185,73 @@ Findings
      - Both steps take their priority from the cell-time and round counters
        (``s1`` and ``s2`` in ``doc/spec.rst``), not from pointers of their
        own.
-     - To run: the bench run ``fairness`` on that pattern, which fails if a
-       backlogged queue goes 16 cell times without a grant, and the
-       comparison of the scheduler with the reference model.
+     - Passed: the bench run ``fairness`` on that pattern, which fails if a
+       backlogged queue goes 16 cell times without a grant. The longest
+       wait was 6 cell times. The scheduler unit test compares every grant
+       with the reference model.
 
 Bench runs
 ==========
 
 Every run of the top-level testbench checks the data of each cell, the order
 per ingress and egress pair, loss, duplication and credit use, and the RTL
-assertions of R1 and R2 run with it.
+assertions of R1 and R2 run with it. All twelve runs passed at commit
+e4880b7 in the sign-off bench, with seed 1 and ``clk`` at 1.111 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 50 34
 
    * - Run
      - Stimulus
-     - Status
+     - Result
    * - ``permutation``
      - every port loaded with a permutation, prints
        ``FIGURE permutation_cells_per_ct``
-     - to run
+     - pass, 16.000 cells per cell time (at least 16.0 required)
    * - ``workload``
      - sustained uniform random traffic, prints
        ``FIGURE uniform_cells_per_ct`` and gives the activity for power
-     - to run
+     - pass, 15.562 cells per cell time (at least 13.6 required)
    * - ``one_group``
      - one group queued for all 16 outputs
-     - to run
+     - pass, group 0 alone delivers 4.000 cells per cell time
    * - ``hotspot``
      - several ports sending to one output whose receiver returns credits
        slowly
-     - to run
+     - pass
    * - ``buffer_full``
      - a group's buffer filled until ``ig_ready`` falls, no completed cell
        lost
-     - to run
+     - pass, group 0 pushes back after 1,112 cycles with 1,048 cells
+       accepted
    * - ``bank_heads``
      - four heads in one bank group granted in consecutive cell times
-     - to run
+     - pass, outputs 0 to 3 took a cell from port 0 together in 8
+       consecutive cell times
    * - ``apb_counters``
      - totals read during traffic and against spills, exact after traffic
        stops
-     - to run
+     - pass, 96 totals read after traffic, none differs
    * - ``core_reset``
      - core reset alone in mid-cell on every port, receivers reset by
        ``rst_n``
-     - to run
+     - pass, four core resets, one shorter than a cycle and one during the
+       initialization, totals exact afterwards
    * - ``apb_reset``
      - APB reset alone during a transfer and during traffic
-     - to run
+     - pass, APB resets 0, 1 and 2 cycles into a read, totals exact
+       afterwards
    * - ``first_cycle``
      - an ingress beat and an APB access in the first cycle after each reset
        ends
-     - to run
+     - pass
+   * - ``framing``
+     - uniform traffic with stray beats and cells cut short
+     - pass, ingress totals count whole cells only
    * - ``fairness``
      - the backlogged pattern of R11
-     - to run
+     - pass, longest wait 6 cell times (16 allowed)
 
 Finding not taken
 =================

@@ -4,8 +4,8 @@ Riez-XBS plane integration
 
 The plane is delivered as a hard block, ``xbs_plane``, with its four
 ``xbs_group`` partitions already placed inside it. You integrate it as one
-rectangle of about 240 um by 400 um (estimate until the first synthesis fixes
-the partition outline), with its cell ports on the west and east edges, the
+rectangle of about 243 um by 398 um (derived from the partition outline, until
+the top is placed), with its cell ports on the west and east edges, the
 clocks, resets, APB and test ports and ``pt_in`` on the north edge, and
 ``pt_out`` on the south edge. The plane routes signals on M1 to M7, and M8
 and M9 carry its power mesh, which is fed from a bump array on M9.

@@ -316,8 +316,10 @@ counter counts it at E+2.
 Receivers must be reset by ``rst_n``. The credit protocol belongs to the core
 reset domain, because a core reset returns the counters to ``EG_CREDITS`` and
 drops the cells in flight, and no reset value of the counter is right against
-a receiver that kept its cells (see R5 in ``doc/design_review.rst``). Pulses on
-``eg_credit`` while the plane is in core reset are ignored.
+a receiver that kept its cells (see R5 in ``doc/design_review.rst``). The
+Murphi model of requests and credits confirms the rule. With receivers that
+are not reset with the core, it finds a credit returned beyond the receiver's
+space. Pulses on ``eg_credit`` while the plane is in core reset are ignored.
 
 Pass-through bus
 ================
@@ -343,8 +345,9 @@ side and captured by a register on the other within one cycle.
      - Timing
    * - ``sc_grant``
      - Driven straight from the grant register loaded at T0. The valid bits
-       are high in the one cycle after T0, once per cell time, and the
-       partition registers the word at T0+1.
+       are high in the one cycle after T0, once per cell time. The
+       partition registers the word at T0+1 and pops the granted heads at
+       T0+2.
    * - ``lk_col_out``, ``lk_row_out``
      - Beat ``b`` (0 to 3) of the cells granted at T0 is in the link
        registers from T0+6+b, on all four links at once.
@@ -359,8 +362,13 @@ side and captured by a register on the other within one cycle.
        samples it at T0+9.
    * - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio``
      - Registered in the partition at each edge. For a grant at T0 the counts
-       change at T0+2 and the request registers at T0+3. The top samples the
-       bits at the edge that begins each cell time.
+       change at T0+2 and the request registers at T0+3. The scheduler's
+       snapshot register samples the bits at the edge that begins each cell
+       time (T0+4), and round 0 masks them with the grant register and the
+       credits as they stand after that same edge. Taken from before the
+       edge, they would let a VOQ holding one cell be granted twice, as the
+       Murphi model of requests and credits shows. A new cell is counted,
+       and can raise ``sc_req_valid``, one cycle after its buffer write.
    * - ``sc_credit``
      - One-cycle pulse, ``eg_credit`` registered once.
    * - ``sc_ig_cell``
@@ -491,7 +499,8 @@ resource, the outcome or that the order is free.
      - a read (granted cell) and a write (ingress cell)
      - The write goes to the other bank group, so both complete. Without a
        read the write goes to the group with more free cells, group A on a
-       tie. If the chosen group has no free cell the write waits.
+       tie. If the chosen group has no free cell the write waits, even when
+       the other group has one.
    * - Buffer write slot
      - completed cells on several ingress ports of a group
      - One write per cycle, ports served round robin. The others wait in
@@ -501,19 +510,26 @@ resource, the outcome or that the order is free.
      - One read per cycle, links 0 to 3 in the cycles T0+2 to T0+5.
    * - Next-pointer register file
      - read and write of one next pointer
-     - The read returns the pointer being written (bypass).
+     - Never occurs. A prefetch starts only from a count of 3 or more, and
+       the count rises at the same edge that writes the pointer the
+       prefetch reads, so the write is always at an earlier edge. No bypass
+       is needed.
    * - Next-pointer register file
-     - up to four fetches of second pointers in one cell time
-     - One fetch per cycle, each done within five cycles. A pop whose fetch
-       is still outstanding takes the pointer from the read output.
+     - up to four prefetches of second pointers in one cell time
+     - One prefetch per cycle, link ``l``'s at T0+2+l. A pop that meets its
+       own prefetch on the read output takes the new head from there.
    * - Free list of a bank group
-     - push (a read issued) and pop (a write allocated)
-     - Both take effect. Whether a pop from an empty list can take the
-       pointer pushed in the same cycle is free.
+     - push (a cell released one cycle after its read) and pop (a write
+       allocated)
+     - Both take effect. A pop takes the oldest free cell of the group. A
+       pop from an empty list waits, even if a cell is pushed in the same
+       cycle.
    * - One VOQ
      - a cell linked at the tail and a pop at the head
-     - Both take effect and the count includes both. Cells of a VOQ leave in
-       the order in which they were linked.
+     - Both are handled in one update, so the count is unchanged. If the
+       linked cell becomes the only successor of the head, it is loaded
+       straight into the second pointer. Cells of a VOQ leave in the order
+       in which they were linked.
    * - One link of a group in one round
      - several outputs offered on it
      - Step 1 of the scheduler picks one. A link carries at most one cell per

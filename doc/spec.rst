@@ -63,10 +63,15 @@ credit counters, the statistics counters, the APB slave, the pass-through
 pipeline, the reset synchronizers and the wiring between the partitions. The
 partitions are identical and take no parameter override from the top.
 
-The plane is estimated at about 105,000 cells and 50 SRAM macros as placed.
-Each partition is estimated at 22,000 cells and 12 macros, and the top at
-17,000 cells and 2 macros. These counts are estimates that the first synthesis
-replaces.
+The specification estimates the plane at about 105,000 cells and 50 SRAM
+macros as placed, with 22,000 cells and 12 macros in each partition and
+17,000 cells and 2 macros in the top. The first synthesis gives 17,749 cells
+(5,371 flops and 27 clock gates) for the partition
+(``runs/001-first-synthesis.rst``) and 10,338 cells for the top with the
+partitions as black boxes. After placement the partition holds 21,362 cells
+and taps (``runs/008-place-density.rst``). ``CELLS`` stays at 1,024, its
+largest accepted value, because that brings the partition nearest the
+estimate of 22,000 cells.
 
 .. list-table:: Names
    :header-rows: 1
@@ -164,29 +169,58 @@ In each cycle the buffer performs at most one read (a granted cell) and at
 most one write (an ingress cell). The write goes to the bank group that the
 read does not use. In a cycle without a read, the write goes to the group with
 more free cells, and to group A on a tie. If the chosen group has no free
-cell, no cell is written in that cycle.
+cell, the write waits, even when the other group has free cells.
 
 Queue manager
 -------------
 
 The sixteen VOQs are linked lists. Each VOQ keeps its head, its tail, a second
-pointer (the successor of the head, fetched ahead) and an 11-bit count in
-flops. The next pointers sit in two 1R1W ``fakeregfile_128x64``, one per bank
-group, with four 10-bit pointers per word written under the lane mask. The
-free cells sit in two more register files, one pointer FIFO per bank group,
-which an initialization sweep fills after each core reset.
+pointer (the successor of the head) and an 11-bit count in flops. The next
+pointers sit in two 1R1W ``fakeregfile_128x64``, one per bank group, with
+four 10-bit pointers per word written under the lane mask. The free cells sit
+in two more register files, one pointer FIFO per bank group, which an
+initialization sweep fills after each core reset.
 
-A grant pops the head at once, making the second pointer the head, and starts
-fetching the new second pointer. Up to four such fetches can fall on one
-register file in a cell time, and a fetch is therefore allowed five cycles. A
-pop that finds its fetch still outstanding takes the pointer from the register
-file's read output. A read and a write of one next pointer in the same cycle
-are bypassed, because the register file returns the old word in that case. A
-cell returns to its free list as soon as its read has been issued, since its
-data is then held in the link store.
+The partition registers the grant word at T0+1. At T0+2 each granted VOQ
+pops its head, the second pointer becomes the head and the count drops by
+one. The buffer read of link ``l`` goes out at T0+2+l.
 
-A cell is counted in its VOQ only once it has been written and linked. A
-grant that follows can then always read it.
+A pop starts a prefetch of the new second pointer only when the count before
+the pop is 3 or more, because a shorter queue has no successor of the new
+head to fetch. The prefetch of link ``l`` is sampled by the next-pointer
+register file at T0+2+l, so the first issues at T0+2. Its address is formed
+before T0+2 from the VOQ's second pointer, or from the register file's read
+output when the VOQ's previous prefetch is arriving there. A pop that meets
+its own prefetch on the read output takes the new head from that output.
+This happens when a VOQ is granted in consecutive cell times on link 3,
+whose prefetch is sampled at T0+5 and is still on the read output at T0+6,
+the edge of the next pop.
+
+A written cell is linked one cycle after its buffer write. At that edge its
+next pointer is written behind the tail, the tail moves and the count rises.
+An append that leaves the head with exactly one successor loads the
+appended cell straight into the second pointer, without a prefetch. A pop
+and an append of one VOQ in the same cycle are handled together in one
+update under these rules, so the count is unchanged and the appended cell
+becomes the head or the second pointer as the new length requires.
+
+No prefetch ever reads a next pointer in the cycle that writes it, so the
+register file needs no bypass, although it returns the old word for a read
+and a write of one address. A prefetch reads the next pointer of the cell
+that becomes the head, which was written when the cell behind it was linked.
+A queue's count rises at the same edge that writes its next pointer, and the
+count before the pop, which must be 3 or more for a prefetch, already
+includes that cell. The write therefore falls at T0+1 or earlier, and the
+read at T0+2 or later.
+
+A cell is released one cycle after its read, since its data is then held in
+the link store. Each free list is a FIFO, so a write takes the oldest free
+cell of its group. A cell is counted in its VOQ only once it has been
+written and linked, so a grant that follows can always read it.
+
+These rules were decided with the Murphi model of the queue manager
+(``model/README.rst``), which checks the ownership, data and order of every
+cell and that every queue can drain.
 
 Link output
 -----------
@@ -206,9 +240,9 @@ Crossbar slice
 
 Each of the four local egress ports selects one of the 16 links (its own
 group's four, the column neighbour's, the row neighbour's and the diagonal
-group's) as ``sc_xsel`` names it. The selected beat is registered twice, once
-beside the link pins at the inner corner and once beside the egress pins at
-the outer edge. ``eg_credit`` is registered and forwarded to the top on
+group's) as ``sc_xsel`` names it. The selected beat is registered twice, in
+the first egress register after the select and in the egress output register
+that drives the pins. ``eg_credit`` is registered and forwarded to the top on
 ``sc_credit``.
 
 Request unit
@@ -341,16 +375,22 @@ The request matrix is taken once per cell time and held for its four rounds:
    req[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
                & (credit[o] != 0)
 
-``sc_req_valid`` and ``sc_req_multi`` are the values that the scheduler's
-snapshot register samples at the edge that begins the cell time, which the
-partitions loaded into their request registers one edge earlier. The mask
-below is applied in round 0, and the result is held for rounds 1 to 3. ``granted_last[g][o]`` is 1 when the grant
-register, which loads the grants of the previous cell time at that same edge,
-holds a grant of output ``o`` to group ``g``. ``credit[o]`` is the counter as
-it stands in round 0, after the previous cell time's grants have been
-subtracted. The term ``granted_last`` covers the grants that the partitions
-have not yet seen in their counts, and ``sc_req_multi`` lets a VOQ with a
-second cell be granted again.
+The scheduler's snapshot register samples ``sc_req_valid`` and
+``sc_req_multi`` at the edge that begins the cell time (T0+4 for a grant
+loaded at T0), one edge after the partitions load their request registers.
+``granted_last[g][o]`` is 1 when the grant register, which loads the grants of
+the previous cell time at that same edge, holds a grant of output ``o`` to
+group ``g``. ``credit[o]`` is the counter after that same edge's update, so
+the previous cell time's grants have been subtracted. The mask is applied in
+round 0 and the result is held for rounds 1 to 3.
+
+The term ``granted_last`` covers the grants that the partitions have not yet
+counted, and ``sc_req_multi`` lets a VOQ with a second cell be granted
+again. The mask must use the grant register and the credits after the edge.
+The Murphi model of requests and credits (``model/README.rst``) shows that a
+snapshot taken from the values before the edge, with the previous cell
+time's grant register and credits, lets a VOQ holding one cell be granted in
+two consecutive cell times, and the second grant finds it empty.
 
 Candidates
 ----------
@@ -520,10 +560,14 @@ Beats 1 to 3 follow beat 0 through each stage in the next three cycles.
      - grant register, after round 3 (drives ``sc_grant``)
      - scheduler
    * - T0+1
-     - grant input register, VOQ heads popped
+     - grant input register
+     - source partition
+   * - T0+2
+     - heads of the granted VOQs popped, counts changed
      - source partition
    * - T0+2 to T0+5
-     - read address of link 0 to 3, sampled by the buffer macros
+     - read address of link 0 to 3 in the buffer macros, and its prefetch
+       address, if any, in the next-pointer register file
      - source partition
    * - T0+5
      - ``sc_xsel`` output register
@@ -531,13 +575,13 @@ Beats 1 to 3 follow beat 0 through each stage in the next three cycles.
    * - T0+6
      - beat 0 of links 0 to 3 in the link registers, ``sc_xsel`` input
        register
-     - source partition (inner corner), destination partition
+     - source partition, destination partition
    * - T0+7
      - first egress register, after the spine hop and the 16-to-1 select
-     - destination partition, inner corner
+     - destination partition
    * - T0+8
      - egress output register (``eg_valid``, ``eg_first``, beat 0)
-     - destination partition, outer edge
+     - destination partition
    * - T0+9
      - beat 0 sampled by the receiver
      - outside the plane
@@ -551,9 +595,9 @@ which is budgeted at about 0.66 ns (estimate).
 Requests close the same loop. For a grant of cell time k, loaded at T0, the
 partition changes its counts at T0+2 and its request registers at T0+3, and
 the scheduler's snapshot register samples them at T0+4, the edge that begins
-cell time k+2. The
-``granted_last`` term of the request matrix covers cell time k+1, whose
-snapshot is taken before the partitions have counted the grant.
+cell time k+2. The ``granted_last`` term of the request matrix covers cell
+time k+1, whose snapshot is taken before the partitions have counted the
+grant.
 
 Memories
 ========
@@ -704,42 +748,100 @@ Floorplan
 Partition
 ---------
 
-The partition is a portrait rectangle of about 110 um by 175 um (estimate,
-fixed from the first synthesis). It is described here in its own frame, which
-is that of group 0, placed R0 at the north-west of the plane.
+The partition die is 111.672 um by 174.96 um, and its core lies 1.08 um
+inside it on every side. The outline is derived from the first synthesis
+under "Partition outline" below. The partition is described here in its own
+frame, which is that of group 0, placed R0 at the north-west of the plane.
 
-.. list-table:: Partition edges (own frame)
+The pins are placed by ``flow/xbs_group/pins.tcl``. In each run the layers
+alternate from pin to pin in the order listed. A position counts along the
+edge from the south-east corner on the east and south edges, and from the
+north-west corner on the west edge.
+
+.. list-table:: Partition pins (own frame)
    :header-rows: 1
+   :widths: 10 42 8 18 12 10
 
    * - Edge
-     - Faces
      - Pins
-   * - West
-     - outside of the plane
-     - cell ports (``ig_``, ``eg_``)
+     - Count
+     - Position (um)
+     - Layers
+     - Pitch (um)
    * - East
-     - vertical arm of the spine
-     - ``sc_`` pins in the 30 um nearest the south-east corner, then the row
-       hops (``lk_row_out``, ``lk_row_in``)
+     - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio``, ``sc_credit``,
+       ``sc_ig_cell``
+     - 56
+     - 2.0 to 26.75
+     - M4, M6
+     - 0.45
+   * - East
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 11
+     - 30.5 to 33.0
+     - M4, M6
+     - 0.25
+   * - East
+     - ``lk_row_out[i]`` and ``lk_row_in[i]`` in turn, ``i`` from 0 to 511
+     - 1,024
+     - 34.0 to 132.21
+     - M4, M6
+     - 0.096
    * - South
-     - horizontal arm of the spine
-     - ``sc_`` pins in the 30 um nearest the south-east corner, then the
-       column hops (``lk_col_out``, ``lk_col_in``)
+     - ``sc_grant``, ``sc_xsel``, ``sc_thresh``
+     - 51
+     - 2.0 to 27.0
+     - M5, M3
+     - 0.5
+   * - South
+     - ``lk_col_out[i]`` and ``lk_col_in[i]`` in turn, ``i`` from 0 to 255
+     - 512
+     - 31.0 to 67.79
+     - M5, M3
+     - 0.072
+   * - West
+     - per ingress port ``q`` from 0 to 3: ``ig_valid``, ``ig_first``,
+       ``ig_ready``, ``ig_dest``, ``ig_data``
+     - 284
+     - 4.0 to 85.50
+     - M4, M6
+     - 0.288
+   * - West
+     - per egress port ``k`` from 0 to 3: ``eg_valid``, ``eg_first``,
+       ``eg_credit``, ``eg_data``
+     - 268
+     - 91.48 to 168.38
+     - M4, M6
+     - 0.288
 
-The eight buffer macros form four stacks of two, each 16.72 um by 168 um. A
-macro has all its pins on one long edge, which is the west edge in R0. The
-stacks are therefore placed in two facing pairs around two logic channels,
-one channel per bank group. In each pair the west stack is placed MY, with
-its pins facing east into the channel, and the east stack is placed R0, with
-its pins facing west. The four register files sit beside the queue manager,
-near the buffer address pins. The link registers and the first egress
-registers sit at the south-east (inner) corner, and the egress output
-registers sit at the west edge.
+Because each hop output sits one pitch from the input of the same bit, the
+matching pin of the mirrored neighbour lies across the arm from it.
+
+The eight buffer macros form four stacks of two, each 16.72 um by 168 um,
+standing against the north edge of the core below a 0.54 um halo. A macro
+has all its pins on one long edge, which is the west edge in R0. From west
+to east the core holds an MY stack, channel A, an R0 stack, an MY stack,
+channel B and an R0 stack, so every macro faces the channel of its bank
+group. The two middle stacks stand back to back. Each channel is 20.8 um
+wide, including the 0.5 um halos of the stacks on either side. Pair 0 of a
+bank group takes the lower row of its two stacks and pair 1 the upper row.
+The macro with beats 0 and 1 of a pair is in the MY stack, and the macro
+with beats 2 and 3 is in the R0 stack. The next-pointer and free-list
+register files of each bank group stand one above the other in the middle
+of its channel, level with the upper row, between the address pins of the
+two rows. The 4.3 um band below the stacks is left for the wiring to the
+hop and scheduler pins.
+
+The placer spreads the standard cells, the link and egress registers
+included, along the two channels. A trial that held the link registers and
+the egress select registers in a region beside the hop pins raised the
+routing overflow and lost slack (run 005 in ``runs/runs.csv``), so it was not
+kept.
 
 Plane
 -----
 
-The plane is a rectangle of about 240 um by 400 um. A 24 um strip along the
+The plane is a rectangle of about 243 um by 398 um. A 24 um strip along the
 north edge holds the APB slave, the statistics counters with their two macros
 and the first pass-through stage. A 12 um strip along the south edge holds the
 second pass-through stage. The partitions sit 2 x 2 between the strips, 12 um
@@ -830,12 +932,12 @@ the first egress register.
      - 512 (256 out, 256 in)
      - horizontal arm
      - M3, M5
-     - about 11 um
+     - 36.8 um
    * - row
      - 1,024 (512 out, 512 in)
      - vertical arm
      - M4, M6
-     - about 28 um
+     - 98.2 um
 
 Layers and power
 ================
@@ -869,45 +971,68 @@ the figure by less than one point.
 Partition outline
 -----------------
 
-The macro area of a partition is
+The outline is derived from the first synthesis of the partition
+(``runs/001-first-synthesis.rst``), with ``CELLS`` at 1,024. The macro area
+of a partition is
 
 .. code-block:: text
 
    8 x 16.72 um x 84.0 um = 11,235.8 um2   (fakeram_256x128)
    4 x  8.36 um x 33.6 um =  1,123.6 um2   (fakeregfile_128x64)
-                            12,359.4 um2, about 12,360 um2
+                            12,359.4 um2
 
-The estimate of 22,000 cells comes to about 3,600 um2 of standard cells
-(estimate), so at 51% the core is
+Synthesis gives 17,749 cells in 2,838.8 um2. Swapping the 5,371 flops for
+scan flops (``SDFHx1``) adds 5,371 x (0.3645 - 0.2916) = 391.5 um2, and the
+end caps and taps of the cut rows add about 105 um2. The floorplan stage
+measures 3,348.5 um2 of standard cells and taps, so at 51% the core is
 
 .. code-block:: text
 
-   12,360 + 3,600 / 0.51 = 19,420 um2, about 19,400 um2
+   12,359.4 + 3,348.5 / 0.51 = 18,925 um2
 
-The stacks of two buffer macros set the height at 168 um plus a few microns
-of margin, 175 um in all, and the area then sets the width at about 110 um.
-The 110 um by 175 um outline (19,250 um2) rounds this down slightly and would
-put the base at 52%. The first synthesis gives the real cell area, from which
-the outline is fixed at 51% and kept for the final revision. In a core of
-19,400 um2 the final revision's 3,900 um2 of cells (estimate) fill about 55%
-of the 7,040 um2 left beside the macros.
+The height follows from the buffer stacks. Two 84 um macros, the 0.54 um
+halo at the north edge and a band of about 4.3 um along the south edge for
+the wiring to the hop and scheduler pins give 640 rows of 0.27 um. The width
+then follows from the area and is rounded to whole sites of 0.054 um. The
+die adds 1.08 um on every side.
 
-The four stacks take 4 x 16.72 = 66.9 um of the width. The remaining 43.1 um
-holds the two bank-group channels and the logic along the west edge and the
-inner corner. Pin access does not limit the channels, because a stack edge of
-168 um offers 3,500 M4 tracks for the 534 pins of its two macros. Their
-split follows the area of each unit in the first synthesis.
+.. code-block:: text
+
+   core height  640 x 0.27 um                      = 172.8 um
+   core width   18,925 / 172.8 = 109.52, 2,028 x 0.054 um = 109.512 um
+   core         109.512 x 172.8 um
+   die          111.672 x 174.96 um
+   free core    109.512 x 172.8 - 12,359.4          = 6,564.2 um2
+   utilization  3,348.5 / 6,564.2                    = 51.0%
+
+The specification's estimate of 22,000 cells would have needed about
+3,600 um2 and a core of about 110 um by 175 um. The partition came out
+smaller in logic but nearly the same in outline, because the macros take 65%
+of the core. The final revision's 8% more logic, 3,348.5 x 1.08 = 3,616 um2,
+fills 55.1% of the same free core.
+
+Placement adds buffers, and the placed base partition measures 55.2%
+(21,362 cells and taps, ``runs/008-place-density.rst``). Its worst slack
+before any timing repair is +19.3 ps at the slow corner with ideal clocks
+(commit 090cf48).
+
+The four stacks take 4 x 16.72 = 66.88 um of the 109.512 um core width, and
+the two outer halos take 0.5 um each. The remaining 41.63 um gives two
+channels of 20.8 um, each including the halos of the stacks on either side.
+Pin access does not limit the channels, because a stack edge of 168 um
+offers 3,500 M4 tracks for the 534 pins of its two macros.
 
 Plane outline
 -------------
 
 .. code-block:: text
 
-   width  = 4 + 110 + 12 + 110 + 4       = 240 um
-   height = 24 + 175 + 12 + 175 + 12     = 398 um, about 400 um
+   width  = 4 + 111.672 + 12 + 111.672 + 4      = 243.3 um
+   height = 24 + 174.96 + 12 + 174.96 + 12      = 397.9 um
 
-The plane is therefore about 0.1 mm2 (estimate, following the partition
-outline).
+The plane is therefore about 0.1 mm2. The top has not been placed yet, so
+this outline follows from the partition's outline and the strips described
+under "Plane".
 
 Channels between partitions
 ---------------------------
@@ -929,17 +1054,26 @@ the centre, 1,584 um2 in all.
 Pin edges
 ---------
 
-With a pin on each track of both pin layers, the hop pins need the following
-edge:
+With a pin on each track of both pin layers, the hop pins would need the
+following edge:
 
 .. code-block:: text
 
    row, M4 and M6      1,024 / (1/0.048 + 1/0.064) = 1,024 / 36.5 = 28.1 um
    column, M3 and M5     512 / (1/0.036 + 1/0.048) =   512 / 48.6 = 10.5 um
 
-After the 30 um of ``sc_`` pins, the east edge therefore uses about 58 um of
-its 175 um and the south edge about 41 um of its 110 um. A coarser pin pitch
-lengthens these in proportion.
+The pins are placed at a coarser pitch, alternating between the two layers.
+The row hops at 0.096 um leave 0.192 um between the pins of one layer (four
+M4 or three M6 pitches), and the column hops at 0.072 um leave 0.144 um
+(four M3 or three M5 pitches):
+
+.. code-block:: text
+
+   row       1,023 x 0.096 = 98.2 um, from 34.0 to 132.2 um of the east edge
+   column      511 x 0.072 = 36.8 um, from 31.0 to 67.8 um of the south edge
+
+With the ``sc_``, clock, reset and scan pins, the east edge uses 132 um of
+its 175 um and the south edge 68 um of its 112 um.
 
 The 576 wires of the pass-through bus need 36.9 um of M7 at a 64 nm pitch.
 The vertical arm gives 187 of those tracks, and the two bands over the
@@ -1091,8 +1225,12 @@ neighbour's relay. The cycle less the setup uncertainty, 1,111 - 33 =
 The estimates are from the kit's slow Liberty with lumped wire loads (a
 ``DFFHQNx2`` and a ``BUFx4`` into 15 fF, two ``BUFx4`` over 9 fF and 14 fF,
 and a ``BUFx4`` into a two-level ``AO22`` and ``OR2`` select). They are
-estimates, not figures of the design. The source keeps the smallest margin
-because its registers sit at the inner corner next to the hop pins.
+estimates, not figures of the design. The source was given the smallest
+margin on the assumption that the link registers sit next to the hop pins.
+The placer spreads them along the channels instead. In the placed partition
+before repair, the path from the link registers to ``lk_col_out`` is the
+worst, with a slack of +19.3 ps, and the relay path has +29.9 ps
+(``runs/008-place-density.rst``).
 
 Each port delay is the sum of the segments on the far side of the pin. The
 relay then has 1,078 - 340 - 518 = 220 ps between ``lk_col_in`` and
