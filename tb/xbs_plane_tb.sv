@@ -117,6 +117,7 @@ module xbs_plane_tb;
   int          credit_delay_max [16];
   bit [15:0]   credit_hold = '0;
   bit          reset_credit_noise = 1'b0;
+  bit          reset_credit_flood = 1'b0;
   longint      cells_started = 0;
   longint      last_delivery [4][16];
   bit [3:0]    bank_marks [longint];
@@ -356,10 +357,20 @@ module xbs_plane_tb;
   task automatic drive_credits();
     eg_credit = '0;
     if (!rst_n) begin
-      if (reset_credit_noise)
+      if (reset_credit_flood)
+        eg_credit = '1;
+      else if (reset_credit_noise)
         eg_credit = 16'($urandom());
       return;
     end
+
+    // Flood up to the second edge after rst_n rises, which the partitions
+    // still sample in reset.
+    if (reset_credit_flood && cycle <= core_release_cycle) begin
+      eg_credit = '1;
+      return;
+    end
+
     for (int o = 0; o < 16; o++) begin
       if (!credit_hold[o] && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
         eg_credit[o] = 1'b1;
@@ -980,13 +991,17 @@ module xbs_plane_tb;
     apb_expect("COUNT_LO in core reset", 1'b0, count_lo(3), '0, '0, 1'b1, 0);
     apb_expect("ID in core reset", 1'b0, 12'h000, '0, ID_VALUE, 1'b0, 0);
     wait_cycles(19);
-    reset_credit_noise = 1'b0;
+
+    // pulse every eg_credit in the last cycles of the reset, up to the edge at which the partitions leave it
+    reset_credit_flood = 1'b1;
     wait_cycles(1);
     #(0.3 * period_ns);
     rst_n = 1'b1;
     apb_expect("COUNT_LO in initialization", 1'b0, count_lo(64), '0, '0, 1'b1, 0);
     apb_expect("STATUS in initialization", 1'b0, 12'h004, '0, '0, 1'b0, 0);
     wait_initialization();
+    reset_credit_flood = 1'b0;
+    reset_credit_noise = 1'b0;
     wait_core_ready();
 
     // check that every held receiver gets exactly its eight cells
