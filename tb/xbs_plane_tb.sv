@@ -15,6 +15,14 @@ module xbs_plane_tb;
   localparam real       APB_DRIVE_NS = 1.0;
   localparam int        APB_TIMEOUT = 100;
   localparam real       WATCHDOG_NS = 60000.0;
+  localparam int        FIRST_DELIVERY = 14;
+  localparam int        ORDER_MARGIN = 20;
+  localparam int        ORDER_SETTLE = 8;
+  localparam int        ORDER_CELLS = 360;
+  localparam int        ORDER_FILL = 200;
+  localparam bit [63:0] ORDER_PATTERNS [6] = '{64'h39FE_9559_CBBC_1FB6, 64'h1B55_50C7_1213_6601,
+                                              64'hCF23_3CB0_A8E1_C0EE, 64'h3A3D_23EA_1F9C_5C41,
+                                              64'h8998_3B31_3343_0B49, 64'hD4A9_1E0B_15C0_E150};
 
   typedef enum int {ITEM_CELL, ITEM_STRAY, ITEM_SHORT} item_t;
 
@@ -122,6 +130,13 @@ module xbs_plane_tb;
   longint      last_delivery [4][16];
   bit [3:0]    bank_marks [longint];
 
+  // Exact grant order
+  bit [63:0]   order_pattern = '0;
+  bit          order_active = 1'b0;
+  int          order_group [16][16];
+  int          order_steady = 0;
+  int          order_checked = 0;
+
   // APB transfer left running across a reset
   bit [31:0]   flight_value = '0;
   bit          flight_error = 1'b0;
@@ -190,6 +205,8 @@ module xbs_plane_tb;
       fail($sformatf("ig_ready %h high %0d cycles after the core reset, before the initialization ends", ig_ready, cycle - core_release_cycle));
 
     observe_ingress();
+    if (order_active)
+      observe_order();
     observe_egress();
   endtask
 
@@ -352,6 +369,81 @@ module xbs_plane_tb;
         receiver_beats[o] = 0;
       end
     end
+  endtask
+
+  // Exact grant order
+
+  // Work out the grants of each of the 16 cell times for a fixed request matrix
+  function automatic void plan_order(bit [63:0] pattern);
+    scheduler_model model;
+    model = new();
+    order_pattern = pattern;
+    for (int c = 0; c < 16; c++) begin
+      model.clear_cell_time();
+      model.cell_time = 4'(c);
+      for (int g = 0; g < 4; g++)
+        for (int o = 0; o < 16; o++)
+          model.request[g][o] = pattern[16 * g + o];
+      for (int r = 0; r < 4; r++)
+        model.run_round(r);
+      for (int o = 0; o < 16; o++)
+        order_group[c][o] = -1;
+      for (int g = 0; g < 4; g++)
+        for (int l = 0; l < 4; l++)
+          if (model.next_valid[g][l])
+            order_group[c][model.next_output[g][l]] = g;
+    end
+  endfunction
+
+  function automatic bit order_backlogged();
+    for (int g = 0; g < 4; g++) begin
+      for (int o = 0; o < 16; o++) begin
+        int waiting;
+        if (!order_pattern[16 * g + o])
+          continue;
+        waiting = 0;
+        for (int p = 4 * g; p < 4 * g + 4; p++)
+          waiting += flow.pending(p, o);
+        if (waiting < ORDER_MARGIN)
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Compare the source group of every beat 0 with the planned grants. Cell
+  // time k of the scheduler reaches the receivers FIRST_DELIVERY + 4k cycles
+  // after the edge that follows the release of rst_n.
+  task automatic observe_order();
+    longint offset;
+    int     c;
+
+    offset = cycle - core_release_cycle - FIRST_DELIVERY;
+    if (offset < 0)
+      return;
+    if (offset % 4 != 0) begin
+      for (int o = 0; o < 16; o++)
+        if (eg_valid[o] && eg_first[o])
+          fail($sformatf("egress %0d: beat 0 off the cell-time grid", o));
+      return;
+    end
+
+    // judge a slot only when its requests were all backlogged and had credit
+    order_steady = credit_hold == '0 && order_backlogged() ? order_steady + 1 : 0;
+    if (order_steady < ORDER_SETTLE)
+      return;
+
+    c = int'((offset / 4) % 16);
+    for (int o = 0; o < 16; o++) begin
+      int seen;
+      seen = -1;
+      if (eg_valid[o] && eg_first[o])
+        seen = eg_data[64 * o + 52 +: 4] / 4;
+      if (seen != order_group[c][o])
+        fail($sformatf("cell time %0d: output %0d went to group %0d, the schedule grants it to group %0d",
+                       c, o, seen, order_group[c][o]));
+    end
+    order_checked++;
   endtask
 
   task automatic drive_credits();
@@ -765,7 +857,66 @@ module xbs_plane_tb;
     if (rate < 4.0)
       fail($sformatf("group 0 with every VOQ backlogged delivered %0.3f cells per cell time, expected 4", rate));
     drain(4000);
+
+    // Follow the exact grant order under fixed request matrices, chosen so
+    // that the arbiters of both steps meet contention from every start.
+    foreach (ORDER_PATTERNS[k])
+      check_grant_order(ORDER_PATTERNS[k]);
   endtask
+
+  // Backlog every VOQ of a pattern and check each delivered cell against the schedule
+  task automatic check_grant_order(bit [63:0] pattern);
+    int outputs [4][$];
+    int checked_before;
+    int waited;
+
+    plan_order(pattern);
+    set_receivers(0, 2);
+    credit_hold = '1;
+    for (int g = 0; g < 4; g++)
+      for (int o = 0; o < 16; o++)
+        if (pattern[16 * g + o])
+          outputs[g].push_back(o);
+    for (int p = 0; p < 16; p++) begin
+      int g;
+      g = p / 4;
+      source_load[p] = 100;
+      for (int k = 0; k < ORDER_CELLS && outputs[g].size() > 0; k++)
+        source_list[p].push_back(outputs[g][(k + p) % outputs[g].size()]);
+    end
+    order_steady = 0;
+    order_active = 1'b1;
+    note($sformatf("request pattern %h backlogged while the receivers hold their credits", pattern));
+
+    // hold the credits until every port has queued its share
+    waited = 0;
+    while (!order_filled()) begin
+      wait_cycles(8);
+      waited += 8;
+      if (waited > 4000) begin
+        fail("the ports never queued their cells for the grant order check");
+        break;
+      end
+    end
+
+    // judge every cell time while the pattern stays backlogged
+    checked_before = order_checked;
+    credit_hold = '0;
+    while (!lists_sent(0, 15))
+      wait_cycles(8);
+    order_active = 1'b0;
+    note($sformatf("%0d cell times delivered exactly as scheduled", order_checked - checked_before));
+    if (order_checked - checked_before < 48)
+      fail($sformatf("pattern %h stayed backlogged for only %0d judged cell times", pattern, order_checked - checked_before));
+    drain(6000);
+  endtask
+
+  function automatic bit order_filled();
+    for (int p = 0; p < 16; p++)
+      if (source_list[p].size() > ORDER_CELLS - ORDER_FILL)
+        return 0;
+    return 1;
+  endfunction
 
   task automatic test_hotspot();
     set_receivers(0, 4);
