@@ -996,6 +996,80 @@ module xbs_plane_tb;
     if (ig_ready[3:0] == 4'b0000)
       fail("group 0 ig_ready stays low after the credits came back");
     drain(6000);
+
+    for (int turn = 0; turn < 2; turn++)
+      fill_adjacent_queues(turn);
+  endtask
+
+  // Groups g with g / 2 == turn fill queue 12 alone. The others fill queue 13
+  // and add one cell for queue 12 once 13 is deep, so the counts of the two
+  // neighbours differ in every bit while either one grows. With every buffer
+  // full, the four ports of a group then take turns at the write slot.
+  task automatic fill_adjacent_queues(int turn);
+    int unsigned accepted_before [16];
+    int          low_cycles;
+    int          waited;
+
+    set_receivers(0, 2);
+    credit_hold[13:12] = 2'b11;
+    for (int p = 0; p < 16; p++) begin
+      source_load[p] = 100;
+      source_budget[p] = -1;
+      if (p / 8 == turn) begin
+        source_fixed[p] = 12;
+      end else begin
+        source_fixed[p] = 13;
+        if (p % 4 == 0) begin
+          repeat (150)
+            source_list[p].push_back(13);
+          source_list[p].push_back(12);
+        end
+      end
+    end
+    note($sformatf("groups %0d and %0d fill queue 12, groups %0d and %0d fill queue 13",
+                   2 * turn, 2 * turn + 1, 2 - 2 * turn, 3 - 2 * turn));
+
+    // wait until every buffer pushes back
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 64) begin
+      wait_cycles(1);
+      waited++;
+      low_cycles = ig_ready == '0 ? low_cycles + 1 : 0;
+      if (waited > 4000) begin
+        fail($sformatf("the buffers never all pushed back, ig_ready %h", ig_ready));
+        break;
+      end
+    end
+
+    // count the cells each port gets in while its group frees about one cell every other cell time
+    credit_hold = '0;
+    wait_cycles(40);
+    foreach (accepted_before[p])
+      accepted_before[p] = flow.accepted_cells[p];
+    wait_cycles(800);
+    for (int g = 0; g < 4; g++) begin
+      int unsigned fewest;
+      int unsigned most;
+      string       text;
+      fewest = '1;
+      most = 0;
+      text = "";
+      for (int p = 4 * g; p < 4 * g + 4; p++) begin
+        int unsigned taken;
+        taken = flow.accepted_cells[p] - accepted_before[p];
+        fewest = taken < fewest ? taken : fewest;
+        most = taken > most ? taken : most;
+        text = {text, $sformatf(" %0d", taken)};
+      end
+      note($sformatf("group %0d with a full buffer took in%s cells on its ports", g, text));
+      if (most - fewest > 2 || fewest < 4)
+        fail($sformatf("group %0d served its ports unevenly at the write slot:%s cells", g, text));
+    end
+
+    drain(12000);
+    for (int p = 0; p < 16; p++)
+      source_fixed[p] = -1;
   endtask
 
   // R10: four VOQ heads of one bank group granted in consecutive cell times
