@@ -70,7 +70,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place flow-check report equivalence floorplan-check \
+.PHONY: help synth floorplan place views flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler placed-partition model ci clean FORCE
 
 help:
@@ -129,6 +129,22 @@ $(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  EXPORT_DB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_DEF=$(abspath $(OUT)/placed.def) \
 	  EXPORT_NETLIST=$(abspath $(OUT)/placed.v)
+
+# Abstract and timing views of the placed level, one corner a session. The
+# SDC loses its driving cells, which would otherwise count in every arc.
+VIEW_CORNERS := slow:WC typ:TC fast:BC
+
+views: $(OUT)/$(NAME).lef
+
+$(OUT)/$(NAME).lef: $(OUT)/placed.def
+	@echo "views: $(NAME)"
+	grep -v set_driving_cell $(RESULTS)/3_place.sdc > $(RESULTS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+	  CORNER=$(word 2,$(subst :, ,$(corner))) VIEW_DB=3_place.odb VIEW_SDC=views.sdc \
+	  VIEW_LIBRARY=$(NAME)_$(word 1,$(subst :, ,$(corner))) \
+	  VIEW_LIB=$(abspath $(OUT)/$(NAME)_$(word 1,$(subst :, ,$(corner))).lib) \
+	  $(if $(filter slow:%,$(corner)),VIEW_LEF=$(abspath $@)) > $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
+	  || { tail -20 $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; }$(newline))
 
 # Checks of the placed design
 flow-check: $(OUT)/placed.def
