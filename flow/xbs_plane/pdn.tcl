@@ -1,0 +1,38 @@
+# Plane power grid
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails of the top's own rows, gathered by M5 straps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+
+# Mesh of VDD and VSS pairs, sized by the static drop with the partitions
+# at 0.1 W each. The M5 straps of the north and south strips reach no other
+# supply, so an M8 pair every 10 um, the first 3 um above the south edge,
+# keeps both nets inside each strip. Wide straps need 1 um of spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10 -offset 2.9
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 8.2
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stack from M5 to M8 has a V6 level, which needs the same cut pitch as
+# the partitions' M6 to M7 vias
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# M7 straps across the partitions' M6 supply pins, up to the mesh
+define_pdn_grid -name partition -macro -cells xbs_group -grid_over_boundary \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
+
+# Counter memories, whose M4 supply pins meet the M5 straps
+define_pdn_grid -name memory -macro -cells fakeram7_128x64 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memory -layers {M4 M5}
