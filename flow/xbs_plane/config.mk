@@ -1,0 +1,44 @@
+# Plane flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+GROUP_VIEWS ?= $(PROJECT_DIR)/build/xbs_group/out
+
+export DESIGN_NAME = xbs_plane
+export DESIGN_NICKNAME = xbs_plane
+export PLATFORM = asap7
+
+# synthesis, with the partition as a black box
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/plane/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/xbs_plane.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(GROUP_VIEWS)/xbs_group.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_slow.lib
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# floorplan, with the die taken from the partition's LEF
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# The platform sets its own tracks after this file is read
+override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# place
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+
+# clock tree
+# A POST_CTS_TCL hook is to drive each partition's clock pin early by the
+# partition's insertion delay, read from its timing view.
+
+# later stages
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/drop_analysis.tcl
+export ADDITIONAL_GDS = $(GROUP_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
