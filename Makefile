@@ -206,12 +206,13 @@ endif
 
 # Continuous integration
 CI_STEPS := \
-  "signoff run signoff/xbs_group.toml --only lock,design,bench" \
-  "signoff run signoff/xbs_plane.toml --only lock,design,bench" \
+  "signoff run signoff/xbs_group.toml --only lock,design,bench,mutants -j $(THREADS)" \
+  "signoff run signoff/xbs_plane.toml --only lock,design,bench,mutants -j $(THREADS)" \
   "$(MAKE) NAME=xbs_group place" \
   "$(MAKE) NAME=xbs_group flow-check" \
   "$(MAKE) NAME=xbs_group equivalence" \
   "signoff run signoff/xbs_group.toml --early build/xbs_group/out/placed.def" \
+  "$(MAKE) NAME=xbs_group views" \
   "$(MAKE) NAME=xbs_plane synth" \
   "signoff run signoff/xbs_plane.toml --early build/xbs_plane/out/synth.v" \
   "$(MAKE) NAME=xbs_group floorplan-check" \
