@@ -165,13 +165,59 @@ proc guide_region {name boxes cells} {
   puts "Region $name: [llength $cells] cells"
 }
 
-# Scheduler in the centre and the 30 um of each arm next to it
+# Logic behind a set of nets, traced back to registers, ports and partitions
+proc driving_logic {nets stops} {
+  set cells {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![$iterm isOutputSignal] || [dict exists $stops $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set stops $name 1
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc input_nets {cells} {
+  set nets {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+# Scheduler in the centre and the 30 um of each arm next to it. Synthesis
+# keeps the hierarchy only in register names, so its logic is traced from
+# the registers.
 set scheduler_cells {}
 foreach inst [$block getInsts] {
   if {[string match {u_sched[./]*} [$inst getName]]} {
     lappend scheduler_cells $inst
+    dict set registers [$inst getName] 1
   }
 }
+set scheduler_cells [concat $scheduler_cells \
+  [driving_logic [input_nets $scheduler_cells] $registers]]
 guide_region scheduler [list \
   [list $west_right $scheduler_south $east_left $scheduler_north] \
   [list $scheduler_west $south_top $scheduler_east $north_bottom]] $scheduler_cells
@@ -184,10 +230,18 @@ set north_stage {}
 foreach cell [get_fanout -from [get_ports pt_in*] -endpoints_only -only_cells] {
   lappend north_stage [sta::sta_to_db_inst $cell]
 }
+set north_stage [concat $north_stage [driving_logic [input_nets $north_stage] $registers]]
 set south_stage {}
 foreach cell [get_fanin -to [get_ports pt_out*] -startpoints_only -only_cells] {
   lappend south_stage [sta::sta_to_db_inst $cell]
 }
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match {pt_out*} [$bterm getName]]} {
+    lappend port_nets [$bterm getNet]
+  }
+}
+set south_stage [concat $south_stage [driving_logic $port_nets $registers]]
 guide_region pass_north [list [list 0 [expr {$die_height - $pass_band}] $die_width $die_height]] \
   $north_stage
 guide_region pass_south [list [list 0 0 $die_width $pass_band]] $south_stage
