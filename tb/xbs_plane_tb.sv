@@ -20,6 +20,8 @@ module xbs_plane_tb;
   localparam int        ORDER_SETTLE = 8;
   localparam int        ORDER_CELLS = 360;
   localparam int        ORDER_FILL = 200;
+  localparam int        DEEP_QUEUE = 256;
+  localparam int        DEEP_LEAVE_CYCLES = 32;
   localparam bit [63:0] ORDER_PATTERNS [6] = '{64'h39FE_9559_CBBC_1FB6, 64'h1B55_50C7_1213_6601,
                                               64'hCF23_3CB0_A8E1_C0EE, 64'h3A3D_23EA_1F9C_5C41,
                                               64'h8998_3B31_3343_0B49, 64'hD4A9_1E0B_15C0_E150};
@@ -279,6 +281,13 @@ module xbs_plane_tb;
       if (source_budget[p] > 0)
         source_budget[p]--;
       destination = pick_destination(p);
+    end
+
+    // a negative list entry is a run of that many stray beats
+    if (destination < 0) begin
+      source_kind[p] = ITEM_STRAY;
+      source_length[p] = -destination;
+      return 1;
     end
     source_kind[p] = ITEM_CELL;
     source_length[p] = 4;
@@ -999,7 +1008,94 @@ module xbs_plane_tb;
 
     for (int turn = 0; turn < 2; turn++)
       fill_adjacent_queues(turn);
+    for (int turn = 0; turn < 4; turn++)
+      hold_deep_queues(turn);
   endtask
+
+  // Each group fills the four VOQs of one output group to exactly 256 cells
+  // beyond the receivers' credits, so that bit 8 alone is set in each count
+  // when the credits return. The four turns give every group every VOQ. A
+  // first cell takes about 20 cycles from the return of the credits (credit
+  // registers, snapshot, four rounds and the grant-to-beat latency), and
+  // DEEP_LEAVE_CYCLES allows 32.
+  task automatic hold_deep_queues(int turn);
+    longint    release_cycle;
+    int        waited;
+    int        slowest;
+    bit [15:0] sent;
+    string     text;
+
+    set_receivers(0, 2);
+    credit_hold = '1;
+    text = "";
+    for (int p = 0; p < 16; p++) begin
+      int first;
+      first = 4 * deep_group(p, turn);
+      source_load[p] = 100;
+      for (int k = 0; k < (DEEP_QUEUE + EG_CREDITS) / 4; k++)
+        for (int j = 0; j < 4; j++)
+          source_list[p].push_back(first + (j + p) % 4);
+      if (p % 4 == 0)
+        text = {text, $sformatf(" %0d-%0d", first, first + 3)};
+    end
+    note($sformatf("groups 0 to 3 queue %0d cells for each of outputs%s, receivers hold their credits",
+                   DEEP_QUEUE + EG_CREDITS, text));
+
+    // wait until every cell is in and the receivers hold their credits' worth
+    waited = 0;
+    while (!lists_sent(0, 15)) begin
+      wait_cycles(8);
+      waited += 8;
+      if (waited > 4000) begin
+        fail("the ports never queued their cells for the deep queues");
+        break;
+      end
+    end
+    wait_cycles(64);
+    check_held('1, "deep queues");
+    for (int o = 0; o < 16; o++) begin
+      int g;
+      int waiting;
+      g = deep_group(o, 4 - turn);
+      waiting = 0;
+      for (int p = 4 * g; p < 4 * g + 4; p++)
+        waiting += flow.pending(p, o);
+      if (waiting != DEEP_QUEUE || flow.pending_output(o) != DEEP_QUEUE)
+        fail($sformatf("deep queues: VOQ %0d of group %0d holds %0d cells, %0d for its output in all, expected %0d",
+                       o, g, waiting, flow.pending_output(o), DEEP_QUEUE));
+    end
+
+    // return the credits and wait for a cell from every VOQ
+    for (int g = 0; g < 4; g++)
+      for (int o = 0; o < 16; o++)
+        last_delivery[g][o] = 0;
+    credit_hold = '0;
+    release_cycle = cycle;
+    sent = '0;
+    slowest = 0;
+    while (sent != '1 && cycle - release_cycle < DEEP_LEAVE_CYCLES) begin
+      wait_cycles(1);
+      for (int o = 0; o < 16; o++) begin
+        longint first_beat;
+        first_beat = last_delivery[deep_group(o, 4 - turn)][o];
+        if (sent[o] || first_beat <= release_cycle)
+          continue;
+        sent[o] = 1'b1;
+        slowest = first_beat - release_cycle > slowest ? int'(first_beat - release_cycle) : slowest;
+      end
+    end
+    for (int o = 0; o < 16; o++)
+      if (!sent[o])
+        fail($sformatf("VOQ %0d of group %0d holds %0d cells and sent none within %0d cycles of the credits' return",
+                       o, deep_group(o, 4 - turn), DEEP_QUEUE, DEEP_LEAVE_CYCLES));
+    note($sformatf("%0d VOQs at %0d cells sent a cell at most %0d cycles after the credits' return", $countones(sent), DEEP_QUEUE, slowest));
+    drain(3000);
+  endtask
+
+  // The output group that port p fills, or with 4 - turn the group that fills output o
+  function automatic int deep_group(int index, int turn);
+    return (index / 4 + turn) % 4;
+  endfunction
 
   // Groups g with g / 2 == turn fill queue 12 alone. The others fill queue 13
   // and add one cell for queue 12 once 13 is deep, so the counts of the two
@@ -1484,17 +1580,40 @@ module xbs_plane_tb;
 
   // Stray beats and cut-short cells between whole ones
   task automatic test_framing();
+    // Send runs of four to seven stray beats with no cell open, first after
+    // the reset and then after a whole cell. A run of four or more would
+    // complete a cell if a port took stray beats into its assembly register.
+    for (int p = 0; p < 16; p++) begin
+      source_load[p] = 100;
+      source_list[p].push_back(-(4 + p % 4));
+      source_list[p].push_back(15 - p);
+      source_list[p].push_back(-(7 - p % 4));
+      source_list[p].push_back(p);
+    end
+    note("every port sends 11 stray beats in runs of 4 to 7 with no cell open, around two whole cells");
+    while (!lists_sent(0, 15))
+      wait_cycles(8);
+    drain(1000);
+    for (int p = 0; p < 16; p++)
+      if (flow.accepted_cells[p] != 2)
+        fail($sformatf("port %0d: the bench counted %0d whole cells, expected 2", p, flow.accepted_cells[p]));
+    check_ingress_totals("after the stray runs");
+
     set_receivers(0, 10);
     set_sources(0, 15, 16'hFFFF, 70, -1);
     framing_percent = 15;
     note("uniform traffic with stray beats and cut-short cells");
     wait_cycles(3000);
     drain(4000);
+    check_ingress_totals("after mixed framing");
+  endtask
+
+  task automatic check_ingress_totals(string what);
     wait_cycles(2 * SPILL_CYCLES);
     for (int p = 0; p < 16; p++)
-      apb_expect($sformatf("COUNT_LO[%0d], whole cells of port %0d", 64 + p, p), 1'b0, count_lo(64 + p), '0,
+      apb_expect($sformatf("%s: COUNT_LO[%0d], whole cells of port %0d", what, 64 + p, p), 1'b0, count_lo(64 + p), '0,
                  32'(flow.accepted_cells[p]), 1'b0, APB_TIMEOUT);
-    note("ingress totals count whole cells only");
+    note($sformatf("%s: ingress totals count whole cells only", what));
   endtask
 
   initial begin
