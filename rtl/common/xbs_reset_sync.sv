@@ -9,6 +9,7 @@ module xbs_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -21,7 +22,20 @@ module xbs_reset_sync (
     end
   end
 
-  // Bypass in test mode so that scan controls the reset
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Bypass in test mode so that scan controls the reset. The select is built
+  // from kit cells, because synthesis folded a plain multiplexer into a gate
+  // that passed the raw reset to the tree with test_mode at 0.
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y (rst_n_out)
+  );
 
 endmodule
