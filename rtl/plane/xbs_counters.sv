@@ -28,6 +28,7 @@ module xbs_counters (
   logic [15:0] ingress_cell;
   logic [15:0] output_cell;
   logic [95:0] event_pulse;
+  logic [63:0] queue_cell;
   logic [7:0]  count [COUNTERS];
   logic [6:0]  init_count;
   logic        clearing;
@@ -59,20 +60,24 @@ module xbs_counters (
   logic        write0;
   logic        write1;
 
-  // Gather the count events
+  // Gather the count events. The grants are registered here first, because
+  // the scheduler sits at the centre of the plane and the counters at its
+  // north edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_cell <= '0;
+      queue_cell <= '0;
     end else begin
       ingress_cell <= sc_ig_cell;
+      queue_cell <= grant_matrix;
     end
   end
 
   for (genvar o = 0; o < 16; o++) begin : g_output_cell
-    assign output_cell[o] = grant_matrix[o] | grant_matrix[16 + o] | grant_matrix[32 + o] | grant_matrix[48 + o];
+    assign output_cell[o] = queue_cell[o] | queue_cell[16 + o] | queue_cell[32 + o] | queue_cell[48 + o];
   end
 
-  assign event_pulse = {output_cell, ingress_cell, grant_matrix};
+  assign event_pulse = {output_cell, ingress_cell, queue_cell};
 
   // Clear the totals, then count out the initialization
   assign clearing = ~core_ready & ~init_count[6] & ~(init_count[5] & init_count[4]);
