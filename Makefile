@@ -30,7 +30,7 @@ endef
 DESIGN_DIR := $(abspath flow/$(NAME))
 -include $(CONFIG)
 SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
-  's/^[[:space:]]*\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\2/p' $(CONFIG))) \
+  's/^[[:space:]]*\(override[[:space:]]\+\)\?\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\3/p' $(CONFIG))) \
   $(filter-out NAME THREADS,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
 
 # Synthesis settings for a level whose flow file does not give them yet

@@ -20,6 +20,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
 export DIE_AREA = 0 0 111.672 174.96
+# Both levels share the tracks, so that mirrored copies keep every pin on
+# track; the platform sets its own tracks after this file is read
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export CORE_AREA = 1.08 1.08 110.592 173.88
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -20,8 +20,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # floorplan, with the die taken from the partition's LEF
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 # The platform sets its own tracks after this file is read
-override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -31,8 +32,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # place
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hops.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
 # A POST_CTS_TCL hook is to drive each partition's clock pin early by the

@@ -206,12 +206,13 @@ foreach cell [all_registers -cells] {
   dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 
-# Scheduler in the centre and the 30 um of each arm next to it. Synthesis
+# Scheduler and credit counters in the centre and the 30 um of each arm next
+# to it; the credits close the round loop with the scheduler. Synthesis
 # keeps the hierarchy only in register names, so its logic is traced from
 # the registers.
 set scheduler_cells {}
 foreach inst [$block getInsts] {
-  if {[string match {u_sched[./]*} [$inst getName]]} {
+  if {[string match {u_sched[./]*} [$inst getName]] || [string match {u_credit[./]*} [$inst getName]]} {
     lappend scheduler_cells $inst
     dict set registers [$inst getName] 1
   }
