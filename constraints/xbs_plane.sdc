@@ -83,11 +83,6 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The assertion reaches ig_ready and eg_valid through an AND gate in each
-# partition. Give it one core period on top of the ports' output budgets.
-set_max_delay -ignore_clock_latency 1556 -from [get_ports rst_n] -to [get_ports ig_ready*]
-set_max_delay -ignore_clock_latency 1611 -from [get_ports rst_n] -to [get_ports eg_valid*]
-
 # The release from u_core_reset never reaches ig_ready and eg_valid, because
 # their registers stay low through the 128-cycle initialization, so the path
 # through the partitions' reset pins gets two cycles.

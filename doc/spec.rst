@@ -1260,9 +1260,12 @@ to the synchronous reset of its flops.
 that they fall with the assertion of the reset. The release never reaches
 them, because their registers stay low through the 128-cycle initialization.
 The path from ``rst_n`` to these two ports therefore has two cycles, both in
-the partition and through the partitions' reset pins at the top. At the top
-the asynchronous assertion from the ``rst_n`` pin to these ports is bounded
-by 1,111 ps on top of the ports' output budgets.
+the partition and through the partitions' reset pins at the top. In the
+functional mode the assertion from the ``rst_n`` pin reaches these ports only
+through the clear of the reset synchronizer, which static timing does not
+follow, so the bench's ``core_reset`` run checks that they fall in the same
+time step as the reset. In the shift mode the synchronizer is bypassed, and
+that path is bounded by 1,111 ps on top of the ports' output budgets.
 
 ``scan_en`` is static in each mode, 0 in ``func`` and 1 in ``shift``, and is
 held there by case analysis. The partition's scan pins take half the period.
