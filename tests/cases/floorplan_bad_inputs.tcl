@@ -48,10 +48,21 @@ lappend cases moved-pin pin-sides [broken_copy moved_pin {
 
 # Cut the first scan chain after its first flop
 set first ""
-foreach iterm [[[$block findBTerm {scan_in[0]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first $iterm
+set nets [list [[$block findBTerm {scan_in[0]}] getNet]]
+while {$first eq "" && [llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first $iterm
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
   }
+}
+if {$first eq ""} {
+  error "no scan flop found behind scan_in\[0\]"
 }
 set chain_net [[[$first getInst] findITerm QN] getNet]
 set second ""
