@@ -33,6 +33,8 @@ if {[[ord::get_db_block] getName] eq "xbs_group"} {
   path_kind "grants, scheduler to the partitions" -to [get_pins {u_group*/sc_grant* u_group*/sc_xsel*}]
   path_kind "link spine, partition to partition" -from [get_pins {u_group*/lk_*_out*}]
   path_kind "statistics counters" -to [get_pins {u_counters.*/D}]
+  path_kind "pass-through, north stage to south stage" -from [get_cells {u_pass_north.*}] \
+    -to [get_cells {u_pass_south.*}]
 }
 path_kind "between registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]
 

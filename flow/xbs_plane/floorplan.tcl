@@ -98,19 +98,51 @@ foreach name $memories orient {MY R0} left [list [expr {$centre_x - $memory_gap 
   puts [format "Memory %s %s at (%.3f, %.3f)" $name $orient {*}[lrange $placed 0 1]]
 }
 
-# The arms carry the link hops and keep rows only where the scheduler sits.
-# Cutting the other rows before the grid is built keeps rails and their via
-# stacks out of the hop tracks.
+# Scheduler reach along the arms
 set scheduler_reach 30.0
 set scheduler_west [expr {$west_right - $scheduler_reach}]
 set scheduler_east [expr {$east_left + $scheduler_reach}]
 set scheduler_south [expr {$south_top - $scheduler_reach}]
 set scheduler_north [expr {$north_bottom + $scheduler_reach}]
-set channels [list \
-  [list $west_right $south_bottom $east_left $scheduler_south] \
-  [list $west_right $scheduler_north $east_left $north_top] \
-  [list $west_left $south_top $scheduler_west $north_bottom] \
-  [list $scheduler_east $south_top $east_right $north_bottom]]
+
+# Cut the arms' rows only across the link hop pins, so that rails and their
+# via stacks stay out of the hop tracks. The rest of each arm keeps its rows
+# for the repeaters of the pass-through bus and the reset.
+set hop_margin 2.0
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xbs_group"} {
+    continue
+  }
+  foreach kind {col row} {
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+      if {![string match "lk_${kind}_*" [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$kind eq "col"} {
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      } else {
+        lappend low [$box yMin]
+        lappend high [$box yMax]
+      }
+    }
+    set low [expr {[tcl::mathfunc::min {*}$low] / double($dbu) - $hop_margin}]
+    set high [expr {[tcl::mathfunc::max {*}$high] / double($dbu) + $hop_margin}]
+    if {$kind eq "col"} {
+      lappend channels [list $low $south_top $high $north_bottom]
+    } else {
+      lappend channels [list $west_right $low $east_left $high]
+    }
+  }
+}
+set channels [lsort -unique $channels]
+foreach channel $channels {
+  puts [format "Hop channel (%.3f, %.3f) to (%.3f, %.3f)" {*}$channel]
+}
 set cut 0
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
@@ -223,10 +255,34 @@ guide_region scheduler [list \
   [list $west_right $scheduler_south $east_left $scheduler_north] \
   [list $scheduler_west $south_top $scheduler_east $north_bottom]] $scheduler_cells
 
+set pass_band 5.4
+
+# Statistics counters in the north strip, below the first pass-through
+# stage. Without a region their flops drift into the arms' rows after the
+# grant events, and the spill select then spans the plane.
+# The event capture registers are left free to sit between their sources
+# and the strip, and cells of the scheduler's region stay there.
+set counter_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_counters[./]*} $name] && [dict exists $registers $name] &&
+      ![string match {*ingress_cell*} $name] && ![string match {*queue_cell*} $name]} {
+    lappend counter_cells $inst
+  }
+}
+set counter_logic {}
+foreach cell [driving_logic [input_nets $counter_cells] $registers] {
+  if {[$cell getGroup] eq "NULL"} {
+    lappend counter_logic $cell
+  }
+}
+set counter_cells [concat $counter_cells $counter_logic]
+guide_region counters [list [list 0 $north_top $die_width [expr {$die_height - $pass_band}]]] \
+  $counter_cells
+
 # Pass-through stages, found from the ports, in bands along the north and
 # south edges. The placer keeps other cells out of a region, so the band
 # leaves the rest of the north strip to the APB slave and the counters.
-set pass_band 5.4
 set north_stage {}
 foreach cell [get_fanout -from [get_ports pt_in*] -endpoints_only -only_cells] {
   lappend north_stage [sta::sta_to_db_inst $cell]
@@ -246,3 +302,53 @@ set south_stage [concat $south_stage [driving_logic $port_nets $registers]]
 guide_region pass_north [list [list 0 [expr {$die_height - $pass_band}] $die_width $die_height]] \
   $north_stage
 guide_region pass_south [list [list 0 0 $die_width $pass_band]] $south_stage
+
+# Pass-through repeaters, the inverters between the two stages, in the
+# horizontal arm halfway down the bus. pins.tcl puts bits 192 to 383 over
+# the vertical arm, whose repeaters join the scheduler's region in the
+# centre. The other bands cross the arm over the column hops, so their
+# repeaters take the rows on either side.
+set south_inputs {}
+foreach cell $south_stage {
+  if {[dict exists $registers [$cell getName]]} {
+    lappend south_inputs $cell
+  }
+}
+set side_repeaters {}
+set centre_repeaters {}
+foreach cell [driving_logic [input_nets $south_inputs] $registers] {
+  set bit -1
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        regexp {u_pass_north\.q\\?\[([0-9]+)\\?\]} [[$source getInst] getName] -> bit
+      }
+    }
+  }
+  if {$bit >= 192 && $bit < 384} {
+    lappend centre_repeaters $cell
+  } else {
+    lappend side_repeaters $cell
+  }
+}
+set column_hops {}
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  if {$y1 == $south_top} {
+    lappend column_hops [list $x1 $x2]
+  }
+}
+set column_hops [lsort -real -index 0 $column_hops]
+if {[llength $column_hops] != 2} {
+  error "expected two column hop channels, found [llength $column_hops]"
+}
+guide_region pass_repeaters [list \
+  [list $west_left $south_top [lindex $column_hops 0 0] $north_bottom] \
+  [list [lindex $column_hops 1 1] $south_top $east_right $north_bottom]] $side_repeaters
+foreach cell $centre_repeaters {
+  [$block findGroup scheduler] addInst $cell
+}
+puts "Region scheduler: [llength $centre_repeaters] pass-through repeaters added"
