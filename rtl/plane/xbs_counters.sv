@@ -24,6 +24,8 @@ module xbs_counters (
 );
 
   localparam int COUNTERS = 96;
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = COUNTERS / GROUP_SIZE;
 
   logic [15:0] ingress_cell;
   logic [15:0] output_cell;
@@ -50,8 +52,8 @@ module xbs_counters (
   logic        write_valid;
   logic [6:0]  write_index;
   logic [63:0] read_total;
+  logic [7:0]  group_count [GROUPS];
   logic [7:0]  spill_count;
-  logic [7:0]  spill_value;
   logic [63:0] sum;
   logic        total_load;
   logic        total_clk;
@@ -155,19 +157,29 @@ module xbs_counters (
     write_index <= read2_index;
   end
 
-  // Capture the total and the counter, and restart the counter
-  always_comb begin
-    spill_value = '0;
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (read1_index == 7'(i)) begin
-        spill_value = count[i];
+  // Capture the total and the counter, and restart the counter. The counter
+  // is captured in a register of its own group of eight, which stays zero in
+  // every other group, so that the wide select across the north strip
+  // becomes an OR of the group registers ahead of the adder.
+  for (genvar k = 0; k < GROUPS; k++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (read1_index[6:3] == 4'(k)) begin
+        group_count[k] <= count[GROUP_SIZE * k + int'(read1_index[2:0])];
+      end else begin
+        group_count[k] <= '0;
       end
+    end
+  end
+
+  always_comb begin
+    spill_count = '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      spill_count = spill_count | group_count[k];
     end
   end
 
   always_ff @(posedge clk) begin
     read_total <= read1_index[0] ? ram1_read_data : ram0_read_data;
-    spill_count <= spill_value;
     sum <= read_total + {56'd0, spill_count};
   end
 
