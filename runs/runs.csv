@@ -7,6 +7,6 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 006,2026-12-20,f7854db,xbs_group,place,,,-0.023,-0.040,,37550,,trial: placement density 0.55; trial global route 67.9% used
 007,2026-12-20,f7854db,xbs_group,place,,,-0.042,-0.103,,29147,,trial: placement density 0.78; trial global route 65.6% used
 008,2026-12-20,090cf48,xbs_group,place,21362,3623,0.019,0.000,,26524,,placement density 0.70 kept; trial global route 62.7% used; every path kind met before repair
-009,2026-12-20,efa7b2e,xbs_plane,place,,,-0.879,-17.272,,,,trial: rows kept in the arms outside the hop pins and pass-through repeaters in the horizontal arm; spill select by groups of eight; counters drift into the arms' rows (-879 ps)
-010,2026-12-20,efa7b2e,xbs_plane,place,,,-0.435,-55.561,,,,trial: counters and their capture registers held in the north strip; sc_ig_cell to ingress_cell -259 ps and the scheduler region -190 ps
-011,2026-12-20,efa7b2e,xbs_plane,place,,,-0.536,-4.527,,,,counters held in the north strip with the capture registers free; scheduler +222 ps; credits +243 ps; counters -171 ps; pass-through -536 ps
+009,2026-12-20,f73e209,xbs_plane,place,,,-0.879,-17.272,,,,trial: rows kept in the arms outside the hop pins and pass-through repeaters in the horizontal arm; spill select by groups of eight; counters drift into the arms' rows (-879 ps)
+010,2026-12-20,f73e209,xbs_plane,place,,,-0.435,-55.561,,,,trial: counters and their capture registers held in the north strip; sc_ig_cell to ingress_cell -259 ps and the scheduler region -190 ps
+011,2026-12-20,f73e209,xbs_plane,place,,,-0.536,-4.527,,,,counters held in the north strip with the capture registers free; scheduler +222 ps; credits +243 ps; counters -171 ps; pass-through -536 ps
