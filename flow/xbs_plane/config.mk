@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hops.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
