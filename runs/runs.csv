@@ -10,3 +10,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 009,2026-12-20,f73e209,xbs_plane,place,,,-0.879,-17.272,,,,trial: rows kept in the arms outside the hop pins and pass-through repeaters in the horizontal arm; spill select by groups of eight; counters drift into the arms' rows (-879 ps)
 010,2026-12-20,f73e209,xbs_plane,place,,,-0.435,-55.561,,,,trial: counters and their capture registers held in the north strip; sc_ig_cell to ingress_cell -259 ps and the scheduler region -190 ps
 011,2026-12-20,f73e209,xbs_plane,place,,,-0.536,-4.527,,,,counters held in the north strip with the capture registers free; scheduler +222 ps; credits +243 ps; counters -171 ps; pass-through -536 ps
+012,2026-12-20,e3f3ee7,xbs_group,place,21251,,0.009,0.000,,28184,,routing tracks shared with the plane so that mirrored copies keep their pins on track; worst path the relay hop at +9.1 ps
+013,2026-12-20,a31430e,xbs_plane,place,20200,,0.106,0.000,,,,setup repair at placement; pass-through +248 ps; scheduler round +130 ps; link spine +128 ps; counters +822 ps; every path kind met
