@@ -13,7 +13,7 @@ The cover column names the run or check that shows each fix. The bench
 runs, the scheduler unit test and the Murphi models have run, and the
 partition has been synthesized and placed. Every bench run named below
 passed at commit e4880b7 in the sign-off bench. Routing, clock trees and
-sign-off have not run yet on either level, and the top has not been placed.
+sign-off have not run yet on either level. Both levels have been placed.
 A cover that needs them is marked "to run".
 
 Findings
@@ -58,9 +58,10 @@ Findings
        could only be won by a head lookup straight from the scheduler's
        register (about 0.66 ns, estimate).
      - Passed: the RTL assertion of every cell's latency, in every bench
-       run. The relay path of the placed partition has +29.9 ps before
-       repair (``runs/008-place-density.rst``). To run: the relay hop in
-       the top's placement, and its timing after clock trees and routing.
+       run. The relay path of the placed partition has +9.1 ps (run 012),
+       and the whole link spine across the placed plane, diagonal relay
+       included, +128 ps (``runs/013-plane-setup-repair.rst``). To run: its
+       timing after clock trees and routing.
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
@@ -129,10 +130,10 @@ Findings
      - The scheduler takes the centre and the 30 um of each arm next to it.
        The ``sc_`` pins take the 30 um of the partition edges nearest the
        inner corner, and the hop pins start beyond them.
-     - Partly run: the partition's relay path has +29.9 ps at placement
-       (``runs/008-place-density.rst``). To run: the first placement and
-       global route of the top, with the congestion map and the worst
-       round path of the scheduler read.
+     - Partly run: the scheduler and the credit counters are placed in
+       the centre region, and the worst round path has +130 ps at the
+       plane's placement (``runs/013-plane-setup-repair.rst``). To run: a
+       global route of the top with its congestion map.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
