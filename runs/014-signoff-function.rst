@@ -67,5 +67,5 @@ exact grant-order check of the ``one_group`` run. The command's proof did
 not finish on it within its time, so it is listed as a survivor, and no
 test can catch it.
 
-Coverage of the RTL by all runs, from the command's coverage check on the
-same RTL: 98.5% of lines and 97.9% of branches.
+Coverage of the RTL by all runs, from the command's coverage check at
+commit 6421f08: 98.5% of lines and 98.3% of branches.
