@@ -292,6 +292,12 @@ The top counts 96 events in 8-bit flop counters:
    * - ``80 + o`` (80 to 95)
      - cell granted to output ``o``
 
+The grant events are registered beside the counters before they are
+counted, because the scheduler sits at the centre of the plane and the
+counters at its north edge. A grant therefore reaches its counter one cycle
+after the grant register loads, and an accepted cell one cycle after its
+``sc_ig_cell`` pulse.
+
 A spill engine adds each counter into its 64-bit total by read-modify-write in
 two single-port ``fakeram7_128x64``. A sweep over all 96 counters takes at most
 100 core cycles. Each of these events occurs at most once per cell time, so
