@@ -219,12 +219,12 @@ CI_STEPS := \
   "$(MAKE) test"
 
 ci:
-	@failed=0; for step in $(CI_STEPS); do \
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
-	  if sh -c "$$step"; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  if sh -c "$$step"; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
 	  echo "ci: $$result after $$(( $$(date +%s) - start )) s: $$step"; \
 	done; \
-	echo "ci: $$failed step(s) failed"; test $$failed -eq 0
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
