@@ -8,6 +8,9 @@ SIM_EXE ?= poppy
 # Scheduler unit test against the reference model
 SCHEDULER_TEST = $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1
 
+# Plane control outputs after reset
+RESET_X_TEST = $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
+
 # The stock flow runs its layout steps in the router
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
