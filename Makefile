@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
 .PHONY: help synth floorplan place views flow-check report equivalence floorplan-check \
-  test test-floorplan-cases test-scheduler placed-partition model ci clean FORCE
+  test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci clean FORCE
 
 help:
 	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [THREADS=8]"
@@ -179,7 +179,7 @@ floorplan-check: $(OUT)/placed.def
 	  $(OPENROAD) tests/floorplan_check.tcl
 
 # Project tests
-TESTS := test-floorplan-cases test-scheduler
+TESTS := test-floorplan-cases test-scheduler test-reset-x
 
 test: $(TESTS)
 
@@ -195,6 +195,11 @@ placed-partition:
 SCHEDULER_TEST ?=
 test-scheduler:
 	$(if $(strip $(SCHEDULER_TEST)),$(SCHEDULER_TEST),@echo "test-scheduler: no command yet"; exit 1)
+
+# Control outputs of the plane known from reset on
+RESET_X_TEST ?=
+test-reset-x:
+	$(if $(strip $(RESET_X_TEST)),$(RESET_X_TEST),@echo "test-reset-x: no command yet"; exit 1)
 
 # Protocol models
 ifneq ($(wildcard model/model.mk),)
