@@ -37,7 +37,8 @@ Clock trees, routing, GDS and the sign-off of either level have not been run.
 | Synthesis, floorplan, power grid, scan, placement of the partition | done, timing met at placement |
 | Synthesis, floorplan, power grid, scan, placement of the plane | done, timing met at placement |
 | Clock trees, routing, GDS, hand-off views, whole sign-off of both levels | open |
-| Own scripts for flat timing, scan shift, four-state reset, IR sum, latency | open |
+| Four-state reset check of the plane's RTL (no control output unknown after reset) | done, `make test` |
+| Own scripts for flat timing, scan shift through the chains, IR sum, SLVT share and channel widths on the final layout | open |
 | RTL freeze and coverage in CI | open |
 | Final revision (priority path) | open |
 
@@ -69,7 +70,7 @@ views, and 33 ps of setup uncertainty.
 ```
 make ci                       # what CI runs; the test command of this repository
 make synth|floorplan|place|views|report NAME=xbs_group|xbs_plane THREADS=8
-make test                     # the scheduler unit test and the floorplan check's bad inputs
+make test                     # scheduler unit test, four-state reset check, floorplan check's bad inputs
 make model                    # the Murphi models (outside CI)
 signoff run signoff/xbs_plane.toml --only design,bench
 ```
