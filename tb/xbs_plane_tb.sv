@@ -16,6 +16,7 @@ module xbs_plane_tb;
   localparam int        APB_TIMEOUT = 100;
   localparam real       WATCHDOG_NS = 60000.0;
   localparam int        FIRST_DELIVERY = 14;
+  localparam int        CREDIT_TO_CELL = 16;
   localparam int        ORDER_MARGIN = 20;
   localparam int        ORDER_SETTLE = 8;
   localparam int        ORDER_CELLS = 360;
@@ -27,6 +28,12 @@ module xbs_plane_tb;
                                               64'h8998_3B31_3343_0B49, 64'hD4A9_1E0B_15C0_E150};
 
   typedef enum int {ITEM_CELL, ITEM_STRAY, ITEM_SHORT} item_t;
+
+  typedef struct {
+    longint cycle;
+    int     port;
+    int     number;
+  } passage_t;
 
   // Clocks and resets
   real  period_ns = 1.111;
@@ -126,11 +133,17 @@ module xbs_plane_tb;
   int          credit_delay_min [16];
   int          credit_delay_max [16];
   bit [15:0]   credit_hold = '0;
+  bit [15:0]   credit_once = '0;
+  longint      credit_once_cycle [16];
   bit          reset_credit_noise = 1'b0;
   bit          reset_credit_flood = 1'b0;
   longint      cells_started = 0;
   longint      last_delivery [4][16];
   bit [3:0]    bank_marks [longint];
+
+  // Last beat of each cell per ingress port, beat 0 per output
+  passage_t    arrivals [16][$];
+  passage_t    departures [16][$];
 
   // Exact grant order
   bit [63:0]   order_pattern = '0;
@@ -232,8 +245,10 @@ module xbs_plane_tb;
         continue;
       source_beats[p]++;
       if (source_beats[p] == source_length[p]) begin
-        if (source_kind[p] == ITEM_CELL && !source_cut[p])
+        if (source_kind[p] == ITEM_CELL && !source_cut[p]) begin
           flow.accepted(source_cell[p]);
+          arrivals[p].push_back('{cycle, int'(source_cell[p].destination), int'(source_cell[p].number)});
+        end
         source_open[p] = 1'b0;
       end
     end
@@ -357,6 +372,7 @@ module xbs_plane_tb;
         receiver_data[o][63:0] = beat;
         cells_started++;
         if (beat[63:56] == TAG_MARK) begin
+          departures[o].push_back('{cycle, int'(beat[55:52]), int'(beat[47:16])});
           last_delivery[beat[55:54]][o] = cycle;
           if (beat[55:52] == 0 && o < 4)
             bank_marks[cycle] = bank_marks.exists(cycle) ? bank_marks[cycle] | 4'(1 << o) : 4'(1 << o);
@@ -472,8 +488,12 @@ module xbs_plane_tb;
       return;
     end
 
+    // credit_once lets one pulse through a held receiver
     for (int o = 0; o < 16; o++) begin
-      if (!credit_hold[o] && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
+      if ((!credit_hold[o] || credit_once[o]) && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
+        if (credit_hold[o])
+          credit_once_cycle[o] = cycle;
+        credit_once[o] = 1'b0;
         eg_credit[o] = 1'b1;
         void'(credit_due[o].pop_front());
         flow.receiver_release(o);
@@ -733,6 +753,7 @@ module xbs_plane_tb;
     end
     framing_percent = 0;
     credit_hold = '0;
+    credit_once = '0;
     pause_release = 1'b1;
     sources_stopped = 1'b0;
     waited = 0;
@@ -758,6 +779,98 @@ module xbs_plane_tb;
         return 1;
     return 0;
   endfunction
+
+  // Wait without a note until every queued cell has left and its credit is back
+  task automatic settle(int limit);
+    int waited;
+    waited = 0;
+    while (!sources_idle() || flow.pending_total() != 0 || receivers_busy()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d cells still queued %0d cycles into a timing case", flow.pending_total(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until a port has sent its list and an output has taken every cell
+  task automatic wait_sent(int port, int o, int limit);
+    int waited;
+    waited = 0;
+    while (!lists_sent(port, port) || flow.pending_output(o) != 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("output %0d still waits for %0d cells from port %0d after %0d cycles", o, flow.pending_output(o), port, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_phase(int phase);
+    wait_cycles(1);
+    while ((cycle - core_release_cycle) % 4 != phase)
+      wait_cycles(1);
+  endtask
+
+  // Cycle of beat 0 of a cell at its output, -1 if it never left
+  function automatic longint departure(int o, int source, int number);
+    foreach (departures[o][k])
+      if (departures[o][k].port == source && departures[o][k].number == number)
+        return departures[o][k].cycle;
+    return -1;
+  endfunction
+
+  function automatic int departures_since(int o, longint start);
+    int count;
+    count = 0;
+    foreach (departures[o][k])
+      if (departures[o][k].cycle > start)
+        count++;
+    return count;
+  endfunction
+
+  // Send one cell into an empty VOQ at each phase of the cell time. A lone
+  // cell is granted by the first snapshot that sees it, and only by that
+  // one, so the four latencies from the last beat to beat 0 are consecutive.
+  task automatic time_lone_cells(int port, int destination, output int shortest);
+    int latency [4];
+    string text;
+
+    text = "";
+    foreach (latency[k])
+      latency[k] = -1;
+    for (int phase = 0; phase < 4; phase++) begin
+      longint start;
+      longint leave;
+      int     slot;
+
+      arrivals[port].delete();
+      wait_phase(phase);
+      start = cycle;
+      source_list[port].push_back(destination);
+      settle(200);
+      wait_cycles(40);
+
+      // check for one cell, no second grant and no stall
+      if (departures_since(destination, start) != 1) begin
+        fail($sformatf("lone cell from port %0d: output %0d started %0d cells, expected 1",
+                       port, destination, departures_since(destination, start)));
+        continue;
+      end
+      leave = departure(destination, port, arrivals[port][0].number);
+      slot = int'((arrivals[port][0].cycle - core_release_cycle) % 4);
+      latency[slot] = int'(leave - arrivals[port][0].cycle);
+      text = {text, $sformatf(" %0d", latency[slot])};
+    end
+    note($sformatf("lone cells from port %0d to output %0d left%s cycles after their last beat", port, destination, text));
+
+    latency.sort();
+    shortest = latency[0];
+    if (latency[0] < 0 || latency[1] != latency[0] + 1 || latency[2] != latency[0] + 2 || latency[3] != latency[0] + 3)
+      fail($sformatf("lone cells left%s cycles after their last beat, expected consecutive latencies", text));
+  endtask
 
   task automatic measure(int warm, int window, output real rate);
     longint start;
@@ -928,6 +1041,8 @@ module xbs_plane_tb;
   endfunction
 
   task automatic test_hotspot();
+    check_one_credit();
+
     set_receivers(0, 4);
     for (int o = 8; o < 12; o++)
       credit_delay_max[o] = 100;
@@ -947,6 +1062,74 @@ module xbs_plane_tb;
     credit_hold = '0;
     wait_cycles(2000);
     drain(12000);
+  endtask
+
+  // Output 10 alone, first with lone cells and then with one credit at a
+  // time. Each credit must let exactly one waiting cell out, at the first
+  // snapshot after the counter has taken the pulse.
+  task automatic check_one_credit();
+    int    shortest;
+    int    latency [4];
+    string text;
+
+    set_receivers(0, 2);
+    time_lone_cells(1, 10, shortest);
+
+    // leave output 10 one credit
+    credit_hold[10] = 1'b1;
+    repeat (EG_CREDITS - 1)
+      source_list[1].push_back(10);
+    wait_sent(1, 10, 200);
+    wait_cycles(20);
+    if (flow.receiver_held[10] != EG_CREDITS - 1)
+      fail($sformatf("output 10 holds %0d cells, expected %0d", flow.receiver_held[10], EG_CREDITS - 1));
+
+    // queue five cells, of which only one may leave
+    repeat (5)
+      source_list[1].push_back(10);
+    while (!lists_sent(1, 1))
+      wait_cycles(4);
+    wait_cycles(60);
+    if (flow.receiver_held[10] != EG_CREDITS || flow.pending_output(10) != 4)
+      fail($sformatf("output 10 with one credit took %0d cells of 5, expected 1",
+                     flow.receiver_held[10] - (EG_CREDITS - 1)));
+    note("output 10 with one credit took one of five waiting cells");
+
+    // return one credit at each phase of the cell time
+    text = "";
+    foreach (latency[k])
+      latency[k] = -1;
+    for (int phase = 0; phase < 4; phase++) begin
+      int     slot;
+      longint pulse;
+      longint leave;
+
+      wait_phase(phase);
+      credit_once[10] = 1'b1;
+      while (credit_once[10])
+        wait_cycles(1);
+      pulse = credit_once_cycle[10];
+      wait_cycles(40);
+      if (flow.receiver_held[10] != EG_CREDITS || flow.pending_output(10) != 3 - phase) begin
+        fail($sformatf("one returned credit let %0d cells out, expected 1", 4 - phase - flow.pending_output(10)));
+        continue;
+      end
+      leave = departures[10][$].cycle;
+      slot = int'((pulse - core_release_cycle) % 4);
+      latency[slot] = int'(leave - pulse);
+      text = {text, $sformatf(" %0d", latency[slot])};
+    end
+    note($sformatf("single credits returned at each phase let a cell out%s cycles after the pulse", text));
+
+    // A pulse driven after edge N is sampled at N+1 and counted at N+3. A
+    // snapshot at N+3 grants at N+7, and beat 0 reaches the receiver at N+16.
+    latency.sort();
+    if (latency[0] != CREDIT_TO_CELL || latency[1] != latency[0] + 1 || latency[2] != latency[0] + 2 || latency[3] != latency[0] + 3)
+      fail($sformatf("single credits let cells out%s cycles after the pulse, expected %0d to %0d",
+                     text, CREDIT_TO_CELL, CREDIT_TO_CELL + 3));
+
+    credit_hold[10] = 1'b0;
+    settle(400);
   endtask
 
   task automatic test_buffer_full();
@@ -1199,6 +1382,9 @@ module xbs_plane_tb;
     while (!lists_sent(0, 0))
       wait_cycles(8);
     wait_cycles(40);
+    for (int o = 0; o < 4; o++)
+      if (flow.pending(0, o) != 8)
+        fail($sformatf("VOQ %0d of group 0 holds %0d cells before the credits return, expected 8", o, flow.pending(0, o)));
     bank_marks.delete();
     credit_hold = '0;
     note("credits return, the four VOQs are granted together");
@@ -1218,6 +1404,158 @@ module xbs_plane_tb;
     note($sformatf("outputs 0 to 3 took a cell from port 0 together in %0d consecutive cell times", best));
     if (best < 4)
       fail($sformatf("the four VOQs were granted together in at most %0d consecutive cell times, the case needs 4", best));
+    check_link3_repeats();
+
+    // one-cell VOQs at output 6, timed against the lone latency
+    begin
+      int shortest;
+      time_lone_cells(4, 6, shortest);
+      for (int gap = 2; gap <= 5; gap++)
+        join_one_cell_queue(gap);
+      append_at_pop(1, shortest);
+      append_at_pop(2, shortest);
+    end
+    drain(1000);
+  endtask
+
+  // The VOQ on link 3 prefetches last, at T0+5, and its next pop at T0+6
+  // must take the new head from the register file output. Find that VOQ in
+  // each cell time of the run above with the reference scheduler, which
+  // sees only these four requests.
+  task automatic check_link3_repeats();
+    bit [3:0] repeated;
+    int       cases;
+
+    repeated = '0;
+    cases = 0;
+    foreach (bank_marks[d]) begin
+      scheduler_model model;
+      int             o;
+      int             left;
+      bit             again;
+
+      if (bank_marks[d] != 4'b1111)
+        continue;
+      model = new();
+      model.cell_time = 4'((d - core_release_cycle - FIRST_DELIVERY) / 4);
+      for (int k = 0; k < 4; k++)
+        model.request[0][k] = 1'b1;
+      for (int r = 0; r < 4; r++)
+        model.run_round(r);
+      if (!model.next_valid[0][3]) begin
+        fail($sformatf("cell time %0d: the reference scheduler leaves link 3 of group 0 idle", model.cell_time));
+        continue;
+      end
+      o = model.next_output[0][3];
+
+      // count the cells the VOQ held before this pop
+      left = 0;
+      again = 1'b0;
+      foreach (departures[o][k]) begin
+        if (departures[o][k].port != 0)
+          continue;
+        left += departures[o][k].cycle >= d;
+        again |= departures[o][k].cycle == d + 4;
+      end
+      if (left >= 3 && again) begin
+        repeated[o] = 1'b1;
+        cases++;
+      end
+    end
+    note($sformatf("%0d cell times granted a VOQ of 3 or more cells on link 3 and again in the next, VOQs %b", cases, repeated));
+    if (repeated != 4'b1111)
+      fail($sformatf("only VOQs %b of outputs 0 to 3 went on link 3 with 3 or more cells and were granted again at once", repeated));
+  endtask
+
+  // Cell A enters VOQ 6 of group 1 while output 6 has no credit, and cell B
+  // follows its last beat by gap cycles, from port 5 or for a gap of 4 right
+  // behind A on port 4. B's append alone loads the second pointer, and the
+  // two cells must leave in consecutive cell times once credit returns.
+  task automatic join_one_cell_queue(int gap);
+    int     second;
+    longint first_leave;
+    longint second_leave;
+
+    // use up the credit of output 6 from group 2
+    credit_hold[6] = 1'b1;
+    repeat (EG_CREDITS)
+      source_list[8].push_back(6);
+    wait_sent(8, 6, 200);
+    wait_cycles(20);
+
+    arrivals[4].delete();
+    arrivals[5].delete();
+    second = gap == 4 ? 4 : 5;
+    source_list[4].push_back(6);
+    if (gap != 4)
+      wait_cycles(gap);
+    source_list[second].push_back(6);
+    while (!lists_sent(4, 5))
+      wait_cycles(1);
+    wait_cycles(30);
+    if (arrivals[second][$].cycle - arrivals[4][0].cycle != gap)
+      fail($sformatf("cell B followed cell A by %0d cycles, the case needs %0d", arrivals[second][$].cycle - arrivals[4][0].cycle, gap));
+    if (flow.pending(4, 6) + flow.pending(5, 6) != 2 || flow.receiver_held[6] != EG_CREDITS)
+      fail($sformatf("VOQ 6 of group 1 was granted without credit, %0d cells left", flow.pending(4, 6) + flow.pending(5, 6)));
+
+    credit_hold[6] = 1'b0;
+    settle(400);
+    first_leave = departure(6, 4, arrivals[4][0].number);
+    second_leave = departure(6, second, arrivals[second][$].number);
+    if (first_leave < 0 || second_leave - first_leave != 4)
+      fail($sformatf("cells A and B of a VOQ joined %0d cycles apart left at cycles %0d and %0d, expected consecutive cell times",
+                     gap, first_leave, second_leave));
+    else
+      note($sformatf("cell B joined cell A %0d cycles later with no grant between, both left in consecutive cell times", gap));
+  endtask
+
+  // VOQ 6 of group 1 holds one or two cells from port 4 when a cell from
+  // port 5 is appended. The head is popped 7 cycles before its beat 0 and a
+  // cell is linked shortest - 15 cycles after its last beat, so an offset
+  // of 0 puts the append on the pop edge. The appended cell leaves in the
+  // first cell time whose snapshot counts it, but not before the cells
+  // ahead of it have left, one per cell time.
+  task automatic append_at_pop(int held, int shortest);
+    int    found;
+    string what;
+    string text;
+
+    found = 0;
+    what = held == 1 ? "one cell" : "two cells";
+    text = "";
+    for (int gap = held == 1 ? 2 : 5; gap <= 14; gap++) begin
+      longint first_leave;
+      longint last_leave;
+      int     offset;
+      int     counted;
+      int     expected;
+
+      arrivals[4].delete();
+      arrivals[5].delete();
+      wait_phase(0);
+      repeat (held)
+        source_list[4].push_back(6);
+      wait_cycles(gap);
+      source_list[5].push_back(6);
+      settle(400);
+
+      first_leave = departure(6, 4, arrivals[4][0].number);
+      last_leave = departure(6, 5, arrivals[5][0].number);
+      offset = int'(arrivals[5][0].cycle + shortest - 8 - first_leave);
+      counted = (8 + offset + 3) / 4;
+      expected = 4 * (counted > held ? counted : held);
+      text = {text, $sformatf(" %0d:%0d", offset, last_leave - first_leave)};
+      if (offset == 0)
+        found++;
+      if (last_leave - first_leave != expected)
+        fail($sformatf("VOQ of %s with an append %0d cycles from the pop: the appended cell left %0d cycles after the head, expected %0d",
+                       what, offset, last_leave - first_leave, expected));
+      if (held == 2 && departure(6, 4, arrivals[4][1].number) - first_leave != 4)
+        fail($sformatf("VOQ of two cells with an append %0d cycles from the pop: its second cell did not follow in the next cell time", offset));
+    end
+    note($sformatf("appends to a VOQ of %s, offset from the pop and cycles from the head's beat 0 to the appended cell's:%s", what, text));
+    if (found == 0)
+      fail($sformatf("no append met the pop of a VOQ of %s on one edge", what));
   endtask
 
   task automatic test_apb_counters();
