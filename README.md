@@ -27,6 +27,9 @@ model, Murphi models and testbench are complete at full size, and both levels
 are placed at 1.111 ns with the real floorplan, scan chains and constraints.
 Clock trees, routing, GDS and the sign-off of either level have not been run.
 
+`make ci` passed all 11 of its steps at commit f102eb5, in a fresh clone
+with an empty home folder, in 12 minutes.
+
 | Work | State |
 |---|---|
 | Specification, interface, design review (R1 to R11), integration notes | done, `doc/` |
@@ -59,7 +62,7 @@ views, and 33 ps of setup uncertainty.
 | Size, partition | about 22,000 cells, 12 macros | 17,749 cells at synthesis, 12 macros | run 001 |
 | Size, top | about 17,000 cells, 2 macros | 11,426 cells at synthesis, 2 macros | synthesis at a31430e |
 | Partition utilization | 51% (base) | 51.0% at the floorplan, 55.2% placed | runs 001, 008 |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | plane floorplan |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | plane floorplan, run 013 |
 | SLVT share | at most 25% of cells | 2.5% at the partition's synthesis | run 001 |
 | Mutants caught | 26 of 30 and 14 of 20 | plane 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | sign-off `mutants` in CI, 0df089b |
 | Coverage | 90% of lines and branches | 98.5% and 98.3% | sign-off `coverage`, 6421f08 |
