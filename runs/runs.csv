@@ -12,3 +12,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 011,2026-12-20,f73e209,xbs_plane,place,,,-0.536,-4.527,,,,counters held in the north strip with the capture registers free; scheduler +222 ps; credits +243 ps; counters -171 ps; pass-through -536 ps
 012,2026-12-20,e3f3ee7,xbs_group,place,21251,,0.009,0.000,,28184,,routing tracks shared with the plane so that mirrored copies keep their pins on track; worst path the relay hop at +9.1 ps
 013,2026-12-20,a31430e,xbs_plane,place,20200,,0.106,0.000,,,,setup repair at placement; pass-through +248 ps; scheduler round +130 ps; link spine +128 ps; counters +822 ps; every path kind met
+015,2026-12-20,11bc6d7,xbs_group,place,,,0.007,0.000,,11074,,trial: global-route adjustment 0.10 on M5 and M6 in place of 0.25; trial global route 56.1% used; M6 overflow 1919; the rest is M3 and M5 in channel B at the register files
+016,2026-12-20,11bc6d7,xbs_group,place,,,-0.033,-0.150,,28251,,trial: row hop pins on M6 alone at 0.128 um from 34.0 um; east stack relieved but more traffic over the middle stacks; relay hop -24.5 ps; rejected
