@@ -86,14 +86,6 @@ set_output_delay {*}$core -min 0 $scheduler_out
 set_input_delay {*}$core -max 600 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# ig_ready and eg_valid are ANDed with rst_n so that they fall as soon as
-# the reset asserts. The release never reaches them, because their registers
-# stay low through the 128-cycle initialization, so the path gets two cycles.
-# The release_quiet assertions of the ingress and egress ports check this in
-# every bench run.
-set_multicycle_path -setup 2 -from [get_ports rst_n] -to [get_ports {ig_ready* eg_valid*}]
-set_multicycle_path -hold 1 -from [get_ports rst_n] -to [get_ports {ig_ready* eg_valid*}]
-
 # Budget the idle scan ports
 set_input_delay {*}$core -max 555 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]

@@ -78,21 +78,14 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 
-# rst_n asserts asynchronously and is released through u_core_reset, so it
-# has no clocked budget. Bound it to one core period and drop its hold check.
+# rst_n is asynchronous to clk and reaches only the first flop of
+# u_core_reset, so it has no clocked budget. Bound it to one core period and
+# drop its hold check.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The release from u_core_reset never reaches ig_ready and eg_valid, because
-# their registers stay low through the 128-cycle initialization, so the path
-# through the partitions' reset pins gets two cycles.
-# The release_quiet assertions of the ingress and egress ports check this in
-# every bench run.
-set_multicycle_path -setup 2 -through [get_pins u_group*/rst_n] -to [get_ports {ig_ready* eg_valid*}]
-set_multicycle_path -hold 1 -through [get_pins u_group*/rst_n] -to [get_ports {ig_ready* eg_valid*}]
-
-# presetn asserts asynchronously and is released through u_apb_reset. Bound
-# it to one APB period and drop its hold check.
+# presetn is asynchronous to pclk and reaches only the first flop of
+# u_apb_reset. Bound it to one APB period and drop its hold check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

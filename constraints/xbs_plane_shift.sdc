@@ -84,11 +84,6 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The reset reaches ig_ready and eg_valid through an AND gate in each
-# partition. Give it 1111 ps on top of the ports' output budgets.
-set_max_delay -ignore_clock_latency 1556 -from [get_ports rst_n] -to [get_ports ig_ready*]
-set_max_delay -ignore_clock_latency 1611 -from [get_ports rst_n] -to [get_ports eg_valid*]
-
 # presetn bypasses u_apb_reset in this mode and stays inactive while the
 # chains shift. Keep its functional bound and drop its hold check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]

@@ -11,15 +11,11 @@ module xbs_reset_sync (
   logic stage2;
   logic test_mode_n;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Take both edges of the reset through two flops, so that the reset tree
+  // changes only after a clock edge and every path from it is timed.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Bypass in test mode so that scan controls the reset. The select is built

@@ -2,6 +2,7 @@
 
 module xbs_crossbar_slice (
   input  logic         clk,
+  input  logic         port_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [255:0] own_links,
@@ -22,14 +23,15 @@ module xbs_crossbar_slice (
 
   for (genvar e = 0; e < 4; e++) begin : g_egress
     xbs_egress_port u_egress_port (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .links   (links),
-      .xsel    (sc_xsel[5*e+:5]),
-      .eg_valid(eg_valid[e]),
-      .eg_first(eg_first[e]),
-      .eg_data (eg_data[64*e+:64])
+      .clk       (clk),
+      .port_rst_n(port_rst_n),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .links     (links),
+      .xsel      (sc_xsel[5*e+:5]),
+      .eg_valid  (eg_valid[e]),
+      .eg_first  (eg_first[e]),
+      .eg_data   (eg_data[64*e+:64])
     );
   end
 

@@ -2,6 +2,7 @@
 
 module xbs_egress_port (
   input  logic          clk,
+  input  logic          port_rst_n,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic [1023:0] links,
@@ -19,7 +20,6 @@ module xbs_egress_port (
   logic        select_first_q;
   logic [63:0] select_data_q;
   logic        select_clk;
-  logic        output_valid_q;
   logic        output_clk;
 
   // Register the select
@@ -90,20 +90,25 @@ module xbs_egress_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid_q <= 1'b0;
-      eg_first       <= 1'b0;
+      eg_first <= 1'b0;
     end
     else begin
-      output_valid_q <= select_valid_q;
-      eg_first       <= select_first_q;
+      eg_first <= select_first_q;
     end
   end
 
-  // Fall with the reset assertion, not one edge later
-  assign eg_valid = output_valid_q & rst_n;
+  // Drop valid at the first edge of the port reset, one edge ahead of the rest
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      eg_valid <= 1'b0;
+    end
+    else begin
+      eg_valid <= select_valid_q;
+    end
+  end
 
-  // The reset release reaches eg_valid over two cycles, because output_valid_q stays low
-  release_quiet: assert property (@(posedge clk) disable iff (!rst_n) !output_valid_q || ($past(rst_n, 1) && $past(rst_n, 2)));
+  // No beat leaves after the select logic has been reset
+  valid_after_reset: assert property (@(posedge clk) !rst_n |=> !eg_valid);
 
   // A new cell never cuts the previous one short
   cell_whole: assert property (@(posedge clk) disable iff (!rst_n)

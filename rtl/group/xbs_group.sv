@@ -35,6 +35,7 @@ module xbs_group #(
   output logic [3:0]   scan_out
 );
 
+  logic                inner_rst_n;
   logic                initializing_next;
   logic [3:0]          cell_valid;
   logic [3:0][255:0]   cell_data;
@@ -57,11 +58,19 @@ module xbs_group #(
   logic [255:0]        link_data;
   logic [15:0][10:0]   voq_count;
 
+  // Delay the reset of the partition by one edge. The ig_ready and eg_valid
+  // flops take rst_n directly, and a beat accepted at the last edge with
+  // ig_ready high must still find the cell logic out of reset.
+  always_ff @(posedge clk) begin
+    inner_rst_n <= rst_n;
+  end
+
   // Assemble cells at the ingress ports
   for (genvar q = 0; q < 4; q++) begin : g_ingress
     xbs_ingress_port u_ingress_port (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .port_rst_n       (rst_n),
+      .rst_n            (inner_rst_n),
       .scan_en          (scan_en),
       .initializing_next(initializing_next),
       .ig_valid         (ig_valid[q]),
@@ -79,7 +88,7 @@ module xbs_group #(
 
   xbs_write_arbiter u_write_arbiter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (inner_rst_n),
     .cell_valid   (cell_valid),
     .cell_data    (cell_data),
     .cell_dest    (cell_dest),
@@ -94,7 +103,7 @@ module xbs_group #(
     .CELLS(CELLS)
   ) u_queue_manager (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (inner_rst_n),
     .scan_en          (scan_en),
     .sc_grant         (sc_grant),
     .write_request    (write_request),
@@ -113,7 +122,7 @@ module xbs_group #(
 
   xbs_cell_buffer u_cell_buffer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (inner_rst_n),
     .read_valid     (read_valid),
     .read_pair      (read_pair),
     .read_address   (read_address),
@@ -129,7 +138,7 @@ module xbs_group #(
 
   xbs_link_output u_link_output (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (inner_rst_n),
     .scan_en        (scan_en),
     .read_data_valid(read_data_valid),
     .read_data_link (read_data_link),
@@ -143,23 +152,24 @@ module xbs_group #(
   assign lk_row_out = {lk_col_in, link_data};
 
   xbs_crossbar_slice u_crossbar_slice (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .own_links(link_data),
-    .lk_col_in(lk_col_in),
-    .lk_row_in(lk_row_in),
-    .sc_xsel  (sc_xsel),
-    .eg_credit(eg_credit),
-    .eg_valid (eg_valid),
-    .eg_first (eg_first),
-    .eg_data  (eg_data),
-    .sc_credit(sc_credit)
+    .clk       (clk),
+    .port_rst_n(rst_n),
+    .rst_n     (inner_rst_n),
+    .scan_en   (scan_en),
+    .own_links (link_data),
+    .lk_col_in (lk_col_in),
+    .lk_row_in (lk_row_in),
+    .sc_xsel   (sc_xsel),
+    .eg_credit (eg_credit),
+    .eg_valid  (eg_valid),
+    .eg_first  (eg_first),
+    .eg_data   (eg_data),
+    .sc_credit (sc_credit)
   );
 
   xbs_request u_request (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (inner_rst_n),
     .voq_count   (voq_count),
     .sc_req_valid(sc_req_valid),
     .sc_req_multi(sc_req_multi),

@@ -2,6 +2,7 @@
 
 module xbs_ingress_port (
   input  logic         clk,
+  input  logic         port_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         initializing_next,
@@ -35,8 +36,7 @@ module xbs_ingress_port (
   logic [255:0] assembled;
   logic [3:0]   assembly_dest_q;
 
-  // Fall with the reset assertion, not one edge later
-  assign ig_ready = ready_q & rst_n;
+  assign ig_ready = ready_q;
 
   assign accept   = ig_valid & ig_ready;
   assign start    = accept & ig_first;
@@ -105,12 +105,20 @@ module xbs_ingress_port (
     if (!rst_n) begin
       head_full_q <= 1'b0;
       waiting_q   <= 1'b0;
-      ready_q     <= 1'b0;
     end
     else begin
       head_full_q <= (head_full_q & ~cell_take) | move | finish;
       waiting_q   <= waiting_next;
-      ready_q     <= ~initializing_next & ~waiting_next;
+    end
+  end
+
+  // Drop ready at the first edge of the port reset, one edge ahead of the rest
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready_q <= 1'b0;
+    end
+    else begin
+      ready_q <= ~initializing_next & ~waiting_next;
     end
   end
 
@@ -126,8 +134,8 @@ module xbs_ingress_port (
     end
   end
 
-  // The reset release reaches ig_ready over two cycles, because ready_q stays low
-  release_quiet: assert property (@(posedge clk) disable iff (!rst_n) !ready_q || ($past(rst_n, 1) && $past(rst_n, 2)));
+  // No beat is taken while the cell logic is in reset
+  ready_in_reset: assert property (@(posedge clk) !rst_n |-> !ig_ready);
   take_valid: assert property (@(posedge clk) disable iff (!rst_n) !cell_take || head_full_q);
   assembly_kept: assert property (@(posedge clk) disable iff (!rst_n) !(waiting_q && accept));
 

@@ -311,6 +311,11 @@ module xbs_plane #(
     .q   (pt_out)
   );
 
+  // The partitions reset one edge after the top, so a core reset that the
+  // synchronizer passes for a single edge would leave them out of step.
+  core_reset_width: assert property (@(posedge clk) $fell(core_rst_n) |=> !core_rst_n)
+    else $error("core reset held for less than two clk edges");
+
   // Check the grant-to-egress latency. A core reset within the eight cycles
   // flushes the cell, so such a grant is left out.
   property first_beat(logic granted, logic egress);

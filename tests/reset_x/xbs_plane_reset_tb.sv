@@ -9,26 +9,34 @@ module xbs_plane_reset_tb;
   localparam real       PCLK_PHASE_NS = 3.3;
   localparam real       DRIVE_NS = 0.222;
   localparam real       APB_DRIVE_NS = 1.0;
+  localparam real       RESET_PHASE = 0.37;
   localparam int        CORE_RESET_CYCLES = 8;
   localparam int        APB_RESET_CYCLES = 3;
-  localparam int        RUN_CYCLES = 800;
-  localparam int        INIT_CYCLES = 128;
+  localparam int        RUN_CYCLES = 1000;
   localparam int        SPILL_CYCLES = 100;
   localparam int        APB_TIMEOUT = 100;
   localparam int        REPORT_EVERY = 100;
   localparam bit [31:0] ID_VALUE = 32'h5842_5300;
   localparam int        SENDERS [4] = '{0, 5, 10, 15};
   localparam int        CELLS_PER_SENDER = 2;
+  localparam int        CELLS_AFTER_RESET = 3;
 
-  // Edge of clk from which each output must be known. The reset is asserted
-  // at time 0, before edge 1. ig_ready and eg_valid are ANDed with the
-  // synchronized reset, which clears asynchronously, and scan_out is tied in
-  // the RTL, so these three are checked from the assertion on (edge 0 is the
-  // sample before the first edge). eg_first has a synchronous reset.
-  localparam int KNOWN_IG_READY = 0;
-  localparam int KNOWN_EG_VALID = 0;
+  // Edges from the rst_n pin to the ports. Counting the first edge that
+  // samples rst_n low as 1, ig_ready and eg_valid are low after edge
+  // FALL_EDGE. Counting the first edge that samples it high as 1, ig_ready
+  // rises after edge RISE_EDGE. The APB response is low after the
+  // APB_FALL_EDGE-th pclk edge that samples presetn low.
+  localparam int FALL_EDGE = 3;
+  localparam int RISE_EDGE = 131;
+  localparam int APB_FALL_EDGE = 3;
+
+  // The reset is asserted at time 0, before edge 1, and every register is
+  // unknown until it arrives. scan_out is tied in the RTL and known at once.
+  // eg_first is reset with the partition logic, one edge after eg_valid.
+  localparam int KNOWN_IG_READY = FALL_EDGE;
+  localparam int KNOWN_EG_VALID = FALL_EDGE;
+  localparam int KNOWN_EG_FIRST = FALL_EDGE + 1;
   localparam int KNOWN_SCAN_OUT = 0;
-  localparam int KNOWN_EG_FIRST = 1;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -60,16 +68,26 @@ module xbs_plane_reset_tb;
   wire  [19:0]   scan_out;
 
   // Bench state
-  int edge_count = 0;
-  int passed = 0;
-  int failed = 0;
-  int core_release_edge = -1;
-  bit apb_cleared = 1'b0;
-  bit apb_released = 1'b0;
-  int cells_sent = 0;
-  int cells_out = 0;
-  bit apb_done = 1'b0;
-  bit traffic_done = 1'b0;
+  int  edge_count = 0;
+  int  pclk_count = 0;
+  real clk_edge_ns = -1.0;
+  real pclk_edge_ns = -1.0;
+  int  passed = 0;
+  int  failed = 0;
+  int  core_low_first = -1;
+  int  core_low_last = -1;
+  int  apb_low_first = -1;
+  int  apb_low_last = -1;
+  int  core_release_edge = -1;
+  real core_release_ns = -1.0;
+  bit  apb_released = 1'b0;
+  int  cells_sent = 0;
+  int  cells_out = 0;
+  int  cells_after_reset [16];
+  bit  first_traffic_done = 1'b0;
+  bit  first_reads_done = 1'b0;
+  bit  traffic_done = 1'b0;
+  bit  reads_done = 1'b0;
 
   xbs_plane u_plane (
     .clk         (clk),
@@ -113,11 +131,19 @@ module xbs_plane_reset_tb;
     end
   end
 
-  // Assert both resets at time 0. The nonblocking assignment lands after
-  // every process has started, so the synchronizers see the falling edge.
+  // Assert both resets at time 0
   initial begin
     rst_n <= 1'b0;
     presetn <= 1'b0;
+  end
+
+  // Hold the design's assertions off until the synchronized resets have
+  // reached every register. Their disable conditions are unknown before.
+  initial begin
+    $assertoff(0);
+    wait (edge_count == KNOWN_EG_FIRST);
+    #(DRIVE_NS);
+    $asserton(0);
   end
 
   function automatic void record(bit good, string message);
@@ -142,46 +168,80 @@ module xbs_plane_reset_tb;
            $sformatf("%s is %s, known from %s", name, bits, since));
   endfunction
 
+  // Note the pclk edges and the presetn values that they sample
+  always @(posedge pclk) begin
+    pclk_edge_ns = $realtime;
+    pclk_count++;
+    if (presetn === 1'b0) begin
+      if (apb_low_last != pclk_count - 1)
+        apb_low_first = pclk_count;
+      apb_low_last = pclk_count;
+    end
+  end
+
+  // The port controls come from registers, so they change only at an edge
+  always @(ig_ready or eg_valid or eg_first)
+    if (edge_count > 0)
+      record($realtime == clk_edge_ns,
+             $sformatf("ig_ready %h eg_valid %h eg_first %h changed between clk edges", ig_ready, eg_valid, eg_first));
+
+  always @(apb_pready or apb_pslverr)
+    if (pclk_count > 0)
+      record($realtime == pclk_edge_ns,
+             $sformatf("apb_pready %b apb_pslverr %b changed between pclk edges", apb_pready, apb_pslverr));
+
   // Check the control outputs after each clk edge. The wide data outputs
   // (eg_data, apb_prdata, pt_out) are left out, because eg_data holds no
   // value before the first cell, apb_prdata matters only with apb_pready and
   // pt_out is unknown for two cycles after power-up.
   task automatic check_outputs();
+    bit core_held;
+    bit apb_held;
+
     check_known("ig_ready", ig_ready, 16, edge_count >= KNOWN_IG_READY, $sformatf("edge %0d", KNOWN_IG_READY));
     check_known("eg_valid", eg_valid, 16, edge_count >= KNOWN_EG_VALID, $sformatf("edge %0d", KNOWN_EG_VALID));
     check_known("eg_first", eg_first, 16, edge_count >= KNOWN_EG_FIRST, $sformatf("edge %0d", KNOWN_EG_FIRST));
     check_known("scan_out", scan_out, 20, edge_count >= KNOWN_SCAN_OUT, $sformatf("edge %0d", KNOWN_SCAN_OUT));
 
-    // APB outputs from the first pclk edge in reset
-    check_known("apb_pready", apb_pready, 1, apb_cleared, "the first pclk edge in reset");
-    check_known("apb_pslverr", apb_pslverr, 1, apb_cleared, "the first pclk edge in reset");
+    // APB outputs from the third pclk edge in reset
+    check_known("apb_pready", apb_pready, 1, apb_low_first > 0 && pclk_count >= apb_low_first + APB_FALL_EDGE - 1,
+                "the third pclk edge in reset");
+    check_known("apb_pslverr", apb_pslverr, 1, apb_low_first > 0 && pclk_count >= apb_low_first + APB_FALL_EDGE - 1,
+                "the third pclk edge in reset");
 
-    // Outputs held low in reset
-    if (!rst_n)
-      record(ig_ready === '0 && eg_valid === '0,
-             $sformatf("ig_ready %h and eg_valid %h in core reset", ig_ready, eg_valid));
-    if (apb_cleared && !apb_released)
+    // Outputs held low from the third edge in reset until the initialization ends
+    core_held = core_low_first > 0 && edge_count >= core_low_first + FALL_EDGE - 1
+                && edge_count < core_low_last + RISE_EDGE;
+    if (core_held)
+      record(ig_ready === '0, $sformatf("ig_ready %h high in core reset or initialization", ig_ready));
+    if (core_held && edge_count < core_low_last + FALL_EDGE)
+      record(eg_valid === '0, $sformatf("eg_valid %h high in core reset", eg_valid));
+    apb_held = apb_low_first > 0 && pclk_count >= apb_low_first + APB_FALL_EDGE - 1
+               && pclk_count < apb_low_last + APB_FALL_EDGE;
+    if (apb_held)
       record(apb_pready === 1'b0, $sformatf("apb_pready is %b in APB reset", apb_pready));
   endtask
 
-  // Sample before the first edge, then after every edge
+  // Sample before the first edge, then after every edge, noting the rst_n
+  // value that each edge samples
   initial begin
     #(DRIVE_NS);
     check_outputs();
     forever begin
       @(posedge clk);
       edge_count++;
+      clk_edge_ns = $realtime;
+      if (rst_n === 1'b0) begin
+        if (core_low_last != edge_count - 1)
+          core_low_first = edge_count;
+        core_low_last = edge_count;
+      end
       #(DRIVE_NS);
       check_outputs();
       if (edge_count % REPORT_EVERY == 0)
-        $display("edge %0d: %0d passed, %0d failed, %0d of %0d cells out", edge_count, passed, failed,
-                 cells_out, cells_sent);
+        $display("edge %0d: %0d passed, %0d failed", edge_count, passed, failed);
     end
   end
-
-  always @(posedge pclk)
-    if (!presetn)
-      apb_cleared <= 1'b1;
 
   // Count first beats at the egress
   always @(posedge clk)
@@ -206,7 +266,20 @@ module xbs_plane_reset_tb;
     $display("edge %0d: APB reset released", edge_count);
   end
 
-  // Send a few cells once the ingress is ready
+  // Wait for ig_ready on every port and check the edge at which it rose
+  task automatic wait_ready(string after);
+    while (ig_ready !== '1) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+    $display("edge %0d: ig_ready high on all ports at edge %0d after the %s", edge_count,
+             edge_count - core_low_last, after);
+    record(edge_count - core_low_last == RISE_EDGE,
+           $sformatf("ig_ready rose at edge %0d after the %s, expected %0d", edge_count - core_low_last, after,
+                     RISE_EDGE));
+  endtask
+
+  // Send one cell and note whether its first beat came after the last reset
   task automatic send_cell(int port, int destination, int number);
     for (int beat = 0; beat < 4; beat++) begin
       ig_valid[port] = 1'b1;
@@ -216,6 +289,8 @@ module xbs_plane_reset_tb;
       do
         @(posedge clk);
       while (ig_ready[port] !== 1'b1);
+      if (beat == 0 && core_release_ns > 0.0 && $realtime > core_release_ns)
+        cells_after_reset[port]++;
       #(DRIVE_NS);
     end
     ig_valid[port] = 1'b0;
@@ -223,16 +298,40 @@ module xbs_plane_reset_tb;
     cells_sent++;
   endtask
 
-  initial begin
-    wait (core_release_edge >= 0);
-    while (ig_ready !== '1) begin
+  // Assert the core reset between two edges with every sender in mid-cell
+  task automatic core_reset_in_traffic();
+    logic [15:0] ready_before;
+
+    wait (ig_valid[SENDERS[0]] && !ig_first[SENDERS[0]]);
+    @(posedge clk);
+    #(RESET_PHASE * CLK_NS);
+    ready_before = ig_ready;
+    rst_n = 1'b0;
+    $display("edge %0d: core reset asserted in traffic, ig_valid %h", edge_count, ig_valid);
+    #(0.05);
+    record(ig_ready === ready_before, $sformatf("ig_ready went from %h to %h as rst_n fell", ready_before, ig_ready));
+
+    // ig_ready stays up for two edges and falls at the third
+    for (int k = 1; k <= FALL_EDGE; k++) begin
       @(posedge clk);
       #(DRIVE_NS);
+      if (k < FALL_EDGE)
+        record(ig_ready === '1, $sformatf("ig_ready %h at edge %0d of the reset, expected all high", ig_ready, k));
+      else
+        record(ig_ready === '0 && eg_valid === '0,
+               $sformatf("ig_ready %h eg_valid %h at edge %0d of the reset, expected low", ig_ready, eg_valid, k));
     end
-    $display("edge %0d: ig_ready high on all ports, %0d edges after the core reset release", edge_count,
-             edge_count - core_release_edge);
-    record(edge_count - core_release_edge >= INIT_CYCLES,
-           $sformatf("ig_ready rose %0d edges after release", edge_count - core_release_edge));
+
+    repeat (CORE_RESET_CYCLES - FALL_EDGE) @(posedge clk);
+    #(RESET_PHASE * CLK_NS);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    $display("edge %0d: core reset released", edge_count);
+  endtask
+
+  initial begin
+    wait (core_release_edge >= 0);
+    wait_ready("power-up reset");
 
     foreach (SENDERS[s])
       fork
@@ -246,6 +345,30 @@ module xbs_plane_reset_tb;
     repeat (SPILL_CYCLES + 20) @(posedge clk);
     record(cells_out == cells_sent, $sformatf("%0d cells sent, %0d left the egress", cells_sent, cells_out));
     $display("edge %0d: %0d of %0d cells out", edge_count, cells_out, cells_sent);
+    first_traffic_done = 1'b1;
+
+    // Reset the core under the senders. The cell open at the assertion and
+    // the one whose first beat is taken at the last edge of ig_ready are cut.
+    wait (first_reads_done);
+    foreach (SENDERS[s])
+      fork
+        automatic int port = SENDERS[s];
+        for (int number = 0; number < CELLS_AFTER_RESET + 2; number++)
+          send_cell(port, (port + 3 * number + 2) % 16, CELLS_PER_SENDER + number);
+      join_none
+    core_reset_in_traffic();
+    cells_out = 0;
+    wait_ready("reset in traffic");
+    wait fork;
+    foreach (SENDERS[s])
+      record(cells_after_reset[SENDERS[s]] == CELLS_AFTER_RESET,
+             $sformatf("port %0d started %0d whole cells after the reset, expected %0d", SENDERS[s],
+                       cells_after_reset[SENDERS[s]], CELLS_AFTER_RESET));
+
+    repeat (SPILL_CYCLES + 20) @(posedge clk);
+    record(cells_out == 4 * CELLS_AFTER_RESET,
+           $sformatf("%0d cells left the egress after the reset, expected %0d", cells_out, 4 * CELLS_AFTER_RESET));
+    $display("edge %0d: %0d cells out after the reset", edge_count, cells_out);
     traffic_done = 1'b1;
   end
 
@@ -280,6 +403,20 @@ module xbs_plane_reset_tb;
     apb_penable = 1'b0;
   endtask
 
+  // Read the ingress totals of the senders
+  task automatic read_ingress_totals(int expected, string when);
+    bit [31:0] data;
+    bit        error;
+
+    foreach (SENDERS[s]) begin
+      apb_read(12'h400 + 12'(8 * (64 + SENDERS[s])), data, error);
+      $display("edge %0d: COUNT_LO[%0d] reads %0d, pslverr %b", edge_count, 64 + SENDERS[s], data, error);
+      record(data == expected && !error,
+             $sformatf("COUNT_LO[%0d] read %0d %s, pslverr %b, expected %0d", 64 + SENDERS[s], data, when, error,
+                       expected));
+    end
+  endtask
+
   initial begin
     bit [31:0] data;
     bit        error;
@@ -302,21 +439,21 @@ module xbs_plane_reset_tb;
     record(data == 32'd1 && !error, $sformatf("STATUS read %h, pslverr %b", data, error));
 
     // Read the ingress totals once the cells have been counted
+    wait (first_traffic_done);
+    read_ingress_totals(CELLS_PER_SENDER, "before the reset in traffic");
+    first_reads_done = 1'b1;
+
+    // Read them again after the reset in traffic
     wait (traffic_done);
-    foreach (SENDERS[s]) begin
-      apb_read(12'h400 + 12'(8 * (64 + SENDERS[s])), data, error);
-      $display("edge %0d: COUNT_LO[%0d] reads %0d, pslverr %b", edge_count, 64 + SENDERS[s], data, error);
-      record(data == CELLS_PER_SENDER && !error,
-             $sformatf("COUNT_LO[%0d] read %0d, pslverr %b", 64 + SENDERS[s], data, error));
-    end
-    apb_done = 1'b1;
+    read_ingress_totals(CELLS_AFTER_RESET, "after the reset in traffic");
+    reads_done = 1'b1;
   end
 
   // Finish after the run and the reads
   initial begin
     $display("plane reset test: core reset %0d clk cycles, APB reset %0d pclk cycles, %0d edges checked",
              CORE_RESET_CYCLES, APB_RESET_CYCLES, RUN_CYCLES);
-    wait (edge_count >= RUN_CYCLES && apb_done);
+    wait (edge_count >= RUN_CYCLES && reads_done);
     @(posedge clk);
     #(DRIVE_NS + 0.01);
     if (failed > 0)
