@@ -3,8 +3,8 @@ Riez-XBS plane interface
 =========================
 
 The plane's ports are synchronous to the rising edge of ``clk``, except the
-APB ports, which are synchronous to ``pclk``, the two resets, which assert
-asynchronously, and the test ports, which are static in the ``func`` mode. The
+APB ports, which are synchronous to ``pclk``, the two resets, which may change
+at any time, and the test ports, which are static in the ``func`` mode. The
 timing targets of the ports are given in ``doc/spec.rst``.
 
 Plane ports
@@ -32,7 +32,7 @@ Ingress port ``p`` belongs to group ``p div 4``. Output ``o`` is egress port
      - in
      - 1
      - async
-     - core reset, active low
+     - core reset, active low, held low for at least four ``clk`` cycles
    * - ``pclk``
      - in
      - 1
@@ -42,7 +42,7 @@ Ingress port ``p`` belongs to group ``p div 4``. Output ``o`` is egress port
      - in
      - 1
      - async
-     - APB reset, active low
+     - APB reset, active low, held low for at least two ``pclk`` cycles
    * - ``ig_valid``
      - in
      - 16
@@ -165,7 +165,8 @@ Partition ports
 
 The partition ``xbs_group`` carries the cell ports of its four local ingress
 and egress ports under the plane's names, the link hops and the scheduler
-interface. Its ``rst_n`` comes from the top's core reset synchronizer.
+interface. Its ``rst_n`` comes from the top's core reset synchronizer, so it
+changes only after a rising edge of ``clk``.
 
 .. list-table:: Ports of xbs_group
    :header-rows: 1
@@ -182,8 +183,9 @@ interface. Its ``rst_n`` comes from the top's core reset synchronizer.
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, used as a synchronous reset and to force
-       ``ig_ready`` and ``eg_valid`` low
+     - synchronized core reset. It clears the ``ig_ready`` and ``eg_valid``
+       registers at the first edge that samples it low and, through one more
+       register, the rest of the partition one edge later.
    * - ``ig_valid``, ``ig_ready``, ``ig_first``
      - in, out, in
      - 4 each
@@ -292,19 +294,19 @@ After a core reset a port therefore drops beats until one carries
 
 ``ig_ready`` is low while both cell registers of the port are full, while the
 partition is in reset and during the 128-cycle initialization that follows.
-It is the AND of a ready register and the partition's ``rst_n``, so it falls
-with the asynchronous assertion of the reset. When the buffer has no free
-cell for a completed cell, the port's cell registers fill and ``ig_ready``
-falls, which is how a full buffer pushes back.
+It comes straight from a register, so it changes only after a rising edge of
+``clk``. When the buffer has no free cell for a completed cell, the port's cell
+registers fill and ``ig_ready`` falls, which is how a full buffer pushes back.
 
 Egress and credits
 ==================
 
 An egress port sends each cell as four beats in consecutive cycles, with
 ``eg_valid`` high on each and ``eg_first`` high on beat 0. There is no ready
-signal, so the receiver must take every beat. ``eg_valid`` is the AND of the
-output valid register and ``rst_n``, so it falls with the asynchronous
-assertion of the reset.
+signal, so the receiver must take every beat. ``eg_valid`` and ``eg_first``
+come straight from registers. Ignore ``eg_first`` while ``eg_valid`` is low,
+because at a core reset it can stay high for one cycle after ``eg_valid``
+falls.
 
 Each output starts with ``EG_CREDITS`` (8) cells of credit, and the plane
 sends a cell only against credit. Your receiver must have room for 8 cells
@@ -319,7 +321,8 @@ drops the cells in flight, and no reset value of the counter is right against
 a receiver that kept its cells (see R5 in ``doc/design_review.rst``). The
 Murphi model of requests and credits confirms the rule. With receivers that
 are not reset with the core, it finds a credit returned beyond the receiver's
-space. Pulses on ``eg_credit`` while the plane is in core reset are ignored.
+space. Pulses on ``eg_credit`` are ignored from the first edge that samples
+``rst_n`` low up to the third edge that samples it high.
 
 Pass-through bus
 ================
@@ -406,7 +409,7 @@ ignored. Registers held on ``pclk`` answer with no wait state. An access to
 core state holds ``apb_pready`` low while it crosses the handshake to
 ``clk``, and the number of wait states depends on the phase of the two
 clocks and on the traffic of the counter memory. ``apb_pready`` is low while
-the APB side is in reset, so no transfer completes then.
+the slave is in reset, so no transfer completes then.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -560,19 +563,63 @@ resource, the outcome or that the order is free.
 Resets against traffic
 ======================
 
+Each reset pin passes through two flops on its own clock, for its assertion
+as well as its release. Every register therefore enters and leaves reset at a
+clock edge, and no output changes between edges. A pulse on ``rst_n`` must
+span at least four ``clk`` cycles and one on ``presetn`` two ``pclk`` cycles.
+A shorter pulse can be missed, and a core reset that reaches the flops for one
+edge only leaves the partitions and the top out of step.
+
+Core reset timing
+-----------------
+
+In the table, the edges of ``clk`` that sample ``rst_n`` low are counted from
+1 at the assertion, and the edges that sample it high from 1 at the release.
+The partitions reset their cell logic one edge after their ``ig_ready`` and
+``eg_valid`` registers, so a beat taken at the last edge with ``ig_ready``
+high still reaches logic that is out of reset.
+
+.. list-table:: Core reset at the ports
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Effect
+   * - low 1 and 2
+     - ``ig_ready`` and ``eg_valid`` keep their values. Beats are taken and
+       sent as usual.
+   * - low 3
+     - The last edge at which a beat can be taken. ``ig_ready`` and
+       ``eg_valid`` fall after it. The scheduler, the credit counters and
+       the statistics counters are reset from this edge on.
+   * - low 4
+     - The rest of each partition is reset from this edge on.
+   * - high 3
+     - The top leaves reset. ``eg_credit`` pulses count again from high 4.
+   * - high 4
+     - The partitions leave reset and sweep their free lists for 128
+       cycles.
+   * - high 131
+     - ``ig_ready`` rises after this edge on every port whose cell registers
+       are free.
+
+Because ``eg_valid`` can stay high up to low 3, an egress receiver must
+ignore it while the receiver itself is in reset.
+
 Core reset alone
 ----------------
 
 When ``rst_n`` is asserted in mid-traffic, without ``presetn``:
 
-* ``ig_ready`` falls with the assertion, so no beat is accepted at an edge
-  while the partition is in reset. Open cells are dropped.
-* ``eg_valid`` falls with the assertion. A cell being sent is cut off, and
+* ``ig_ready`` falls after low 3, as in the table. Beats taken up to that
+  edge belong to cells that the reset drops, and no beat is taken while the
+  partition is in reset. Open cells are dropped.
+* ``eg_valid`` falls after the same edge. A cell being sent is cut off, and
   its receiver, reset by the same ``rst_n``, discards it.
 * Cells in the buffer, in the link stores and in the egress pipeline are
   lost. Their credits are restored because the counters return to
   ``EG_CREDITS``.
-* ``eg_credit`` pulses are ignored while the core is in reset.
+* ``eg_credit`` pulses are ignored from low 1 up to high 3.
 * The counter totals are cleared. ``COUNT_HI`` and the other ``pclk``
   registers keep their values.
 * An APB access to core state ends with ``apb_pslverr`` high, as in the
@@ -583,24 +630,28 @@ When ``rst_n`` is asserted in mid-traffic, without ``presetn``:
 APB reset alone
 ---------------
 
-When ``presetn`` is asserted in mid-traffic, without ``rst_n``, the transfer
-in progress is aborted and ``COUNT_HI`` and the handshake state return to
-their reset values. No cell is lost or delayed, and the counters, their
-totals and ``THRESH`` keep their values.
+When ``presetn`` is asserted in mid-traffic, without ``rst_n``, the slave is
+reset from the third ``pclk`` edge that samples ``presetn`` low, and
+``apb_pready`` and ``apb_pslverr`` are low after that edge. The transfer in
+progress is aborted and ``COUNT_HI`` and the handshake state return to their
+reset values. No cell is lost or delayed, and the counters, their totals and
+``THRESH`` keep their values.
 
 First cycle after each reset
 ----------------------------
 
-After a core reset, ``ig_ready`` rises when the initialization ends, 128
-cycles after the synchronized reset releases. A beat offered with
+After a core reset, ``ig_ready`` rises after the 131st edge that samples
+``rst_n`` high, when the initialization ends. A beat offered with
 ``ig_first`` in the first cycle of ``ig_ready`` starts a cell, which is then
 handled like any other. A beat offered then without ``ig_first`` is accepted
 and dropped. Every output starts with full credit. The first ``COUNT_LO``
 read after ``STATUS.CORE_READY`` reads 1 returns the events counted since the
 reset, 0 when there has been no traffic.
 
-After an APB reset, the slave serves an access whose setup phase falls in the
-first ``pclk`` cycle after its reset synchronizer releases. An access to
-``ID``, ``STATUS`` or ``COUNT_HI`` answers at once, and ``COUNT_HI`` reads 0.
-An access to core state waits until the clk side has dropped the acknowledge
-of any transfer that the reset aborted, and then proceeds as usual.
+After an APB reset, the slave takes transfers again from the third ``pclk``
+edge that samples ``presetn`` high. A transfer whose setup phase comes
+earlier, even in the first ``pclk`` cycle after ``presetn`` rises, is held in
+wait states until then and served as usual. An access to ``ID``, ``STATUS``
+or ``COUNT_HI`` then answers at once, and ``COUNT_HI`` reads 0. An access to
+core state waits until the clk side has dropped the acknowledge of any
+transfer that the reset aborted, and then proceeds as usual.
