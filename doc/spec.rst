@@ -349,7 +349,7 @@ module instantiates a macro or the clock gate cell.
    * - ``xbs_sync``
      - two flops without reset, parameter ``WIDTH``
    * - ``xbs_reset_sync``
-     - two flops with asynchronous clear, bypassed by ``test_mode``
+     - two flops without reset, bypassed by ``test_mode``
 
 The top instantiates ``u_core_reset`` (``xbs_reset_sync`` on ``clk``) and
 ``u_apb_reset`` (on ``pclk``). The partitions take their ``rst_n`` from the
@@ -687,17 +687,23 @@ both sides of a partition port then see the same mean clock arrival.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
-released on its own clock by its reset synchronizer, two edges after the port
-rises. In ``test_mode`` both synchronizers are bypassed. Flops use a
-synchronous reset, because the kit's scan flop has no reset pin. The
-exceptions are the flops of ``xbs_reset_sync``, which clear asynchronously,
-and those of ``xbs_sync``, which have no reset. The large data registers
-(cell registers, link stores, link and egress data, pass-through stages) have
-no reset, and only their valid and control bits do. The partition uses its
-``rst_n`` both as a synchronous reset and, combinationally, to force
-``ig_ready`` and ``eg_valid`` low, so these two fall with the assertion of the
-reset rather than at the next edge.
+``rst_n`` and ``presetn`` are active low and asynchronous to their clocks.
+Each passes through the two flops of its reset synchronizer on its own clock,
+for the assertion as well as the release, so every register enters and leaves
+reset at a clock edge and no output changes between edges. ``rst_n`` must
+stay low for at least four ``clk`` cycles and ``presetn`` for at least two
+``pclk`` cycles, because a shorter pulse can be missed. In ``test_mode`` both
+synchronizers are bypassed. Flops use a synchronous reset, because the kit's
+scan flop has no reset pin, and the flops of ``xbs_reset_sync`` and
+``xbs_sync`` have none. The large data registers (cell registers, link
+stores, link and egress data, pass-through stages) have no reset, and only
+their valid and control bits do.
+
+In the partition, ``rst_n`` clears the ``ig_ready`` and ``eg_valid``
+registers at the first edge that samples it low, and one more register passes
+it to the rest of the partition one edge later. A beat taken at the last edge
+with ``ig_ready`` high therefore still reaches logic that is out of reset, and
+no port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
 ----------------
@@ -708,11 +714,15 @@ When you assert ``rst_n`` without ``presetn``, the following happens:
   counters ``c`` and ``r`` return to 0.
 * The buffer is emptied. Cells held in the buffer, the link stores and the
   egress pipeline are lost.
-* ``ig_ready`` and ``eg_valid`` fall with the assertion.
+* ``ig_ready`` and ``eg_valid`` fall after the third ``clk`` edge that
+  samples ``rst_n`` low. The top is reset from that edge and the rest of each
+  partition from the next. ``ig_ready`` rises after the 131st edge that
+  samples ``rst_n`` high.
 * The credit counters return to ``EG_CREDITS``. The egress credit protocol
   belongs to the core reset domain, and each egress receiver must be reset
   by ``rst_n`` as well.
-* After the release the plane initializes for 128 cycles. The free lists are
+* The top leaves reset at the third edge that samples ``rst_n`` high and the
+  partitions at the fourth, and the plane then initializes for 128 cycles. The free lists are
   rebuilt in this time and the counter totals are cleared in its first 48
   cycles. No ingress beat is accepted until it ends, and ``STATUS.CORE_READY``
   reads 1 only after it.
@@ -1257,21 +1267,16 @@ split evenly, so the top takes 540 ps and the partition 538 ps.
 Reset and test
 --------------
 
-``rst_n`` comes from the top's reset synchronizer, which releases it on
-``clk``. The top takes 600 ps for the synchronizer's output and its reset
-tree to the four partitions, and the partition keeps 478 ps for its own tree
-to the synchronous reset of its flops.
-
-``ig_ready`` and ``eg_valid`` are the AND of a register and ``rst_n``, so
-that they fall with the assertion of the reset. The release never reaches
-them, because their registers stay low through the 128-cycle initialization.
-The path from ``rst_n`` to these two ports therefore has two cycles, both in
-the partition and through the partitions' reset pins at the top. In the
-functional mode the assertion from the ``rst_n`` pin reaches these ports only
-through the clear of the reset synchronizer, which static timing does not
-follow, so the bench's ``core_reset`` run checks that they fall in the same
-time step as the reset. In the shift mode the synchronizer is bypassed, and
-that path is bounded by 1,111 ps on top of the ports' output budgets.
+``rst_n`` comes from the top's reset synchronizer, which asserts and releases
+it on ``clk``. The top takes 600 ps for the synchronizer's output and its tree
+to the four partitions. In the partition, ``rst_n`` reaches only the inputs of
+nine registers (four ``ig_ready``, four ``eg_valid`` and the partition's own
+reset register), so it keeps 478 ps for a few gates. The partition's reset
+tree starts from its own register and has a whole cycle. No path runs from
+``rst_n`` to an output port, so the reset needs no exception at either level,
+and the four-state reset test checks that ``ig_ready`` and ``eg_valid`` change
+only at clock edges. In the shift mode the synchronizers are bypassed, and the
+``rst_n`` pin reaches the same registers within the existing 1,111 ps bound.
 
 ``scan_en`` is static in each mode, 0 in ``func`` and 1 in ``shift``, and is
 held there by case analysis. The partition's scan pins take half the period.
