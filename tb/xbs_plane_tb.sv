@@ -23,6 +23,18 @@ module xbs_plane_tb;
   localparam int        ORDER_FILL = 200;
   localparam int        DEEP_QUEUE = 256;
   localparam int        DEEP_LEAVE_CYCLES = 32;
+  localparam int        PERIODIC_OUTPUT = 5;
+  localparam int        PERIODIC_DEPTH = 13;
+  localparam int        PERIODIC_WARM = EG_CREDITS + 4;
+  localparam int        PERIODIC_GRANTS = 32;
+  localparam int        PERIODIC_BOUND = 4;
+  localparam int        PERIODIC_BOUND_BACKGROUND = 4;
+  localparam real       EDGE_SETTLE_NS = 0.01;
+  localparam int        RESET_MIN_CYCLES = 4;
+  localparam int        RESET_LAST_BEAT = 3;
+  localparam int        RESET_PARTITION_HIGH = 4;
+  localparam int        RESET_CREDIT_HIGH = 4;
+  localparam int        RESET_READY_HIGH = 131;
   localparam bit [63:0] ORDER_PATTERNS [6] = '{64'h39FE_9559_CBBC_1FB6, 64'h1B55_50C7_1213_6601,
                                               64'hCF23_3CB0_A8E1_C0EE, 64'h3A3D_23EA_1F9C_5C41,
                                               64'h8998_3B31_3343_0B49, 64'hD4A9_1E0B_15C0_E150};
@@ -134,6 +146,8 @@ module xbs_plane_tb;
   int          credit_delay_max [16];
   bit [15:0]   credit_hold = '0;
   bit [15:0]   credit_once = '0;
+  int          credit_period [16];
+  longint      credit_start [16];
   longint      credit_once_cycle [16];
   bit          reset_credit_noise = 1'b0;
   bit          reset_credit_flood = 1'b0;
@@ -162,6 +176,7 @@ module xbs_plane_tb;
 
   // Reset and pass-through tracking
   longint      core_release_cycle = 0;
+  int          reset_low_edges = 0;
   bit [575:0]  pt_sent [3];
 
   initial begin
@@ -208,22 +223,35 @@ module xbs_plane_tb;
     if (cycle > 3 && pt_out !== pt_sent[2])
       fail("pt_out differs from pt_in of two cycles earlier");
 
-    if (!rst_n) begin
+    // Count the edges that sample rst_n low. Beats taken up to the last
+    // one before the ports fall belong to cells that the reset drops, so
+    // the bench takes no beat while rst_n is low.
+    reset_low_edges = rst_n ? 0 : reset_low_edges + 1;
+    if (reset_low_edges > RESET_LAST_BEAT) begin
       if (ig_ready != '0)
-        fail($sformatf("ig_ready %h high during core reset", ig_ready));
+        fail($sformatf("ig_ready %h high at edge low %0d of the core reset, beats offered on %h", ig_ready, reset_low_edges, ig_valid & ig_ready));
       if (eg_valid != '0)
-        fail($sformatf("eg_valid %h high during core reset", eg_valid));
+        fail($sformatf("eg_valid %h high at edge low %0d of the core reset", eg_valid, reset_low_edges));
+    end
+    if (!rst_n) begin
       beat_taken = '0;
       return;
     end
-    if (ig_ready != '0 && cycle - core_release_cycle < INIT_CYCLES)
-      fail($sformatf("ig_ready %h high %0d cycles after the core reset, before the initialization ends", ig_ready, cycle - core_release_cycle));
+    if (ig_ready != '0 && release_edge() <= RESET_READY_HIGH)
+      fail($sformatf("ig_ready %h high at edge high %0d after the core reset, before the initialization ends", ig_ready, release_edge()));
+    if (eg_valid != '0 && release_edge() <= RESET_PARTITION_HIGH)
+      fail($sformatf("eg_valid %h high at edge high %0d, with the partitions in reset", eg_valid, release_edge()));
 
     observe_ingress();
     if (order_active)
       observe_order();
     observe_egress();
   endtask
+
+  // Number of this edge among those that sample rst_n high since the last release
+  function automatic longint release_edge();
+    return cycle - core_release_cycle + 1;
+  endfunction
 
   task automatic drive();
     pt_sent[2] = pt_sent[1];
@@ -481,15 +509,23 @@ module xbs_plane_tb;
       return;
     end
 
-    // Flood up to the second edge after rst_n rises, which the partitions
-    // still sample in reset.
-    if (reset_credit_flood && cycle <= core_release_cycle) begin
+    // Flood every pulse that the plane still ignores, the last one sampled
+    // at the edge before eg_credit counts again.
+    if (reset_credit_flood && release_edge() + 1 < RESET_CREDIT_HIGH) begin
       eg_credit = '1;
       return;
     end
 
     // credit_once lets one pulse through a held receiver
     for (int o = 0; o < 16; o++) begin
+      if (credit_period[o] > 0) begin
+        if (!credit_hold[o] && credit_due[o].size() > 0 && (cycle - credit_start[o]) % (4 * credit_period[o]) == 0) begin
+          eg_credit[o] = 1'b1;
+          void'(credit_due[o].pop_front());
+          flow.receiver_release(o);
+        end
+        continue;
+      end
       if ((!credit_hold[o] || credit_once[o]) && credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
         if (credit_hold[o])
           credit_once_cycle[o] = cycle;
@@ -515,10 +551,22 @@ module xbs_plane_tb;
       flow.flush();
   end
 
-  // Count the initialization from the first edge after the release, which
-  // also catches a reset pulse that falls between two edges.
+  // Count the edges from the first one that samples rst_n high
   always @(posedge rst_n)
     core_release_cycle = cycle + 1;
+
+  // Check that ig_ready and eg_valid change only at a rising edge of clk.
+  // The RTL has no delays, so a change from a flop falls on the edge itself.
+  realtime last_edge = 0.0;
+
+  always @(posedge clk)
+    last_edge = $realtime;
+
+  always @(ig_ready or eg_valid) begin
+    if (cycle > 0 && $realtime - last_edge > EDGE_SETTLE_NS)
+      fail($sformatf("ig_ready %h eg_valid %h changed %0.3f ns after the rising edge of clk",
+                     ig_ready, eg_valid, $realtime - last_edge));
+  end
 
   // APB master
 
@@ -704,12 +752,12 @@ module xbs_plane_tb;
     end
   endtask
 
-  // Ready must rise once the 128-cycle initialization after the synchronizer ends
+  // Ready must rise after the edge that ends the 128-cycle initialization
   task automatic wait_initialization();
     wait_ready(INIT_CYCLES + 16);
-    if (cycle - core_release_cycle > INIT_CYCLES + 8)
-      fail($sformatf("ig_ready rose %0d cycles after the core reset, initialization is %0d", cycle - core_release_cycle, INIT_CYCLES));
-    note($sformatf("ingress ready %0d cycles after the core reset", cycle - core_release_cycle));
+    if (release_edge() != RESET_READY_HIGH)
+      fail($sformatf("ig_ready rose after edge high %0d of the core reset, expected high %0d", release_edge(), RESET_READY_HIGH));
+    note($sformatf("ingress ready after edge high %0d of the core reset", release_edge()));
   endtask
 
   task automatic set_receivers(int delay_min, int delay_max);
@@ -1631,12 +1679,8 @@ module xbs_plane_tb;
     pause_release = 1'b1;
     #(0.5 * period_ns);
     rst_n = 1'b0;
-    #(0.05);
-    if (ig_ready !== '0)
-      fail($sformatf("ig_ready %h did not fall with the core reset", ig_ready));
-    if (eg_valid !== '0)
-      fail($sformatf("eg_valid %h did not fall with the core reset", eg_valid));
     note("core reset asserted with the upstream still sending");
+    check_reset_ports(ig_ready);
 
     wait (flight_done);
     if (flight_aborted || !flight_error || flight_value != 0)
@@ -1674,7 +1718,7 @@ module xbs_plane_tb;
     drain(4000);
     check_all_counters("after the core reset");
 
-    // reset again at random moments, first by a pulse shorter than a cycle, then once during the initialization
+    // reset again at random moments, first by the shortest pulse allowed, then once during the initialization
     set_receivers(0, 30);
     set_sources(0, 15, 16'hFFFF, 80, -1);
     for (int k = 0; k < 3; k++) begin
@@ -1682,21 +1726,18 @@ module xbs_plane_tb;
       @(posedge clk);
       #(k == 0 ? 0.1 * period_ns : 0.1 * $urandom_range(9, 1) * period_ns);
       rst_n = 1'b0;
-      #(0.05);
-      if (ig_ready !== '0 || eg_valid !== '0)
-        fail($sformatf("ig_ready %h eg_valid %h did not fall with the core reset", ig_ready, eg_valid));
       if (k == 0) begin
-        #(0.4 * period_ns);
-        note("core reset pulse shorter than a cycle");
+        #(RESET_MIN_CYCLES * period_ns);
+        note($sformatf("core reset pulse of %0d cycles", RESET_MIN_CYCLES));
       end else begin
-        wait_cycles($urandom_range(6, 1));
+        wait_cycles($urandom_range(8, RESET_MIN_CYCLES));
         #(0.3 * period_ns);
       end
       rst_n = 1'b1;
       if (k == 1) begin
         wait_cycles(40);
         rst_n = 1'b0;
-        wait_cycles(3);
+        wait_cycles(RESET_MIN_CYCLES);
         rst_n = 1'b1;
         note("core reset asserted again during the initialization");
       end
@@ -1705,6 +1746,82 @@ module xbs_plane_tb;
     wait_cycles(500);
     drain(4000);
     check_all_counters("after three more core resets");
+  endtask
+
+  // Core resets asserted between two clk edges while every port is in
+  // mid-cell, the last one by the shortest pulse allowed
+  task automatic test_reset_async();
+    real offsets [5] = '{0.37, 0.05, 0.63, 0.93, 0.37};
+
+    set_receivers(0, 20);
+    set_sources(0, 15, 16'hFFFF, 100, -1);
+    note("uniform traffic at full load");
+    foreach (offsets[k]) begin
+      int        waited;
+      bit [15:0] ready_before;
+      bit [15:0] valid_before;
+
+      wait_cycles($urandom_range(700, 300));
+      for (int p = 0; p < 16; p++)
+        source_pause_after[p] = 1 + (p + k) % 3;
+      pause_release = 1'b0;
+      waited = 0;
+      while (!all_paused()) begin
+        wait_cycles(1);
+        if (++waited > 3000) begin
+          fail("ports never all reached mid-cell");
+          break;
+        end
+      end
+
+      // release the senders at an edge and assert the reset after it
+      @(posedge clk);
+      pause_release = 1'b1;
+      #(offsets[k] * period_ns);
+      ready_before = ig_ready;
+      valid_before = eg_valid;
+      rst_n = 1'b0;
+      note($sformatf("core reset asserted %0.2f of a period after an edge, beats offered on %h, ig_ready %h, eg_valid %h",
+                     offsets[k], ig_valid, ready_before, valid_before));
+      if (k == $size(offsets) - 1) begin
+        fork
+          begin
+            #(RESET_MIN_CYCLES * period_ns);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+      check_reset_ports(ready_before);
+      if (k != $size(offsets) - 1) begin
+        wait_cycles($urandom_range(5, 1));
+        #(0.5 * period_ns);
+        rst_n = 1'b1;
+      end
+      for (int p = 0; p < 16; p++)
+        source_pause_after[p] = 0;
+      wait_initialization();
+    end
+    wait_cycles(500);
+    drain(4000);
+    check_all_counters("after the core resets between edges");
+  endtask
+
+  // Follow the ports over the first edges that sample a new core reset.
+  // The ports were ready with free cell registers, so ig_ready keeps its
+  // value up to the last edge that can take a beat and falls after it.
+  task automatic check_reset_ports(bit [15:0] ready_before);
+    for (int k = 1; k <= RESET_LAST_BEAT; k++) begin
+      @(posedge clk);
+      #(EDGE_SETTLE_NS);
+      if (k < RESET_LAST_BEAT && ig_ready !== ready_before)
+        fail($sformatf("ig_ready went from %h to %h after edge low %0d of the core reset, before the last beat edge",
+                       ready_before, ig_ready, k));
+    end
+    if (ig_ready !== '0 || eg_valid !== '0)
+      fail($sformatf("ig_ready %h eg_valid %h still high after edge low %0d of the core reset", ig_ready, eg_valid, RESET_LAST_BEAT));
+    else
+      note($sformatf("ig_ready %h held through edge low %0d and fell after low %0d with eg_valid",
+                     ready_before, RESET_LAST_BEAT - 1, RESET_LAST_BEAT));
   endtask
 
   function automatic bit all_paused();
@@ -1916,6 +2033,117 @@ module xbs_plane_tb;
     drain(8000);
   endtask
 
+  // Output 5 with a receiver that frees one cell every P cell times
+  task automatic test_periodic_credit();
+    int periods [4] = '{2, 4, 8, 16};
+    foreach (periods[k])
+      serve_periodic_output(periods[k], 1'b0);
+    foreach (periods[k])
+      serve_periodic_output(periods[k], 1'b1);
+  endtask
+
+  // Every group queues cells for output 5, whose credit returns on a fixed
+  // beat once the first EG_CREDITS cells have taken the receiver's space.
+  // Each grant of output 5 shows as one cell at the output, in grant order,
+  // so the gaps of each group are counted from the departures.
+  task automatic serve_periodic_output(int period, bit background);
+    int     bound;
+    int     since [4];
+    int     worst [4];
+    int     served [4];
+    int     seen;
+    int     judged;
+    int     waited;
+    int     limit;
+    longint spacing_min;
+    longint spacing_max;
+    longint previous;
+
+    set_receivers(0, 2);
+    bound = background ? PERIODIC_BOUND_BACKGROUND : PERIODIC_BOUND;
+    departures[PERIODIC_OUTPUT].delete();
+    for (int p = 0; p < 16; p++) begin
+      source_load[p] = 100;
+      if (background && p % 4 != 0) begin
+        source_outputs[p] = 16'hFFFF & ~(16'd1 << PERIODIC_OUTPUT);
+        source_budget[p] = -1;
+      end else begin
+        repeat (background ? 4 * PERIODIC_DEPTH : PERIODIC_DEPTH)
+          source_list[p].push_back(PERIODIC_OUTPUT);
+      end
+    end
+    credit_period[PERIODIC_OUTPUT] = period;
+    credit_start[PERIODIC_OUTPUT] = cycle;
+    note($sformatf("every group queues cells for output %0d, whose receiver returns a credit every %0d cell times%s",
+                   PERIODIC_OUTPUT, period, background ? ", the other outputs backlogged with prompt credits" : ""));
+
+    // count, for each group, the grants of output 5 since its last one
+    foreach (since[g]) begin
+      since[g] = 0;
+      worst[g] = 0;
+      served[g] = 0;
+    end
+    seen = 0;
+    judged = 0;
+    waited = 0;
+    limit = 4 * period * (PERIODIC_WARM + PERIODIC_GRANTS) + 400;
+    spacing_min = 4 * period * PERIODIC_GRANTS;
+    spacing_max = 0;
+    previous = -1;
+    while (judged < PERIODIC_GRANTS && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      while (seen < departures[PERIODIC_OUTPUT].size()) begin
+        int     winner;
+        longint leave;
+        winner = departures[PERIODIC_OUTPUT][seen].port / 4;
+        leave = departures[PERIODIC_OUTPUT][seen].cycle;
+        seen++;
+        if (seen > PERIODIC_WARM) begin
+          spacing_min = leave - previous < spacing_min ? leave - previous : spacing_min;
+          spacing_max = leave - previous > spacing_max ? leave - previous : spacing_max;
+        end
+        previous = leave;
+        if (seen <= PERIODIC_WARM)
+          continue;
+        judged++;
+        served[winner]++;
+        for (int g = 0; g < 4; g++) begin
+          int waiting;
+          if (g == winner) begin
+            since[g] = 0;
+            continue;
+          end
+          waiting = 0;
+          for (int p = 4 * g; p < 4 * g + 4; p++)
+            waiting += flow.pending(p, PERIODIC_OUTPUT);
+          if (waiting < 4)
+            fail($sformatf("credit period %0d: group %0d has only %0d cells left for output %0d, the case needs a backlog",
+                           period, g, waiting, PERIODIC_OUTPUT));
+          since[g]++;
+          if (since[g] == bound && worst[g] < bound)
+            fail($sformatf("credit period %0d: group %0d went %0d grants of output %0d without one, %0d cells waiting, at most %0d allowed",
+                           period, g, since[g], PERIODIC_OUTPUT, waiting, bound - 1));
+          worst[g] = since[g] > worst[g] ? since[g] : worst[g];
+        end
+      end
+    end
+    if (judged < PERIODIC_GRANTS)
+      fail($sformatf("credit period %0d: output %0d was granted %0d times in %0d cycles, expected %0d after the first %0d",
+                     period, PERIODIC_OUTPUT, judged, waited, PERIODIC_GRANTS, PERIODIC_WARM));
+    note($sformatf("credit period %0d: %0d grants judged, groups 0 to 3 served %0d %0d %0d %0d, longest runs of other groups' grants %0d %0d %0d %0d, cells %0d to %0d cycles apart",
+                   period, judged, served[0], served[1], served[2], served[3], worst[0], worst[1], worst[2], worst[3],
+                   spacing_min, spacing_max));
+
+    // stop the background, return the credits promptly and drain
+    for (int p = 0; p < 16; p++) begin
+      source_budget[p] = 0;
+      source_outputs[p] = 16'hFFFF;
+    end
+    credit_period[PERIODIC_OUTPUT] = 0;
+    drain(4000);
+  endtask
+
   // Stray beats and cut-short cells between whole ones
   task automatic test_framing();
     // Send runs of four to seven stray beats with no cell open, first after
@@ -1977,6 +2205,8 @@ module xbs_plane_tb;
       credit_due[p].delete();
       credit_delay_min[p] = 0;
       credit_delay_max[p] = 2;
+      credit_period[p] = 0;
+      credit_start[p] = 0;
       for (int g = 0; g < 4; g++)
         last_delivery[g][p] = 0;
     end
@@ -2007,10 +2237,15 @@ module xbs_plane_tb;
       "buffer_full":          test_buffer_full();
       "bank_heads":           test_bank_groups();
       "apb_counters":         test_apb_counters();
-      "core_reset":           test_core_reset();
+      "core_reset":           begin
+                                test_core_reset();
+                                test_reset_async();
+                              end
+      "reset_async":          test_reset_async();
       "apb_reset":            test_apb_reset();
       "first_cycle":          test_reset_first_cycle();
       "fairness":             test_fairness();
+      "periodic_credit":      test_periodic_credit();
       "framing":              test_framing();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
