@@ -70,7 +70,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place views flow-check report equivalence floorplan-check \
+.PHONY: help synth floorplan place cts route final views flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci clean FORCE
 
 help:
@@ -99,6 +99,18 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@$(STAGE_HASH) $@ --after $< --stage place --settings $(STAMPS)/settings.txt \
 	  --variables $(FLOW_HOME)/scripts/variables.yaml --files flow/common/export.tcl
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	@$(STAGE_HASH) $@ --after $< --stage cts --settings $(STAMPS)/settings.txt \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(CTS_FILES)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	@$(STAGE_HASH) $@ --after $< --stage route --settings $(STAMPS)/settings.txt \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(ROUTE_FILES)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	@$(STAGE_HASH) $@ --after $< --stage final --settings $(STAMPS)/settings.txt \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(FINAL_FILES)
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -130,18 +142,46 @@ $(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 	  EXPORT_DB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_DEF=$(abspath $(OUT)/placed.def) \
 	  EXPORT_NETLIST=$(abspath $(OUT)/placed.v)
 
-# Abstract and timing views of the placed level, one corner a session. The
+# Clock tree, with the memories hung on the register tree and repair
+# against the built tree
+CTS_FILES = flow/common/set_rc.tcl flow/common/cts_macro_clocks.tcl flow/common/cts_repair.tcl $(SDC)
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(OUT)/placed.def
+	@echo "clock tree: $(NAME)"
+	$(ORFS) do-cts
+
+# Global and detailed routing, fill
+ROUTE_FILES = $(wildcard flow/$(NAME)/fastroute.tcl)
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	@echo "routing: $(NAME)"
+	$(ORFS) do-route
+
+# Final report, GDS, and the routed design as DEF and netlist
+FINAL_FILES =
+final: $(OUT)/final.def
+
+$(OUT)/final.def: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+	@echo "final: $(NAME)"
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(RESULTS)/6_final.def $@
+
+# Abstract and timing views of the routed level, one corner a session. The
 # SDC loses its driving cells, which would otherwise count in every arc.
 VIEW_CORNERS := slow:WC typ:TC fast:BC
 
 views: $(OUT)/$(NAME).lef
 
-$(OUT)/$(NAME).lef: $(OUT)/placed.def
+$(OUT)/$(NAME).lef: $(OUT)/final.def
 	@echo "views: $(NAME)"
-	grep -v set_driving_cell $(RESULTS)/3_place.sdc > $(RESULTS)/views.sdc
+	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $(RESULTS)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
-	  CORNER=$(word 2,$(subst :, ,$(corner))) VIEW_DB=3_place.odb VIEW_SDC=views.sdc \
-	  VIEW_LIBRARY=$(NAME)_$(word 1,$(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(word 2,$(subst :, ,$(corner))) VIEW_DB=6_final.odb VIEW_SDC=views.sdc \
+	  VIEW_SPEF=$(abspath $(RESULTS)/6_final.spef) VIEW_LIBRARY=$(NAME)_$(word 1,$(subst :, ,$(corner))) \
 	  VIEW_LIB=$(abspath $(OUT)/$(NAME)_$(word 1,$(subst :, ,$(corner))).lib) \
 	  $(if $(filter slow:%,$(corner)),VIEW_LEF=$(abspath $@)) > $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; }$(newline))

@@ -1,10 +1,14 @@
-# Abstract and timing view of a placed level, one corner a session
+# Abstract and timing view of a level, one corner a session
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VIEW_DB) $::env(VIEW_SDC)
 
-# Estimate wires from the placement
-estimate_parasitics -placement
+# Take the routed level's parasitics, or estimate them from the placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of the corner that this session loaded
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)

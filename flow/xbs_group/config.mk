@@ -16,7 +16,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# The platform bars every xp cell; the hold buffers (HB) among them are
+# freed, so that a hold fix on a scan path takes one delay cell in place of
+# a chain of BUFx2
+DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
 export DIE_AREA = 0 0 111.672 174.96
@@ -35,12 +39,34 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # place
-# A denser target keeps each unit's cells together, which shortens the
-# traffic across the middle stacks; 0.70 beat 0.55, 0.62 and 0.78
-export PLACE_DENSITY = 0.70
+# The lowest density that the placer takes spreads the channels' cells most,
+# which the routing across the middle stacks needs once the clock tree and
+# hold repair have added their cells
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# timing corners: repair sees setup at SS and hold at FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
+export FLOW_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree: the memories join the register tree after it is built, and
+# the SDC is read again with the tree so that port budgets follow it
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Bound the skew: left free, the tree builder spends up to 100 ps of it on
+# setup, and the port registers then leave the mean arrival that the port
+# budgets count from
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # later stages
 export GDS_ALLOW_EMPTY = fake.*

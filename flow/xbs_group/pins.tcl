@@ -41,7 +41,7 @@ set outputs [concat [bus sc_req_valid 0 15] [bus sc_req_multi 0 15] [bus sc_req_
   [bus sc_credit 0 3] [bus sc_ig_cell 0 3]]
 place_pin_run $outputs east 2.0 0.45 {M4 M6}
 set inputs [concat [bus sc_grant 0 19] [bus sc_xsel 0 19] [bus sc_thresh 0 10]]
-place_pin_run $inputs south 2.0 0.5 {M5 M3}
+place_pin_run $inputs south 2.0 0.3 {M5 M3}
 
 # Clock, reset and test, next to the scheduler pins
 set control [concat clk rst_n scan_en [bus scan_in 0 3] [bus scan_out 0 3]]
@@ -55,12 +55,17 @@ for {set i 0} {$i < 512} {incr i} {
 }
 place_pin_run $row east 34.0 0.096 {M4 M6}
 
-# Column hops on the south edge, interleaved in the same way
-set column {}
-for {set i 0} {$i < 256} {incr i} {
-  lappend column "lk_col_out\[$i\]" "lk_col_in\[$i\]"
+# Column hops on the south edge, interleaved in the same way, in two runs
+# under the two logic channels. Under the middle stacks the hops would
+# find only the narrow band below the stacks to reach either channel.
+set column_east {}
+set column_west {}
+for {set i 0} {$i < 128} {incr i} {
+  lappend column_east "lk_col_out\[$i\]" "lk_col_in\[$i\]"
+  lappend column_west "lk_col_out\[[expr {$i + 128}]\]" "lk_col_in\[[expr {$i + 128}]\]"
 }
-place_pin_run $column south 31.0 0.072 {M5 M3}
+place_pin_run $column_east south 19.048 0.072 {M5 M3}
+place_pin_run $column_west south 72.904 0.072 {M5 M3}
 
 # Cell ports on the west edge, ingress to the north and egress to the south
 set ingress {}

@@ -1,0 +1,13 @@
+# Wire parasitics for estimates
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires as M5, where the tree is routed. The platform's
+# clock value of 51 ohm/um stands for the thin lower layers and makes the
+# tree builder stack buffers.
+set_wire_rc -clock -layer M5
+
+# Give M8 and M9 the extraction rules' resistance, which the platform
+# leaves at zero, so that the drop analysis can run on the plane's straps
+set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47030E-01
