@@ -48,3 +48,17 @@ define EQUIVALENCE
 @cd $$(realpath $(EQ_WORK)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# Shift through every scan chain of a level's netlist, after the trace has
+# given each chain's length and polarity
+SCAN_SHIFT_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f $(SCAN_WORK)/cells/cells.f \
+  -f $(SCAN_WORK)/chains.f $(SCAN_MODELS) $(SCAN_NETLISTS) tests/scan_shift/scan_shift_checker.sv \
+  tests/scan_shift/$(NAME)_scan_tb.sv --top $(NAME)_scan_tb --threads $(THREADS)
+
+# Lone cells through the plane's netlist, grant to first egress beat
+LATENCY_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f $(LATENCY_WORK)/cells/cells.f \
+  $(LATENCY_MODELS) $(LATENCY_NETLISTS) tests/latency/xbs_plane_latency_tb.sv \
+  --top xbs_plane_latency_tb --threads $(THREADS)
+
+# Flat timing across the levels, in the router's timer
+FLAT_TIMING = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
