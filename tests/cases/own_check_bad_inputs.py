@@ -135,6 +135,29 @@ def tighter_clock(source, target):
     return write(target, text.replace("create_clock -name clk -period 1111", "create_clock -name clk -period 600"))
 
 
+def empty_parasitics(path, design):
+    """A parasitics file that names no net of the design"""
+    return write(path, f'''*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1.0"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 HENRY
+
+*D_NET no_such_net 0
+*CONN
+*END
+''')
+
+
 def ir_report(path, name, drops, run=True, text=None):
     """A sign-off report in the form that the sign-off command writes"""
     items = [{"name": f"drop/{net}", "status": "pass",
@@ -156,6 +179,10 @@ def main():
     group = f"build/xbs_group/out/{options.stage}"
     plane = f"build/xbs_plane/out/{options.stage}"
     missing = os.path.join(work, "no_such_file")
+    for path in (group + ".v", group + ".def", plane + ".v", plane + ".def", "constraints/xbs_plane.sdc"):
+        if not os.path.isfile(path):
+            print(f"own check cases: FAIL: {path} is missing, so no broken copy can be made")
+            return 1
     stage = f"CHECK_STAGE={options.stage}"
     flat = ["FLAT_CORNER=slow", f"FLAT_GROUP_NETLIST={group}.v", f"FLAT_PLANE_NETLIST={plane}.v",
             "FLAT_PARASITICS=none", "FLAT_CLOCKS=ideal", "FLAT_TOP_SLACK_NS=0", "FLAT_PATHS=3"]
@@ -181,6 +208,11 @@ def main():
         ("flat-missing-parasitics", "flat-timing",
          flat + ["FLAT_PARASITICS=spef", f"FLAT_GROUP_SPEF={missing}.spef", f"FLAT_PLANE_SPEF={missing}.spef"],
          [r"flat timing: FAIL: .*no_such_file.spef is missing"]),
+        ("flat-empty-parasitics", "flat-timing",
+         flat + ["FLAT_PARASITICS=spef",
+                 f"FLAT_GROUP_SPEF={empty_parasitics(os.path.join(work, 'empty_group.spef'), 'xbs_group')}",
+                 f"FLAT_PLANE_SPEF={empty_parasitics(os.path.join(work, 'empty_plane.spef'), 'xbs_plane')}"],
+         [r"flat timing: parasitics: FAIL \(\d+ loaded drivers unannotated"]),
         ("flat-missing-figure", "flat-timing",
          flat + [f"FLAT_TOP_SLACK_NS=no figure in {missing}"],
          [r"flat timing: FAIL: the top's own setup slack .* is not a number"]),

@@ -60,13 +60,47 @@ if {$parasitics} {
   foreach instance $partitions {
     read_spef -path $instance $::env(FLAT_GROUP_SPEF)
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    give_up "cannot read the parasitic annotation report: [string trim $annotation]"
+
+  # Count the drivers left without parasitics, except those of nets that no
+  # cell reads, which no extraction writes
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set lists {unannotated {} partial {}}
+  set counts {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section unannotated
+      dict set counts unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      dict set counts partial $count
+    } elseif {$section ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      dict lappend lists $section $name
+    }
   }
-  verdict parasitics [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated drivers unannotated, $partial partially"
+  if {[dict size $counts] != 2} {
+    give_up "cannot read the parasitic annotation report: [string range [string trim $annotation] 0 200]"
+  }
+  set loaded {unannotated {} partial {}}
+  foreach kind {unannotated partial} {
+    if {[llength [dict get $lists $kind]] != [dict get $counts $kind]} {
+      give_up "the parasitic annotation report lists [llength [dict get $lists $kind]] $kind drivers, not [dict get $counts $kind]"
+    }
+    foreach name [dict get $lists $kind] {
+      set driver [get_pins -quiet $name]
+      if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+      }
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]]} {
+        dict lappend loaded $kind $name
+      }
+    }
+  }
+  set missing [concat [dict get $loaded unannotated] [dict get $loaded partial]]
+  verdict parasitics [expr {[llength $missing] == 0}] \
+    "[llength [dict get $loaded unannotated]] loaded drivers unannotated, [llength [dict get $loaded partial]] partially,\
+    [expr {[dict get $counts unannotated] + [dict get $counts partial] - [llength $missing]}] drivers of unloaded nets left out[expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
 } else {
   puts "flat timing: no parasitics read, so wires are not timed and the figures are estimates"
 }
