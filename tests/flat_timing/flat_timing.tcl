@@ -25,7 +25,10 @@ switch $corner {
   fast { set side min; set check hold }
   default { give_up "corner '$corner' is neither slow nor fast" }
 }
-set parasitics [expr {$::env(FLAT_PARASITICS) ne "none"}]
+if {$::env(FLAT_PARASITICS) ni {spef none} || $::env(FLAT_CLOCKS) ni {propagated ideal}} {
+  give_up "parasitics '$::env(FLAT_PARASITICS)' or clocks '$::env(FLAT_CLOCKS)' unknown"
+}
+set parasitics [expr {$::env(FLAT_PARASITICS) eq "spef"}]
 set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $::env(FLAT_GROUP_NETLIST) \
   $::env(FLAT_PLANE_NETLIST) $::env(FLAT_SDC)]
 if {$parasitics} {
