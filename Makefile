@@ -144,7 +144,7 @@ $(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 
 # Clock tree, with the memories hung on the register tree and repair
 # against the built tree
-CTS_FILES = flow/common/set_rc.tcl flow/common/cts_macro_clocks.tcl flow/common/cts_repair.tcl $(SDC)
+CTS_FILES = flow/common/set_rc.tcl flow/common/cts_macro_clocks.tcl flow/common/cts_repair.tcl flow/common/scan.tcl $(SDC)
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(OUT)/placed.def

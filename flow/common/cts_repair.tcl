@@ -78,6 +78,10 @@ foreach entry $::detached_clock_pins {
 }
 puts "Clock tree: $hung memory clock pins hung on register leaves"
 
+# Order the scan chains by clock leaf before hold repair
+source [file join [file dirname [info script]] scan.tcl]
+scan_reorder_by_leaf [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : ""}]
+
 # Time the ports against the built tree and repair
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

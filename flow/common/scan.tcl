@@ -111,7 +111,7 @@ proc scan_input_net {port} {
   set loads [scan_net_loads $net]
   if {[llength $loads] == 1} {
     set cell [[lindex $loads 0] getInst]
-    if {[regexp {^BUF} [[$cell getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
       set out [$cell findITerm Y]
       if {[$out getNet] ne "NULL"} {
         return [$out getNet]
@@ -258,4 +258,128 @@ proc scan_stitch {groups avoid_last band buffer_master} {
 
   # Join the new output buffers to the supplies
   global_connect
+}
+
+# Find the pin that a net reaches through buffers alone, as repair leaves
+# them on long scan connections: a pin of the given name, or of the given
+# instance where one is named.
+proc scan_reach {net pin_name {inst ""} {depth 0}} {
+  foreach iterm [scan_net_loads $net] {
+    if {[[$iterm getMTerm] getName] eq $pin_name && ($inst eq "" || [[$iterm getInst] getName] eq $inst)} {
+      return $iterm
+    }
+  }
+  if {$depth >= 6} {
+    return ""
+  }
+  foreach iterm [scan_net_loads $net] {
+    set cell [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      set out [$cell findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        set found [scan_reach [$out getNet] $pin_name $inst [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Follow one chain from its scan input to its output buffer.
+proc scan_chain_members {index} {
+  set block [ord::get_db_block]
+  set net [scan_input_net "scan_in\[$index\]"]
+  set buffer [$block findInst "scan_out_buffer_$index"]
+  if {$buffer eq "NULL"} {
+    error "Scan: chain $index has no output buffer"
+  }
+  set members {}
+  while {1} {
+    set si [scan_reach $net SI]
+    if {$si eq ""} {
+      break
+    }
+    lappend members [$si getInst]
+    set net [[[$si getInst] findITerm QN] getNet]
+  }
+  if {[scan_reach $net A "scan_out_buffer_$index"] eq ""} {
+    error "Scan: chain $index does not end on scan_out_buffer_$index"
+  }
+  return $members
+}
+
+# Order each chain again once the clock tree stands: the flops of one leaf
+# of the tree follow one another, and the leaves follow the chain's old
+# order. A shift from flop to flop then stays within a leaf, where the clock
+# arrives at once, and needs no hold buffer except between leaves.
+proc scan_reorder_by_leaf {avoid_last} {
+  set block [ord::get_db_block]
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    if {[$block findInst "scan_out_buffer_$index"] eq "NULL"} {
+      continue
+    }
+    set members [scan_chain_members $index]
+    set leaves {}
+    set groups {}
+    set position 0
+    foreach flop $members {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {![dict exists $leaves $leaf]} {
+        dict set leaves $leaf $position
+      }
+      dict lappend groups $leaf $flop
+      incr position
+    }
+    set ordered {}
+    foreach {leaf first} [lsort -stride 2 -index 1 -integer $leaves] {
+      set ordered [concat $ordered [dict get $groups $leaf]]
+    }
+    set last [lindex $ordered end]
+    if {$avoid_last ne "" && [string match $avoid_last [$last getName]]} {
+      for {set i [expr {[llength $ordered] - 2}]} {$i >= 0} {incr i -1} {
+        if {![string match $avoid_last [[lindex $ordered $i] getName]]} {
+          set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
+          break
+        }
+      }
+    }
+
+    # Rewire the scan inputs in the new order and move the output buffer
+    set previous [scan_input_net "scan_in\[$index\]"]
+    set left {}
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      lappend left [$si getNet]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set buffer_input [[$block findInst "scan_out_buffer_$index"] findITerm A]
+    lappend left [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+
+    # Drop the repair buffers that the old order left driving nothing
+    foreach net $left {
+      set driver [scan_net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[llength [scan_net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+        scan_remove_dangling [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+    puts "Scan: chain $index ordered again over [dict size $leaves] clock leaves, [llength $ordered] flops"
+    incr chains
+  }
+  if {$chains == 0} {
+    error "Scan: no stitched chains found to order again"
+  }
 }

@@ -15,7 +15,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(GROUP_VIEWS)/xbs_group.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_slow.lib
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# The platform bars every xp cell; the hold buffers (HB) among them are
+# freed, as in the partition
+DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan, with the die taken from the partition's LEF
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
@@ -38,9 +41,25 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree
-# A POST_CTS_TCL hook is to drive each partition's clock pin early by the
-# partition's insertion delay, read from its timing view.
+# timing corners: repair sees setup at SS and hold at FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_fast.lib
+export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
+export FLOW_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree: the partitions stay on the tree, which drives each one's
+# clock pin early by the insertion delay of its timing view; the counter
+# memories join the register tree after it is built
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SCAN_AVOID_LAST = *stage1*
+
+# routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 
 # later stages
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/drop_analysis.tcl
