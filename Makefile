@@ -43,6 +43,7 @@ ADDITIONAL_LEFS ?= $(foreach m,$(MACROS.$(NAME)),$(PLATFORM_DIR)/lef/$(m).lef)
 NEEDS_CONFIG = @test -f $(CONFIG) || { echo "$(CONFIG) is missing"; exit 1; }
 
 include tools/tools.mk
+include tests/checks.mk
 
 # RTL of each level; the plane reads the partition as a black box
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
