@@ -173,16 +173,25 @@ $(OUT)/final.def: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 
 # Abstract and timing views of the routed level, one corner a session. The
 # SDC loses its driving cells, which would otherwise count in every arc.
+# VIEW_STAGE=cts writes them from the clock tree stage with estimated
+# wires instead, so that the top can start before the level is routed.
 VIEW_CORNERS := slow:WC typ:TC fast:BC
+VIEW_STAGE ?= final
+VIEW_DB.final := 6_final
+VIEW_SPEF.final := $(abspath $(RESULTS)/6_final.spef)
+VIEW_AFTER.final := $(OUT)/final.def
+VIEW_DB.cts := 4_cts
+VIEW_SPEF.cts :=
+VIEW_AFTER.cts := $(RESULTS)/4_cts.odb
 
 views: $(OUT)/$(NAME).lef
 
-$(OUT)/$(NAME).lef: $(OUT)/final.def
-	@echo "views: $(NAME)"
-	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $(RESULTS)/views.sdc
+$(OUT)/$(NAME).lef: $(VIEW_AFTER.$(VIEW_STAGE))
+	@echo "views: $(NAME) from $(VIEW_DB.$(VIEW_STAGE))"
+	grep -v set_driving_cell $(RESULTS)/$(VIEW_DB.$(VIEW_STAGE)).sdc > $(RESULTS)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
-	  CORNERS= CORNER=$(word 2,$(subst :, ,$(corner))) VIEW_DB=6_final.odb VIEW_SDC=views.sdc \
-	  VIEW_SPEF=$(abspath $(RESULTS)/6_final.spef) VIEW_LIBRARY=$(NAME)_$(word 1,$(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(word 2,$(subst :, ,$(corner))) VIEW_DB=$(VIEW_DB.$(VIEW_STAGE)).odb VIEW_SDC=views.sdc \
+	  VIEW_SPEF=$(VIEW_SPEF.$(VIEW_STAGE)) VIEW_LIBRARY=$(NAME)_$(word 1,$(subst :, ,$(corner))) \
 	  VIEW_LIB=$(abspath $(OUT)/$(NAME)_$(word 1,$(subst :, ,$(corner))).lib) \
 	  $(if $(filter slow:%,$(corner)),VIEW_LEF=$(abspath $@)) > $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; }$(newline))
