@@ -261,7 +261,8 @@ Scheduler
 
 The scheduler runs four phase-rotated diagonal round-robins over the 4 x 16
 request matrix, then a selection per link within each group and a four-way
-conditional selector per output. This follows the three-dimensional
+conditional selector per output. Both selections start from round-robin
+pointers held in registers. This follows the three-dimensional
 round-robin scheduler for switches with shared input buffers described by
 Jeong and Lee (section III). Its algorithm is fixed in the section
 "Scheduling algorithm", which the RTL and the reference model both implement
@@ -358,37 +359,64 @@ output of ``u_core_reset``.
 Scheduling algorithm
 ====================
 
-Counters
---------
+Counters and pointers
+---------------------
 
-The scheduler keeps a 4-bit cell-time counter ``c``, which advances once per
-cell time, and a round counter ``r`` (0 to 3), which gives the cycle within the
-cell time. A core reset clears both. Round ``r`` runs in cycle ``r`` of the
-cell time. The phase and the epoch of a cell time are
+The scheduler keeps a 2-bit phase counter ``p``, which advances once per cell
+time, and a round counter ``r`` (0 to 3), which gives the cycle within the
+cell time. Round ``r`` runs in cycle ``r`` of the cell time. Both selection
+steps take their start from pointers held in registers:
 
-.. code-block:: text
+.. list-table:: Scheduler state
+   :header-rows: 1
 
-   p = c mod 4
-   e = c div 4
+   * - Register
+     - One per
+     - Value
+     - Reset
+   * - ``p``, ``r``
+     - scheduler
+     - 0 to 3
+     - 0
+   * - link pointer ``P1[g][d]``
+     - group ``g`` and diagonal ``d``
+     - block 0 to 3
+     - 0
+   * - reserve ``R[g][d]``
+     - group ``g`` and diagonal ``d``
+     - block 0 to 3, or none
+     - none
+   * - output pointer ``P2[o]``
+     - output ``o``
+     - group 0 to 3
+     - 0
+
+A core reset sets every register to its reset value. The diagonals are
+defined under "Candidates", and the rules that move the pointers and reserves
+follow the two steps.
 
 Request matrix
 --------------
 
-The request matrix is taken once per cell time and held for its four rounds:
+The request matrix is taken once per cell time and held for its four rounds.
+A queue is backlogged when the scheduler may grant it a cell, and it requests
+when its output also has credit:
 
 .. code-block:: text
 
-   req[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
-               & (credit[o] != 0)
+   backlog[g][o] = sc_req_valid[g][o] & (sc_req_multi[g][o] | ~granted_last[g][o])
+   req[g][o]     = backlog[g][o] & (credit[o] != 0)
+   held[g][o]    = backlog[g][o] & (credit[o] == 0)
 
-The scheduler's snapshot register samples ``sc_req_valid`` and
-``sc_req_multi`` at the edge that begins the cell time (T0+4 for a grant
-loaded at T0), one edge after the partitions load their request registers.
-``granted_last[g][o]`` is 1 when the grant register, which loads the grants of
-the previous cell time at that same edge, holds a grant of output ``o`` to
-group ``g``. ``credit[o]`` is the counter after that same edge's update, so
-the previous cell time's grants have been subtracted. The mask is applied in
-round 0 and the result is held for rounds 1 to 3.
+A held queue is backlogged but held back for lack of credit. The scheduler's
+snapshot register samples ``sc_req_valid`` and ``sc_req_multi`` at the edge
+that begins the cell time (T0+4 for a grant loaded at T0), one edge after the
+partitions load their request registers. ``granted_last[g][o]`` is 1 when the
+grant register, which loads the grants of the previous cell time at that same
+edge, holds a grant of output ``o`` to group ``g``. ``credit[o]`` is the
+counter after that same edge's update, so the previous cell time's grants
+have been subtracted. The matrix is formed in round 0 and held for rounds 1
+to 3.
 
 The term ``granted_last`` covers the grants that the partitions have not yet
 counted, and ``sc_req_multi`` lets a VOQ with a second cell be granted
@@ -413,43 +441,109 @@ A candidate is eligible when ``req[g][o]`` is set, output ``o`` has not been
 granted in an earlier round of this cell time, and link ``l`` of group ``g``
 has not been granted in an earlier round of this cell time.
 
-For a fixed group and block the four links see four different outputs.
-Within one round an output is therefore a candidate on one link of each
-group, and on one only.
-Over the four rounds, the pair (``g``, ``o``) is offered on each of the four
-links once.
+The four candidates of a link form one of four fixed diagonals. Output ``o``
+belongs to diagonal ``(b + j) mod 4``, and block ``j`` of diagonal ``d``
+holds output ``4j + ((d - j) mod 4)``:
+
+.. list-table:: Diagonals
+   :header-rows: 1
+
+   * - Diagonal
+     - Outputs of blocks 0, 1, 2, 3
+   * - 0
+     - 0, 7, 10, 13
+   * - 1
+     - 1, 4, 11, 14
+   * - 2
+     - 2, 5, 8, 15
+   * - 3
+     - 3, 6, 9, 12
+
+In round ``r`` link ``l`` of group ``g`` carries diagonal
+``d = (g + p + r + l) mod 4``. The four links of a group carry the four
+diagonals, and each diagonal moves to the next lower link (mod 4) from one
+round to the next. Within one round an output is therefore a candidate on
+one link of each group, and on one only. Over the four rounds, the pair
+(``g``, ``o``) is offered on each of the four links once.
 
 Step 1, per group and link
 --------------------------
 
 Each link of each group picks the eligible candidate with the first block in
-the order ``s1``, ``s1 + 1``, ``s1 + 2``, ``s1 + 3`` (mod 4), where
-
-.. code-block:: text
-
-   s1 = (e + r + l) mod 4
-
-A link with no eligible candidate picks nothing.
+the order ``s1``, ``s1 + 1``, ``s1 + 2``, ``s1 + 3`` (mod 4). The start
+``s1`` is the link pointer ``P1[g][d]`` of the diagonal that the link
+carries. In round 0 the reserve takes its place when it can be served: if
+``R[g][d]`` names block ``k`` and the output ``o`` of block ``k`` of diagonal
+``d`` has ``credit[o] != 0`` (the credit of the request matrix), then
+``s1 = k``, and the reserve is said to be used. A link with no eligible
+candidate picks nothing.
 
 Step 2, per output
 ------------------
 
 Among the groups whose step 1 picked output ``o``, the output grants the first
 group in the order ``s2``, ``s2 + 1``, ``s2 + 2``, ``s2 + 3`` (mod 4), where
+``s2 = P2[o]``. The grant pairs group ``g`` and output ``o`` on the link
+``l`` that picked it. The granted output and the granted (group, link) are
+excluded from the later rounds of the cell time. Both steps and the
+exclusions settle within the cycle of the round.
+
+Pointer and reserve update
+--------------------------
+
+Pointers and reserves change only at the end of round 0, and rounds 1 to 3
+use the values written then. For each grant of round 0, of output
+``o = 4j + b`` to group ``g``:
 
 .. code-block:: text
 
-   s2 = (e + p + r + o) mod 4
+   P2[o]    = (g + 1) mod 4
+   P1[g][d] = (j + 1) mod 4      with d = (b + j) mod 4
 
-The grant pairs group ``g`` and output ``o`` on the link ``l`` that picked it.
-The granted output and the granted (group, link) are excluded from the later
-rounds of the cell time. Both steps and the exclusions settle within the
-cycle of the round.
+A pick that loses in step 2 moves no pointer, and neither do the grants of
+rounds 1 to 3.
 
-The first step is needed because without it two outputs of one group can
-land on one link in the same round. Both steps take their priority from the
-counters ``c`` and ``r`` rather than from a pointer in each selector, because
-independent pointers can starve a queue (see ``doc/design_review.rst``).
+At the same edge the reserve of each link's diagonal
+``d = (g + p + l) mod 4`` is updated from that link's round 0:
+
+#. A reserve is released when the link is granted the reserved block, or
+   when the reserve was used and the link picked another block or nothing.
+   Otherwise it keeps its value.
+#. A link that is granted and has no reserve left after rule 1 looks at the
+   blocks of its diagonal in the order from its round 0 start ``s1``. If the
+   first block with a backlogged queue has a held queue, that block becomes
+   the reserve.
+
+Rule 2 catches exactly the held queue that the pick passed over, because the
+pick is the first block with a requesting queue and every block before it is
+either not backlogged or held.
+
+The first step is needed because without it two outputs of one group can land
+on one link in the same round. Each pointer moves past a queue only when that
+queue is granted, so a backlogged queue is served within a bounded time
+whenever its output's credit returns. A link pointer belongs to a diagonal
+rather than to a link, because the four queues of a diagonal stay together
+while the links rotate. A pointer per link sees different queues from one
+cell time to the next and can fall into step with the phase. Pointers move
+only in round 0, where every link and every output is free, so a candidate is
+passed over only when its queue does not request. In later rounds a candidate
+is also passed over when its output was granted in an earlier round, which
+recurs with the round structure and would starve a queue.
+
+The reserve protects a queue whose output has no credit when the pointer
+passes it. If the credit returns periodically, the pointer could pass the
+queue at every return. The reserve starts the link at that queue whenever
+the output has credit, until the queue is granted. Because the output pointer
+moves past a group only when it grants that group, the group is granted
+within four cell times in which the output has credit. The link pointer
+itself is not held at the held queue, because a stalled receiver would then
+freeze the link's order and starve the queues behind the next one.
+
+The phase order of the earlier revision, ``s2 = (e + p + r + o) mod 4``
+with a 4-bit cell-time counter, met the same order whenever credit returned
+every 8 or 16 cell times, and one group took nearly every grant of the
+output. Independent pointers without these rules starve a queue as well
+(see ``doc/design_review.rst``).
 
 Grant word and credits
 ----------------------
@@ -473,19 +567,19 @@ Properties
 The algorithm grants each (group, link) and each output at most once per cell
 time. Each VOQ is therefore granted at most once per cell time, and each link
 carries at most one cell. Assertions in the RTL check these two rules in each
-simulation.
+simulation, and that each pointer register holds exactly one group or block.
 
 Worked example
 --------------
 
-Take cell time ``c = 3``, so ``p = 3`` and ``e = 0``. After masking, the
-request matrix holds:
+Take a cell time with ``p = 3``. Output 6 has no credit and every other
+output has credit. The backlogged queues are:
 
-.. list-table:: Requests of the example
+.. list-table:: Backlogged queues of the example
    :header-rows: 1
 
    * - Group
-     - Outputs requested
+     - Outputs
    * - 0
      - 10
    * - 1
@@ -495,60 +589,134 @@ request matrix holds:
    * - 3
      - 0, 2, 15
 
-Round 0 grants output 10 to group 0 on link 1, output 8 to group 1 on link 2,
-output 12 to group 2 on link 2, output 2 to group 3 on link 0 and output 0 to
-group 3 on link 2. Round 1 therefore starts with outputs 0, 2, 8, 10 and 12
-excluded, and with link 2 of group 2 excluded.
+Queue (2, 6) is therefore held, and the others request. The registers hold
+the following values at the start of the cell time. Every reserve other than
+``R[3][2]`` is none, and every output pointer not listed is 0.
 
-In round 1 (``r = 1``) group 2 has ``o(2, l, j) = 4j + ((2 + l - j) mod 4)``
-and ``s1 = (1 + l) mod 4``. Each row lists the candidates in step 1 order.
-
-.. list-table:: Round 1, group 2, step 1
+.. list-table:: Link pointers and reserves before the cell time
    :header-rows: 1
 
-   * - Link
-     - ``s1``
-     - Candidates in order (block: output)
-     - Pick
+   * - Group
+     - ``P1`` of diagonals 0, 1, 2, 3
+     - Reserves
    * - 0
-     - 1
-     - 1: 5 (no request), 2: 8 (output excluded), 3: 15 (eligible),
-       0: 2 (no request)
-     - 15
+     - 0, 2, 1, 3
+     - none
    * - 1
-     - 2
-     - 2: 9 (no request), 3: 12 (output excluded), 0: 3 (eligible),
-       1: 6 (eligible)
-     - 3
+     - 1, 0, 3, 2
+     - none
    * - 2
-     - 3
-     - link granted in round 0
+     - 2, 3, 0, 1
      - none
    * - 3
+     - 3, 1, 0, 2
+     - ``R[3][2] = 3`` (output 15)
+
+.. list-table:: Output pointers before the cell time
+   :header-rows: 1
+
+   * - Output
      - 0
-     - 0: 1, 1: 4, 2: 11, 3: 14 (no requests)
-     - none
+     - 8
+     - 10
+   * - ``P2``
+     - 2
+     - 3
+     - 1
 
-In step 2, output 15 is also picked by link 3 of group 3. Its order starts at
-``s2 = (0 + 3 + 1 + 15) mod 4 = 3``, and group 3 wins output 15 on link 3.
-Output 3 has no other contender and is granted to group 2 on link 1. In the
-same round group 1 is granted output 7 on link 3. Output 6, which link 1 passed
-over, is granted to group 2 on link 0 in round 2.
+In round 0 link ``l`` of group ``g`` carries diagonal ``(g + 3 + l) mod 4``.
+The links with a pick are:
 
-At T0 group 2 receives the grant word {link 0: output 6, link 1: output 3,
-link 2: output 12, link 3: none}. Output 12 is egress port 0 of group 3, and
-its ``sc_xsel`` names source 1 (column) and link 2. Output 3 is egress port 3
-of group 0 (source 2, row, link 1) and output 6 is egress port 2 of group 1
-(source 3, diagonal, link 0).
+.. list-table:: Round 0, step 1
+   :header-rows: 1
+
+   * - Group, link
+     - Diagonal
+     - ``s1``
+     - Blocks in order (output)
+     - Pick
+   * - 0, 1
+     - 0
+     - 0
+     - 0 (0, no queue), 1 (7, no queue), 2 (10)
+     - 10
+   * - 1, 0
+     - 0
+     - 1
+     - 1 (7)
+     - 7
+   * - 1, 2
+     - 2
+     - 3
+     - 3 (15, no queue), 0 (2, no queue), 1 (5, no queue), 2 (8)
+     - 8
+   * - 2, 1
+     - 2
+     - 0
+     - 0 (2, no queue), 1 (5, no queue), 2 (8)
+     - 8
+   * - 2, 2
+     - 3
+     - 1
+     - 1 (6, held), 2 (9, no queue), 3 (12)
+     - 12
+   * - 2, 3
+     - 0
+     - 2
+     - 2 (10)
+     - 10
+   * - 3, 0
+     - 2
+     - 3, from the reserve
+     - 3 (15)
+     - 15
+   * - 3, 2
+     - 0
+     - 3
+     - 3 (13, no queue), 0 (0)
+     - 0
+
+The other eight links find no requesting queue in their diagonals. In step 2
+output 10 has picks from groups 0 and 2. Its order starts at ``P2[10] = 1``,
+so group 2 wins on link 3. Output 8 has picks from groups 1 and 2, its order
+starts at ``P2[8] = 3``, and group 1 wins on link 2. Outputs 7, 12, 15 and 0
+each have a single pick and are granted. Round 0 thus grants six cells, and
+at its end the registers change as follows:
+
+* Output pointers: ``P2[7] = 2``, ``P2[8] = 2``, ``P2[10] = 3``,
+  ``P2[12] = 3``, ``P2[15] = 0`` and ``P2[0] = 0``.
+* Link pointers: ``P1[1][0] = 2`` (output 7, block 1), ``P1[1][2] = 3``
+  (output 8), ``P1[2][3] = 0`` (output 12), ``P1[2][0] = 3`` (output 10),
+  ``P1[3][2] = 0`` (output 15) and ``P1[3][0] = 1`` (output 0).
+  ``P1[0][0]`` and ``P1[2][2]`` stay, because their picks lost.
+* Reserves: ``R[3][2]`` is released, because output 15 was granted on the
+  reserve. Link 2 of group 2 passed over the held queue (2, 6) and was
+  granted, so ``R[2][3] = 1``.
+
+In round 1 link ``l`` of group ``g`` carries diagonal ``g + l`` (mod 4). Link
+1 of group 2 carries diagonal 3 and starts at the new ``P1[2][3] = 0``, where
+output 3 is eligible. Link 3 of group 3 carries diagonal 2 and starts at the
+new ``P1[3][2] = 0``, where output 2 is eligible. Both are granted, and the
+pointers do not move. Rounds 2 and 3 grant nothing more, because every
+remaining request is for an output already granted or held.
+
+At T0 group 1 receives {link 0: output 7, link 2: output 8}, group 2
+{link 1: output 3, link 2: output 12, link 3: output 10} and group 3
+{link 0: output 15, link 2: output 0, link 3: output 2}. Output 8 is egress
+port 0 of group 2, and its ``sc_xsel`` names source 3 (diagonal) and link 2.
+In the next cell time (``p = 0``) link 1 of group 2 carries diagonal 3 in
+round 0. If output 6 has credit then, the link starts at block 1 from the
+reserve and picks output 6.
 
 Final revision
 --------------
 
 In the final revision each step serves eligible priority requests first and
-the other eligible requests after them, with the same round-robin order
-within each level. A request is a priority request when its
-``sc_req_prio`` bit was set in the snapshot. The priority path is computed in
-the same cycle as the base rounds.
+the other eligible requests after them. Both levels use the same start
+(``s1`` or ``s2``) and the same order from it. A request is a priority
+request when its ``sc_req_prio`` bit was set in the snapshot. Pointers and
+reserves move by the same rules, whichever level a grant came from. The
+priority path is computed in the same cycle as the base rounds.
 
 Pipeline and latency
 ====================
