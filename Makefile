@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place cts route final views flow-check report equivalence floorplan-check \
+.PHONY: help synth floorplan place cts route final views clock-report flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci clean FORCE
 
 help:
@@ -195,6 +195,23 @@ $(OUT)/$(NAME).lef: $(VIEW_AFTER.$(VIEW_STAGE))
 	  VIEW_LIB=$(abspath $(OUT)/$(NAME)_$(word 1,$(subst :, ,$(corner))).lib) \
 	  $(if $(filter slow:%,$(corner)),VIEW_LEF=$(abspath $@)) > $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; }$(newline))
+
+# Insertion delay and skew of the routed level's tree, one corner a
+# session; the SDC keeps its driving cells but not the slow library's name
+CLOCK_SKEW_LIMIT_PS ?= 55
+
+clock-report: $(OUT)/clock_tree.txt
+
+$(OUT)/clock_tree.txt: $(OUT)/final.def flow/common/clock_report.tcl
+	@echo "clock report: $(NAME)"
+	sed -e 's/-library [^ ]* //' $(RESULTS)/6_final.sdc > $(RESULTS)/clock.sdc
+	rm -f $@.tmp
+	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
+	  CORNERS=$(corner) REPORT_DB=6_final.odb REPORT_SDC=clock.sdc REPORT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT_FILE=$(abspath $@.tmp) > $(BUILD)/clock_$(corner).log 2>&1 \
+	  || { grep -E "FAIL|Error" $(BUILD)/clock_$(corner).log; exit 1; }$(newline))
+	@grep "Clock report:" $(BUILD)/clock_slow.log $(BUILD)/clock_fast.log
+	mv $@.tmp $@
 
 # Checks of the placed design
 flow-check: $(OUT)/placed.def

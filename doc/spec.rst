@@ -954,11 +954,11 @@ north-west corner on the west edge.
      - Pitch (um)
    * - East
      - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio``, ``sc_credit``,
-       ``sc_ig_cell``
-     - 56
-     - 2.0 to 26.75
+       ``sc_ig_cell``, ``sc_grant``, ``sc_xsel``, ``sc_thresh``
+     - 107
+     - 2.0 to 22.35
      - M4, M6
-     - 0.45
+     - 0.192
    * - East
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 11
@@ -972,15 +972,17 @@ north-west corner on the west edge.
      - M4, M6
      - 0.096
    * - South
-     - ``sc_grant``, ``sc_xsel``, ``sc_thresh``
-     - 51
-     - 2.0 to 27.0
+     - ``lk_col_out[i]`` and ``lk_col_in[i]`` in turn, ``i`` from 0 to 127,
+       under channel B
+     - 256
+     - 19.048 to 37.408
      - M5, M3
-     - 0.5
+     - 0.072
    * - South
-     - ``lk_col_out[i]`` and ``lk_col_in[i]`` in turn, ``i`` from 0 to 255
-     - 512
-     - 31.0 to 67.79
+     - ``lk_col_out[i]`` and ``lk_col_in[i]`` in turn, ``i`` from 128 to 255,
+       under channel A
+     - 256
+     - 72.904 to 91.264
      - M5, M3
      - 0.072
    * - West
@@ -1002,7 +1004,7 @@ Because each hop output sits one pitch from the input of the same bit, the
 matching pin of the mirrored neighbour lies across the arm from it.
 
 The eight buffer macros form four stacks of two, each 16.72 um by 168 um,
-standing against the north edge of the core below a 0.54 um halo. A macro
+standing against the south edge of the core above a 0.54 um halo. A macro
 has all its pins on one long edge, which is the west edge in R0. From west
 to east the core holds an MY stack, channel A, an R0 stack, an MY stack,
 channel B and an R0 stack, so every macro faces the channel of its bank
@@ -1013,8 +1015,10 @@ The macro with beats 0 and 1 of a pair is in the MY stack, and the macro
 with beats 2 and 3 is in the R0 stack. The next-pointer and free-list
 register files of each bank group stand one above the other in the middle
 of its channel, level with the upper row, between the address pins of the
-two rows. The 4.3 um band below the stacks is left for the wiring to the
-hop and scheduler pins.
+two rows. The 4.3 um band above the stacks joins the two channels on M2
+and M4. The column hop pins lie under the channels, so that their wires run
+straight up into the logic. Under the stacks they had only the band to reach
+either channel, and the band overflowed there (``runs/017-partition-routing.rst``).
 
 The placer spreads the standard cells, the link and egress registers
 included, along the two channels. A trial that held the link registers and
@@ -1175,8 +1179,8 @@ measures 3,348.5 um2 of standard cells and taps, so at 51% the core is
    12,359.4 + 3,348.5 / 0.51 = 18,925 um2
 
 The height follows from the buffer stacks. Two 84 um macros, the 0.54 um
-halo at the north edge and a band of about 4.3 um along the south edge for
-the wiring to the hop and scheduler pins give 640 rows of 0.27 um. The width
+halo at the south edge and a band of about 4.3 um along the north edge give
+640 rows of 0.27 um. The width
 then follows from the area and is rounded to whole sites of 0.054 um. The
 die adds 1.08 um on every side.
 
@@ -1254,10 +1258,11 @@ M4 or three M6 pitches), and the column hops at 0.072 um leave 0.144 um
 .. code-block:: text
 
    row       1,023 x 0.096 = 98.2 um, from 34.0 to 132.2 um of the east edge
-   column      511 x 0.072 = 36.8 um, from 31.0 to 67.8 um of the south edge
+   column    2 x 255 x 0.072 = 2 x 18.4 um, under the two channels
 
 With the ``sc_``, clock, reset and scan pins, the east edge uses 132 um of
-its 175 um and the south edge 68 um of its 112 um.
+its 175 um. The column hops take 18.4 um of each channel's 19.8 um at the
+south edge.
 
 The 576 wires of the pass-through bus need 36.9 um of M7 at a 64 nm pitch.
 The vertical arm gives 187 of those tracks, and the two bands over the

@@ -14,3 +14,14 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 013,2026-12-20,a31430e,xbs_plane,place,20200,,0.106,0.000,,,,setup repair at placement; pass-through +248 ps; scheduler round +130 ps; link spine +128 ps; counters +822 ps; every path kind met
 015,2026-12-20,11bc6d7,xbs_group,place,,,0.007,0.000,,11074,,trial: global-route adjustment 0.10 on M5 and M6 in place of 0.25; trial global route 56.1% used; M6 overflow 1919; the rest is M3 and M5 in channel B at the register files
 016,2026-12-20,11bc6d7,xbs_group,place,,,-0.033,-0.150,,28251,,trial: row hop pins on M6 alone at 0.128 um from 34.0 um; east stack relieved but more traffic over the middle stacks; relay hop -24.5 ps; rejected
+017,2026-12-20,37cf49a,xbs_group,route,,,,,,32543,,trial: first clock tree and global route; density 0.70; platform bar on hold buffers; 3794 hold buffers; 54% of the die over what detailed routing can fill
+018,2026-12-20,37cf49a,xbs_group,route,,,,,,40122,,trial: egress select registers held in the south of channel B; hold buffers freed; the link output moved to channel A
+019,2026-12-20,37cf49a,xbs_group,route,,,,,,122718,,trial: link output and egress select held in channel B below its register files; rejected
+020,2026-12-20,37cf49a,xbs_group,route,,,,,,22675,,trial: hold buffers freed alone (HB1xp67); 885 hold buffers at the tree
+021,2026-12-20,37cf49a,xbs_group,route,,,,,,12952,,trial: as 020 with placement density 0.60
+022,2026-12-20,37cf49a,xbs_group,route,,,,,,10673,,trial: as 021 with the column hop pins under the two channels
+023,2026-12-20,37cf49a,xbs_group,route,,,,,,7098,,trial: as 022 with density 0.55 (0.50 gave the same placement); detailed route stopped at 7113 violations
+024,2026-12-20,37cf49a,xbs_group,route,,,,,,2184,573,trial: as 023 with M6 straps at 10.8 um; detailed route stopped at 573 violations after 5 rounds
+025,2026-12-20,37cf49a,xbs_group,route,,,,,,2455,,trial: M6 straps at 16.2 um; no better than 024
+026,2026-12-20,b09c112,xbs_group,route,26000,,,,,3547,3520,resynthesized RTL; tree skew bound 25 ps; scan chains ordered by clock leaf (1112 hold buffers against 3144); detailed route left 3520 violations and the extraction refused the shorts
+027,2026-12-20,ddd99b7,xbs_group,route,,,,,,627,513,trial: stacks against the south edge with the band along the north edge and all scheduler pins on the east edge; detailed route left 513 violations after one round

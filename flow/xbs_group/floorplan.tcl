@@ -53,10 +53,12 @@ set stack_a1 [expr {$stack_a0 + $ram_width + $channel}]
 set stack_b0 [expr {$stack_a1 + $ram_width}]
 set stack_b1 [expr {$stack_b0 + $ram_width + $channel}]
 
-# Stacks stand against the north edge, so that the band along the south
-# edge is free for the hop pins and the scheduler pins
-set upper_row [expr {$core_top - $halo_y - $ram_height}]
-set lower_row [expr {$upper_row - $ram_height}]
+# Stacks stand against the south edge. The band that is left along the
+# north edge joins the two channels on M2 and M4; along the south edge,
+# under the middle stacks, it filled with the column hops' turns.
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set lower_row [expr {$core_bottom + $halo_y}]
+set upper_row [expr {$lower_row + $ram_height}]
 
 # Buffer pair p (bank group p/2) takes one row across its group's channel,
 # half 0 on the west side (MY, pins east) and half 1 on the east side (R0,

@@ -36,12 +36,11 @@ proc bus {name first last} {
   return $bits
 }
 
-# Scheduler interface, within 30 um of the south-east corner
-set outputs [concat [bus sc_req_valid 0 15] [bus sc_req_multi 0 15] [bus sc_req_prio 0 15] \
-  [bus sc_credit 0 3] [bus sc_ig_cell 0 3]]
-place_pin_run $outputs east 2.0 0.45 {M4 M6}
-set inputs [concat [bus sc_grant 0 19] [bus sc_xsel 0 19] [bus sc_thresh 0 10]]
-place_pin_run $inputs south 2.0 0.3 {M5 M3}
+# Scheduler interface, within 30 um of the south-east corner. The pitch
+# keeps each layer's pins on its tracks in the mirrored copies.
+set scheduler [concat [bus sc_req_valid 0 15] [bus sc_req_multi 0 15] [bus sc_req_prio 0 15] \
+  [bus sc_credit 0 3] [bus sc_ig_cell 0 3] [bus sc_grant 0 19] [bus sc_xsel 0 19] [bus sc_thresh 0 10]]
+place_pin_run $scheduler east 2.0 0.192 {M4 M6}
 
 # Clock, reset and test, next to the scheduler pins
 set control [concat clk rst_n scan_en [bus scan_in 0 3] [bus scan_out 0 3]]
