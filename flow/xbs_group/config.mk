@@ -65,10 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budgets count from
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 
-# routing: the global route leaves about 2,000 tracks of overflow over the
+# routing: the global route leaves a few hundred tracks of overflow over the
 # middle stacks' M6, which the detailed router takes on
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_more.tcl
+export ROUTE_MORE_SECONDS = 900
 
 # later stages
 export GDS_ALLOW_EMPTY = fake.*

@@ -60,6 +60,8 @@ export SCAN_AVOID_LAST = *stage1*
 
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_more.tcl
+export ROUTE_MORE_SECONDS = 900
 
 # later stages
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/drop_analysis.tcl
