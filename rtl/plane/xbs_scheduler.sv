@@ -16,15 +16,20 @@ module xbs_scheduler (
   logic [3:0]   round;
   logic [3:0]   round_next;
   logic [1:0]   round_index_next;
-  logic [3:0]   cell_time;
-  logic [3:0]   cell_time_next;
+  logic [1:0]   phase;
   logic [1:0]   phase_next;
-  logic [1:0]   epoch_next;
   logic [1:0]   turn_next;
   logic [3:0]   rotation;
-  logic [3:0]   link_start;
-  logic [3:0]   output_start;
   logic [1:0]   turn;
+  logic [63:0]  link_pointer;
+  logic [63:0]  link_pointer_now;
+  logic [63:0]  reserve;
+  logic [63:0]  reserve_now;
+  logic [63:0]  output_pointer;
+  logic [63:0]  output_pointer_now;
+  logic [63:0]  backlog;
+  logic [63:0]  backlog_frame;
+  logic [15:0]  credit_frame;
   logic [7:0]   position_output;
   logic [255:0] grant_hit;
   logic [127:0] grant_link;
@@ -50,28 +55,22 @@ module xbs_scheduler (
   logic [63:0]  request_multi_q;
   logic         snapshot_clk;
 
-  // Advance round and cell time
+  // Advance round and phase
   assign round_next = {round[2:0], round[3]};
   assign round_index_next = {round_next[2] | round_next[3], round_next[1] | round_next[3]};
-  assign cell_time_next = cell_time + {3'b000, round[3]};
-  assign phase_next = cell_time_next[1:0];
-  assign epoch_next = cell_time_next[3:2];
+  assign phase_next = phase + {1'b0, round[3]};
   assign turn_next = phase_next + round_index_next;
 
-  // Register the next round's rotation and start positions
+  // Register the next round's rotation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round <= 4'b0001;
-      cell_time <= '0;
+      phase <= '0;
       rotation <= 4'b0001;
-      link_start <= 4'b0001;
-      output_start <= 4'b0001;
     end else begin
       round <= round_next;
-      cell_time <= cell_time_next;
+      phase <= phase_next;
       rotation <= 4'b0001 << turn_next;
-      link_start <= 4'b0001 << (epoch_next + round_index_next);
-      output_start <= 4'b0001 << (epoch_next + {turn_next[0], 1'b0});
     end
   end
 
@@ -101,7 +100,8 @@ module xbs_scheduler (
   end
 
   // Take the request snapshot in round 0
-  assign request_now = {64{round[0]}} & request_valid_q & (request_multi_q | ~grant_matrix) & {4{credit_available}};
+  assign backlog = request_valid_q & (request_multi_q | ~grant_matrix);
+  assign request_now = {64{round[0]}} & backlog & {4{credit_available}};
 
   // The open requests are kept in the round's own frame, position k of block j
   // standing for output 4j + (k + p + r) mod 4. Candidates and output requests
@@ -120,20 +120,67 @@ module xbs_scheduler (
     end
   end
 
-  // Pick one block per link
+  // Bring backlog and credit into the frame for the reserves
+  for (genvar g = 0; g < 4; g++) begin : g_backlog_group
+    for (genvar j = 0; j < 4; j++) begin : g_backlog_block
+      for (genvar k = 0; k < 4; k++) begin : g_backlog_position
+        logic [3:0] rotated;
+
+        for (genvar t = 0; t < 4; t++) begin : g_turn
+          assign rotated[t] = backlog[16*g + 4*j + (k + t) % 4];
+        end
+
+        assign backlog_frame[16*g + 4*j + k] = |(rotation & rotated);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_credit_block
+    for (genvar k = 0; k < 4; k++) begin : g_credit_position
+      logic [3:0] rotated;
+
+      for (genvar t = 0; t < 4; t++) begin : g_turn
+        assign rotated[t] = credit_available[4*j + (k + t) % 4];
+      end
+
+      assign credit_frame[4*j + k] = |(rotation & rotated);
+    end
+  end
+
+  // Pick one block per link. Pointer and reserve of link l belong to the
+  // diagonal that the link carries in this round.
   for (genvar g = 0; g < 4; g++) begin : g_step1_group
     for (genvar l = 0; l < 4; l++) begin : g_step1_link
       logic [3:0] eligible;
+      logic [3:0] credited;
+      logic [3:0] queued;
+      logic [3:0] pointer;
+      logic [3:0] reserved;
       logic [3:0] start;
       logic [3:0] choice;
+      logic [3:0] first;
+      logic [3:0] passed;
+      logic [3:0] kept;
+      logic [3:0] granted_value;
+      logic [3:0] refused_value;
       logic [3:0] number;
+      logic       used;
+      logic       hit;
 
       for (genvar j = 0; j < 4; j++) begin : g_block
         localparam int POSITION = (g + l - j + 4) % 4;
 
         assign eligible[j] = candidate[16*g + 4*j + POSITION] & link_free[4*g + l];
-        assign start[j] = link_start[(j - l + 4) % 4];
+        assign queued[j] = backlog_frame[16*g + 4*j + POSITION];
+        assign credited[j] = credit_frame[4*j + POSITION];
       end
+
+      assign pointer = link_pointer[4*(4*g + l) +: 4];
+      assign reserved = reserve[4*(4*g + l) +: 4];
+
+      // Start at the reserve in round 0 when its output has credit
+      assign used = round[0] & (|(reserved & credited));
+      assign start = used ? reserved : pointer;
 
       xbs_round_robin u_arbiter (
         .request (eligible),
@@ -142,6 +189,23 @@ module xbs_scheduler (
       );
 
       assign picked[16*g + 4*l +: 4] = choice;
+
+      // Find the held queue that a granted pick passes over
+      xbs_round_robin u_first (
+        .request (queued),
+        .start   (start),
+        .grant   (first)
+      );
+
+      assign passed = first & ~credited;
+      assign hit = |(choice & reserved);
+      assign kept = {4{~used & ~hit}} & reserved;
+      assign granted_value = (|kept) ? kept : passed;
+      assign refused_value = {4{~used | hit}} & reserved;
+
+      // Move pointer and reserve on the grants of round 0 only
+      assign link_pointer_now[4*(4*g + l) +: 4] = (round[0] & link_granted[4*g + l]) ? {choice[2:0], choice[3]} : pointer;
+      assign reserve_now[4*(4*g + l) +: 4] = ~round[0] ? reserved : link_granted[4*g + l] ? granted_value : refused_value;
 
       // Encode the picked output number
       always_comb begin
@@ -167,8 +231,9 @@ module xbs_scheduler (
         localparam int LINK = (k + j - g + 4) % 4;
 
         assign request[g] = picked[16*g + 4*LINK + j];
-        assign start[g] = output_start[(g - k + 4) % 4];
       end
+
+      assign start = output_pointer[4*(4*j + k) +: 4];
 
       xbs_round_robin u_arbiter (
         .request (request),
@@ -177,6 +242,9 @@ module xbs_scheduler (
       );
 
       assign taken[4*j + k] = |request;
+
+      // Move past the granted group in round 0
+      assign output_pointer_now[4*(4*j + k) +: 4] = (round[0] & taken[4*j + k]) ? {won[4*(4*j + k) +: 3], won[4*(4*j + k) + 3]} : start;
     end
   end
 
@@ -224,6 +292,31 @@ module xbs_scheduler (
       end
       link_free <= {16{round[3]}} | (link_free & ~link_granted);
       output_done <= {16{~round[3]}} & (output_done | taken_output);
+    end
+  end
+
+  // Carry the pointers into the next round's frame. A diagonal moves down
+  // one link and an output down one position each round, and two at the
+  // cell-time boundary, where the phase steps while the round returns to 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pointer <= {16{4'b0001}};
+      reserve <= '0;
+      output_pointer <= {16{4'b0001}};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (round[3]) begin
+            link_pointer[4*(4*i + k) +: 4] <= link_pointer_now[4*(4*i + (k + 2) % 4) +: 4];
+            reserve[4*(4*i + k) +: 4] <= reserve_now[4*(4*i + (k + 2) % 4) +: 4];
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer_now[4*(4*i + (k + 2) % 4) +: 4];
+          end else begin
+            link_pointer[4*(4*i + k) +: 4] <= link_pointer_now[4*(4*i + (k + 1) % 4) +: 4];
+            reserve[4*(4*i + k) +: 4] <= reserve_now[4*(4*i + (k + 1) % 4) +: 4];
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer_now[4*(4*i + (k + 1) % 4) +: 4];
+          end
+        end
+      end
     end
   end
 
@@ -344,6 +437,15 @@ module xbs_scheduler (
       else $error("output %0d granted in two rounds", o);
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(won[4*o +: 4]))
       else $error("frame position %0d granted to two groups", o);
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_check_pointer
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot(link_pointer[4*i +: 4]))
+      else $error("link pointer of group %0d link %0d not one-hot: %b", i / 4, i % 4, $sampled(link_pointer[4*i +: 4]));
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot(output_pointer[4*i +: 4]))
+      else $error("output pointer at frame position %0d not one-hot: %b", i, $sampled(output_pointer[4*i +: 4]));
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(reserve[4*i +: 4]))
+      else $error("reserve of group %0d link %0d names two blocks: %b", i / 4, i % 4, $sampled(reserve[4*i +: 4]));
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_check_request
