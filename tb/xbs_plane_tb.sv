@@ -16,9 +16,9 @@ module xbs_plane_tb;
   localparam int        APB_TIMEOUT = 100;
   localparam real       WATCHDOG_NS = 60000.0;
   localparam int        FIRST_DELIVERY = 14;
+  localparam int        GRANT_TO_BEAT = 9;
   localparam int        CREDIT_TO_CELL = 16;
   localparam int        ORDER_MARGIN = 20;
-  localparam int        ORDER_SETTLE = 8;
   localparam int        ORDER_CELLS = 360;
   localparam int        ORDER_FILL = 200;
   localparam int        DEEP_QUEUE = 256;
@@ -28,7 +28,6 @@ module xbs_plane_tb;
   localparam int        PERIODIC_WARM = EG_CREDITS + 4;
   localparam int        PERIODIC_GRANTS = 32;
   localparam int        PERIODIC_BOUND = 4;
-  localparam int        PERIODIC_BOUND_BACKGROUND = 4;
   localparam real       EDGE_SETTLE_NS = 0.01;
   localparam int        RESET_MIN_CYCLES = 4;
   localparam int        RESET_LAST_BEAT = 3;
@@ -159,12 +158,14 @@ module xbs_plane_tb;
   passage_t    arrivals [16][$];
   passage_t    departures [16][$];
 
-  // Exact grant order
-  bit [63:0]   order_pattern = '0;
-  bit          order_active = 1'b0;
-  int          order_group [16][16];
-  int          order_steady = 0;
-  int          order_checked = 0;
+  // Exact grant order, from the reference scheduler run beside the plane
+  bit [63:0]      order_pattern = '0;
+  bit             order_active = 1'b0;
+  scheduler_model order_model;
+  bit [15:0]      order_credit = '0;
+  bit [79:0]      order_words [$];
+  longint         order_edges [$];
+  int             order_checked = 0;
 
   // APB transfer left running across a reset
   bit [31:0]   flight_value = '0;
@@ -245,6 +246,7 @@ module xbs_plane_tb;
     observe_ingress();
     if (order_active)
       observe_order();
+    order_credit = eg_credit;
     observe_egress();
   endtask
 
@@ -426,28 +428,6 @@ module xbs_plane_tb;
 
   // Exact grant order
 
-  // Work out the grants of each of the 16 cell times for a fixed request matrix
-  function automatic void plan_order(bit [63:0] pattern);
-    scheduler_model model;
-    model = new();
-    order_pattern = pattern;
-    for (int c = 0; c < 16; c++) begin
-      model.clear_cell_time();
-      model.cell_time = 4'(c);
-      for (int g = 0; g < 4; g++)
-        for (int o = 0; o < 16; o++)
-          model.request[g][o] = pattern[16 * g + o];
-      for (int r = 0; r < 4; r++)
-        model.run_round(r);
-      for (int o = 0; o < 16; o++)
-        order_group[c][o] = -1;
-      for (int g = 0; g < 4; g++)
-        for (int l = 0; l < 4; l++)
-          if (model.next_valid[g][l])
-            order_group[c][model.next_output[g][l]] = g;
-    end
-  endfunction
-
   function automatic bit order_backlogged();
     for (int g = 0; g < 4; g++) begin
       for (int o = 0; o < 16; o++) begin
@@ -464,38 +444,49 @@ module xbs_plane_tb;
     return 1;
   endfunction
 
-  // Compare the source group of every beat 0 with the planned grants. Cell
-  // time k of the scheduler reaches the receivers FIRST_DELIVERY + 4k cycles
-  // after the edge that follows the release of rst_n.
+  // Clock the reference scheduler with the pattern's requests and the
+  // credits as the top counts them, and compare every grant word with the
+  // beat 0 that reaches each receiver GRANT_TO_BEAT edges after it loads.
+  // Cell time k of the scheduler reaches the receivers FIRST_DELIVERY + 4k
+  // cycles after the edge that follows the release of rst_n.
   task automatic observe_order();
     longint offset;
-    int     c;
 
     offset = cycle - core_release_cycle - FIRST_DELIVERY;
-    if (offset < 0)
-      return;
     if (offset % 4 != 0) begin
       for (int o = 0; o < 16; o++)
         if (eg_valid[o] && eg_first[o])
           fail($sformatf("egress %0d: beat 0 off the cell-time grid", o));
-      return;
     end
 
-    // judge a slot only when its requests were all backlogged and had credit
-    order_steady = credit_hold == '0 && order_backlogged() ? order_steady + 1 : 0;
-    if (order_steady < ORDER_SETTLE)
+    order_model.clock(1'b1, order_pattern, order_pattern, order_credit);
+    if (order_model.error != "") begin
+      fail($sformatf("reference scheduler: %s", order_model.error));
+      order_model.error = "";
+    end
+    if (order_model.round == 0) begin
+      order_words.push_back(order_model.grant);
+      order_edges.push_back(cycle);
+    end
+    if (order_edges.size() == 0 || order_edges[0] + GRANT_TO_BEAT != cycle)
       return;
 
-    c = int'((offset / 4) % 16);
     for (int o = 0; o < 16; o++) begin
       int seen;
+      int expected;
       seen = -1;
+      expected = -1;
       if (eg_valid[o] && eg_first[o])
         seen = eg_data[64 * o + 52 +: 4] / 4;
-      if (seen != order_group[c][o])
-        fail($sformatf("cell time %0d: output %0d went to group %0d, the schedule grants it to group %0d",
-                       c, o, seen, order_group[c][o]));
+      for (int i = 0; i < 16; i++)
+        if (order_words[0][5 * i + 4] && order_words[0][5 * i +: 4] == o)
+          expected = i / 4;
+      if (seen != expected)
+        fail($sformatf("grant word of edge %0d: output %0d went to group %0d, the reference scheduler grants it to group %0d",
+                       order_edges[0], o, seen, expected));
     end
+    void'(order_words.pop_front());
+    void'(order_edges.pop_front());
     order_checked++;
   endtask
 
@@ -1029,24 +1020,55 @@ module xbs_plane_tb;
     drain(4000);
 
     // Follow the exact grant order under fixed request matrices, chosen so
-    // that the arbiters of both steps meet contention from every start.
+    // that the arbiters of both steps meet contention from many starts.
     foreach (ORDER_PATTERNS[k])
-      check_grant_order(ORDER_PATTERNS[k]);
+      check_grant_order(ORDER_PATTERNS[k], k);
   endtask
 
-  // Backlog every VOQ of a pattern and check each delivered cell against the schedule
-  task automatic check_grant_order(bit [63:0] pattern);
-    int outputs [4][$];
-    int checked_before;
-    int waited;
+  // Backlog every VOQ of a pattern and check each grant against the
+  // reference scheduler. The pointers start from a known state: a core
+  // reset, then the credits of the pattern's outputs used up by lone cells
+  // from one group each, which round 0 grants alone. The queues then fill
+  // with no credit, so no pointer moves until the receivers return it.
+  task automatic check_grant_order(bit [63:0] pattern, int turn);
+    int        outputs [4][$];
+    bit [15:0] used;
+    int        checked_before;
+    int        waited;
+    longint    edges;
 
-    plan_order(pattern);
-    set_receivers(0, 2);
-    credit_hold = '1;
+    core_reset_idle();
+    order_model = new();
+    order_pattern = pattern;
+    used = '0;
     for (int g = 0; g < 4; g++)
       for (int o = 0; o < 16; o++)
-        if (pattern[16 * g + o])
+        if (pattern[16 * g + o]) begin
           outputs[g].push_back(o);
+          used[o] = 1'b1;
+        end
+
+    // use up the credits of each output alone, as the model does
+    set_receivers(0, 2);
+    credit_hold = used;
+    for (int o = 0; o < 16; o++) begin
+      int g;
+      if (!used[o])
+        continue;
+      g = (3 * o + turn) % 4;
+      source_load[4 * g + o % 4] = 100;
+      repeat (EG_CREDITS)
+        source_list[4 * g + o % 4].push_back(o);
+      wait_sent(4 * g + o % 4, o, 400);
+      order_model.clear_cell_time();
+      order_model.set_backlog(g, o);
+      order_model.run_round(0);
+    end
+    order_model.clear_cell_time();
+    for (int o = 0; o < 16; o++)
+      if (used[o] && flow.receiver_held[o] != EG_CREDITS)
+        fail($sformatf("output %0d holds %0d cells after its credits were used up, expected %0d", o, flow.receiver_held[o], EG_CREDITS));
+
     for (int p = 0; p < 16; p++) begin
       int g;
       g = p / 4;
@@ -1054,8 +1076,6 @@ module xbs_plane_tb;
       for (int k = 0; k < ORDER_CELLS && outputs[g].size() > 0; k++)
         source_list[p].push_back(outputs[g][(k + p) % outputs[g].size()]);
     end
-    order_steady = 0;
-    order_active = 1'b1;
     note($sformatf("request pattern %h backlogged while the receivers hold their credits", pattern));
 
     // hold the credits until every port has queued its share
@@ -1069,16 +1089,39 @@ module xbs_plane_tb;
       end
     end
 
+    // start the model at the next edge, in step with the scheduler's rounds
+    edges = cycle + 1 - core_release_cycle - FIRST_DELIVERY + GRANT_TO_BEAT + 3;
+    order_model.round = 2'(edges % 4);
+    order_model.phase = 2'(edges / 4);
+    foreach (order_model.credit[o])
+      order_model.credit[o] = used[o] ? 0 : EG_CREDITS;
+    order_model.snapshot_valid = pattern;
+    order_model.snapshot_multi = pattern;
+    order_words.delete();
+    order_edges.delete();
+    order_active = 1'b1;
+
     // judge every cell time while the pattern stays backlogged
     checked_before = order_checked;
     credit_hold = '0;
-    while (!lists_sent(0, 15))
-      wait_cycles(8);
+    while (order_backlogged())
+      wait_cycles(1);
     order_active = 1'b0;
-    note($sformatf("%0d cell times delivered exactly as scheduled", order_checked - checked_before));
+    note($sformatf("%0d cell times delivered exactly as the reference scheduler grants", order_checked - checked_before));
     if (order_checked - checked_before < 48)
       fail($sformatf("pattern %h stayed backlogged for only %0d judged cell times", pattern, order_checked - checked_before));
     drain(6000);
+  endtask
+
+  // Reset the core with the plane drained, between two edges
+  task automatic core_reset_idle();
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    wait_cycles(RESET_MIN_CYCLES + 2);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    wait_initialization();
   endtask
 
   function automatic bit order_filled();
@@ -1485,13 +1528,13 @@ module xbs_plane_tb;
       if (bank_marks[d] != 4'b1111)
         continue;
       model = new();
-      model.cell_time = 4'((d - core_release_cycle - FIRST_DELIVERY) / 4);
+      model.phase = 2'((d - core_release_cycle - FIRST_DELIVERY) / 4);
       for (int k = 0; k < 4; k++)
-        model.request[0][k] = 1'b1;
+        model.set_backlog(0, k);
       for (int r = 0; r < 4; r++)
         model.run_round(r);
       if (!model.next_valid[0][3]) begin
-        fail($sformatf("cell time %0d: the reference scheduler leaves link 3 of group 0 idle", model.cell_time));
+        fail($sformatf("cell time at cycle %0d: the reference scheduler leaves link 3 of group 0 idle", d));
         continue;
       end
       o = model.next_output[0][3];
@@ -2044,10 +2087,11 @@ module xbs_plane_tb;
 
   // Every group queues cells for output 5, whose credit returns on a fixed
   // beat once the first EG_CREDITS cells have taken the receiver's space.
-  // Each grant of output 5 shows as one cell at the output, in grant order,
-  // so the gaps of each group are counted from the departures.
+  // Each grant of output 5 shows as one cell at the output, in grant order.
+  // A backlogged group must be granted within four cell times in which the
+  // output has credit, and the output is granted at most once in a cell
+  // time, so no group may see PERIODIC_BOUND grants to others in a row.
   task automatic serve_periodic_output(int period, bit background);
-    int     bound;
     int     since [4];
     int     worst [4];
     int     served [4];
@@ -2060,7 +2104,6 @@ module xbs_plane_tb;
     longint previous;
 
     set_receivers(0, 2);
-    bound = background ? PERIODIC_BOUND_BACKGROUND : PERIODIC_BOUND;
     departures[PERIODIC_OUTPUT].delete();
     for (int p = 0; p < 16; p++) begin
       source_load[p] = 100;
@@ -2074,8 +2117,11 @@ module xbs_plane_tb;
     end
     credit_period[PERIODIC_OUTPUT] = period;
     credit_start[PERIODIC_OUTPUT] = cycle;
-    note($sformatf("every group queues cells for output %0d, whose receiver returns a credit every %0d cell times%s",
-                   PERIODIC_OUTPUT, period, background ? ", the other outputs backlogged with prompt credits" : ""));
+    if (background)
+      note($sformatf("port 0 of each group queues cells for output %0d, whose receiver returns a credit every %0d cell times, the other ports load the other outputs fully with prompt credits",
+                     PERIODIC_OUTPUT, period));
+    else
+      note($sformatf("every port queues cells for output %0d, whose receiver returns a credit every %0d cell times", PERIODIC_OUTPUT, period));
 
     // count, for each group, the grants of output 5 since its last one
     foreach (since[g]) begin
@@ -2121,9 +2167,9 @@ module xbs_plane_tb;
             fail($sformatf("credit period %0d: group %0d has only %0d cells left for output %0d, the case needs a backlog",
                            period, g, waiting, PERIODIC_OUTPUT));
           since[g]++;
-          if (since[g] == bound && worst[g] < bound)
+          if (since[g] == PERIODIC_BOUND && worst[g] < PERIODIC_BOUND)
             fail($sformatf("credit period %0d: group %0d went %0d grants of output %0d without one, %0d cells waiting, at most %0d allowed",
-                           period, g, since[g], PERIODIC_OUTPUT, waiting, bound - 1));
+                           period, g, since[g], PERIODIC_OUTPUT, waiting, PERIODIC_BOUND - 1));
           worst[g] = since[g] > worst[g] ? since[g] : worst[g];
         end
       end
@@ -2244,7 +2290,10 @@ module xbs_plane_tb;
       "reset_async":          test_reset_async();
       "apb_reset":            test_apb_reset();
       "first_cycle":          test_reset_first_cycle();
-      "fairness":             test_fairness();
+      "fairness":             begin
+                                test_fairness();
+                                test_periodic_credit();
+                              end
       "periodic_credit":      test_periodic_credit();
       "framing":              test_framing();
       default:                fail($sformatf("unknown test %s", test_name));

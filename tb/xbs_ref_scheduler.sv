@@ -10,11 +10,17 @@ package xbs_ref_scheduler;
 
   // clock() applies one rising edge of clk to the inputs sampled there.
   // Requests are indexed 16g+o, grant fields 5(4g+l) and select fields 5(4d+e).
+  // A reserve of -1 is none.
   class scheduler_model;
 
-    bit [3:0]  cell_time;
+    bit [1:0]  phase;
     bit [1:0]  round;
+    int        link_pointer [GROUPS][4];
+    int        reserve [GROUPS][4];
+    int        output_pointer [OUTPUTS];
+    bit        backlog [GROUPS][OUTPUTS];
     bit        request [GROUPS][OUTPUTS];
+    bit        credit_ok [OUTPUTS];
     bit        output_taken [OUTPUTS];
     bit        link_taken [GROUPS][LINKS];
     bit        next_valid [GROUPS][LINKS];
@@ -33,7 +39,7 @@ package xbs_ref_scheduler;
     endfunction
 
     function void reset();
-      cell_time = 0;
+      phase = 0;
       round = 0;
       grant = '0;
       xsel = '0;
@@ -43,21 +49,40 @@ package xbs_ref_scheduler;
       error = "";
       foreach (grant_delay[i])
         grant_delay[i] = '0;
-      foreach (credit[o])
+      foreach (credit[o]) begin
         credit[o] = EG_CREDITS;
+        output_pointer[o] = 0;
+      end
+      foreach (link_pointer[g, d]) begin
+        link_pointer[g][d] = 0;
+        reserve[g][d] = -1;
+      end
       clear_cell_time();
     endfunction
 
+    // Empty the request matrix and the exclusions, with credit on every output
     function void clear_cell_time();
-      foreach (request[g, o])
+      foreach (request[g, o]) begin
+        backlog[g][o] = 0;
         request[g][o] = 0;
-      foreach (output_taken[o])
+      end
+      foreach (output_taken[o]) begin
         output_taken[o] = 0;
+        credit_ok[o] = 1;
+      end
       foreach (link_taken[g, l]) begin
         link_taken[g][l] = 0;
         next_valid[g][l] = 0;
         next_output[g][l] = 0;
       end
+    endfunction
+
+    // Set one queue as requesting, or as held when its output has no credit
+    function void set_backlog(int g, int o, bit held = 0);
+      backlog[g][o] = 1;
+      credit_ok[o] = !held;
+      foreach (request[k, m])
+        request[k][m] = backlog[k][m] && credit_ok[m];
     endfunction
 
     function bit granted_last(int g, int o);
@@ -67,53 +92,57 @@ package xbs_ref_scheduler;
       return 0;
     endfunction
 
-    function int candidate(int g, int l, int j, int r);
-      int phase;
-      phase = cell_time % 4;
-      return 4 * j + ((g + phase + r + l - j + 16) % 4);
+    function int diagonal(int g, int l, int r);
+      return (g + phase + r + l) % 4;
     endfunction
 
-    // Run one round
+    function int block_output(int d, int j);
+      return 4 * j + ((d - j + 4) % 4);
+    endfunction
+
+    // Run one round; round 0 also moves the pointers and reserves
     function void run_round(int r);
-      int phase;
-      int epoch;
       int pick [GROUPS][LINKS];
+      int start [GROUPS][LINKS];
+      bit used [GROUPS][LINKS];
+      bit won [GROUPS][LINKS];
 
-      phase = cell_time % 4;
-      epoch = cell_time / 4;
-
-      // pick one candidate per free link
+      // step 1: pick one block per free link
       foreach (pick[g, l]) begin
-        int first;
+        int d;
         pick[g][l] = -1;
+        won[g][l] = 0;
+        d = diagonal(g, l, r);
+        start[g][l] = link_pointer[g][d];
+        used[g][l] = 0;
+        if (r == 0 && reserve[g][d] >= 0 && credit_ok[block_output(d, reserve[g][d])]) begin
+          start[g][l] = reserve[g][d];
+          used[g][l] = 1;
+        end
         if (link_taken[g][l])
           continue;
-        first = (epoch + r + l) % 4;
         for (int k = 0; k < 4; k++) begin
           int j;
-          int o;
-          j = (first + k) % 4;
-          o = candidate(g, l, j, r);
-          if (request[g][o] && !output_taken[o]) begin
-            pick[g][l] = o;
+          j = (start[g][l] + k) % 4;
+          if (request[g][block_output(d, j)] && !output_taken[block_output(d, j)]) begin
+            pick[g][l] = j;
             break;
           end
         end
       end
 
-      // grant each picked output to one group
+      // step 2: grant each picked output to one group
       for (int o = 0; o < OUTPUTS; o++) begin
-        int first;
         bit done;
         done = 0;
-        first = (epoch + phase + r + o) % 4;
         for (int k = 0; k < 4 && !done; k++) begin
           int g;
-          g = (first + k) % 4;
+          g = (output_pointer[o] + k) % 4;
           for (int l = 0; l < LINKS; l++) begin
-            if (pick[g][l] == o) begin
+            if (pick[g][l] >= 0 && block_output(diagonal(g, l, r), pick[g][l]) == o) begin
               next_valid[g][l] = 1;
               next_output[g][l] = o[3:0];
+              won[g][l] = 1;
               done = 1;
             end
           end
@@ -121,10 +150,44 @@ package xbs_ref_scheduler;
       end
 
       // exclude granted outputs and links from later rounds
-      foreach (next_valid[g, l]) begin
-        if (next_valid[g][l]) begin
+      foreach (won[g, l]) begin
+        if (won[g][l]) begin
           link_taken[g][l] = 1;
           output_taken[next_output[g][l]] = 1;
+        end
+      end
+
+      if (r != 0)
+        return;
+
+      // move the pointers past each grant of round 0
+      foreach (won[g, l]) begin
+        if (won[g][l]) begin
+          output_pointer[next_output[g][l]] = (g + 1) % 4;
+          link_pointer[g][diagonal(g, l, 0)] = (pick[g][l] + 1) % 4;
+        end
+      end
+
+      // release reserves, then reserve a held queue that a granted link passed over
+      foreach (won[g, l]) begin
+        int d;
+        d = diagonal(g, l, 0);
+        if (reserve[g][d] >= 0) begin
+          if (won[g][l] && pick[g][l] == reserve[g][d])
+            reserve[g][d] = -1;
+          else if (used[g][l] && pick[g][l] != reserve[g][d])
+            reserve[g][d] = -1;
+        end
+        if (!won[g][l] || reserve[g][d] >= 0)
+          continue;
+        for (int k = 0; k < 4; k++) begin
+          int o;
+          o = block_output(d, (start[g][l] + k) % 4);
+          if (backlog[g][o]) begin
+            if (!credit_ok[o])
+              reserve[g][d] = (start[g][l] + k) % 4;
+            break;
+          end
         end
       end
     endfunction
@@ -161,9 +224,14 @@ package xbs_ref_scheduler;
       // take the request matrix from the snapshot, grant register and credits of round 0
       if (round == 0) begin
         clear_cell_time();
-        for (int g = 0; g < GROUPS; g++)
-          for (int o = 0; o < OUTPUTS; o++)
-            request[g][o] = snapshot_valid[16 * g + o] && (snapshot_multi[16 * g + o] || !granted_last(g, o)) && credit[o] != 0;
+        for (int o = 0; o < OUTPUTS; o++)
+          credit_ok[o] = credit[o] != 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int o = 0; o < OUTPUTS; o++) begin
+            backlog[g][o] = snapshot_valid[16 * g + o] && (snapshot_multi[16 * g + o] || !granted_last(g, o));
+            request[g][o] = backlog[g][o] && credit_ok[o];
+          end
+        end
       end
 
       run_round(round);
@@ -207,7 +275,7 @@ package xbs_ref_scheduler;
 
       grant = grant_next;
       if (round == 3)
-        cell_time++;
+        phase++;
       round++;
     endfunction
 

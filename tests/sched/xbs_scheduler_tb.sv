@@ -9,13 +9,21 @@ module xbs_scheduler_tb;
   localparam real PERIOD_NS = 2.0;
   localparam real DRIVE_NS = 0.4;
   localparam int  CELL_TIMES_PER_PHASE = 1500;
+  localparam int  PERIODIC_OUTPUT = 5;
+  localparam int  PERIODIC_WARM = EG_CREDITS + 4;
+  localparam int  PERIODIC_BOUND = 4;
 
   localparam int EXAMPLE_GROUP0 [1] = '{10};
   localparam int EXAMPLE_GROUP1 [3] = '{0, 7, 8};
   localparam int EXAMPLE_GROUP2 [7] = '{0, 3, 6, 8, 10, 12, 15};
   localparam int EXAMPLE_GROUP3 [3] = '{0, 2, 15};
-  localparam int EXAMPLE_GRANTS [9][3] = '{'{0, 1, 10}, '{1, 2, 8}, '{1, 3, 7}, '{2, 0, 6}, '{2, 1, 3},
-                                          '{2, 2, 12}, '{3, 0, 2}, '{3, 2, 0}, '{3, 3, 15}};
+  localparam int EXAMPLE_HELD = 6;
+  localparam int EXAMPLE_LINK_POINTERS [4][4] = '{'{0, 2, 1, 3}, '{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 1, 0, 2}};
+  localparam int EXAMPLE_OUTPUT_POINTERS [16] = '{2, 0, 0, 0, 0, 0, 0, 0, 3, 0, 1, 0, 0, 0, 0, 0};
+  localparam int EXAMPLE_GRANTS [8][3] = '{'{1, 0, 7}, '{1, 2, 8}, '{2, 1, 3}, '{2, 2, 12}, '{2, 3, 10},
+                                          '{3, 0, 15}, '{3, 2, 0}, '{3, 3, 2}};
+  localparam int EXAMPLE_LINK_POINTERS_AFTER [4][4] = '{'{0, 2, 1, 3}, '{2, 0, 3, 2}, '{3, 3, 0, 0}, '{1, 1, 0, 2}};
+  localparam int EXAMPLE_OUTPUT_POINTERS_AFTER [16] = '{0, 0, 0, 0, 0, 0, 0, 2, 2, 0, 3, 0, 3, 0, 0, 0};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -52,7 +60,8 @@ module xbs_scheduler_tb;
   scheduler_model model;
 
   // stimulus state
-  typedef enum int {RANDOM, QUEUED, SPARSE} phase_t;
+  typedef enum int {RANDOM, QUEUED, SPARSE, PERIODIC} phase_t;
+  typedef enum int {NO_BACKGROUND, FULL_BACKGROUND, QUEUED_BACKGROUND} background_t;
   phase_t      phase = RANDOM;
   int          density = 50;
   int          arrival_percent = 90;
@@ -61,14 +70,19 @@ module xbs_scheduler_tb;
   int          reset_per_mille = 0;
   int          reset_cycles = 3;
   int          quiet_cycles = 0;
-  bit          example_armed = 0;
-  bit [63:0]   example_word = '0;
   int          queue_count [4][16];
   bit [79:0]   grant_seen [3];
   longint      credit_due [16][$];
+  int          credit_period = 0;
+  longint      credit_start = 0;
+  background_t background = NO_BACKGROUND;
+  int          periodic_seen = 0;
+  int          periodic_since [4];
+  int          periodic_worst [4];
   longint      cycle = 0;
   int          passed = 0;
   int          failed = 0;
+  int          late = 0;
   int          grants_total = 0;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
@@ -122,18 +136,25 @@ module xbs_scheduler_tb;
     return word;
   endfunction
 
-  // Check the model alone against the worked example
+  // Check the model alone against the worked example, grants and registers
   function automatic void check_worked_example();
     scheduler_model example;
     bit [63:0]      requests;
     bit [79:0]      expected;
     bit [79:0]      seen;
+    string          text;
 
     example = new();
     requests = example_requests();
-    example.cell_time = 3;
+    example.phase = 3;
     for (int i = 0; i < 64; i++)
-      example.request[i / 16][i % 16] = requests[i];
+      if (requests[i])
+        example.set_backlog(i / 16, i % 16, i % 16 == EXAMPLE_HELD);
+    foreach (example.link_pointer[g, d])
+      example.link_pointer[g][d] = EXAMPLE_LINK_POINTERS[g][d];
+    foreach (example.output_pointer[o])
+      example.output_pointer[o] = EXAMPLE_OUTPUT_POINTERS[o];
+    example.reserve[3][2] = 3;
     for (int r = 0; r < 4; r++)
       example.run_round(r);
 
@@ -144,12 +165,25 @@ module xbs_scheduler_tb;
         if (example.next_valid[g][l])
           seen[5 * (4 * g + l) +: 5] = {1'b1, example.next_output[g][l]};
 
-    if (same_grant(seen, expected)) begin
+    // compare the registers after round 0
+    text = "";
+    foreach (example.link_pointer[g, d])
+      if (example.link_pointer[g][d] != EXAMPLE_LINK_POINTERS_AFTER[g][d])
+        text = {text, $sformatf(" P1[%0d][%0d]=%0d", g, d, example.link_pointer[g][d])};
+    foreach (example.output_pointer[o])
+      if (example.output_pointer[o] != EXAMPLE_OUTPUT_POINTERS_AFTER[o])
+        text = {text, $sformatf(" P2[%0d]=%0d", o, example.output_pointer[o])};
+    foreach (example.reserve[g, d])
+      if (example.reserve[g][d] != (g == 2 && d == 3 ? 1 : -1))
+        text = {text, $sformatf(" R[%0d][%0d]=%0d", g, d, example.reserve[g][d])};
+
+    if (same_grant(seen, expected) && text == "") begin
       passed++;
-      $display("worked example: model grants%s", show_word(seen, 0));
+      $display("worked example: model grants%s, registers as given", show_word(seen, 0));
     end else begin
       failed++;
-      $display("FAIL worked example: expected%s, model%s", show_word(expected, 0), show_word(seen, 0));
+      $display("FAIL worked example: expected%s, model%s, registers that differ:%s",
+               show_word(expected, 0), show_word(seen, 0), text == "" ? " none" : text);
     end
   endfunction
 
@@ -166,7 +200,7 @@ module xbs_scheduler_tb;
     end else begin
       failed++;
       if (failed <= 10) begin
-        $display("FAIL cycle %0d cell time %0d round %0d %s", cycle, model.cell_time, model.round, model.error);
+        $display("FAIL cycle %0d phase %0d round %0d %s", cycle, model.phase, model.round, model.error);
         $display("  sc_grant expected%s", show_word(expected_grant, 0));
         $display("  sc_grant seen    %s", show_word(sc_grant, 0));
         $display("  sc_xsel expected%s", show_word(expected_select, 1));
@@ -212,14 +246,6 @@ module xbs_scheduler_tb;
       sc_req_valid = '0;
       sc_req_multi = '0;
       sc_credit = '0;
-
-      // present the worked example around the start of cell time 3
-      if (rst_n && example_armed && model.cell_time == 2 && model.round == 3)
-        sc_req_valid = example_word;
-      if (rst_n && example_armed && model.cell_time == 3 && model.round == 0) begin
-        sc_req_valid = example_word;
-        example_armed = 0;
-      end
       return;
     end
 
@@ -230,6 +256,14 @@ module xbs_scheduler_tb;
     end
     credit_next = '0;
     for (int o = 0; o < 16; o++) begin
+      // output 5 frees one cell every credit_period cell times
+      if (phase == PERIODIC && o == PERIODIC_OUTPUT) begin
+        if (credit_due[o].size() > 0 && (cycle - credit_start) % (4 * credit_period) == 0) begin
+          credit_next[o] = 1'b1;
+          void'(credit_due[o].pop_front());
+        end
+        continue;
+      end
       if (credit_due[o].size() > 0 && credit_due[o][0] <= cycle) begin
         credit_next[o] = 1'b1;
         void'(credit_due[o].pop_front());
@@ -237,7 +271,12 @@ module xbs_scheduler_tb;
     end
 
     // draw random request words, or derive them from queue counts with the partition's timing
-    if (phase == RANDOM) begin
+    if (phase == PERIODIC && background != QUEUED_BACKGROUND) begin
+      for (int i = 0; i < 64; i++) begin
+        valid_next[i] = background == FULL_BACKGROUND || i % 16 == PERIODIC_OUTPUT;
+        multi_next[i] = valid_next[i];
+      end
+    end else if (phase == RANDOM) begin
       for (int i = 0; i < 64; i++) begin
         valid_next[i] = $urandom_range(99) < density;
         multi_next[i] = valid_next[i] && $urandom_range(1);
@@ -257,8 +296,17 @@ module xbs_scheduler_tb;
         if ($urandom_range(99) < arrival_percent) begin
           int o;
           o = phase == SPARSE ? 4 * g + $urandom_range(3) : $urandom_range(15);
-          queue_count[g][o]++;
+          if (phase != PERIODIC || o != PERIODIC_OUTPUT)
+            queue_count[g][o]++;
         end
+      end
+    end
+
+    // keep output 5 backlogged in every group
+    if (phase == PERIODIC) begin
+      for (int g = 0; g < 4; g++) begin
+        valid_next[16 * g + PERIODIC_OUTPUT] = 1'b1;
+        multi_next[16 * g + PERIODIC_OUTPUT] = 1'b1;
       end
     end
 
@@ -269,6 +317,62 @@ module xbs_scheduler_tb;
     // reset now and then
     if ($urandom_range(999) < reset_per_mille)
       reset_cycles = $urandom_range(4, 1);
+  endtask
+
+  // Count, for each group, the grants of output 5 since its last one. A
+  // backlogged group must be granted within four cell times in which the
+  // output has credit, so it never sees PERIODIC_BOUND grants to others in a row.
+  always @(posedge clk) begin
+    if (phase == PERIODIC && rst_n) begin
+      int winner;
+      winner = -1;
+      for (int i = 0; i < 16; i++)
+        if (sc_grant[5 * i + 4] && sc_grant[5 * i +: 4] == PERIODIC_OUTPUT)
+          winner = i / 4;
+      if (winner >= 0) begin
+        periodic_seen++;
+        for (int g = 0; g < 4 && periodic_seen > PERIODIC_WARM; g++) begin
+          if (g == winner) begin
+            periodic_since[g] = 0;
+            continue;
+          end
+          periodic_since[g]++;
+          if (periodic_since[g] == PERIODIC_BOUND && periodic_worst[g] < periodic_since[g]) begin
+            late++;
+            $display("FAIL cycle %0d credit period %0d: group %0d went %0d grants of output %0d without one",
+                     cycle, credit_period, g, periodic_since[g], PERIODIC_OUTPUT);
+          end
+          periodic_worst[g] = periodic_since[g] > periodic_worst[g] ? periodic_since[g] : periodic_worst[g];
+        end
+      end
+    end
+  end
+
+  // Every group requests output 5, whose credit returns every period cell
+  // times, alone or beside other requests with prompt credits
+  task automatic run_periodic(int period, background_t load);
+    string names [3] = '{"", " full", " queued"};
+    @(negedge clk);
+    reset_cycles = 2;
+    reset_per_mille = 0;
+    do
+      @(negedge clk);
+    while (!rst_n);
+    credit_period = period;
+    credit_start = cycle;
+    background = load;
+    periodic_seen = 0;
+    foreach (periodic_since[g]) begin
+      periodic_since[g] = 0;
+      periodic_worst[g] = 0;
+    end
+    run_phase($sformatf("periodic %0d%s", period, names[load]), PERIODIC, 0, 95, 0, 2, 0);
+    $display("  output %0d granted %0d times, longest runs of other groups' grants %0d %0d %0d %0d",
+             PERIODIC_OUTPUT, periodic_seen, periodic_worst[0], periodic_worst[1], periodic_worst[2], periodic_worst[3]);
+    if (periodic_seen < CELL_TIMES_PER_PHASE / period - 2) begin
+      late++;
+      $display("FAIL credit period %0d: output %0d granted %0d times in %0d cell times", period, PERIODIC_OUTPUT, periodic_seen, CELL_TIMES_PER_PHASE);
+    end
   endtask
 
   task automatic run_phase(string name, phase_t kind, int requests, int arrivals, int delay_min, int delay_max, int resets);
@@ -284,32 +388,6 @@ module xbs_scheduler_tb;
       @(posedge clk);
     $display("phase %-10s %0d cell times, %0.2f grants per cell time, %0d passed, %0d failed",
              name, CELL_TIMES_PER_PHASE, real'(grants_total - grants_before) / CELL_TIMES_PER_PHASE, passed, failed);
-  endtask
-
-  // Drive the worked example's requests into cell time 3 after a reset
-  task automatic run_worked_example();
-    bit [79:0] expected;
-
-    example_word = example_requests();
-
-    reset_per_mille = 0;
-    @(negedge clk);
-    reset_cycles = 2;
-    quiet_cycles = 40;
-    example_armed = 1;
-    do
-      @(negedge clk);
-    while (!(rst_n && model.cell_time == 4 && model.round == 0));
-
-    expected = example_grant();
-    if (same_grant(sc_grant, expected)) begin
-      passed++;
-      $display("worked example: scheduler grants%s", show_word(sc_grant, 0));
-    end else begin
-      failed++;
-      $display("FAIL worked example: expected%s, scheduler%s", show_word(expected, 0), show_word(sc_grant, 0));
-    end
-    quiet_cycles = 0;
   endtask
 
   initial begin
@@ -333,11 +411,15 @@ module xbs_scheduler_tb;
     run_phase("queued", QUEUED, 0, 95, 12, 20, 0);
     run_phase("sparse", SPARSE, 0, 60, 12, 60, 0);
     run_phase("resets", RANDOM, 40, 0, 12, 40, 2);
-    run_worked_example();
+    for (int load = NO_BACKGROUND; load <= QUEUED_BACKGROUND; load++)
+      for (int period = 2; period <= 16; period *= 2)
+        run_periodic(period, background_t'(load));
 
     if (failed > 0)
       $error("the scheduler differs from the reference model");
-    $display("%0d passed, %0d failed", passed, failed);
+    if (late > 0)
+      $error("%0d times a backlogged group waited past %0d grants of output %0d", late, PERIODIC_BOUND - 1, PERIODIC_OUTPUT);
+    $display("%0d passed, %0d failed, %0d bound misses", passed, failed, late);
     $finish;
   end
 
