@@ -11,8 +11,11 @@ SCHEDULER_TEST = $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --
 # Plane control outputs after reset
 RESET_X_TEST = $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
 
-# The stock flow runs its layout steps in the router
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs its layout steps in the router. Its repair buffers
+# nets into and over hardened blocks against crosstalk, which no limit of
+# the design asks for; at the plane's global route that took 10,000
+# buffers in 9,008 nets (RSZ-9972), so those cures are off.
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PNR_AIM_PARTS="-noise_cures 0"
 
 # Synthesis of one level; tools/synth.tcl reads these settings
 SYNTH_SCRIPT := tools/synth.tcl
