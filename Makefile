@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place cts route final views clock-report flow-check report equivalence floorplan-check \
+.PHONY: help synth floorplan place cts route final views clock-report signoff flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci clean FORCE
 
 help:
@@ -278,17 +278,30 @@ endif
 
 # Continuous integration
 CI_STEPS := \
-  "signoff run signoff/xbs_group.toml --only lock,design,bench,mutants -j $(THREADS)" \
-  "signoff run signoff/xbs_plane.toml --only lock,design,bench,mutants -j $(THREADS)" \
+  "signoff run signoff/xbs_group.toml --only lock,design,bench,mutants,coverage -j $(THREADS)" \
+  "signoff run signoff/xbs_plane.toml --only lock,design,bench,mutants,coverage -j $(THREADS)" \
   "$(MAKE) NAME=xbs_group place" \
   "$(MAKE) NAME=xbs_group flow-check" \
   "$(MAKE) NAME=xbs_group equivalence" \
   "signoff run signoff/xbs_group.toml --early build/xbs_group/out/placed.def" \
-  "$(MAKE) NAME=xbs_group views" \
+  "$(MAKE) NAME=xbs_group views VIEW_STAGE=cts" \
   "$(MAKE) NAME=xbs_plane synth" \
   "signoff run signoff/xbs_plane.toml --early build/xbs_plane/out/synth.v" \
   "$(MAKE) NAME=xbs_group floorplan-check" \
-  "$(MAKE) test"
+  "$(MAKE) test" \
+  "$(MAKE) test-own-check-cases"
+
+# Whole sign-off: every level from the committed files to GDS, the sign-off
+# command on each, then the own checks. A partition is signed off before
+# the top, which reads its run.
+signoff:
+	$(MAKE) NAME=xbs_group final views clock-report
+	@status=0; \
+	signoff run signoff/xbs_group.toml -j $(THREADS) || status=1; \
+	$(MAKE) NAME=xbs_plane final || exit 1; \
+	signoff run signoff/xbs_plane.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
