@@ -533,11 +533,9 @@ recurs with the round structure and would starve a queue.
 The reserve protects a queue whose output has no credit when the pointer
 passes it. If the credit returns periodically, the pointer could pass the
 queue at every return. The reserve starts the link at that queue whenever
-the output has credit, until the queue is granted. Because the output pointer
-moves past a group only when it grants that group, the group is granted
-within four cell times in which the output has credit. The link pointer
-itself is not held at the held queue, because a stalled receiver would then
-freeze the link's order and starve the queues behind the next one.
+the output has credit, until the queue is granted. The link pointer itself
+is not held at the held queue, because a stalled receiver would then freeze
+the link's order and starve the queues behind the next one.
 
 The phase order of the earlier revision, ``s2 = (e + p + r + o) mod 4``
 with a 4-bit cell-time counter, met the same order whenever credit returned
@@ -568,6 +566,26 @@ The algorithm grants each (group, link) and each output at most once per cell
 time. Each VOQ is therefore granted at most once per cell time, and each link
 carries at most one cell. Assertions in the RTL check these two rules in each
 simulation, and that each pointer register holds exactly one group or block.
+
+Two service rules follow from the pointers:
+
+* A queue named by a reserve is granted within four cell times in which its
+  output has credit. The link offers it in each of them, and the output
+  pointer moves only past the groups it grants, so at most three other
+  groups can be granted the output first.
+* When every group has a backlogged queue for an output and no other
+  backlogged queue in that output's diagonal, every group offers the output
+  in round 0 of each cell time in which it has credit. The groups are then
+  granted the output in turn, each once in every four grants, however the
+  credit returns.
+
+When other queues of the same diagonal are backlogged, the link pointer may be
+serving one of them when the output has credit, and the group misses that
+turn. A link pointer that starts from itself passes a held queue only with a
+granted pick, and the held queue then takes the reserve unless the reserve
+already names another queue. The wait therefore depends on the other traffic
+of the diagonal, and the group can see more than three grants of the output
+to the other groups in a row.
 
 Worked example
 --------------
