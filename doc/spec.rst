@@ -514,19 +514,19 @@ At the same edge the reserve of each link's diagonal
    first block with a backlogged queue has a held queue, that block becomes
    the reserve.
 
-Rule 2 catches exactly the held queue that the pick passed over, because the
+Rule 2 takes the first held queue that the pick passed over, because the
 pick is the first block with a requesting queue and every block before it is
 either not backlogged or held.
 
 The first step is needed because without it two outputs of one group can land
-on one link in the same round. Each pointer moves past a queue only when that
-queue is granted, so a backlogged queue is served within a bounded time
-whenever its output's credit returns. A link pointer belongs to a diagonal
+on one link in the same round. A pointer moves only when its pick is
+granted, and then to one past the granted queue, so the order turns with
+service rather than with time. A link pointer belongs to a diagonal
 rather than to a link, because the four queues of a diagonal stay together
 while the links rotate. A pointer per link sees different queues from one
 cell time to the next and can fall into step with the phase. Pointers move
-only in round 0, where every link and every output is free, so a candidate is
-passed over only when its queue does not request. In later rounds a candidate
+only in round 0, where every link and every output is free, so a pick passes
+over only queues that do not request. In later rounds a candidate
 is also passed over when its output was granted in an earlier round, which
 recurs with the round structure and would starve a queue.
 
