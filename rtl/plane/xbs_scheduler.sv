@@ -22,11 +22,14 @@ module xbs_scheduler (
   logic [3:0]   rotation;
   logic [1:0]   turn;
   logic [63:0]  link_pointer;
-  logic [63:0]  link_pointer_now;
+  logic [63:0]  link_pointer_moved;
+  logic [15:0]  link_update;
   logic [63:0]  reserve;
-  logic [63:0]  reserve_now;
+  logic [63:0]  reserve_moved;
+  logic [63:0]  reserve_kept;
   logic [63:0]  output_pointer;
-  logic [63:0]  output_pointer_now;
+  logic [63:0]  output_pointer_moved;
+  logic [15:0]  output_update;
   logic [63:0]  backlog;
   logic [63:0]  backlog_frame;
   logic [15:0]  credit_frame;
@@ -203,9 +206,11 @@ module xbs_scheduler (
       assign granted_value = (|kept) ? kept : passed;
       assign refused_value = {4{~used | hit}} & reserved;
 
-      // Move pointer and reserve on the grants of round 0 only
-      assign link_pointer_now[4*(4*g + l) +: 4] = (round[0] & link_granted[4*g + l]) ? {choice[2:0], choice[3]} : pointer;
-      assign reserve_now[4*(4*g + l) +: 4] = ~round[0] ? reserved : link_granted[4*g + l] ? granted_value : refused_value;
+      // Prepare pointer and reserve for a grant in round 0, or none
+      assign link_update[4*g + l] = round[0] & link_granted[4*g + l];
+      assign link_pointer_moved[4*(4*g + l) +: 4] = {choice[2:0], choice[3]};
+      assign reserve_moved[4*(4*g + l) +: 4] = granted_value;
+      assign reserve_kept[4*(4*g + l) +: 4] = round[0] ? refused_value : reserved;
 
       // Encode the picked output number
       always_comb begin
@@ -244,7 +249,8 @@ module xbs_scheduler (
       assign taken[4*j + k] = |request;
 
       // Move past the granted group in round 0
-      assign output_pointer_now[4*(4*j + k) +: 4] = (round[0] & taken[4*j + k]) ? {won[4*(4*j + k) +: 3], won[4*(4*j + k) + 3]} : start;
+      assign output_update[4*j + k] = round[0] & taken[4*j + k];
+      assign output_pointer_moved[4*(4*j + k) +: 4] = {won[4*(4*j + k) +: 3], won[4*(4*j + k) + 3]};
     end
   end
 
@@ -298,6 +304,7 @@ module xbs_scheduler (
   // Carry the pointers into the next round's frame. A diagonal moves down
   // one link and an output down one position each round, and two at the
   // cell-time boundary, where the phase steps while the round returns to 0.
+  // A grant of round 0 selects last, so that it passes a single multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_pointer <= {16{4'b0001}};
@@ -306,14 +313,23 @@ module xbs_scheduler (
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int k = 0; k < 4; k++) begin
-          if (round[3]) begin
-            link_pointer[4*(4*i + k) +: 4] <= link_pointer_now[4*(4*i + (k + 2) % 4) +: 4];
-            reserve[4*(4*i + k) +: 4] <= reserve_now[4*(4*i + (k + 2) % 4) +: 4];
-            output_pointer[4*(4*i + k) +: 4] <= output_pointer_now[4*(4*i + (k + 2) % 4) +: 4];
+          if (link_update[4*i + (k + 1) % 4]) begin
+            link_pointer[4*(4*i + k) +: 4] <= link_pointer_moved[4*(4*i + (k + 1) % 4) +: 4];
+            reserve[4*(4*i + k) +: 4] <= reserve_moved[4*(4*i + (k + 1) % 4) +: 4];
+          end else if (round[3]) begin
+            link_pointer[4*(4*i + k) +: 4] <= link_pointer[4*(4*i + (k + 2) % 4) +: 4];
+            reserve[4*(4*i + k) +: 4] <= reserve[4*(4*i + (k + 2) % 4) +: 4];
           end else begin
-            link_pointer[4*(4*i + k) +: 4] <= link_pointer_now[4*(4*i + (k + 1) % 4) +: 4];
-            reserve[4*(4*i + k) +: 4] <= reserve_now[4*(4*i + (k + 1) % 4) +: 4];
-            output_pointer[4*(4*i + k) +: 4] <= output_pointer_now[4*(4*i + (k + 1) % 4) +: 4];
+            link_pointer[4*(4*i + k) +: 4] <= link_pointer[4*(4*i + (k + 1) % 4) +: 4];
+            reserve[4*(4*i + k) +: 4] <= reserve_kept[4*(4*i + (k + 1) % 4) +: 4];
+          end
+
+          if (output_update[4*i + (k + 1) % 4]) begin
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer_moved[4*(4*i + (k + 1) % 4) +: 4];
+          end else if (round[3]) begin
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer[4*(4*i + (k + 2) % 4) +: 4];
+          end else begin
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer[4*(4*i + (k + 1) % 4) +: 4];
           end
         end
       end
