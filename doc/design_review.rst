@@ -84,8 +84,9 @@ Findings
        already in reset accepts a beat.
      - serious
      - ``ig_first`` is added to every ingress port, and after a reset a port
-       drops beats until one carries it. ``ig_ready`` is gated with
-       ``rst_n`` and falls with the asynchronous assertion of the reset.
+       drops beats until one carries it. ``ig_ready`` comes from a register
+       that the synchronized reset clears one edge before the logic behind
+       the port is reset (see R13).
      - Passed: the bench run ``core_reset``, with a reset in mid-cell on
        every port while the upstream keeps sending, and the bench runs
        ``first_cycle`` and ``framing``.
@@ -97,8 +98,9 @@ Findings
        Cells in the 9-cycle pipeline are lost with their credits.
      - serious
      - The egress credit protocol belongs to the core reset domain. The
-       counters return to ``EG_CREDITS``, ``eg_valid`` falls with the reset,
-       and every egress receiver must be reset by ``rst_n``, which
+       counters return to ``EG_CREDITS``, ``eg_valid`` falls at the third
+       edge that samples ``rst_n`` low, and every egress receiver must be
+       reset by ``rst_n``, which
        ``doc/interface.rst`` states as an integration rule.
      - Passed: the bench run ``core_reset``, whose receiver model resets
        with ``rst_n`` and checks for overrun and for an exact credit count
@@ -183,13 +185,54 @@ Findings
        (2, 12), (3, 12), (3, 13)} leaves queue (1, 12) without a grant for
        200 cell times.
      - serious
-     - Both steps take their priority from the cell-time and round counters
-       (``s1`` and ``s2`` in ``doc/spec.rst``), not from pointers of their
-       own.
-     - Passed: the bench run ``fairness`` on that pattern, which fails if a
-       backlogged queue goes 16 cell times without a grant. The longest
-       wait was 6 cell times. The scheduler unit test compares every grant
-       with the reference model.
+     - Link pointers belong to the four fixed output sets (diagonals), not
+       to the rotating links, and move only on round 0's grants, where every
+       link and output is free. The first fix, a priority taken from the
+       cell-time phase, is replaced (see R12).
+     - Passed: the ``fairness`` bench run on that pattern, longest wait 2
+       cell times (16 allowed), and the scheduler unit test, which compares
+       every grant with the reference model (108,036 checks).
+   * - R12
+     - A priority taken from the cell-time phase starves groups when
+       credits return periodically. All four groups keep long queues for
+       output 5, whose receiver returns a credit every 16 cell times. Output
+       5 is then unmasked at the same phase each time, the output step
+       applies the same order, and one group takes every grant. At a period
+       of 8 two groups are never served.
+     - serious
+     - Registered pointers in both steps (``doc/spec.rst``, "Scheduling
+       algorithm"). A reserve per group and output set remembers the first
+       queue that a granted pick passed over for lack of credit, and the
+       link starts there once that output has credit again. A reserved
+       queue is granted within four cell times in which its output has
+       credit. Groups take strict turns only while the output's queue is
+       the sole backlogged queue of its set in each group.
+     - Open: with output 5 alone backlogged, every group is served once in
+       four grants at credit periods of 2, 4, 8 and 16 (each group 8 of 32
+       grants at 8 and 16, where one group took all 32 before). With other
+       traffic and a period of 2, a group waited through 5 grants of output
+       5 to other groups, which the ``fairness`` run's bound of 3 fails.
+       This case stays a listed miss.
+   * - R13
+     - ``ig_ready`` falls asynchronously into running senders. An ingress
+       sender keeps running through a core reset. ``rst_n`` falls between
+       clock edges, ``ig_ready`` follows it through a gate and changes
+       inside the sender's setup window, so its beat counter and its read
+       pointer can disagree on whether a beat was taken, and the plane takes
+       a misframed cell after the reset. No port budget covers a path from
+       an asynchronous reset.
+     - serious
+     - Both reset synchronizers assert as well as release on their clock.
+       ``ig_ready`` and ``eg_valid`` come straight from registers that the
+       synchronized reset clears, and the partition's other logic is reset
+       one edge later, so a beat taken at the last edge with ``ig_ready``
+       high meets logic that is not yet in reset.
+     - Passed: the ``core_reset`` run asserts ``rst_n`` at 0.05, 0.37, 0.63
+       and 0.93 of a period after an edge with every port in mid-cell, and a
+       checker in every run fails on any change of ``ig_ready`` or
+       ``eg_valid`` between edges. On the earlier RTL it saw changes 0.056
+       to 1.033 ns after an edge. The four-state reset check passes 6,363
+       checks.
 
 Bench runs
 ==========
@@ -236,8 +279,8 @@ e4880b7 in the sign-off bench, with seed 1 and ``clk`` at 1.111 ns.
      - pass, 96 totals read after traffic, none differs
    * - ``core_reset``
      - core reset alone in mid-cell on every port, receivers reset by
-       ``rst_n``
-     - pass, four core resets, one shorter than a cycle and one during the
+       ``rst_n``, with resets asserted between clock edges
+     - pass, resets of the four-cycle minimum, one during the
        initialization, totals exact afterwards
    * - ``apb_reset``
      - APB reset alone during a transfer and during traffic
@@ -251,14 +294,27 @@ e4880b7 in the sign-off bench, with seed 1 and ``clk`` at 1.111 ns.
      - uniform traffic with stray beats and cells cut short
      - pass, ingress totals count whole cells only
    * - ``fairness``
-     - the backlogged pattern of R11
-     - pass, longest wait 6 cell times (16 allowed)
+     - the backlogged pattern of R11, then credits for output 5 every 2, 4,
+       8 and 16 cell times, alone and with other traffic (R12)
+     - fail, listed: R11's longest wait 2 cell times (16 allowed), but with
+       other traffic at a period of 2 a group waits through 5 grants of
+       output 5 to others (3 allowed)
 
-Finding not taken
-=================
+Findings not taken
+==================
 
 A finding held that the kit's ``fakeregfile_128x64`` and ``fakeram7_128x64``
 models match their LEF. That holds for their Liberty files, which the design
 keeps. Their Verilog models do not match (the register file's has
 single-port pins and the 128 x 64 memory's is an empty stub), so the project's
 own simulation models stand.
+
+A finding held that the plane's drop analysis leaves out the power of the
+four partitions, because the plane's limits give power only to its own two
+memories, so that the mesh would carry about 0.45 W while the analysis
+counted 6 mW of memories. The sign-off command counts each hardened block
+at the top with the power of that block's own sign-off run, which includes
+its 12 memories at the 9 mW and 3 mW of the partition's limits, so the
+plane's limits need no entry for the partition. The plane's first whole
+sign-off run has not been made yet, so its power figure, which should come
+to about 0.45 W, is still to be read.

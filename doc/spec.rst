@@ -896,8 +896,9 @@ Core reset alone
 
 When you assert ``rst_n`` without ``presetn``, the following happens:
 
-* All state on ``clk`` returns to its reset value, and the scheduler's
-  counters ``c`` and ``r`` return to 0.
+* All state on ``clk`` returns to its reset value. The scheduler's phase
+  and round counters return to 0, and its pointers and reserves to the reset
+  values of "Counters and pointers".
 * The buffer is emptied. Cells held in the buffer, the link stores and the
   egress pipeline are lost.
 * ``ig_ready`` and ``eg_valid`` fall after the third ``clk`` edge that
