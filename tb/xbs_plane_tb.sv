@@ -31,7 +31,9 @@ module xbs_plane_tb;
   localparam real       EDGE_SETTLE_NS = 0.01;
   localparam int        RESET_MIN_CYCLES = 4;
   localparam int        RESET_LAST_BEAT = 3;
+  localparam int        RESET_PARTITION_LOW = 4;
   localparam int        RESET_PARTITION_HIGH = 4;
+  localparam int        POWER_UP_CYCLES = 10;
   localparam int        RESET_CREDIT_HIGH = 4;
   localparam int        RESET_READY_HIGH = 131;
   localparam bit [63:0] ORDER_PATTERNS [6] = '{64'h39FE_9559_CBBC_1FB6, 64'h1B55_50C7_1213_6601,
@@ -919,12 +921,20 @@ module xbs_plane_tb;
     rate = real'(cells_started - start) / window;
   endtask
 
-  // Assert both resets by a falling edge, so that the synchronizers clear at once
+  // Power up with both resets low
   task automatic power_up();
+    $assertoff(0, dut);
     #(0.1);
     rst_n = 1'b0;
     presetn = 1'b0;
-    wait_cycles(10);
+
+    // Turn the design's assertions on once the reset has reached every
+    // flop. Until then its state and even the synchronized reset that
+    // disables the assertions are whatever power-up left.
+    wait_cycles(RESET_PARTITION_LOW);
+    $asserton(0, dut);
+    note($sformatf("design assertions on after edge low %0d of the power-up reset", RESET_PARTITION_LOW));
+    wait_cycles(POWER_UP_CYCLES - RESET_PARTITION_LOW);
     #(0.37 * period_ns);
     presetn = 1'b1;
     #(0.1);
