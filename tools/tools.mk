@@ -15,7 +15,8 @@ RESET_X_TEST = $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb 
 # nets into and over hardened blocks against crosstalk, which no limit of
 # the design asks for; at the plane's global route that took 10,000
 # buffers in 9,008 nets (RSZ-9972), so those cures are off.
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_parts.tcl)
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_GLOBAL_PLACE_TCL=$(abspath tools/place_parts.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_parts.tcl)
 
 # Synthesis of one level; tools/synth.tcl reads these settings
 SYNTH_SCRIPT := tools/synth.tcl
