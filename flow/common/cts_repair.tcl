@@ -161,22 +161,5 @@ global_connect
 detailed_placement
 puts "Clock tree: $added ports given a buffer of their own"
 
-# Keep the port buffers through timing repair
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "Clock tree: $port_buffers port buffers kept through repair"
-
 repair_timing_helper
 detailed_placement

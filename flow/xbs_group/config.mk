@@ -38,7 +38,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
-# place
+# place: ports are buffered with BUFx2, since the smallest buffer is now
+# the HB delay cell, which gave the row hops 480 ps edges at the plane
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 # The lowest density that the placer takes spreads the channels' cells most,
 # which the routing across the middle stacks needs once the clock tree and
 # hold repair have added their cells

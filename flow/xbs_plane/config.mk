@@ -34,7 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# place
+# place: ports are buffered with BUFx2, since the smallest buffer is now
+# the HB delay cell, which gave the row hops 480 ps edges at the plane
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hops.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
