@@ -25,3 +25,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 025,2026-12-20,37cf49a,xbs_group,route,,,,,,2455,,trial: M6 straps at 16.2 um; no better than 024
 026,2026-12-20,b09c112,xbs_group,route,26000,,,,,3547,3520,resynthesized RTL; tree skew bound 25 ps; scan chains ordered by clock leaf (1112 hold buffers against 3144); detailed route left 3520 violations and the extraction refused the shorts
 027,2026-12-20,ddd99b7,xbs_group,route,,,,,,627,513,trial: stacks against the south edge with the band along the north edge and all scheduler pins on the east edge; detailed route left 513 violations after one round
+028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW
