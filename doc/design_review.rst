@@ -210,8 +210,9 @@ Findings
      - Open: with output 5 alone backlogged, every group is served once in
        four grants at credit periods of 2, 4, 8 and 16 (each group 8 of 32
        grants at 8 and 16, where one group took all 32 before). With other
-       traffic and a period of 2, a group waited through 5 grants of output
-       5 to other groups, which the ``fairness`` run's bound of 3 fails.
+       traffic and a period of 2, a group waited through up to 5 grants of
+       output 5 to other groups in a row, which the ``fairness`` run's bound
+       of 3 fails.
        This case stays a listed miss.
    * - R13
      - ``ig_ready`` falls asynchronously into running senders. An ingress
@@ -297,8 +298,8 @@ e4880b7 in the sign-off bench, with seed 1 and ``clk`` at 1.111 ns.
      - the backlogged pattern of R11, then credits for output 5 every 2, 4,
        8 and 16 cell times, alone and with other traffic (R12)
      - fail, listed: R11's longest wait 2 cell times (16 allowed), but with
-       other traffic at a period of 2 a group waits through 5 grants of
-       output 5 to others (3 allowed)
+       other traffic at a period of 2 a group waits through up to 5 grants
+       of output 5 to others (3 allowed)
 
 Findings not taken
 ==================
