@@ -261,15 +261,15 @@ proc scan_stitch {groups avoid_last band buffer_master} {
 }
 
 # Find the pin that a net reaches through buffers alone, as repair leaves
-# them on long scan connections: a pin of the given name, or of the given
-# instance where one is named.
+# them on long scan connections and on the pass-through bus: a pin of the
+# given name, or of the given instance where one is named.
 proc scan_reach {net pin_name {inst ""} {depth 0}} {
   foreach iterm [scan_net_loads $net] {
     if {[[$iterm getMTerm] getName] eq $pin_name && ($inst eq "" || [[$iterm getInst] getName] eq $inst)} {
       return $iterm
     }
   }
-  if {$depth >= 6} {
+  if {$depth >= 40} {
     return ""
   }
   foreach iterm [scan_net_loads $net] {
