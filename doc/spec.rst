@@ -1048,13 +1048,15 @@ kept.
 Plane
 -----
 
-The plane is a rectangle of about 243 um by 398 um. A 24 um strip along the
+The plane is a rectangle of about 255 um by 398 um. A 24 um strip along the
 north edge holds the APB slave, the statistics counters with their two macros
 and the first pass-through stage. A 12 um strip along the south edge holds the
 second pass-through stage. The partitions sit 2 x 2 between the strips, 12 um
 apart in both directions. The spine is thus a cross of two 12 um arms. The
 scheduler takes the centre of the cross and the 30 um of each arm next to it.
-Margins of 4 um at the west and east edges hold the port buffers.
+Margins of 10 um at the west and east edges hold the buffers of the 1,104
+cell ports on each side and their hold fixes. With 4 um margins the first
+global route overflowed there (``runs/029-plane-routing.rst``).
 
 Each partition is mirrored so that its long spine edge faces the centre and
 its cell ports sit on the outer edge.
