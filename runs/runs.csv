@@ -26,3 +26,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 026,2026-12-20,b09c112,xbs_group,route,26000,,,,,3547,3520,resynthesized RTL; tree skew bound 25 ps; scan chains ordered by clock leaf (1112 hold buffers against 3144); detailed route left 3520 violations and the extraction refused the shorts
 027,2026-12-20,ddd99b7,xbs_group,route,,,,,,627,513,trial: stacks against the south edge with the band along the north edge and all scheduler pins on the east edge; detailed route left 513 violations after one round
 028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW
+029,2026-12-20,ba5f088,xbs_plane,route,,,-0.063,,,6267,1230,plane to detailed routing with the routed partition's views: side margins of 10 um took the first global-route overflow from 30067 to 6267; the router's crosstalk cures off took the global-route repair from 10000 buffers to 100; detailed routing left 1230 violations at the centre of the cross; extraction refused the layout
+030,2026-12-20,c80fbb0,xbs_group,signoff,26646,,,,,,7,second whole sign-off of the partition with memory clock buffers of their own: see the record
+031,2026-12-20,339593c,xbs_group,route,,,,,,,113,trial: M5 straps 0.216 um and register-file straps at 1.8 um; 113 shorts on M6 left; extraction refused the layout
+032,2026-12-20,ba5f088,xbs_group,route,,,,,,,112,trial: as 030 with BUFx2 port buffers kept and the scan enable tree; 112 violations left; extraction refused; taking up the wires of the 153 nets with violations and routing again raised the count to 702
