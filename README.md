@@ -12,67 +12,85 @@ macros) is hardened and placed four times, mirrored, under the top
 `xbs_plane` (scheduler, credits, statistics counters with 2 SRAM macros, APB
 slave and a 576-bit pass-through pipeline).
 
-![The placed plane](doc/images/xbs_plane_placed.png)
+![The routed partition](doc/images/xbs_group_routed.png)
 
-*The plane at placement (run 013): the four partitions as hard
-blocks around the 12 um arms, the scheduler and credit counters in the
-centre, the counters and APB slave with their two memories in the north
-strip, the pass-through stages along the north and south edges. Drawn by
-`flow/common/picture.py` from `build/xbs_plane/out/placed.def`.*
+*The partition after routing (run 030): the four stacks of buffer macros on
+the south edge with the band along the north edge, the register files in the
+two channels, ingress in red, link output in orange, queue manager in brown,
+crossbar slice in purple and unnamed logic in grey. Drawn by
+`flow/common/picture.py` from the routed DEF. The placed plane of run 013 is
+in `doc/images/xbs_plane_placed.png`.*
 
 ## Status
 
-The design is **not signed off**. The RTL, its specification, reference
-model, Murphi models and testbench are complete at full size, and both levels
-are placed at 1.111 ns with the real floorplan, scan chains and constraints.
-Clock trees, routing, GDS and the sign-off of either level have not been run.
-
-`make ci` passed all 11 of its steps at commit f102eb5, in a fresh clone
-with an empty home folder, in 12 minutes.
+The design is **not signed off**. The partition is routed, has GDS and
+views, and has had two whole sign-off runs; the plane routes but its
+detailed routing has not closed, so it has no GDS and no sign-off run. The
+RTL is not frozen. Figures below name their run; `runs/runs.csv` gives each
+run's commit, and `runs/` holds the records.
 
 | Work | State |
 |---|---|
-| Specification, interface, design review (R1 to R11), integration notes | done, `doc/` |
+| Specification, interface, integration notes | done, `doc/` |
+| Design review R1 to R13, with the second review's cases | done, R12 open, `doc/design_review.rst` |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, `rtl/` |
-| Reference model of the scheduler, unit test against the RTL, top-level bench with 12 runs | done, all pass |
+| Scheduler priority from registered pointers and reserves (R11, R12) | done; strict turns with other traffic open |
+| Reset asserted through the synchronizers, `ig_ready` and `eg_valid` from registers (R13) | done |
+| Reference model, scheduler unit test, top-level bench with 12 runs | done; `fairness` fails on the listed case of R12 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
-| Synthesis, floorplan, power grid, scan, placement of the partition | done, timing met at placement |
-| Synthesis, floorplan, power grid, scan, placement of the plane | done, timing met at placement |
-| Clock trees, routing, GDS, hand-off views, whole sign-off of both levels | open |
-| Four-state reset check of the plane's RTL (no control output unknown after reset) | done, `make test` |
-| Own scripts for flat timing, scan shift through the chains, IR sum, SLVT share and channel widths on the final layout | open |
-| RTL freeze and coverage in CI | open |
+| Partition: floorplan, power grid, scan, placement, clock tree, routing, GDS, views | done; 6 router faults left (run 030) |
+| Partition: whole sign-off | runs 028 and 030, not passed; misses below |
+| Plane: synthesis, placement, clock tree, routing | detailed routing not closed, run 029 |
+| Plane: GDS, hand-off views, whole sign-off, flat timing | open |
+| Own checks (`tests/checks.mk`) | written and seen to fail on broken inputs; run on the partition |
+| ECO stage for the last router faults | open; taking up the wires of the faulty nets made it worse (run 032) |
+| RTL freeze, coverage and mutants in CI | open; both are held by the fairness case |
 | Final revision (priority path) | open |
+
+### Misses of the partition's last sign-off (run 030)
+
+| Check | Miss | Cause and state |
+|---|---|---|
+| electrical | scan enable slew up to 0.498 ns at 66 SE pins (0.32 allowed); `eg_credit[2]` without a port buffer | the scan enable tree and kept port buffers are in the flow (339593c, f287d76), but the layouts built with them ended with about 110 router faults (runs 031, 032) |
+| routing | 6 faults on M4 at the seam between the two macros of a stack | open |
+| ir | 1.854% on VDD, 2.111% on VSS, against the partition's share of 0.75% | worst beside the register files, whose supply bars meet one or two M5 straps; denser straps (run 031) cost the router too much; open |
+| bench, gatesim | the `fairness` run | listed case of R12, `signoff/pending` |
+| coverage, mutants | not taken while a bench run fails | listed in `signoff/pending` |
+
+Passed in run 030: slack (36 of 36 items, setup +0.7 ps, hold +9.6 ps),
+clocks, lvs, drc, placement, grid, size, structure, design, crossings, rtl,
+equiv, corners, macros, parasitics, power (142.9 mW), sdc, constrained and
+exceptions.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; `runs/` holds the
-table and the records. Every timing figure is at SS (0.63 V, 100 C) with
-ideal clocks before the clock tree, 5% derates, 10% on the SRAMs' typical-only
-views, and 33 ps of setup uncertainty.
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | partition placed, worst slack +9.1 ps | run 012, e3f3ee7 |
-| | | plane placed, worst slack +106 ps | run 013, a31430e |
-| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench `permutation` in CI, 0df089b |
-| Throughput, uniform random traffic | at least 13.6 | 15.562 | bench `workload` in CI, 0df089b |
-| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell | RTL assertion, every bench run |
-| Size, partition | about 22,000 cells, 12 macros | 17,749 cells at synthesis, 12 macros | run 001 |
-| Size, top | about 17,000 cells, 2 macros | 11,426 cells at synthesis, 2 macros | synthesis at a31430e |
-| Partition utilization | 51% (base) | 51.0% at the floorplan, 55.2% placed | runs 001, 008 |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | plane floorplan, run 013 |
-| SLVT share | at most 25% of cells | 2.5% at the partition's synthesis | run 001 |
-| Mutants caught | 26 of 30 and 14 of 20 | plane 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | sign-off `mutants` in CI, 0df089b |
-| Coverage | 90% of lines and branches | 98.5% and 98.3% | sign-off `coverage`, 6421f08 |
-| Hold at FF, IR drop, DRC, LVS, routing layers | per the specification | not run | |
+| Core clock | 900 MHz (1.111 ns) | partition routed and extracted: setup +0.7 ps at SS, hold +9.6 ps at FF | run 030 |
+| | | plane after the clock tree, with the partition's views: -62.7 ps (row hop); not routed | run 029 |
+| Throughput, permutation traffic | 16 cells per cell time | 16.000 | run 030 bench |
+| Throughput, uniform random traffic | at least 13.6 | 15.489 | run 030 bench |
+| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run; 9 on the placed netlist by `make latency` | RTL assertion |
+| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,860 routed, 12 macros | runs 030, 028 |
+| Size, top | about 17,000 cells, 2 macros | 13,161 cells at synthesis, 2 macros | run 029 |
+| Partition utilization | 51% (base) | 51.4% from the synthesized netlist, 60.7% routed | `make utilization`, run 028's layout |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | plane floorplan |
+| SLVT share | at most 25% of cells | 9.3% in the routed partition | `make threshold`, run 028's layout |
+| Static IR drop | 3% per rail, 0.75% in the partition | partition 1.854% VDD, 2.111% VSS | run 030 |
+| Mutants caught | 26 of 30 and 14 of 20 | not taken while the fairness run fails; 29 of 30 and 20 of 20 at 0df089b | run 030 |
+| Coverage | 90% of lines and branches | not taken while the fairness run fails; 98.5% and 98.3% at 6421f08 | run 030 |
+| Scan chains | every chain shifts | 4 of 4 partition chains, 1,343 flops each | `make scan-shift`, run 028's layout |
+| DRC, LVS | per the kit | partition pass | run 030 |
 
 ## Use
 
 ```
 make ci                       # what CI runs; the test command of this repository
-make synth|floorplan|place|views|report NAME=xbs_group|xbs_plane THREADS=8
+make synth|floorplan|place|cts|route|final|views NAME=xbs_group|xbs_plane THREADS=8
+make clock-report NAME=xbs_group   # insertion delay and skew of the routed tree, by corner
+make signoff                  # every level to GDS, the sign-off command on each, then the own checks
+make own-checks               # scan shift, flat timing, latency, utilization, channels, SLVT share, IR sum
 make test                     # scheduler unit test, four-state reset check, floorplan check's bad inputs
 make model                    # the Murphi models (outside CI)
 signoff run signoff/xbs_plane.toml --only design,bench
@@ -93,10 +111,10 @@ installs the rest.
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `mem/` SRAM wrappers, `group/` the partition, `plane/` the top |
 | `sim/` | own simulation models of the three SRAM macros, with the pins of their LEF |
 | `tb/` | top-level testbench and the reference model of the scheduler and cell flow |
-| `tests/` | scheduler unit test, floorplan check and its broken cases |
+| `tests/` | scheduler unit test, four-state reset check, floorplan check, the own sign-off checks (`checks.mk`) and their broken cases |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, placement and view scripts by level |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts by level |
 | `designs/`, `signoff/` | sign-off design descriptions, configurations and the specification's limits |
 | `tools/` | the make include, synthesis script and notes on the tools |
 | `doc/` | specification, interface, design review, integration notes |
