@@ -10,11 +10,10 @@ breaks the plan as first written. The plan was fixed for every finding that
 was taken, and no target was eased.
 
 The cover column names the run or check that shows each fix. The bench
-runs, the scheduler unit test and the Murphi models have run, and the
-partition has been synthesized and placed. Every bench run named below
-passed at commit e4880b7 in the sign-off bench. Routing, clock trees and
-sign-off have not run yet on either level. Both levels have been placed.
-A cover that needs them is marked "to run".
+runs, the scheduler unit test and the Murphi models have run. The partition
+is routed and has had two whole sign-off runs (runs 028 and 030); the plane
+has been routed but its detailed routing has not closed. A cover that needs
+more is marked "to run" or "open".
 
 Findings
 ========
@@ -57,11 +56,14 @@ Findings
        no register and its hops close in one cycle by construction. A cycle
        could only be won by a head lookup straight from the scheduler's
        register (about 0.66 ns, estimate).
-     - Passed: the RTL assertion of every cell's latency, in every bench
-       run. The relay path of the placed partition has +9.1 ps (run 012),
-       and the whole link spine across the placed plane, diagonal relay
-       included, +128 ps (``runs/013-plane-setup-repair.rst``). To run: its
-       timing after clock trees and routing.
+     - Partly passed: the RTL assertion of every cell's latency, in every
+       bench run, and 9 cycles for a lone cell from each source on the
+       placed netlist (``make latency``). The routed and extracted partition,
+       relay included, meets its budgets at SS (run 030, setup +0.7 ps).
+       After the plane's clock tree the row hop from one partition to the
+       next missed by 62.7 ps, driven by the partition's HB1xp67 port
+       buffers, which the flow has since replaced by BUFx2 (run 029). The
+       spine has not been timed on a routed plane.
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
@@ -132,10 +134,13 @@ Findings
      - The scheduler takes the centre and the 30 um of each arm next to it.
        The ``sc_`` pins take the 30 um of the partition edges nearest the
        inner corner, and the hop pins start beyond them.
-     - Partly run: the scheduler and the credit counters are placed in
-       the centre region, and the worst round path has +130 ps at the
-       plane's placement (``runs/013-plane-setup-repair.rst``). To run: a
-       global route of the top with its congestion map.
+     - Open: the worst round path had +130 ps at the plane's placement
+       (``runs/013-plane-setup-repair.rst``). With the registered pointers
+       of R12 the plane's global route leaves the edges clear, but its
+       detailed routing ends with about 1,200 faults at the centre of the
+       cross, where the scheduler meets the column hops of channel B, and
+       the round path has not been timed on a routed plane
+       (``runs/029-plane-routing.rst``).
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
@@ -144,11 +149,14 @@ Findings
      - serious
      - Two logic channels, one per bank group, each between an MY stack and
        an R0 stack.
-     - Passed: the floorplan check (macro orientation and pin-edge sides)
-       on the placed partition (``runs/008-place-density.rst``). Its trial
-       global route uses 62.7% of the tracks, with 26,524 tracks of
-       overflow left over the middle and east stacks. To run: detailed
-       routing of the partition.
+     - Partly passed: the floorplan check (macro orientation and pin-edge
+       sides) on the placed partition. After the clock tree the global
+       route first left 32,543 tracks of overflow over the middle stacks;
+       the stacks on the south edge, the column hops under the channels,
+       freed hold buffers and M6 straps at twice the M5 pitch took it to
+       627 (``runs/017-partition-routing.rst``), and the routed partition
+       keeps 6 router faults at the seam between two stacked macros
+       (run 030).
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%
@@ -159,10 +167,10 @@ Findings
      - Utilization counts standard cells and taps over the core less the
        macros. The partition is 111.672 um by 174.96 um, fixed from the
        first synthesis at 51%, and the plane about 243 um by 398 um.
-     - Passed: the floorplan check measures 51.0% at the floorplan
-       (``runs/001-first-synthesis.rst``) and 55.2% after placement, which
-       adds buffers (``runs/008-place-density.rst``). To run: the placement
-       of the final revision in the same outline.
+     - Passed for the base revision: 51.4% from the synthesized netlist and
+       60.7% in the routed layout, in the same outline (``make
+       utilization`` on the layout of run 028). To run: the final revision
+       in that outline.
    * - R10
      - A next-pointer fetch takes longer than a cell time. Four grants leave
        four new heads in bank group A, whose register file has one read
@@ -240,8 +248,9 @@ Bench runs
 
 Every run of the top-level testbench checks the data of each cell, the order
 per ingress and egress pair, loss, duplication and credit use, and the RTL
-assertions of R1 and R2 run with it. All twelve runs passed at commit
-e4880b7 in the sign-off bench, with seed 1 and ``clk`` at 1.111 ns.
+assertions of R1 and R2 run with it. The results below are those of the
+sign-off bench of run 030, with seed 1 and ``clk`` at 1.111 ns; 11 of the 12
+runs pass.
 
 .. list-table::
    :header-rows: 1
