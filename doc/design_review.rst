@@ -266,7 +266,7 @@ runs pass.
    * - ``workload``
      - sustained uniform random traffic, prints
        ``FIGURE uniform_cells_per_ct`` and gives the activity for power
-     - pass, 15.562 cells per cell time (at least 13.6 required)
+     - pass, 15.489 cells per cell time (at least 13.6 required)
    * - ``one_group``
      - one group queued for all 16 outputs
      - pass, group 0 alone delivers 4.000 cells per cell time
