@@ -31,7 +31,7 @@ DESIGN_DIR := $(abspath flow/$(NAME))
 -include $(CONFIG)
 SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
   's/^[[:space:]]*\(override[[:space:]]\+\)\?\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\3/p' $(CONFIG))) \
-  $(filter-out NAME THREADS,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
+  $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
 
 # Synthesis settings for a level whose flow file does not give them yet
 MACROS.xbs_group := fakeram_256x128 fakeregfile_128x64
@@ -243,7 +243,7 @@ equivalence: $(OUT)/placed.def
 floorplan-check: $(OUT)/placed.def
 	@echo "floorplan check: $(NAME)"
 	CHECK_DEF=$(OUT)/placed.def CHECK_CONFIG=$(CONFIG) CHECK_LEFS="$(LEFS)" \
-	  $(OPENROAD) tests/floorplan_check.tcl
+	  CHECK_LISTED=tests/floorplan_listed $(OPENROAD) tests/floorplan_check.tcl
 
 # Project tests
 TESTS := test-floorplan-cases test-scheduler test-reset-x
@@ -289,7 +289,8 @@ CI_STEPS := \
   "signoff run signoff/xbs_plane.toml --early build/xbs_plane/out/synth.v" \
   "$(MAKE) NAME=xbs_group floorplan-check" \
   "$(MAKE) test" \
-  "$(MAKE) test-own-check-cases"
+  "$(MAKE) NAME=xbs_plane place" \
+  "$(MAKE) test-own-check-cases CHECK_STAGE=placed"
 
 # Whole sign-off: every level from the committed files to GDS, the sign-off
 # command on each, then the own checks. A partition is signed off before

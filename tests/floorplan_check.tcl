@@ -251,8 +251,29 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name, which no rule names"
   }
 }
+# Set apart the pins of a listed miss, which the check names but does not
+# count as a failure
+set listed {}
+if {[info exists ::env(CHECK_LISTED)]} {
+  set stream [open $::env(CHECK_LISTED)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^pin-sides\s+(\S+)\s+(.+)$} $line -> pattern reason]} {
+      set kept {}
+      foreach entry $misplaced {
+        if {[string match $pattern [lindex $entry 0]]} {
+          lappend listed $entry
+        } else {
+          lappend kept $entry
+        }
+      }
+      set misplaced $kept
+      puts "floorplan check: pin-sides: listed $pattern: $reason"
+    }
+  }
+  close $stream
+}
 verdict pin-sides [expr {[llength $misplaced] == 0}] \
-  "$counted pins checked, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
+  "$counted pins checked, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}], [llength $listed] listed"
 
 # Hops: each output lies within one pitch of the input of the same index,
 # so that a mirrored neighbour's pins meet it across the arm
