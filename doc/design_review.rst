@@ -242,6 +242,21 @@ Findings
        ``eg_valid`` between edges. On the earlier RTL it saw changes 0.056
        to 1.033 ns after an edge. The four-state reset check passes 6,363
        checks.
+   * - R14
+     - The partition's column hops enter the scheduler's part of the arm.
+       To route the partition, the column hop pins moved under its two
+       channels (run 022). Channel B lies 18 to 39 um from the inner corner,
+       so 256 of the hops cross the horizontal arm 19 to 37 um from the
+       centre, inside the 30 um that the plan keeps for the ``sc_`` pins and
+       the scheduler. The plane's detailed routing then ends with about
+       1,200 faults at the centre of the cross.
+     - serious
+     - Open: the centre is to be planned again, either with the hops of
+       channel B kept beyond the scheduler's reach or with the scheduler in
+       the vertical arm alone.
+     - Open: the floorplan check names these pins as a listed miss
+       (``tests/floorplan_listed``), and run 029 shows the plane's faults
+       at the centre.
 
 Bench runs
 ==========

@@ -32,7 +32,7 @@ run's commit, and `runs/` holds the records.
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
-| Design review R1 to R13, with the second review's cases | done, R12 open, `doc/design_review.rst` |
+| Design review R1 to R14, with the second review's cases | done, R12 and R14 open, `doc/design_review.rst` |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, `rtl/` |
 | Scheduler priority from registered pointers and reserves (R11, R12) | done; strict turns with other traffic open |
