@@ -30,3 +30,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 030,2026-12-20,c80fbb0,xbs_group,signoff,26646,,,,,,7,second whole sign-off of the partition with memory clock buffers of their own: see the record
 031,2026-12-20,339593c,xbs_group,route,,,,,,,113,trial: M5 straps 0.216 um and register-file straps at 1.8 um; 113 shorts on M6 left; extraction refused the layout
 032,2026-12-20,ba5f088,xbs_group,route,,,,,,,112,trial: as 030 with BUFx2 port buffers kept and the scan enable tree; 112 violations left; extraction refused; taking up the wires of the 153 nets with violations and routing again raised the count to 702
+033,2026-12-20,24619da,xbs_group,route,,,,,,,73,trial: as 032 with one halo row between the two macros of each stack; 73 router faults left (47 shorts on M6 at the south edge beside stack B0); extraction refused
