@@ -52,8 +52,8 @@ run's commit, and `runs/` holds the records.
 
 | Check | Miss | Cause and state |
 |---|---|---|
-| electrical | scan enable slew up to 0.498 ns at 66 SE pins (0.32 allowed); `eg_credit[2]` without a port buffer | the scan enable tree and kept port buffers are in the flow (339593c, f287d76), but the layouts built with them ended with about 110 router faults (runs 031, 032) |
-| routing | 6 faults on M4 at the seam between the two macros of a stack | open |
+| electrical | scan enable slew up to 0.498 ns at 66 SE pins (0.32 allowed); `eg_credit[2]` without a port buffer | the scan enable tree and kept port buffers are in the flow (339593c, f287d76), but the layouts built with them ended with 73 to 113 router faults, shorts among them (runs 031 to 033) |
+| routing | 6 faults on M4 at the seam between the two macros of a stack | a gap at the seam (run 033) did not close the route; open |
 | ir | 1.854% on VDD, 2.111% on VSS, against the partition's share of 0.75% | worst beside the register files, whose supply bars meet one or two M5 straps; denser straps (run 031) cost the router too much; open |
 | bench, gatesim | the `fairness` run | listed case of R12, `signoff/pending` |
 | coverage, mutants | not taken while a bench run fails | listed in `signoff/pending` |
@@ -75,7 +75,7 @@ exceptions.
 | Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,860 routed, 12 macros | runs 030, 028 |
 | Size, top | about 17,000 cells, 2 macros | 13,161 cells at synthesis, 2 macros | run 029 |
 | Partition utilization | 51% (base) | 51.4% from the synthesized netlist, 60.7% routed | `make utilization`, run 028's layout |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | plane floorplan |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 013's plane layout |
 | SLVT share | at most 25% of cells | 9.3% in the routed partition | `make threshold`, run 028's layout |
 | Static IR drop | 3% per rail, 0.75% in the partition | partition 1.854% VDD, 2.111% VSS | run 030 |
 | Mutants caught | 26 of 30 and 14 of 20 | not taken while the fairness run fails; 29 of 30 and 20 of 20 at 0df089b | run 030 |
