@@ -28,7 +28,11 @@ endef
 # Level settings; every variable that the level's flow file assigns, and
 # any variable given on the command line, counts towards the stage stamps
 DESIGN_DIR := $(abspath flow/$(NAME))
+# Targets that only run other levels' makes read no level's settings, which
+# make would otherwise export into those makes
+ifeq ($(filter ci signoff,$(MAKECMDGOALS)),)
 -include $(CONFIG)
+endif
 SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
   's/^[[:space:]]*\(override[[:space:]]\+\)\?\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\3/p' $(CONFIG))) \
   $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
