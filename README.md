@@ -29,6 +29,10 @@ detailed routing has not closed, so it has no GDS and no sign-off run. The
 RTL is not frozen. Figures below name their run; `runs/runs.csv` gives each
 run's commit, and `runs/` holds the records.
 
+`make ci` passed all 13 of its steps at commit f7e4a3e, in a fresh clone with an
+empty home folder, in 13.4 minutes. Its sign-off steps end OPEN, on the rows
+of `signoff/pending`.
+
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
