@@ -261,10 +261,11 @@ Scheduler
 
 The scheduler runs four phase-rotated diagonal round-robins over the 4 x 16
 request matrix, then a selection per link within each group and a four-way
-conditional selector per output. Both selections start from round-robin
-pointers held in registers. This follows the three-dimensional
-round-robin scheduler for switches with shared input buffers described by
-Jeong and Lee (section III). Its algorithm is fixed in the section
+conditional selector per output. The link selection starts from a
+round-robin pointer per group and diagonal, and each output's selector holds
+a pointer that names the group it serves next. This follows the
+three-dimensional round-robin scheduler for switches with shared input
+buffers described by Jeong and Lee (section III). Its algorithm is fixed in the section
 "Scheduling algorithm", which the RTL and the reference model both implement
 cycle by cycle.
 
@@ -364,8 +365,8 @@ Counters and pointers
 
 The scheduler keeps a 2-bit phase counter ``p``, which advances once per cell
 time, and a round counter ``r`` (0 to 3), which gives the cycle within the
-cell time. Round ``r`` runs in cycle ``r`` of the cell time. Both selection
-steps take their start from pointers held in registers:
+cell time. Round ``r`` runs in cycle ``r`` of the cell time. The order of
+service is kept in two sets of round-robin pointers:
 
 .. list-table:: Scheduler state
    :header-rows: 1
@@ -382,18 +383,16 @@ steps take their start from pointers held in registers:
      - group ``g`` and diagonal ``d``
      - block 0 to 3
      - 0
-   * - reserve ``R[g][d]``
-     - group ``g`` and diagonal ``d``
-     - block 0 to 3, or none
-     - none
    * - output pointer ``P2[o]``
      - output ``o``
      - group 0 to 3
      - 0
 
-A core reset sets every register to its reset value. The diagonals are
-defined under "Candidates", and the rules that move the pointers and reserves
-follow the two steps.
+A link pointer gives the block at which a link starts to look along its
+diagonal. An output pointer names the one group to which its output can be
+granted. A core reset sets every register to its reset value. The diagonals
+are defined under "Candidates", and the rules that move the pointers follow
+the two steps.
 
 Request matrix
 --------------
@@ -437,9 +436,13 @@ candidates, one in each block:
 
    o(g, l, j) = 4j + ((g + p + r + l - j) mod 4)      for j = 0, 1, 2, 3
 
-A candidate is eligible when ``req[g][o]`` is set, output ``o`` has not been
-granted in an earlier round of this cell time, and link ``l`` of group ``g``
-has not been granted in an earlier round of this cell time.
+A candidate is eligible when all of the following hold:
+
+* ``req[g][o]`` is set.
+* ``P2[o]`` names group ``g``.
+* Output ``o`` has not been granted in an earlier round of this cell time.
+* Link ``l`` of group ``g`` has not been granted in an earlier round of this
+  cell time.
 
 The four candidates of a link form one of four fixed diagonals. Output ``o``
 belongs to diagonal ``(b + j) mod 4``, and block ``j`` of diagonal ``d``
@@ -472,76 +475,80 @@ Step 1, per group and link
 Each link of each group picks the eligible candidate with the first block in
 the order ``s1``, ``s1 + 1``, ``s1 + 2``, ``s1 + 3`` (mod 4). The start
 ``s1`` is the link pointer ``P1[g][d]`` of the diagonal that the link
-carries. In round 0 the reserve takes its place when it can be served: if
-``R[g][d]`` names block ``k`` and the output ``o`` of block ``k`` of diagonal
-``d`` has ``credit[o] != 0`` (the credit of the request matrix), then
-``s1 = k``, and the reserve is said to be used. A link with no eligible
-candidate picks nothing.
+carries. A link with no eligible candidate picks nothing.
 
 Step 2, per output
 ------------------
 
-Among the groups whose step 1 picked output ``o``, the output grants the first
-group in the order ``s2``, ``s2 + 1``, ``s2 + 2``, ``s2 + 3`` (mod 4), where
-``s2 = P2[o]``. The grant pairs group ``g`` and output ``o`` on the link
-``l`` that picked it. The granted output and the granted (group, link) are
-excluded from the later rounds of the cell time. Both steps and the
-exclusions settle within the cycle of the round.
+Each output has a four-way selector, and its output pointer is the
+selector's choice, made before the round begins. Output ``o`` is granted to
+the link that picked it. Only group ``P2[o]`` can pick it, and within that
+group only the link that carries the output's diagonal, so an output has at
+most one pick and every pick is granted. The grant pairs group ``g`` and
+output ``o`` on the link ``l`` that picked it. The granted output and the
+granted (group, link) are excluded from the later rounds of the cell time.
+Step 1 and the exclusions settle within the cycle of the round.
 
-Pointer and reserve update
---------------------------
+Pointer update
+--------------
 
-Pointers and reserves change only at the end of round 0, and rounds 1 to 3
-use the values written then. For each grant of round 0, of output
-``o = 4j + b`` to group ``g``:
+Link pointers change only at the end of round 0, and rounds 1 to 3 use the
+values written then. For each grant of round 0, of output ``o = 4j + b`` to
+group ``g``:
 
 .. code-block:: text
 
-   P2[o]    = (g + 1) mod 4
    P1[g][d] = (j + 1) mod 4      with d = (b + j) mod 4
 
-A pick that loses in step 2 moves no pointer, and neither do the grants of
-rounds 1 to 3.
+Grants of rounds 1 to 3 move no link pointer.
 
-At the same edge the reserve of each link's diagonal
-``d = (g + p + l) mod 4`` is updated from that link's round 0:
+Output pointers change at the end of every round. For each output ``o``,
+``P2[o]`` takes the first group ``h`` in the order ``s``, ``s + 1``,
+``s + 2``, ``s + 3`` (mod 4) that has ``backlog[h][o]`` set, where:
 
-#. A reserve is released when the link is granted the reserved block, or
-   when the reserve was used and the link picked another block or nothing.
-   Otherwise it keeps its value.
-#. A link that is granted and has no reserve left after rule 1 looks at the
-   blocks of its diagonal in the order from its round 0 start ``s1``. If the
-   first block with a backlogged queue has a held queue, that block becomes
-   the reserve.
+.. code-block:: text
 
-Rule 2 takes the first held queue that the pick passed over, because the
-pick is the first block with a requesting queue and every block before it is
-either not backlogged or held.
+   s = (P2[o] + 1) mod 4     if output o was granted in this round
+   s = P2[o]                 otherwise
+
+When no group has a backlogged queue for the output, ``P2[o]`` keeps its
+value. A granted output thus passes to the next group that waits for it, or
+stays with the same group when no other group waits. An output whose named
+group has no backlogged queue moves on at the end of the round and can be
+granted from the next round.
 
 The first step is needed because without it two outputs of one group can land
-on one link in the same round. A pointer moves only when its pick is
-granted, and then to one past the granted queue, so the order turns with
-service rather than with time. A link pointer belongs to a diagonal
-rather than to a link, because the four queues of a diagonal stay together
-while the links rotate. A pointer per link sees different queues from one
-cell time to the next and can fall into step with the phase. Pointers move
-only in round 0, where every link and every output is free, so a pick passes
-over only queues that do not request. In later rounds a candidate
-is also passed over when its output was granted in an earlier round, which
-recurs with the round structure and would starve a queue.
+on one link in the same round. A link pointer moves to one past the block
+that it served, so the order turns with service rather than with time. It
+belongs to a diagonal rather than to a link, because the four queues of a
+diagonal stay together while the links rotate. A pointer per link sees
+different queues from one cell time to the next and can fall into step with
+the phase. Link pointers move only in round 0, where every link and every
+output is free, so a pick passes over only queues that do not request or
+whose output serves another group. In later rounds a candidate is also
+passed over when its output was granted in an earlier round, which recurs
+with the round structure and would starve a queue.
 
-The reserve protects a queue whose output has no credit when the pointer
-passes it. If the credit returns periodically, the pointer could pass the
-queue at every return. The reserve starts the link at that queue whenever
-the output has credit, until the queue is granted. The link pointer itself
-is not held at the held queue, because a stalled receiver would then freeze
-the link's order and starve the queues behind the next one.
+An output is left idle in a round when the group that its pointer names does
+not pick it, even if another group holds a requesting queue for it on a free
+link. This is deliberate. When all four groups keep a queue for an output,
+the bound under "Properties" leaves only one group that may be granted the
+output next, the one that has waited longest, and a grant to any other group
+would give that group a fourth grant of the output to others in a row. The
+skip past a group without a backlogged queue is applied at the end of the
+round, from the registered request matrix, so that it adds nothing to the
+round's path. In round 0 the pointer may therefore still name a group whose
+queue has just emptied, and the output then waits for round 1.
 
-The phase order of the earlier revision, ``s2 = (e + p + r + o) mod 4``
-with a 4-bit cell-time counter, met the same order whenever credit returned
-every 8 or 16 cell times, and one group took nearly every grant of the
-output. Independent pointers without these rules starve a queue as well
-(see ``doc/design_review.rst``).
+A queue held for lack of credit needs no further state. While the output
+pointer names its group, no other group can be granted the output, so a
+credit that returns stays until this group takes it.
+
+The phase order of an earlier revision, and independent pointers without
+these rules, starve queues. A reserve per diagonal, used instead of the
+output pointer's restriction, let a group wait through five grants of an
+output to other groups. These are findings R11 and R12 of
+``doc/design_review.rst``.
 
 Grant word and credits
 ----------------------
@@ -565,27 +572,44 @@ Properties
 The algorithm grants each (group, link) and each output at most once per cell
 time. Each VOQ is therefore granted at most once per cell time, and each link
 carries at most one cell. Assertions in the RTL check these two rules in each
-simulation, and that each pointer register holds exactly one group or block.
+simulation, that every grant of an output goes to the group that its output
+pointer names, and that each pointer register holds exactly one group or
+block.
 
-Two service rules follow from the pointers:
+Three service rules follow from the pointers. In each, a queue
+(``g``, ``o``) is followed from its last grant, or from the first cell time
+in which it is backlogged, for as long as it stays backlogged in every
+snapshot.
 
-* A queue named by a reserve is granted within four cell times in which its
-  output has credit. The link offers it in each of them, and the output
-  pointer moves only past the groups it grants, so at most three other
-  groups can be granted the output first.
-* When every group has a backlogged queue for an output and no other
-  backlogged queue in that output's diagonal, every group offers the output
-  in round 0 of each cell time in which it has credit. The groups are then
-  granted the output in turn, each once in every four grants, however the
-  credit returns.
+#. Output ``o`` is granted to other groups at most three times before it is
+   granted to ``g``. The output is granted only to group ``P2[o]``. A grant
+   moves ``P2[o]`` past the granted group, and otherwise the pointer moves
+   only past groups without a backlogged queue for ``o``. While
+   (``g``, ``o``) stays backlogged the pointer therefore moves forward
+   through the other groups and never past ``g``. Each of the three other
+   groups is named, and granted the output, at most once before the pointer
+   reaches ``g``, and from then on the output goes to ``g`` or to no group.
+   Credit decides only when the output is granted and never to whom, so the
+   bound holds for any traffic and any return of credit.
+#. Once ``P2[o]`` names ``g`` and the output has credit, the queue is granted
+   within four cell times. No other group can take the credit in the
+   meantime. In round 0 of each of these cell times, the link that carries
+   the queue's diagonal picks the queue or a block that comes before it in
+   the order from ``P1[g][d]``. Every pick is granted, so the link pointer
+   moves past that block, towards the queue. With rule 1 a backlogged
+   queue therefore waits at most 16 cell times in which its output has
+   credit, and no queue starves.
+#. When every group keeps a backlogged queue for an output, the groups are
+   granted the output in a fixed turn, each once in every four grants,
+   however the credit returns. This follows from rule 1.
 
-When other queues of the same diagonal are backlogged, the link pointer may be
-serving one of them when the output has credit, and the group misses that
-turn. A link pointer that starts from itself passes a held queue only with a
-granted pick, and the held queue then takes the reserve unless the reserve
-already names another queue. The wait therefore depends on the other traffic
-of the diagonal, and the group can see more than three grants of the output
-to the other groups in a row.
+The restriction on the output costs little throughput. On a permutation
+each output has a backlogged queue in one group only, and its pointer stays
+on that group. The four rounds then grant every backlogged queue in every
+cell time, whatever diagonals a group's four outputs fall on. Under uniform
+traffic the output pointers spread over the groups by themselves, because an
+output that a group serves passes on to the next group, while one that it
+cannot serve in that cell time stays.
 
 Worked example
 --------------
@@ -608,42 +632,69 @@ output has credit. The backlogged queues are:
      - 0, 2, 15
 
 Queue (2, 6) is therefore held, and the others request. The registers hold
-the following values at the start of the cell time. Every reserve other than
-``R[3][2]`` is none, and every output pointer not listed is 0.
+the following values at the start of the cell time. Every output pointer not
+listed is 0.
 
-.. list-table:: Link pointers and reserves before the cell time
+.. list-table:: Link pointers before the cell time
    :header-rows: 1
 
    * - Group
      - ``P1`` of diagonals 0, 1, 2, 3
-     - Reserves
    * - 0
      - 0, 2, 1, 3
-     - none
    * - 1
      - 1, 0, 3, 2
-     - none
    * - 2
      - 2, 3, 0, 1
-     - none
    * - 3
      - 3, 1, 0, 2
-     - ``R[3][2] = 3`` (output 15)
 
-.. list-table:: Output pointers before the cell time
+.. list-table:: Output pointers
    :header-rows: 1
 
    * - Output
      - 0
-     - 8
-     - 10
-   * - ``P2``
      - 2
      - 3
+     - 6
+     - 7
+     - 8
+     - 10
+     - 12
+     - 15
+   * - ``P2`` before the cell time
+     - 2
+     - 3
+     - 2
+     - 2
      - 1
+     - 3
+     - 0
+     - 2
+     - 3
+   * - ``P2`` after round 0
+     - 3
+     - 3
+     - 2
+     - 2
+     - 1
+     - 1
+     - 2
+     - 2
+     - 3
+   * - ``P2`` after round 3
+     - 3
+     - 3
+     - 2
+     - 2
+     - 1
+     - 2
+     - 2
+     - 2
+     - 2
 
 In round 0 link ``l`` of group ``g`` carries diagonal ``(g + 3 + l) mod 4``.
-The links with a pick are:
+The links whose diagonal holds a backlogged queue of their group are:
 
 .. list-table:: Round 0, step 1
    :header-rows: 1
@@ -666,13 +717,15 @@ The links with a pick are:
    * - 1, 2
      - 2
      - 3
-     - 3 (15, no queue), 0 (2, no queue), 1 (5, no queue), 2 (8)
-     - 8
+     - 3 (15, no queue), 0 (2, no queue), 1 (5, no queue), 2 (8, pointer at
+       group 3)
+     - none
    * - 2, 1
      - 2
      - 0
-     - 0 (2, no queue), 1 (5, no queue), 2 (8)
-     - 8
+     - 0 (2, no queue), 1 (5, no queue), 2 (8, pointer at group 3), 3 (15,
+       pointer at group 3)
+     - none
    * - 2, 2
      - 3
      - 1
@@ -681,60 +734,80 @@ The links with a pick are:
    * - 2, 3
      - 0
      - 2
-     - 2 (10)
-     - 10
+     - 2 (10, pointer at group 0), 3 (13, no queue), 0 (0)
+     - 0
    * - 3, 0
      - 2
-     - 3, from the reserve
-     - 3 (15)
-     - 15
+     - 0
+     - 0 (2)
+     - 2
    * - 3, 2
      - 0
      - 3
-     - 3 (13, no queue), 0 (0)
-     - 0
+     - 3 (13, no queue), 0 (0, pointer at group 2), 1 (7, no queue), 2 (10, no
+       queue)
+     - none
 
-The other eight links find no requesting queue in their diagonals. In step 2
-output 10 has picks from groups 0 and 2. Its order starts at ``P2[10] = 1``,
-so group 2 wins on link 3. Output 8 has picks from groups 1 and 2, its order
-starts at ``P2[8] = 3``, and group 1 wins on link 2. Outputs 7, 12, 15 and 0
-each have a single pick and are granted. Round 0 thus grants six cells, and
-at its end the registers change as follows:
+Each pick is granted, so round 0 grants five cells: output 10 to group 0 on
+link 1, 7 to group 1 on link 0, 12 and 0 to group 2 on links 2 and 3, and 2
+to group 3 on link 0. Group 3 holds the output pointer of 15 as well, but
+its link 0 reaches block 0 of diagonal 2 first. At the end of round 0 the
+registers change as follows:
 
-* Output pointers: ``P2[7] = 2``, ``P2[8] = 2``, ``P2[10] = 3``,
-  ``P2[12] = 3``, ``P2[15] = 0`` and ``P2[0] = 0``.
-* Link pointers: ``P1[1][0] = 2`` (output 7, block 1), ``P1[1][2] = 3``
-  (output 8), ``P1[2][3] = 0`` (output 12), ``P1[2][0] = 3`` (output 10),
-  ``P1[3][2] = 0`` (output 15) and ``P1[3][0] = 1`` (output 0).
-  ``P1[0][0]`` and ``P1[2][2]`` stay, because their picks lost.
-* Reserves: ``R[3][2]`` is released, because output 15 was granted on the
-  reserve. Link 2 of group 2 passed over the held queue (2, 6) and was
-  granted, so ``R[2][3] = 1``.
+* Link pointers: ``P1[0][0] = 3`` (output 10, block 2), ``P1[1][0] = 2``
+  (output 7), ``P1[2][3] = 0`` (output 12), ``P1[2][0] = 1`` (output 0) and
+  ``P1[3][2] = 1`` (output 2).
+* Output pointers: output 10 passes from group 0 to group 2, the next group
+  with a queue for it, and output 0 from group 2 to group 3. Outputs 7, 12
+  and 2 stay, because no other group waits for them. The pointer of output
+  8 named group 3, which has no queue for it, and moves to group 1.
 
-In round 1 link ``l`` of group ``g`` carries diagonal ``g + l`` (mod 4). Link
-1 of group 2 carries diagonal 3 and starts at the new ``P1[2][3] = 0``, where
-output 3 is eligible. Link 3 of group 3 carries diagonal 2 and starts at the
-new ``P1[3][2] = 0``, where output 2 is eligible. Both are granted, and the
-pointers do not move. Rounds 2 and 3 grant nothing more, because every
-remaining request is for an output already granted or held.
+In round 1 link ``l`` of group ``g`` carries diagonal ``(g + l) mod 4``. Link
+1 of group 1 carries diagonal 2 from ``P1[1][2] = 3`` and now picks output 8.
+Link 1 of group 2 carries diagonal 3 from the new ``P1[2][3] = 0`` and picks
+output 3. Link 3 of group 3 carries diagonal 2 from the new ``P1[3][2] = 1``
+and picks output 15. All three are granted, and no link pointer moves.
+Outputs 8 and 15 both pass to group 2, the next group with a queue for
+each. Rounds 2 and 3 grant
+nothing more, because every remaining request is for an output already
+granted or held. The link pointers after the cell time are:
 
-At T0 group 1 receives {link 0: output 7, link 2: output 8}, group 2
-{link 1: output 3, link 2: output 12, link 3: output 10} and group 3
-{link 0: output 15, link 2: output 0, link 3: output 2}. Output 8 is egress
-port 0 of group 2, and its ``sc_xsel`` names source 3 (diagonal) and link 2.
-In the next cell time (``p = 0``) link 1 of group 2 carries diagonal 3 in
-round 0. If output 6 has credit then, the link starts at block 1 from the
-reserve and picks output 6.
+.. list-table:: Link pointers after the cell time
+   :header-rows: 1
+
+   * - Group
+     - ``P1`` of diagonals 0, 1, 2, 3
+   * - 0
+     - 3, 2, 1, 3
+   * - 1
+     - 2, 0, 3, 2
+   * - 2
+     - 1, 3, 0, 0
+   * - 3
+     - 3, 1, 1, 2
+
+At T0 group 0 receives {link 1: output 10}, group 1 {link 0: output 7,
+link 1: output 8}, group 2 {link 1: output 3, link 2: output 12, link 3:
+output 0} and group 3 {link 0: output 2, link 3: output 15}. Output 8 is
+egress port 0 of group 2, and its ``sc_xsel`` names source 3 (diagonal) and
+link 1. Output 6 stays with group 2. No other group can be granted it while
+``P2[6]`` names group 2, so when its credit returns it waits for the link of
+group 2 that carries diagonal 3, which reaches block 1 within four cell
+times.
 
 Final revision
 --------------
 
-In the final revision each step serves eligible priority requests first and
-the other eligible requests after them. Both levels use the same start
-(``s1`` or ``s2``) and the same order from it. A request is a priority
-request when its ``sc_req_prio`` bit was set in the snapshot. Pointers and
-reserves move by the same rules, whichever level a grant came from. The
-priority path is computed in the same cycle as the base rounds.
+In the final revision step 1 serves eligible priority requests first and
+the other eligible requests after them, from the same start ``s1`` and in
+the same order. An output pointer moves to the first group in its order
+from ``s`` that has a backlogged priority queue for the output, and by the
+base rule when there is none. A request is a priority request when its
+``sc_req_prio`` bit was set in the snapshot. Link pointers move by the same
+rule, whichever level a grant came from. The priority path is computed in
+the same cycle as the base rounds. Rule 1 under "Properties" then holds for
+priority queues, and a queue without priority also waits for the priority
+queues of its output.
 
 Pipeline and latency
 ====================
@@ -897,8 +970,8 @@ Core reset alone
 When you assert ``rst_n`` without ``presetn``, the following happens:
 
 * All state on ``clk`` returns to its reset value. The scheduler's phase
-  and round counters return to 0, and its pointers and reserves to the reset
-  values of "Counters and pointers".
+  and round counters return to 0, and its pointers to the reset values of
+  "Counters and pointers".
 * The buffer is emptied. Cells held in the buffer, the link stores and the
   egress pipeline are lost.
 * ``ig_ready`` and ``eg_valid`` fall after the third ``clk`` edge that
