@@ -209,19 +209,21 @@ Findings
        of 8 two groups are never served.
      - serious
      - Registered pointers in both steps (``doc/spec.rst``, "Scheduling
-       algorithm"). A reserve per group and output set remembers the first
-       queue that a granted pick passed over for lack of credit, and the
-       link starts there once that output has credit again. A reserved
-       queue is granted within four cell times in which its output has
-       credit. Groups take strict turns only while the output's queue is
-       the sole backlogged queue of its set in each group.
-     - Open: with output 5 alone backlogged, every group is served once in
-       four grants at credit periods of 2, 4, 8 and 16 (each group 8 of 32
-       grants at 8 and 16, where one group took all 32 before). With other
-       traffic and a period of 2, a group waited through up to 5 grants of
-       output 5 to other groups in a row, which the ``fairness`` run's bound
-       of 3 fails.
-       This case stays a listed miss.
+       algorithm"). Each output's pointer names the one group to which the
+       output can be granted. After a grant it passes to the next group
+       with a backlogged queue, and otherwise it skips only groups without
+       one, so the output waits rather than pass a waiting group. A
+       backlogged queue then sees at most three grants of its output to
+       other groups, for any traffic and credit, and is granted within four
+       cell times with credit once the pointer names its group. The first
+       fix, a reserve per group and output set, left the output free to go
+       to any group that picked it. With other traffic and a period of 2 a
+       group then waited through up to 5 grants of output 5 to others, and
+       the reserves are removed.
+     - To be run on the revised RTL: the ``fairness`` bench run and the
+       scheduler unit test's periodic cases. The present RTL still has the
+       reserves and misses with other traffic at a period of 2 (5 grants to
+       others, 3 allowed). That case stays a listed miss until then.
    * - R13
      - ``ig_ready`` falls asynchronously into running senders. An ingress
        sender keeps running through a core reset. ``rst_n`` falls between
