@@ -10,13 +10,11 @@ package xbs_ref_scheduler;
 
   // clock() applies one rising edge of clk to the inputs sampled there.
   // Requests are indexed 16g+o, grant fields 5(4g+l) and select fields 5(4d+e).
-  // A reserve of -1 is none.
   class scheduler_model;
 
     bit [1:0]  phase;
     bit [1:0]  round;
     int        link_pointer [GROUPS][4];
-    int        reserve [GROUPS][4];
     int        output_pointer [OUTPUTS];
     bit        backlog [GROUPS][OUTPUTS];
     bit        request [GROUPS][OUTPUTS];
@@ -53,10 +51,8 @@ package xbs_ref_scheduler;
         credit[o] = EG_CREDITS;
         output_pointer[o] = 0;
       end
-      foreach (link_pointer[g, d]) begin
+      foreach (link_pointer[g, d])
         link_pointer[g][d] = 0;
-        reserve[g][d] = -1;
-      end
       clear_cell_time();
     endfunction
 
@@ -100,92 +96,65 @@ package xbs_ref_scheduler;
       return 4 * j + ((d - j + 4) % 4);
     endfunction
 
-    // Run one round; round 0 also moves the pointers and reserves
+    // Run one round and move the pointers at its end
     function void run_round(int r);
       int pick [GROUPS][LINKS];
-      int start [GROUPS][LINKS];
-      bit used [GROUPS][LINKS];
-      bit won [GROUPS][LINKS];
+      int picked_by [OUTPUTS];
+      bit granted [OUTPUTS];
 
-      // step 1: pick one block per free link
+      foreach (picked_by[o]) begin
+        picked_by[o] = -1;
+        granted[o] = 0;
+      end
+
+      // step 1: pick the first eligible block of each free link
       foreach (pick[g, l]) begin
         int d;
         pick[g][l] = -1;
-        won[g][l] = 0;
-        d = diagonal(g, l, r);
-        start[g][l] = link_pointer[g][d];
-        used[g][l] = 0;
-        if (r == 0 && reserve[g][d] >= 0 && credit_ok[block_output(d, reserve[g][d])]) begin
-          start[g][l] = reserve[g][d];
-          used[g][l] = 1;
-        end
         if (link_taken[g][l])
           continue;
+        d = diagonal(g, l, r);
         for (int k = 0; k < 4; k++) begin
           int j;
-          j = (start[g][l] + k) % 4;
-          if (request[g][block_output(d, j)] && !output_taken[block_output(d, j)]) begin
+          int o;
+          j = (link_pointer[g][d] + k) % 4;
+          o = block_output(d, j);
+          if (request[g][o] && output_pointer[o] == g && !output_taken[o]) begin
             pick[g][l] = j;
             break;
           end
         end
       end
 
-      // step 2: grant each picked output to one group
-      for (int o = 0; o < OUTPUTS; o++) begin
-        bit done;
-        done = 0;
-        for (int k = 0; k < 4 && !done; k++) begin
-          int g;
-          g = (output_pointer[o] + k) % 4;
-          for (int l = 0; l < LINKS; l++) begin
-            if (pick[g][l] >= 0 && block_output(diagonal(g, l, r), pick[g][l]) == o) begin
-              next_valid[g][l] = 1;
-              next_output[g][l] = o[3:0];
-              won[g][l] = 1;
-              done = 1;
-            end
-          end
-        end
-      end
-
-      // exclude granted outputs and links from later rounds
-      foreach (won[g, l]) begin
-        if (won[g][l]) begin
-          link_taken[g][l] = 1;
-          output_taken[next_output[g][l]] = 1;
-        end
-      end
-
-      if (r != 0)
-        return;
-
-      // move the pointers past each grant of round 0
-      foreach (won[g, l]) begin
-        if (won[g][l]) begin
-          output_pointer[next_output[g][l]] = (g + 1) % 4;
-          link_pointer[g][diagonal(g, l, 0)] = (pick[g][l] + 1) % 4;
-        end
-      end
-
-      // release reserves, then reserve a held queue that a granted link passed over
-      foreach (won[g, l]) begin
-        int d;
-        d = diagonal(g, l, 0);
-        if (reserve[g][d] >= 0) begin
-          if (won[g][l] && pick[g][l] == reserve[g][d])
-            reserve[g][d] = -1;
-          else if (used[g][l] && pick[g][l] != reserve[g][d])
-            reserve[g][d] = -1;
-        end
-        if (!won[g][l] || reserve[g][d] >= 0)
+      // step 2: grant every pick, which must be the only one of its output
+      foreach (pick[g, l]) begin
+        int o;
+        if (pick[g][l] < 0)
           continue;
+        o = block_output(diagonal(g, l, r), pick[g][l]);
+        if (picked_by[o] >= 0)
+          error = $sformatf("round %0d: output %0d picked by links %0d and %0d", r, o, picked_by[o], 4 * g + l);
+        picked_by[o] = 4 * g + l;
+        granted[o] = 1;
+        next_valid[g][l] = 1;
+        next_output[g][l] = o[3:0];
+        link_taken[g][l] = 1;
+        output_taken[o] = 1;
+      end
+
+      // move the link pointers past the grants of round 0
+      if (r == 0)
+        foreach (pick[g, l])
+          if (pick[g][l] >= 0)
+            link_pointer[g][diagonal(g, l, 0)] = (pick[g][l] + 1) % 4;
+
+      // move each output pointer to the next group with a backlogged queue
+      for (int o = 0; o < OUTPUTS; o++) begin
+        int start;
+        start = granted[o] ? (output_pointer[o] + 1) % 4 : output_pointer[o];
         for (int k = 0; k < 4; k++) begin
-          int o;
-          o = block_output(d, (start[g][l] + k) % 4);
-          if (backlog[g][o]) begin
-            if (!credit_ok[o])
-              reserve[g][d] = (start[g][l] + k) % 4;
+          if (backlog[(start + k) % 4][o]) begin
+            output_pointer[o] = (start + k) % 4;
             break;
           end
         end

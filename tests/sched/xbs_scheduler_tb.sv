@@ -12,6 +12,8 @@ module xbs_scheduler_tb;
   localparam int  PERIODIC_OUTPUT = 5;
   localparam int  PERIODIC_WARM = EG_CREDITS + 4;
   localparam int  PERIODIC_BOUND = 4;
+  localparam int  OTHERS_BOUND = 4;
+  localparam int  NAMED_BOUND = 4;
 
   localparam int EXAMPLE_GROUP0 [1] = '{10};
   localparam int EXAMPLE_GROUP1 [3] = '{0, 7, 8};
@@ -19,11 +21,14 @@ module xbs_scheduler_tb;
   localparam int EXAMPLE_GROUP3 [3] = '{0, 2, 15};
   localparam int EXAMPLE_HELD = 6;
   localparam int EXAMPLE_LINK_POINTERS [4][4] = '{'{0, 2, 1, 3}, '{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 1, 0, 2}};
-  localparam int EXAMPLE_OUTPUT_POINTERS [16] = '{2, 0, 0, 0, 0, 0, 0, 0, 3, 0, 1, 0, 0, 0, 0, 0};
-  localparam int EXAMPLE_GRANTS [8][3] = '{'{1, 0, 7}, '{1, 2, 8}, '{2, 1, 3}, '{2, 2, 12}, '{2, 3, 10},
-                                          '{3, 0, 15}, '{3, 2, 0}, '{3, 3, 2}};
-  localparam int EXAMPLE_LINK_POINTERS_AFTER [4][4] = '{'{0, 2, 1, 3}, '{2, 0, 3, 2}, '{3, 3, 0, 0}, '{1, 1, 0, 2}};
-  localparam int EXAMPLE_OUTPUT_POINTERS_AFTER [16] = '{0, 0, 0, 0, 0, 0, 0, 2, 2, 0, 3, 0, 3, 0, 0, 0};
+  localparam int EXAMPLE_OUTPUT_POINTERS [16] = '{2, 0, 3, 2, 0, 0, 2, 1, 3, 0, 0, 0, 2, 0, 0, 3};
+  localparam int EXAMPLE_GRANTS_ROUND0 [5][3] = '{'{0, 1, 10}, '{1, 0, 7}, '{2, 2, 12}, '{2, 3, 0}, '{3, 0, 2}};
+  localparam int EXAMPLE_GRANTS_ROUND1 [3][3] = '{'{1, 1, 8}, '{2, 1, 3}, '{3, 3, 15}};
+  localparam int EXAMPLE_OUTPUT_POINTERS_ROUND0 [16] = '{3, 0, 3, 2, 0, 0, 2, 1, 1, 0, 2, 0, 2, 0, 0, 3};
+  localparam int EXAMPLE_OUTPUT_POINTERS_AFTER [16] = '{3, 0, 3, 2, 0, 0, 2, 1, 2, 0, 2, 0, 2, 0, 0, 2};
+  localparam int EXAMPLE_LINK_POINTERS_AFTER [4][4] = '{'{3, 2, 1, 3}, '{2, 0, 3, 2}, '{1, 3, 0, 0}, '{3, 1, 1, 2}};
+  localparam int EXAMPLE_SELECT_OUTPUT = 8;
+  localparam bit [4:0] EXAMPLE_SELECT = {1'b1, 2'd3, 2'd1};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -83,8 +88,14 @@ module xbs_scheduler_tb;
   int          passed = 0;
   int          failed = 0;
   int          late = 0;
-  int          listed = 0;
   int          grants_total = 0;
+  int          named [16];
+  int          others_run [4][16];
+  int          named_wait [4][16];
+  int          others_checks = 0;
+  int          others_misses = 0;
+  int          named_checks = 0;
+  int          named_misses = 0;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -128,22 +139,48 @@ module xbs_scheduler_tb;
     return word;
   endfunction
 
-  // Set fields as {group, link, output}
-  function automatic bit [79:0] example_grant();
+  // Grant word of the model's links, valid bits and outputs
+  function automatic bit [79:0] model_grant(scheduler_model example);
     bit [79:0] word;
     word = '0;
-    foreach (EXAMPLE_GRANTS[k])
-      word[5 * (4 * EXAMPLE_GRANTS[k][0] + EXAMPLE_GRANTS[k][1]) +: 5] = {1'b1, 4'(EXAMPLE_GRANTS[k][2])};
+    for (int g = 0; g < 4; g++)
+      for (int l = 0; l < 4; l++)
+        if (example.next_valid[g][l])
+          word[5 * (4 * g + l) +: 5] = {1'b1, example.next_output[g][l]};
     return word;
   endfunction
 
-  // Check the model alone against the worked example, grants and registers
+  // Registers of the model that differ from the example's figures
+  function automatic string example_registers(scheduler_model example, int output_pointers [16], int link_pointers [4][4]);
+    string text;
+    text = "";
+    foreach (example.link_pointer[g, d])
+      if (example.link_pointer[g][d] != link_pointers[g][d])
+        text = {text, $sformatf(" P1[%0d][%0d]=%0d not %0d", g, d, example.link_pointer[g][d], link_pointers[g][d])};
+    foreach (example.output_pointer[o])
+      if (example.output_pointer[o] != output_pointers[o])
+        text = {text, $sformatf(" P2[%0d]=%0d not %0d", o, example.output_pointer[o], output_pointers[o])};
+    return text;
+  endfunction
+
+  // Count one figure of the worked example
+  function automatic void judge_example(string what, bit [79:0] seen, bit [79:0] expected, string registers);
+    if (same_grant(seen, expected) && registers == "") begin
+      passed++;
+      $display("worked example, %s: grants%s, registers as given", what, show_word(seen, 0));
+    end else begin
+      failed++;
+      $display("FAIL worked example, %s: expected grants%s, model%s, registers that differ:%s",
+               what, show_word(expected, 0), show_word(seen, 0), registers == "" ? " none" : registers);
+    end
+  endfunction
+
+  // Check the model alone against the worked example, round by round
   function automatic void check_worked_example();
     scheduler_model example;
     bit [63:0]      requests;
     bit [79:0]      expected;
-    bit [79:0]      seen;
-    string          text;
+    bit [79:0]      select;
 
     example = new();
     requests = example_requests();
@@ -155,36 +192,91 @@ module xbs_scheduler_tb;
       example.link_pointer[g][d] = EXAMPLE_LINK_POINTERS[g][d];
     foreach (example.output_pointer[o])
       example.output_pointer[o] = EXAMPLE_OUTPUT_POINTERS[o];
-    example.reserve[3][2] = 3;
-    for (int r = 0; r < 4; r++)
-      example.run_round(r);
 
-    expected = example_grant();
-    seen = '0;
-    for (int g = 0; g < 4; g++)
-      for (int l = 0; l < 4; l++)
-        if (example.next_valid[g][l])
-          seen[5 * (4 * g + l) +: 5] = {1'b1, example.next_output[g][l]};
+    // round 0: five grants, and the pointers after it
+    example.run_round(0);
+    expected = '0;
+    foreach (EXAMPLE_GRANTS_ROUND0[k])
+      expected[5 * (4 * EXAMPLE_GRANTS_ROUND0[k][0] + EXAMPLE_GRANTS_ROUND0[k][1]) +: 5] = {1'b1, 4'(EXAMPLE_GRANTS_ROUND0[k][2])};
+    judge_example("round 0", model_grant(example), expected,
+                  example_registers(example, EXAMPLE_OUTPUT_POINTERS_ROUND0, EXAMPLE_LINK_POINTERS_AFTER));
 
-    // compare the registers after round 0
-    text = "";
-    foreach (example.link_pointer[g, d])
-      if (example.link_pointer[g][d] != EXAMPLE_LINK_POINTERS_AFTER[g][d])
-        text = {text, $sformatf(" P1[%0d][%0d]=%0d", g, d, example.link_pointer[g][d])};
-    foreach (example.output_pointer[o])
-      if (example.output_pointer[o] != EXAMPLE_OUTPUT_POINTERS_AFTER[o])
-        text = {text, $sformatf(" P2[%0d]=%0d", o, example.output_pointer[o])};
-    foreach (example.reserve[g, d])
-      if (example.reserve[g][d] != (g == 2 && d == 3 ? 1 : -1))
-        text = {text, $sformatf(" R[%0d][%0d]=%0d", g, d, example.reserve[g][d])};
+    // round 1: three more grants, rounds 2 and 3 none
+    example.run_round(1);
+    foreach (EXAMPLE_GRANTS_ROUND1[k])
+      expected[5 * (4 * EXAMPLE_GRANTS_ROUND1[k][0] + EXAMPLE_GRANTS_ROUND1[k][1]) +: 5] = {1'b1, 4'(EXAMPLE_GRANTS_ROUND1[k][2])};
+    judge_example("rounds 0 and 1", model_grant(example), expected, "");
+    example.run_round(2);
+    example.run_round(3);
+    judge_example("after round 3", model_grant(example), expected,
+                  example_registers(example, EXAMPLE_OUTPUT_POINTERS_AFTER, EXAMPLE_LINK_POINTERS_AFTER));
 
-    if (same_grant(seen, expected) && text == "") begin
+    // egress select of output 8
+    select = example.egress_select(model_grant(example));
+    if (select[5 * EXAMPLE_SELECT_OUTPUT +: 5] == EXAMPLE_SELECT && example.error == "") begin
       passed++;
-      $display("worked example: model grants%s, registers as given", show_word(seen, 0));
+      $display("worked example: output %0d selects%s", EXAMPLE_SELECT_OUTPUT, show_word(select & (80'h1F << 5 * EXAMPLE_SELECT_OUTPUT), 1));
     end else begin
       failed++;
-      $display("FAIL worked example: expected%s, model%s, registers that differ:%s",
-               show_word(expected, 0), show_word(seen, 0), text == "" ? " none" : text);
+      $display("FAIL worked example: output %0d selects%s, expected source 3 link 1 %s", EXAMPLE_SELECT_OUTPUT,
+               show_word(select & (80'h1F << 5 * EXAMPLE_SELECT_OUTPUT), 1), example.error);
+    end
+  endfunction
+
+  function automatic void clear_service();
+    foreach (others_run[g, o]) begin
+      others_run[g][o] = 0;
+      named_wait[g][o] = 0;
+    end
+  endfunction
+
+  // Judge the service rules on the cell time that the model has just
+  // granted. A queue is followed while it stays backlogged. It may see at
+  // most three grants of its output to other groups in a row, and once its
+  // output pointer names it with credit it is granted within four such
+  // cell times.
+  function automatic void judge_service();
+    int winner [16];
+
+    foreach (winner[o])
+      winner[o] = -1;
+    foreach (model.next_valid[g, l])
+      if (model.next_valid[g][l])
+        winner[model.next_output[g][l]] = g;
+
+    foreach (model.backlog[g, o]) begin
+      bit named_with_credit;
+      named_with_credit = named[o] == g && model.credit_ok[o];
+      if (!model.backlog[g][o] || winner[o] == g) begin
+        named_checks += named_with_credit;
+        others_run[g][o] = 0;
+        named_wait[g][o] = 0;
+        continue;
+      end
+
+      // grants of the output to other groups in a row
+      if (winner[o] >= 0) begin
+        others_checks++;
+        others_run[g][o]++;
+        if (others_run[g][o] == OTHERS_BOUND) begin
+          others_misses++;
+          if (others_misses <= 10)
+            $display("FAIL cycle %0d: queue (%0d, %0d) backlogged through %0d grants of output %0d to other groups, the last to group %0d",
+                     cycle, g, o, others_run[g][o], o, winner[o]);
+        end
+      end
+
+      // cell times with credit in which the pointer names the queue's group
+      if (named_with_credit) begin
+        named_checks++;
+        named_wait[g][o]++;
+        if (named_wait[g][o] == NAMED_BOUND) begin
+          named_misses++;
+          if (named_misses <= 10)
+            $display("FAIL cycle %0d: queue (%0d, %0d) named by the output pointer with credit for %0d cell times without a grant",
+                     cycle, g, o, named_wait[g][o]);
+        end
+      end
     end
   endfunction
 
@@ -192,6 +284,7 @@ module xbs_scheduler_tb;
   always @(posedge clk) begin
     bit [79:0] expected_grant;
     bit [79:0] expected_select;
+    int        last_round;
 
     cycle++;
     expected_grant = model.grant;
@@ -212,7 +305,15 @@ module xbs_scheduler_tb;
 
     for (int i = 0; i < 16; i++)
       grants_total += sc_grant[5 * i + 4];
+    if (model.round == 0)
+      foreach (named[o])
+        named[o] = model.output_pointer[o];
+    last_round = model.round;
     model.clock(rst_n, sc_req_valid, sc_req_multi, sc_credit);
+    if (!rst_n)
+      clear_service();
+    else if (last_round == 3)
+      judge_service();
 
     #(DRIVE_NS);
     drive();
@@ -320,9 +421,10 @@ module xbs_scheduler_tb;
       reset_cycles = $urandom_range(4, 1);
   endtask
 
-  // Count, for each group, the grants of output 5 since its last one. A
-  // backlogged group must be granted within four cell times in which the
-  // output has credit, so it never sees PERIODIC_BOUND grants to others in a row.
+  // Count, for each group, the grants of output 5 since its last one. The
+  // output goes only to the group its pointer names, and the pointer passes
+  // a backlogged group only by granting it, so a group never sees
+  // PERIODIC_BOUND grants to others in a row.
   always @(posedge clk) begin
     if (phase == PERIODIC && rst_n) begin
       int winner;
@@ -338,19 +440,10 @@ module xbs_scheduler_tb;
             continue;
           end
           periodic_since[g]++;
-          // Count the case of review finding R12 apart: with queued traffic
-          // beside output 5 and a credit every two cell times, a group may
-          // miss its turn. It is a listed miss, and any other miss fails.
           if (periodic_since[g] == PERIODIC_BOUND && periodic_worst[g] < periodic_since[g]) begin
-            if (background == QUEUED_BACKGROUND && credit_period == 2) begin
-              listed++;
-              $display("LISTED cycle %0d credit period %0d: group %0d went %0d grants of output %0d without one",
-                       cycle, credit_period, g, periodic_since[g], PERIODIC_OUTPUT);
-            end else begin
-              late++;
-              $display("FAIL cycle %0d credit period %0d: group %0d went %0d grants of output %0d without one",
-                       cycle, credit_period, g, periodic_since[g], PERIODIC_OUTPUT);
-            end
+            late++;
+            $display("FAIL cycle %0d credit period %0d: group %0d went %0d grants of output %0d without one",
+                     cycle, credit_period, g, periodic_since[g], PERIODIC_OUTPUT);
           end
           periodic_worst[g] = periodic_since[g] > periodic_worst[g] ? periodic_since[g] : periodic_worst[g];
         end
@@ -396,8 +489,9 @@ module xbs_scheduler_tb;
     grants_before = grants_total;
     repeat (4 * CELL_TIMES_PER_PHASE)
       @(posedge clk);
-    $display("phase %-10s %0d cell times, %0.2f grants per cell time, %0d passed, %0d failed",
-             name, CELL_TIMES_PER_PHASE, real'(grants_total - grants_before) / CELL_TIMES_PER_PHASE, passed, failed);
+    $display("phase %-10s %0d cell times, %0.2f grants per cell time, %0d passed, %0d failed, service misses %0d %0d",
+             name, CELL_TIMES_PER_PHASE, real'(grants_total - grants_before) / CELL_TIMES_PER_PHASE, passed, failed,
+             others_misses, named_misses);
   endtask
 
   initial begin
@@ -429,7 +523,13 @@ module xbs_scheduler_tb;
       $error("the scheduler differs from the reference model");
     if (late > 0)
       $error("%0d times a backlogged group waited past %0d grants of output %0d", late, PERIODIC_BOUND - 1, PERIODIC_OUTPUT);
-    $display("%0d passed, %0d failed, %0d bound misses, %0d listed misses of R12", passed, failed, late, listed);
+    if (others_misses > 0)
+      $error("%0d times a backlogged queue saw %0d grants of its output to other groups in a row", others_misses, OTHERS_BOUND);
+    if (named_misses > 0)
+      $error("%0d times a queue named with credit waited %0d cell times", named_misses, NAMED_BOUND);
+    $display("%0d passed, %0d failed, %0d bound misses of output %0d", passed, failed, late, PERIODIC_OUTPUT);
+    $display("service rules: %0d grants to other groups judged with %0d misses, %0d named cell times with credit judged with %0d misses",
+             others_checks, others_misses, named_checks, named_misses);
     $finish;
   end
 
