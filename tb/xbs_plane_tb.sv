@@ -1037,9 +1037,11 @@ module xbs_plane_tb;
 
   // Backlog every VOQ of a pattern and check each grant against the
   // reference scheduler. The pointers start from a known state: a core
-  // reset, then the credits of the pattern's outputs used up by lone cells
-  // from one group each, which round 0 grants alone. The queues then fill
-  // with no credit, so no pointer moves until the receivers return it.
+  // reset, then the credits of the pattern's outputs used up by one group
+  // each, of which the model runs two cell times. The first cell is granted
+  // in round 1 when the output pointer names another group, and only a
+  // round 0 grant moves the link pointer. The queues then fill with no
+  // credit, so no link pointer moves until the receivers return it.
   task automatic check_grant_order(bit [63:0] pattern, int turn);
     int        outputs [4][$];
     bit [15:0] used;
@@ -1063,16 +1065,37 @@ module xbs_plane_tb;
     credit_hold = used;
     for (int o = 0; o < 16; o++) begin
       int g;
+      int port;
+      int waited_sent;
       if (!used[o])
         continue;
       g = (3 * o + turn) % 4;
-      source_load[4 * g + o % 4] = 100;
-      repeat (EG_CREDITS)
-        source_list[4 * g + o % 4].push_back(o);
-      wait_sent(4 * g + o % 4, o, 400);
-      order_model.clear_cell_time();
-      order_model.set_backlog(g, o);
-      order_model.run_round(0);
+      while (!pattern[16 * g + o])
+        g = (g + 1) % 4;
+      port = 4 * g + o % 4;
+
+      // Leave one cell of a queue of the pattern waiting. An output pointer
+      // moves at the end of every round to the first group with a
+      // backlogged queue, with or without credit, so without this cell it
+      // would follow the order in which the queues fill.
+      source_load[port] = 100;
+      repeat (EG_CREDITS + 1)
+        source_list[port].push_back(o);
+      waited_sent = 0;
+      while (!lists_sent(port, port) || flow.receiver_held[o] != EG_CREDITS) begin
+        wait_cycles(1);
+        waited_sent++;
+        if (waited_sent > 400) begin
+          fail($sformatf("output %0d took %0d cells from port %0d in %0d cycles, expected %0d", o, flow.receiver_held[o], port, waited_sent, EG_CREDITS));
+          break;
+        end
+      end
+      repeat (2) begin
+        order_model.clear_cell_time();
+        order_model.set_backlog(g, o);
+        for (int r = 0; r < 4; r++)
+          order_model.run_round(r);
+      end
     end
     order_model.clear_cell_time();
     for (int o = 0; o < 16; o++)
@@ -2098,9 +2121,9 @@ module xbs_plane_tb;
   // Every group queues cells for output 5, whose credit returns on a fixed
   // beat once the first EG_CREDITS cells have taken the receiver's space.
   // Each grant of output 5 shows as one cell at the output, in grant order.
-  // A backlogged group must be granted within four cell times in which the
-  // output has credit, and the output is granted at most once in a cell
-  // time, so no group may see PERIODIC_BOUND grants to others in a row.
+  // The output goes only to the group that its pointer names, and the
+  // pointer passes a backlogged group only by granting it, so no group may
+  // see PERIODIC_BOUND grants to others in a row.
   task automatic serve_periodic_output(int period, bit background);
     int     since [4];
     int     worst [4];
