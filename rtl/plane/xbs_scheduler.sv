@@ -24,15 +24,10 @@ module xbs_scheduler (
   logic [63:0]  link_pointer;
   logic [63:0]  link_pointer_moved;
   logic [15:0]  link_update;
-  logic [63:0]  reserve;
-  logic [63:0]  reserve_moved;
-  logic [63:0]  reserve_kept;
   logic [63:0]  output_pointer;
-  logic [63:0]  output_pointer_moved;
-  logic [15:0]  output_update;
+  logic [63:0]  output_pointer_next;
   logic [63:0]  backlog;
   logic [63:0]  backlog_frame;
-  logic [15:0]  credit_frame;
   logic [7:0]   position_output;
   logic [255:0] grant_hit;
   logic [127:0] grant_link;
@@ -56,6 +51,7 @@ module xbs_scheduler (
   logic         xsel_clk;
   logic [63:0]  request_valid_q;
   logic [63:0]  request_multi_q;
+  logic [63:0]  granted_last;
   logic         snapshot_clk;
 
   // Advance round and phase
@@ -84,7 +80,8 @@ module xbs_scheduler (
     assign position_output[2*k +: 2] = 2'(k) + turn;
   end
 
-  // Register the partitions' requests at the edge that begins the cell time
+  // Register the requests and the last grants at the edge that begins the
+  // cell time
   xbs_clock_gate u_snapshot_gate (
     .clk        (clk),
     .enable     (round[3] | ~rst_n),
@@ -96,14 +93,16 @@ module xbs_scheduler (
     if (!rst_n) begin
       request_valid_q <= '0;
       request_multi_q <= '0;
+      granted_last <= '0;
     end else begin
       request_valid_q <= sc_req_valid;
       request_multi_q <= sc_req_multi;
+      granted_last <= earlier_grant | won_output;
     end
   end
 
-  // Take the request snapshot in round 0
-  assign backlog = request_valid_q & (request_multi_q | ~grant_matrix);
+  // Hold the backlog for the cell time, and take the requests in round 0
+  assign backlog = request_valid_q & (request_multi_q | ~granted_last);
   assign request_now = {64{round[0]}} & backlog & {4{credit_available}};
 
   // The open requests are kept in the round's own frame, position k of block j
@@ -123,7 +122,7 @@ module xbs_scheduler (
     end
   end
 
-  // Bring backlog and credit into the frame for the reserves
+  // Bring the backlog into the frame for the output pointers
   for (genvar g = 0; g < 4; g++) begin : g_backlog_group
     for (genvar j = 0; j < 4; j++) begin : g_backlog_block
       for (genvar k = 0; k < 4; k++) begin : g_backlog_position
@@ -138,79 +137,33 @@ module xbs_scheduler (
     end
   end
 
-  for (genvar j = 0; j < 4; j++) begin : g_credit_block
-    for (genvar k = 0; k < 4; k++) begin : g_credit_position
-      logic [3:0] rotated;
-
-      for (genvar t = 0; t < 4; t++) begin : g_turn
-        assign rotated[t] = credit_available[4*j + (k + t) % 4];
-      end
-
-      assign credit_frame[4*j + k] = |(rotation & rotated);
-    end
-  end
-
-  // Pick one block per link. Pointer and reserve of link l belong to the
-  // diagonal that the link carries in this round.
+  // Pick one block per link. The link pointer belongs to the diagonal that
+  // the link carries in this round, and a candidate counts only where its
+  // output pointer names the group.
   for (genvar g = 0; g < 4; g++) begin : g_step1_group
     for (genvar l = 0; l < 4; l++) begin : g_step1_link
       logic [3:0] eligible;
-      logic [3:0] credited;
-      logic [3:0] queued;
-      logic [3:0] pointer;
-      logic [3:0] reserved;
-      logic [3:0] start;
       logic [3:0] choice;
-      logic [3:0] first;
-      logic [3:0] passed;
-      logic [3:0] kept;
-      logic [3:0] granted_value;
-      logic [3:0] refused_value;
       logic [3:0] number;
-      logic       used;
-      logic       hit;
 
       for (genvar j = 0; j < 4; j++) begin : g_block
         localparam int POSITION = (g + l - j + 4) % 4;
 
-        assign eligible[j] = candidate[16*g + 4*j + POSITION] & link_free[4*g + l];
-        assign queued[j] = backlog_frame[16*g + 4*j + POSITION];
-        assign credited[j] = credit_frame[4*j + POSITION];
+        assign eligible[j] = candidate[16*g + 4*j + POSITION] & output_pointer[4*(4*j + POSITION) + g] & link_free[4*g + l];
       end
-
-      assign pointer = link_pointer[4*(4*g + l) +: 4];
-      assign reserved = reserve[4*(4*g + l) +: 4];
-
-      // Start at the reserve in round 0 when its output has credit
-      assign used = round[0] & (|(reserved & credited));
-      assign start = used ? reserved : pointer;
 
       xbs_round_robin u_arbiter (
         .request (eligible),
-        .start   (start),
+        .start   (link_pointer[4*(4*g + l) +: 4]),
         .grant   (choice)
       );
 
       assign picked[16*g + 4*l +: 4] = choice;
 
-      // Find the held queue that a granted pick passes over
-      xbs_round_robin u_first (
-        .request (queued),
-        .start   (start),
-        .grant   (first)
-      );
-
-      assign passed = first & ~credited;
-      assign hit = |(choice & reserved);
-      assign kept = {4{~used & ~hit}} & reserved;
-      assign granted_value = (|kept) ? kept : passed;
-      assign refused_value = {4{~used | hit}} & reserved;
-
-      // Prepare pointer and reserve for a grant in round 0, or none
+      // Grant every pick, and move the link pointer past it in round 0
+      assign link_granted[4*g + l] = |choice;
       assign link_update[4*g + l] = round[0] & link_granted[4*g + l];
       assign link_pointer_moved[4*(4*g + l) +: 4] = {choice[2:0], choice[3]};
-      assign reserve_moved[4*(4*g + l) +: 4] = granted_value;
-      assign reserve_kept[4*(4*g + l) +: 4] = round[0] ? refused_value : reserved;
 
       // Encode the picked output number
       always_comb begin
@@ -226,44 +179,49 @@ module xbs_scheduler (
     end
   end
 
-  // Pick one group per output
+  // Grant each output to the one group that can pick it
   for (genvar j = 0; j < 4; j++) begin : g_step2_block
     for (genvar k = 0; k < 4; k++) begin : g_step2_position
       logic [3:0] request;
-      logic [3:0] start;
+      logic [3:0] queued;
+      logic [3:0] pointer;
+      logic [3:0] after;
+      logic [3:0] stay_first;
+      logic [3:0] pass_first;
+      logic [3:0] stay;
+      logic [3:0] pass;
 
       for (genvar g = 0; g < 4; g++) begin : g_group
         localparam int LINK = (k + j - g + 4) % 4;
 
         assign request[g] = picked[16*g + 4*LINK + j];
+        assign queued[g] = backlog_frame[16*g + 4*j + k];
       end
 
-      assign start = output_pointer[4*(4*j + k) +: 4];
-
-      xbs_round_robin u_arbiter (
-        .request (request),
-        .start   (start),
-        .grant   (won[4*(4*j + k) +: 4])
-      );
-
+      assign won[4*(4*j + k) +: 4] = request;
       assign taken[4*j + k] = |request;
 
-      // Move past the granted group in round 0
-      assign output_update[4*j + k] = round[0] & taken[4*j + k];
-      assign output_pointer_moved[4*(4*j + k) +: 4] = {won[4*(4*j + k) +: 3], won[4*(4*j + k) + 3]};
-    end
-  end
+      // Move the pointer to the next backlogged group, searching from one
+      // past it after a grant. Both searches start from registers, so only
+      // the final choice waits for the round.
+      assign pointer = output_pointer[4*(4*j + k) +: 4];
+      assign after = {pointer[2:0], pointer[3]};
 
-  // Collect the granted links
-  for (genvar g = 0; g < 4; g++) begin : g_grant_group
-    for (genvar l = 0; l < 4; l++) begin : g_grant_link
-      logic [3:0] hit;
+      xbs_round_robin u_stay (
+        .request (queued),
+        .start   (pointer),
+        .grant   (stay_first)
+      );
 
-      for (genvar j = 0; j < 4; j++) begin : g_block
-        assign hit[j] = won[4*(4*j + (g + l - j + 4) % 4) + g];
-      end
+      xbs_round_robin u_pass (
+        .request (queued),
+        .start   (after),
+        .grant   (pass_first)
+      );
 
-      assign link_granted[4*g + l] = |hit;
+      assign stay = (|queued) ? stay_first : pointer;
+      assign pass = (|queued) ? pass_first : pointer;
+      assign output_pointer_next[4*(4*j + k) +: 4] = taken[4*j + k] ? pass : stay;
     end
   end
 
@@ -304,32 +262,27 @@ module xbs_scheduler (
   // Carry the pointers into the next round's frame. A diagonal moves down
   // one link and an output down one position each round, and two at the
   // cell-time boundary, where the phase steps while the round returns to 0.
-  // A grant of round 0 selects last, so that it passes a single multiplexer.
+  // A link pointer's grant of round 0 selects last, so that it passes a
+  // single multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_pointer <= {16{4'b0001}};
-      reserve <= '0;
       output_pointer <= {16{4'b0001}};
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int k = 0; k < 4; k++) begin
           if (link_update[4*i + (k + 1) % 4]) begin
             link_pointer[4*(4*i + k) +: 4] <= link_pointer_moved[4*(4*i + (k + 1) % 4) +: 4];
-            reserve[4*(4*i + k) +: 4] <= reserve_moved[4*(4*i + (k + 1) % 4) +: 4];
           end else if (round[3]) begin
             link_pointer[4*(4*i + k) +: 4] <= link_pointer[4*(4*i + (k + 2) % 4) +: 4];
-            reserve[4*(4*i + k) +: 4] <= reserve[4*(4*i + (k + 2) % 4) +: 4];
           end else begin
             link_pointer[4*(4*i + k) +: 4] <= link_pointer[4*(4*i + (k + 1) % 4) +: 4];
-            reserve[4*(4*i + k) +: 4] <= reserve_kept[4*(4*i + (k + 1) % 4) +: 4];
           end
 
-          if (output_update[4*i + (k + 1) % 4]) begin
-            output_pointer[4*(4*i + k) +: 4] <= output_pointer_moved[4*(4*i + (k + 1) % 4) +: 4];
-          end else if (round[3]) begin
-            output_pointer[4*(4*i + k) +: 4] <= output_pointer[4*(4*i + (k + 2) % 4) +: 4];
+          if (round[3]) begin
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer_next[4*(4*i + (k + 2) % 4) +: 4];
           end else begin
-            output_pointer[4*(4*i + k) +: 4] <= output_pointer[4*(4*i + (k + 1) % 4) +: 4];
+            output_pointer[4*(4*i + k) +: 4] <= output_pointer_next[4*(4*i + (k + 1) % 4) +: 4];
           end
         end
       end
@@ -363,9 +316,9 @@ module xbs_scheduler (
     end
   end
 
-  // Keep the grants of the cell time as a group-by-output matrix beside the
-  // grant word. The snapshot reads it without decoding the word, which would
-  // add four gate levels to round 0.
+  // Collect the grants of the cell time as a group-by-output matrix beside
+  // the grant word. The snapshot reads it without decoding the word, which
+  // would add four gate levels to round 0.
   for (genvar g = 0; g < 4; g++) begin : g_matrix_group
     for (genvar o = 0; o < 16; o++) begin : g_matrix_output
       logic [3:0] earlier;
@@ -384,13 +337,8 @@ module xbs_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_matrix <= '0;
-    end else begin
-      grant_matrix <= {64{round[3]}} & (earlier_grant | won_output);
-    end
-  end
+  // Show the last grants in the one cycle in which the grant word is valid
+  assign grant_matrix = {64{round[0]}} & granted_last;
 
   // Decode the grant word for the crossbar selects
   for (genvar o = 0; o < 16; o++) begin : g_decode_output
@@ -455,13 +403,19 @@ module xbs_scheduler (
       else $error("frame position %0d granted to two groups", o);
   end
 
+  // Check that every grant goes to the group that the output pointer names
+  for (genvar i = 0; i < 16; i++) begin : g_check_owner
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assert property (@(posedge clk) disable iff (!rst_n) won[4*i + g] |-> output_pointer[4*i + g])
+        else $error("output %0d granted to group %0d while its pointer names %b", 4*(i / 4) + (i % 4 + $sampled(turn)) % 4, g, $sampled(output_pointer[4*i +: 4]));
+    end
+  end
+
   for (genvar i = 0; i < 16; i++) begin : g_check_pointer
     assert property (@(posedge clk) disable iff (!rst_n) $onehot(link_pointer[4*i +: 4]))
       else $error("link pointer of group %0d link %0d not one-hot: %b", i / 4, i % 4, $sampled(link_pointer[4*i +: 4]));
     assert property (@(posedge clk) disable iff (!rst_n) $onehot(output_pointer[4*i +: 4]))
       else $error("output pointer at frame position %0d not one-hot: %b", i, $sampled(output_pointer[4*i +: 4]));
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(reserve[4*i +: 4]))
-      else $error("reserve of group %0d link %0d names two blocks: %b", i / 4, i % 4, $sampled(reserve[4*i +: 4]));
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_check_request
