@@ -538,9 +538,10 @@ resource, the outcome or that the order is free.
      - Step 1 of the scheduler picks one. A link carries at most one cell per
        cell time.
    * - One output in one round
-     - picks of several groups
-     - Step 2 of the scheduler grants one. An output receives at most one
-       cell per cell time.
+     - requests of several groups
+     - Only the group that the output pointer names can pick the output, and
+       its pick is granted. The other groups wait, even where they have a
+       free link. An output receives at most one cell per cell time.
    * - Credit counter of one output
      - a grant and a registered credit pulse
      - Both are counted, +1 and -1, so the counter is unchanged.

@@ -1328,8 +1328,8 @@ M2, M4 and M6 in the horizontal arm and on M3, M5 and M7 in the vertical arm:
    12/0.036 + 12/0.048 + 12/0.064 = 333 + 250 + 187 = 770
 
 These tracks are enough for hops that cross the arm, but not for a broadcast
-of 1,024 nets along it. The scheduler, about 470 flops and 2,500 gates
-(estimate), needs about 700 um2 at 60% density. The centre alone is only
+of 1,024 nets along it. The scheduler, 730 flops and about 3,300 gates
+(estimate), needs about 900 um2 at 60% density. The centre alone is only
 12 x 12 = 144 um2, and the scheduler also takes the 30 um of each arm next to
 the centre, 1,584 um2 in all.
 

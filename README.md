@@ -39,7 +39,7 @@ of `signoff/pending`.
 | Design review R1 to R14, with the second review's cases | done, R12 and R14 open, `doc/design_review.rst` |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, `rtl/` |
-| Scheduler priority from registered pointers and reserves (R11, R12) | done; strict turns with other traffic open |
+| Scheduler priority from registered link pointers and output pointers that name the served group (R11, R12) | done; the `fairness` run passes |
 | Reset asserted through the synchronizers, `ig_ready` and `eg_valid` from registers (R13) | done |
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; `fairness` fails on the listed case of R12 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
