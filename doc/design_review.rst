@@ -15,6 +15,15 @@ is routed and has had two whole sign-off runs (runs 028 and 030); the plane
 has been routed but its detailed routing has not closed. A cover that needs
 more is marked "to run" or "open".
 
+Findings R15 to R18 come from a later review of the revised scheduling
+algorithm (commit 07dd46d), made independently of the change against the
+requirements and the plan. Its figures come from a cell-time model written
+from the specification, which reproduces the worked example exactly and
+gives about 2% more uniform throughput than the bench. The base revision
+keeps the revised algorithm. R17 is not fixed, and the specification states
+its loss. R15, R16 and R18 concern the priority path, so their fixes and
+covers belong to the final revision's patch.
+
 Findings
 ========
 
@@ -197,9 +206,10 @@ Findings
        to the rotating links, and move only on round 0's grants, where every
        link and output is free. The first fix, a priority taken from the
        cell-time phase, is replaced (see R12).
-     - Passed: the ``fairness`` bench run on that pattern, longest wait 2
-       cell times (16 allowed), and the scheduler unit test, which compares
-       every grant with the reference model (108,036 checks).
+     - Passed on the revised RTL (fd2cb5d): the ``fairness`` bench run on
+       that pattern, longest wait 2 cell times (16 allowed), and the
+       scheduler unit test, which compares every grant with the reference
+       model (108,039 checks, 0 failed).
    * - R12
      - A priority taken from the cell-time phase starves groups when
        credits return periodically. All four groups keep long queues for
@@ -208,22 +218,23 @@ Findings
        applies the same order, and one group takes every grant. At a period
        of 8 two groups are never served.
      - serious
-     - Registered pointers in both steps (``doc/spec.rst``, "Scheduling
-       algorithm"). Each output's pointer names the one group to which the
-       output can be granted. After a grant it passes to the next group
-       with a backlogged queue, and otherwise it skips only groups without
-       one, so the output waits rather than pass a waiting group. A
-       backlogged queue then sees at most three grants of its output to
-       other groups, for any traffic and credit, and is granted within four
-       cell times with credit once the pointer names its group. The first
-       fix, a reserve per group and output set, left the output free to go
-       to any group that picked it. With other traffic and a period of 2 a
-       group then waited through up to 5 grants of output 5 to others, and
-       the reserves are removed.
-     - To be run on the revised RTL: the ``fairness`` bench run and the
-       scheduler unit test's periodic cases. The present RTL still has the
-       reserves and misses with other traffic at a period of 2 (5 grants to
-       others, 3 allowed). That case stays a listed miss until then.
+     - Each output's pointer names the one group to which the output can
+       be granted (``doc/spec.rst``, "Scheduling algorithm"). After a grant
+       it passes to the next group with a backlogged queue, and otherwise
+       it skips only groups without one, so the output waits rather than
+       pass a waiting group. A backlogged queue then sees at most three
+       grants of its output to other groups, for any traffic and credit,
+       and is granted within four cell times with credit once the pointer
+       names its group. The first fix, a reserve per group and output set,
+       left the output free to go to any group that picked it. With other
+       traffic and a period of 2 a group then waited through up to 5
+       grants of output 5 to others, and the reserves are removed.
+     - Passed on the revised RTL (fd2cb5d): in the ``fairness`` bench run
+       every group waits through at most 3 grants of output 5 to others
+       at every credit period, alone and with other traffic. The scheduler
+       unit test passes 108,039 checks and judges 642,701 grants to other
+       groups and 388,918 cell times with pointer and credit, with no miss
+       of the service rules. The case is no longer a listed miss.
    * - R13
      - ``ig_ready`` falls asynchronously into running senders. An ingress
        sender keeps running through a core reset. ``rst_n`` falls between
@@ -259,6 +270,103 @@ Findings
      - Open: the floorplan check names these pins as a listed miss
        (``tests/floorplan_listed``), and run 029 shows the plane's faults
        at the centre.
+   * - R15
+     - Programmed thresholds cut the throughput (final revision). Group 0
+       keeps queues at or above its threshold for all 16 outputs, groups 1
+       to 3 keep queues below theirs for every output, and every output
+       has credit. At the end of each round every output pointer moves to
+       the first group with a priority queue, which is group 0. In round 0
+       group 0's four links take four outputs. In rounds 1 to 3 group 0
+       has no free link, and the other groups have no eligible candidate
+       because every pointer names group 0. The plane carries 4 cells per
+       cell time, against 16 for the earlier algorithm. Under uniform
+       traffic, a threshold of 8 in group 0 gives 9.36 (earlier 15.46),
+       32 in groups 0 and 1 gives 7.95 (15.50), and 62 in all four gives
+       14.1 to 14.5 (15.3 to 15.5). A bench that leaves the thresholds at
+       their reset value of 0 cannot see this, because every backlogged
+       queue is then a priority queue.
+     - serious, final revision
+     - Spare grants in rounds 1 to 3. An output that its named group has
+       not taken can go to another group's pick, priority picks first, in
+       the turn of a spare pointer per output. A spare grant is made only
+       while the output has at least 2 credits, so that the named group
+       keeps one, and moves neither link nor output pointers. The model
+       gives 16.0 on the failing case and 14.0 to 15.5 on every threshold
+       case, and the named group's bounds (3 grants to others, 4 cell
+       times) held over 30 random runs. A selection per output returns to
+       rounds 1 to 3, so the round path is back to its earlier length and
+       must be timed, and rule 1 of the service rules becomes a bound on
+       time.
+     - Open, final revision: the ``workload`` run with thresholds of 8 in
+       group 0, 32 in groups 0 and 1, and 62 in all four, each giving at
+       least 13.6 cells per cell time. A directed run with group 0's
+       priority queues for all 16 outputs and the other groups
+       backlogged, which must give 16. Unit-test cases with random
+       priority bits.
+   * - R16
+     - Queues without priority starve on an output that has no priority
+       request (final revision). At phase 0, group 0 keeps priority queues
+       for outputs 0, 7 and 10 (diagonal 0) and 3 (diagonal 3), each fed at
+       line rate, and one cell without priority for output 13 (diagonal 0,
+       block 3). Groups 1 and 2 keep queues without priority for output
+       13. No group has a priority queue for it, so its pointer stays on
+       group 0. Group 0 carries diagonal 0 on link 0 in round 0, which
+       picks output 0, on link 3 in round 1, which is busy with output 3,
+       and then picks 7 and 10 in rounds 2 and 3. Output 13 is never
+       picked, and groups 1 and 2 are never granted it. The model gives
+       output 13 no grant in 1,000 cell times from any start, where the
+       base revision serves all three queues 333 times each.
+     - serious, final revision
+     - Pointer yield at the end of round 3. When the output had credit and
+       was not granted, the named group's queue for it has no priority,
+       and that group's round 0 link for the output's diagonal took a
+       priority cell, the pointer moves as if the output had been
+       granted. This adds one term to the select of the pointer's
+       multiplexer and no depth to the round loop. The model then grants
+       output 13 500 times each to groups 1 and 2 with full credit and 143
+       times each with a single credit. The spare grants of R15 alone give
+       0 with a single credit. With both fixes every case passed (uniform
+       14.7, 14.9 and 15.5).
+     - Open, final revision: a directed run of this pattern with output 13
+       on full and on single credit, which fails when group 1 or 2 waits
+       more than 16 cell times.
+   * - R17
+     - An output idles while another group requests it on a free link.
+       Group 0 is backlogged for all 16 outputs and group 1 for outputs 0
+       to 3, with credit everywhere. Group 0's link pointers move in step
+       and serve outputs 0 to 3, 4 to 7, 8 to 11 and 12 to 15 in turn.
+       After group 1 is granted outputs 0 to 3 their pointers pass to
+       group 0, and for the next two cell times these outputs idle with
+       credit while group 1's four links are free, because group 0 serves
+       outputs 8 to 15. The plane carries 5.0 cells per cell time against
+       7.0 for the earlier algorithm, and 6.74 against 12.25 at worst over
+       300 random standing patterns. The loss lasts only while a standing
+       backlog drains, and arrival-driven traffic showed none.
+     - minor
+     - None in the base revision, because no target is missed. The
+       specification states the loss with these figures under
+       "Properties". The spare grants of R15 would give 7.0 here.
+     - Not fixed; the specification states the loss. No bench run
+       measures the throughput while such a backlog drains.
+   * - R18
+     - One grant without priority goes ahead of a priority request (final
+       revision). The pointer of output 5 names group 0, whose queue for 5
+       has no priority, and group 1's queue for 5 crosses its threshold in
+       this snapshot. In round 0 group 0's link 2 (diagonal 2) picks output
+       5 and is granted without priority. The pointer moves to group 1
+       only at the end of round 0, so group 1 is served a cell time later.
+       This happens at most once each time a priority request appears, and
+       the bound of three grants holds, but priority requests are no
+       longer served first.
+     - minor, final revision
+     - A candidate without priority is eligible only when no group's
+       snapshot holds a backlogged priority queue for its output. This is
+       an OR of four snapshot bits from registers, formed in parallel with
+       the request, so it adds no level to the round loop.
+     - Open, final revision: a unit-test case of this pattern, and an
+       assertion that no output is granted to its named group without
+       priority while the snapshot holds a priority queue for it (spare
+       grants excepted).
 
 Bench runs
 ==========
@@ -266,8 +374,9 @@ Bench runs
 Every run of the top-level testbench checks the data of each cell, the order
 per ingress and egress pair, loss, duplication and credit use, and the RTL
 assertions of R1 and R2 run with it. The results below are those of the
-sign-off bench of run 030, with seed 1 and ``clk`` at 1.111 ns; 11 of the 12
-runs pass.
+sign-off bench of run 030, with seed 1 and ``clk`` at 1.111 ns, except for
+``fairness``, which is from the same bench on the revised RTL (fd2cb5d).
+There all 12 runs pass, and the uniform figure is 15.535.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +432,9 @@ runs pass.
    * - ``fairness``
      - the backlogged pattern of R11, then credits for output 5 every 2, 4,
        8 and 16 cell times, alone and with other traffic (R12)
-     - fail, listed: R11's longest wait 2 cell times (16 allowed), but with
-       other traffic at a period of 2 a group waits through up to 5 grants
-       of output 5 to others (3 allowed)
+     - pass, R11's longest wait 2 cell times (16 allowed), and every group
+       waits through at most 3 grants of output 5 to others at every
+       period, alone and with other traffic (3 allowed)
 
 Findings not taken
 ==================

@@ -603,13 +603,29 @@ snapshot.
    granted the output in a fixed turn, each once in every four grants,
    however the credit returns. This follows from rule 1.
 
-The restriction on the output costs little throughput. On a permutation
-each output has a backlogged queue in one group only, and its pointer stays
-on that group. The four rounds then grant every backlogged queue in every
-cell time, whatever diagonals a group's four outputs fall on. Under uniform
-traffic the output pointers spread over the groups by themselves, because an
-output that a group serves passes on to the next group, while one that it
-cannot serve in that cell time stays.
+On a permutation each output has a backlogged queue in one group only, and
+its pointer stays on that group. The four rounds then grant every
+backlogged queue in every cell time, whatever diagonals a group's four
+outputs fall on. Under uniform traffic the output pointers spread over the
+groups by themselves, because an output that a group serves passes on to
+the next group, while one that it cannot serve in that cell time stays.
+Both throughput targets are met, with 16.000 cells per cell time on
+permutations and 15.535 under uniform traffic in the bench.
+
+The restriction on the output does lose throughput while a standing
+backlog drains, when one group is backlogged for more than four outputs.
+Take group 0 backlogged for all 16 outputs and group 1 for outputs 0 to 3,
+with credit everywhere. Group 0's link pointers move in step, so the group
+serves outputs 0 to 3, 4 to 7, 8 to 11 and 12 to 15 in turn. Once group 1
+has been granted outputs 0 to 3, their pointers pass to group 0, and for
+the next two cell times these outputs idle with credit while group 1's four
+links are free, because group 0 serves outputs 8 to 15. The plane then carries 5.0 cells per cell time, against 7.0
+for the earlier algorithm. Over 300 random standing patterns the worst case
+is 6.74 cells per cell time, against 12.25. Arrival-driven traffic showed
+no loss, including a skewed load with one group at full load and the
+others at 0.6. These figures come from a cell-time model of the review of
+this algorithm, not from the bench. The loss is accepted in the base
+revision as finding R17 of ``doc/design_review.rst``.
 
 Worked example
 --------------

@@ -36,12 +36,12 @@ of `signoff/pending`.
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
-| Design review R1 to R14, with the second review's cases | done, R12 and R14 open, `doc/design_review.rst` |
+| Design review R1 to R18, with the second review's cases and the review of the revised scheduling algorithm | done, R14 open, R15, R16 and R18 open for the final revision, R17 stated in the specification, `doc/design_review.rst` |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, `rtl/` |
 | Scheduler priority from registered link pointers and output pointers that name the served group (R11, R12) | done; the `fairness` run passes |
 | Reset asserted through the synchronizers, `ig_ready` and `eg_valid` from registers (R13) | done |
-| Reference model, scheduler unit test, top-level bench with 12 runs | done; `fairness` fails on the listed case of R12 |
+| Reference model, scheduler unit test, top-level bench with 12 runs | done; 108,039 unit-test checks and all 12 bench runs pass at fd2cb5d |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
 | Partition: floorplan, power grid, scan, placement, clock tree, routing, GDS, views | done; 6 router faults left (run 030) |
 | Partition: whole sign-off | runs 028 and 030, not passed; misses below |
@@ -49,7 +49,7 @@ of `signoff/pending`.
 | Plane: GDS, hand-off views, whole sign-off, flat timing | open |
 | Own checks (`tests/checks.mk`) | written and seen to fail on broken inputs; run on the partition |
 | ECO stage for the last router faults | open; taking up the wires of the faulty nets made it worse (run 032) |
-| RTL freeze, coverage and mutants in CI | open; both are held by the fairness case |
+| RTL freeze, coverage and mutants in CI | open; coverage and mutants are being measured |
 | Final revision (priority path) | open |
 
 ### Misses of the partition's last sign-off (run 030)
@@ -59,8 +59,8 @@ of `signoff/pending`.
 | electrical | scan enable slew up to 0.498 ns at 66 SE pins (0.32 allowed); `eg_credit[2]` without a port buffer | the scan enable tree and kept port buffers are in the flow (339593c, f287d76), but the layouts built with them ended with 73 to 113 router faults, shorts among them (runs 031 to 033) |
 | routing | 6 faults on M4 at the seam between the two macros of a stack | a gap at the seam (run 033) did not close the route; open |
 | ir | 1.854% on VDD, 2.111% on VSS, against the partition's share of 0.75% | worst beside the register files, whose supply bars meet one or two M5 straps; denser straps (run 031) cost the router too much; open |
-| bench, gatesim | the `fairness` run | listed case of R12, `signoff/pending` |
-| coverage, mutants | not taken while a bench run fails | listed in `signoff/pending` |
+| bench, gatesim | the `fairness` run | listed case of R12, which passes in the bench at fd2cb5d (gate-level runs not repeated) |
+| coverage, mutants | not taken while a bench run failed | being measured at fd2cb5d |
 
 Passed in run 030: slack (36 of 36 items, setup +0.7 ps, hold +9.6 ps),
 clocks, lvs, drc, placement, grid, size, structure, design, crossings, rtl,
@@ -82,8 +82,8 @@ exceptions.
 | Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 013's plane layout |
 | SLVT share | at most 25% of cells | 9.3% in the routed partition | `make threshold`, run 028's layout |
 | Static IR drop | 3% per rail, 0.75% in the partition | partition 1.854% VDD, 2.111% VSS | run 030 |
-| Mutants caught | 26 of 30 and 14 of 20 | not taken while the fairness run fails; 29 of 30 and 20 of 20 at 0df089b | run 030 |
-| Coverage | 90% of lines and branches | not taken while the fairness run fails; 98.5% and 98.3% at 6421f08 | run 030 |
+| Mutants caught | 26 of 30 and 14 of 20 | being measured; 29 of 30 and 20 of 20 at 0df089b | run 030 |
+| Coverage | 90% of lines and branches | being measured; 98.5% and 98.3% at 6421f08 | run 030 |
 | Scan chains | every chain shifts | 4 of 4 partition chains, 1,343 flops each | `make scan-shift`, run 028's layout |
 | DRC, LVS | per the kit | partition pass | run 030 |
 
