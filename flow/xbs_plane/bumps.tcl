@@ -33,7 +33,15 @@ foreach net_name {VDD VSS} shift {0 1} {
       }
       switch [[$wire getTechLayer] getName] {
         M8 {lappend rows [expr {([$wire yMin] + [$wire yMax]) / 2}]}
-        M9 {set columns([$wire xMin]) [$wire xMax]}
+        M9 {
+          set x1 [$wire xMin]
+          if {[info exists columns($x1)]} {
+            lassign $columns($x1) x2 low high
+            set columns($x1) [list $x2 [expr {min($low, [$wire yMin])}] [expr {max($high, [$wire yMax])}]]
+          } else {
+            set columns($x1) [list [$wire xMax] [$wire yMin] [$wire yMax]]
+          }
+        }
       }
     }
   }
@@ -63,17 +71,18 @@ foreach net_name {VDD VSS} shift {0 1} {
       if {($row_index + $column_index + $shift) % 2 == 0} {
         set x1 [nearest $column_edges $x]
         set centre [nearest $rows $y]
-        lappend sites [list $x1 $columns($x1) $centre]
+        lappend sites [concat [list $x1] $columns($x1) [list $centre]]
       }
       incr column_index
     }
     incr row_index
   }
   foreach site [lsort -unique $sites] {
-    lassign $site x1 x2 centre
+    # Keep the pin on its strap, which ends short of the core's edge
+    lassign $site x1 x2 low high centre
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $top_layer $x1 [expr {max([$core yMin], $centre - $bump_length / 2)}] \
-      $x2 [expr {min([$core yMax], $centre + $bump_length / 2)}]
+    odb::dbBox_create $pin $top_layer $x1 [expr {max($low, $centre - $bump_length / 2)}] \
+      $x2 [expr {min($high, $centre + $bump_length / 2)}]
     $pin setPlacementStatus FIRM
   }
   puts "Bumps on $net_name: [llength [lsort -unique $sites]]"

@@ -37,13 +37,13 @@ proc supply_columns {layer_name margin} {
 }
 
 # Tracks of a vertical layer clear of supply shapes in a y range, every
-# step-th track
-proc free_tracks {layer_name step y1 y2} {
+# step-th track; spacings counts the minimum spacings kept from a shape
+proc free_tracks {layer_name step y1 y2 {spacings 1}} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [$layer getWidth]
   set blocked {}
-  foreach interval [supply_columns $layer_name [expr {$width / 2 + [$layer getSpacing]}]] {
+  foreach interval [supply_columns $layer_name [expr {$width / 2 + $spacings * [$layer getSpacing]}]] {
     lassign $interval x1 x2 low high
     if {$high >= $y1 && $low <= $y2} {
       lappend blocked [list $x1 $x2]
@@ -160,7 +160,9 @@ set control [concat [bus_bits scan_in 20] [bus_bits apb_paddr 12] \
   {presetn pclk clk rst_n test_mode scan_en} \
   [bus_bits apb_prdata 32] {apb_pready apb_pslverr} [bus_bits scan_out 20]]
 set m5_width [expr {[[$tech findLayer M5] getWidth] / double($dbu)}]
-set control_tracks [free_tracks M5 4 [expr {[$die yMax] - 2 * $dbu}] [$die yMax]]
+# The M5 straps are wide, and their spacing rule asks for more than the
+# layer's minimum: a pin one minimum spacing away broke it
+set control_tracks [free_tracks M5 4 [expr {[$die yMax] - 2 * $dbu}] [$die yMax] 2]
 foreach name $control x [nearest_tracks $control_tracks $arm_centre [llength $control]] {
   place_pin -pin_name $name -layer M5 -location [list [expr {$x / double($dbu)}] \
     [expr {$die_height - 0.1}]] -pin_size [list $m5_width 0.2]
