@@ -7,27 +7,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6; the M6 straps are the
-# partition's supply pins, which the top's M7 straps meet. The M5 straps
-# are near twice the core width, since they carry the current from M6 to the
-# rails over half the M6 pitch. M6 alone carries
+# partition's supply pins, which the top's M7 straps meet. M6 alone carries
 # the routes across the stacks, so its straps stand at twice the M5 pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Buffer macros: their M4 supply bars join the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128}
+# Macros: their M4 supply bars join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_128x64}
 add_pdn_connect -grid macros -layers {M4 M5}
-
-# Register files: only one or two core straps cross their 8.36 um, and the
-# first drop analysis found the worst points of the partition at them, so
-# they get M5 straps of their own at a third of the core pitch
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64}
-add_pdn_stripe -grid regfiles -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
-add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M6}

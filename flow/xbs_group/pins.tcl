@@ -47,10 +47,15 @@ set control [concat clk rst_n scan_en [bus scan_in 0 3] [bus scan_out 0 3]]
 place_pin_run $control east 30.5 0.25 {M4 M6}
 
 # Row hops on the east edge; each output sits one pitch from the input of
-# the same index, so that the mirrored neighbour's pin lies across the arm
+# the same index, so that the mirrored neighbour's pin lies across the arm.
+# The relayed links come first, those of channel A's column hops nearest
+# the corner, since the relay from a column hop to a row hop is the
+# partition's longest path and has 220 ps of the cycle.
 set row {}
-for {set i 0} {$i < 512} {incr i} {
-  lappend row "lk_row_out\[$i\]" "lk_row_in\[$i\]"
+foreach {first last} {384 511 256 383 0 255} {
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend row "lk_row_out\[$i\]" "lk_row_in\[$i\]"
+  }
 }
 place_pin_run $row east 34.0 0.096 {M4 M6}
 
