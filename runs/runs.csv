@@ -31,3 +31,10 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 031,2026-12-20,339593c,xbs_group,route,,,,,,,113,trial: M5 straps 0.216 um and register-file straps at 1.8 um; 113 shorts on M6 left; extraction refused the layout
 032,2026-12-20,ba5f088,xbs_group,route,,,,,,,112,trial: as 030 with BUFx2 port buffers kept and the scan enable tree; 112 violations left; extraction refused; taking up the wires of the 153 nets with violations and routing again raised the count to 702
 033,2026-12-20,24619da,xbs_group,route,,,,,,,73,trial: as 032 with one halo row between the two macros of each stack; 73 router faults left (47 shorts on M6 at the south edge beside stack B0); extraction refused
+034,2026-12-20,4bdcf09,xbs_group,route,,,,,,6454,,trial: the layout flow of 4bdcf09 rebuilt (register-file straps and 0.216 um M5 straps with the scan enable tree and kept port buffers); global route overflow 6454; stopped in detailed routing
+035,2026-12-20,4bdcf09,xbs_group,route,,,-0.089,,,769,1095,trial: as 034 with the power grid of run 030; the relay from a column hop of channel A to its row pin 190 um away misses by 89.3 ps at global route; stopped at 1095 violations
+036,2026-12-20,4bdcf09,xbs_group,final,,,-0.014,-0.015,,135,9,trial: as 035 with the relayed links' row pins nearest the corner; 9 router faults at the stack seams; worst path a relay whose output port buffer design repair had sized down to the HB delay cell (118 ps)
+037,2026-12-20,4bdcf09,xbs_group,route,,,-0.045,,,2047,2892,trial: as 036 with M5 straps at every row end beside a macro and an M6 strap pair in the band above the stacks; drop analysis estimate 4.08% to 1.50% on VDD but overflow 2047; rejected
+038,2026-12-20,4bdcf09,xbs_group,route,,,-0.163,,,3088,5462,trial: as 036 with the port buffers held at BUFx2 against repair and half a row between the macros of each stack; relay -163 ps; rejected
+039,2026-12-20,4bdcf09,xbs_group,route,,,-0.067,,,1384,,trial: as 038 with only the HB cells barred from placement's design repair; the own links of channel A now end 83 to 132 um up the east edge and their registers miss the column hop budget by 66.9 ps; stopped
+040,2026-12-20,4bdcf09,xbs_plane,final,,,-0.025,-0.881,,,0,plane on the views of run 036 with the bump pins kept on their M9 straps and the north edge's M5 pins kept two spacings from the straps: detailed routing ends with no violation; GDS written
