@@ -74,5 +74,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_more.tcl
 export ROUTE_MORE_SECONDS = 900
 
-# later stages
+# later stages: renaming and threshold ECO on the routed design
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_eco.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -4,3 +4,6 @@
 # (PSM-0021). Use the values of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Final ECO
+source [file join [file dirname [info script]] .. common final_eco.tcl]

@@ -10,3 +10,6 @@ foreach region [[ord::get_db_block] getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# Hold the port buffers
+source [file join [file dirname [info script]] .. common port_buffers.tcl]
