@@ -176,8 +176,10 @@ $(OUT)/final.def: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.def $@
 
-# Abstract and timing views of the routed level, one corner a session. The
-# SDC loses its driving cells, which would otherwise count in every arc.
+# Abstract and timing views of the routed level, one corner a session, and
+# its parasitics and constraints for hand-off beside the GDS, netlist and
+# DEF of the final stage. The views' SDC loses its driving cells, which
+# would otherwise count in every arc.
 # VIEW_STAGE=cts writes them from the clock tree stage with estimated
 # wires instead, so that the top can start before the level is routed.
 VIEW_CORNERS := slow:WC typ:TC fast:BC
@@ -200,6 +202,8 @@ $(OUT)/$(NAME).lef: $(VIEW_AFTER.$(VIEW_STAGE))
 	  VIEW_LIB=$(abspath $(OUT)/$(NAME)_$(word 1,$(subst :, ,$(corner))).lib) \
 	  $(if $(filter slow:%,$(corner)),VIEW_LEF=$(abspath $@)) > $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; }$(newline))
+	$(if $(filter final,$(VIEW_STAGE)),cp $(RESULTS)/6_final.spef $(OUT)/$(NAME).spef)
+	$(if $(filter final,$(VIEW_STAGE)),cp $(RESULTS)/6_final.sdc $(OUT)/$(NAME).sdc)
 
 # Insertion delay and skew of the routed level's tree, one corner a
 # session; the SDC keeps its driving cells but not the slow library's name

@@ -38,3 +38,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 038,2026-12-20,4bdcf09,xbs_group,route,,,-0.163,,,3088,5462,trial: as 036 with the port buffers held at BUFx2 against repair and half a row between the macros of each stack; relay -163 ps; rejected
 039,2026-12-20,4bdcf09,xbs_group,route,,,-0.067,,,1384,,trial: as 038 with only the HB cells barred from placement's design repair; the own links of channel A now end 83 to 132 um up the east edge and their registers miss the column hop budget by 66.9 ps; stopped
 040,2026-12-20,4bdcf09,xbs_plane,final,,,-0.025,-0.881,,,0,plane on the views of run 036 with the bump pins kept on their M9 straps and the north edge's M5 pins kept two spacings from the straps: detailed routing ends with no violation; GDS written
+041,2026-12-20,cc6c090,xbs_group,signoff,25016,3824.6,0.032,,0.010,,9,whole sign-off of run 036's layout: FAIL; 19 checks pass; structure equiv rtl gatesim power and ir fail on nets that kept an output port's name after its buffer; scan enable slew at 69 SE pins
+042,2026-12-20,420ad8f,xbs_group,signoff,25016,3824.6,0.032,,0.010,,9,whole sign-off after the final ECO (port net names; scan enable tree and near-critical cells to SLVT): FAIL; 24 checks pass; fails routing (9 faults) ir (1.576% VDD 1.644% VSS) electrical (3 SE pins at 0.333 ns); power 143.6 mW

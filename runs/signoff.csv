@@ -1,15 +1,15 @@
 name,figure,value
 xbs_group,bench_permutation_cells_per_ct,16
-xbs_group,bench_uniform_cells_per_ct,15.489
-xbs_group,cell_area_um2,3838.29
+xbs_group,bench_uniform_cells_per_ct,15.535
+xbs_group,cell_area_um2,3824.64
 xbs_group,core_area_um2,18923.7
 xbs_group,die_area_um2,19538.1
 xbs_group,excepted_endpoints,0
 xbs_group,exceptions,2
-xbs_group,hold_slack_ns,0.009556
+xbs_group,hold_slack_ns,0.010271
 xbs_group,period_ns,1.111
-xbs_group,power_mw,142.887
-xbs_group,setup_slack_ns,0.000724
+xbs_group,power_mw,143.627
+xbs_group,setup_slack_ns,0.032257
 xbs_group,synth_cells,18558
 xbs_group,timed_endpoints,26646
-xbs_group,wire_length_um,491565
+xbs_group,wire_length_um,497340
