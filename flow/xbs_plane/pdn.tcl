@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 8.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack from M5 to M8 has a V6 level, which needs the same cut pitch as
-# the partitions' M6 to M7 vias
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# the partitions' M6 to M7 vias. Six rows keep its M6 pads under the 0.64 um
+# that the kit allows across an M6 shape; over the full 1.6 um M8 strap they
+# broke that rule at 1,097 places.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps across the partitions' M6 supply pins, up to the mesh
