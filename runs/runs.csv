@@ -40,3 +40,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 040,2026-12-20,4bdcf09,xbs_plane,final,,,-0.025,-0.881,,,0,plane on the views of run 036 with the bump pins kept on their M9 straps and the north edge's M5 pins kept two spacings from the straps: detailed routing ends with no violation; GDS written
 041,2026-12-20,cc6c090,xbs_group,signoff,25016,3824.6,0.032,,0.010,,9,whole sign-off of run 036's layout: FAIL; 19 checks pass; structure equiv rtl gatesim power and ir fail on nets that kept an output port's name after its buffer; scan enable slew at 69 SE pins
 042,2026-12-20,420ad8f,xbs_group,signoff,25016,3824.6,0.032,,0.010,,9,whole sign-off after the final ECO (port net names; scan enable tree and near-critical cells to SLVT): FAIL; 24 checks pass; fails routing (9 faults) ir (1.576% VDD 1.644% VSS) electrical (3 SE pins at 0.333 ns); power 143.6 mW
+043,2026-12-20,3018379,xbs_group,route,,,-0.069,-1.893,,1124,746,trial: as 036 with the regular M5 straps at an offset of 2.72 um so that two cross each register file; the placement moved and the column hops of channel A missed by 69.5 ps; 746 router faults; extraction refused
+044,2026-12-20,420ad8f,xbs_plane,final,24033,,0.042,,0.014,2660,0,plane on the partition views of run 036 before its ECO: detailed routing with no violation; the final ECO renamed 1 port net and put the scan enable tree's 192 cells on SLVT
+045,2026-12-20,420ad8f,xbs_plane,signoff,24033,2896.1,0.042,,0.013,,0,first whole sign-off of the plane: FAIL; 23 checks pass (slack routing bench gatesim power 604.1 mW); fails structure (unread APB inputs) ir (sources off the VSS straps; VDD 10.4%) drc (M6 via pads 1097; M4 spacing 46; a partition GDS older than its views) lvs electrical (16 partition scan outputs 0.45 ns) levels
+046,2026-12-20,f7e0fd6,xbs_plane,final,,,0.042,,0.011,,0,plane rebuilt on the partition views of run 042 with buffers at the partitions' scan outputs and six-row via stacks: detailed routing with no violation
