@@ -5,10 +5,10 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Give each partition's scan output a buffer beside its pin. The chains run
-# from the pins by the centre to the north edge, and design repair put its
-# first buffer far enough away that 16 pins drove their wires with 0.45 ns
-# edges at SS.
+# Give each partition's scan output a buffer beside its pin, held against
+# later repair. The chains run from the pins by the centre to the north
+# edge, and design repair put its first buffer far enough away that 16 pins
+# drove their wires with 0.45 ns edges at SS.
 set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set added 0
@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr added
   }
 }
