@@ -143,13 +143,12 @@ Findings
      - The scheduler takes the centre and the 30 um of each arm next to it.
        The ``sc_`` pins take the 30 um of the partition edges nearest the
        inner corner, and the hop pins start beyond them.
-     - Open: the worst round path had +130 ps at the plane's placement
-       (``runs/013-plane-setup-repair.rst``). With the registered pointers
-       of R12 the plane's global route leaves the edges clear, but its
-       detailed routing ends with about 1,200 faults at the centre of the
-       cross, where the scheduler meets the column hops of channel B, and
-       the round path has not been timed on a routed plane
-       (``runs/029-plane-routing.rst``).
+     - Passed for the base revision: the routed plane's sign-off times
+       every path, the scheduler's rounds among them, with at least
+       +41.2 ps of setup slack at SS (run 048), and its detailed
+       routing ends with no violation at the centre (runs 044, 046, 047).
+       The scheduler has 730 flops and about 3,300 gates in the centre and
+       arms.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
@@ -159,13 +158,13 @@ Findings
      - Two logic channels, one per bank group, each between an MY stack and
        an R0 stack.
      - Partly passed: the floorplan check (macro orientation and pin-edge
-       sides) on the placed partition. After the clock tree the global
-       route first left 32,543 tracks of overflow over the middle stacks;
-       the stacks on the south edge, the column hops under the channels,
-       freed hold buffers and M6 straps at twice the M5 pitch took it to
-       627 (``runs/017-partition-routing.rst``), and the routed partition
-       keeps 6 router faults at the seam between two stacked macros
-       (run 030).
+       sides) on the placed partition, and the routed partition of run 036,
+       whose global route leaves 135 tracks of overflow after the stacks
+       moved to the south edge, the column hops under the channels and the
+       relayed links' row pins by the corner
+       (``runs/017-partition-routing.rst``,
+       ``runs/036-partition-layout.rst``). Open: 5 router faults at the seam
+       between the two macros of a stack (run 042).
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%
@@ -175,11 +174,12 @@ Findings
      - serious
      - Utilization counts standard cells and taps over the core less the
        macros. The partition is 111.672 um by 174.96 um, fixed from the
-       first synthesis at 51%, and the plane about 243 um by 398 um.
+       first synthesis at 51%, and the plane 255.366 um by 397.98 um.
      - Passed for the base revision: 51.4% from the synthesized netlist and
-       60.7% in the routed layout, in the same outline (``make
-       utilization`` on the layout of run 028). To run: the final revision
-       in that outline.
+       59.9% in the routed layout, in the same outline (``make
+       utilization`` on the layout of run 036). The outline is frozen as a
+       goal of the partition's sign-off configuration. To run: the final
+       revision in that outline.
    * - R10
      - A next-pointer fetch takes longer than a cell time. Four grants leave
        four new heads in bank group A, whose register file has one read
@@ -264,12 +264,14 @@ Findings
        the scheduler. The plane's detailed routing then ends with about
        1,200 faults at the centre of the cross.
      - serious
-     - Open: the centre is to be planned again, either with the hops of
-       channel B kept beyond the scheduler's reach or with the scheduler in
-       the vertical arm alone.
-     - Open: the floorplan check names these pins as a listed miss
-       (``tests/floorplan_listed``), and run 029 shows the plane's faults
-       at the centre.
+     - No change of the plan: with the relayed links' row pins by the
+       partition's corner and the partition grid of run 030, the plane's
+       detailed routing ends with no violation, the centre included (runs
+       044, 046, 047). The hops of channel B still cross the scheduler's
+       part of the arm.
+     - Passed: routing and LVS of the plane's sign-off (run 048). The
+       floorplan check still names these pins as a listed miss
+       (``tests/floorplan_listed``), because they break the plan's rule.
    * - R15
      - Programmed thresholds cut the throughput (final revision). Group 0
        keeps queues at or above its threshold for all 16 outputs, groups 1

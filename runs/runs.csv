@@ -44,3 +44,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 044,2026-12-20,420ad8f,xbs_plane,final,24033,,0.042,,0.014,2660,0,plane on the partition views of run 036 before its ECO: detailed routing with no violation; the final ECO renamed 1 port net and put the scan enable tree's 192 cells on SLVT
 045,2026-12-20,420ad8f,xbs_plane,signoff,24033,2896.1,0.042,,0.013,,0,first whole sign-off of the plane: FAIL; 23 checks pass (slack routing bench gatesim power 604.1 mW); fails structure (unread APB inputs) ir (sources off the VSS straps; VDD 10.4%) drc (M6 via pads 1097; M4 spacing 46; a partition GDS older than its views) lvs electrical (16 partition scan outputs 0.45 ns) levels
 046,2026-12-20,f7e0fd6,xbs_plane,final,,,0.042,,0.011,,0,plane rebuilt on the partition views of run 042 with buffers at the partitions' scan outputs and six-row via stacks: detailed routing with no violation
+047,2026-12-20,73d4aed,xbs_plane,final,23689,,0.042,,0.011,,0,plane as 046 with the scan output buffers held against repair: detailed routing with no violation; views of every corner written
+048,2026-12-20,73d4aed,xbs_plane,signoff,23689,2859.6,0.041,,0.015,,0,whole sign-off of the plane: FAIL; 25 checks pass (slack routing lvs power 604.3 mW); fails electrical (16 partition scan outputs at 0.394 ns) ir (6.692% VDD 4.846% VSS) drc (38 M4 spacing) levels; own checks 8 of 9 (flat setup +50.7 ps hold +9.0 ps; ir-sum fails)
