@@ -65,14 +65,13 @@ Findings
        no register and its hops close in one cycle by construction. A cycle
        could only be won by a head lookup straight from the scheduler's
        register (about 0.66 ns, estimate).
-     - Partly passed: the RTL assertion of every cell's latency, in every
-       bench run, and 9 cycles for a lone cell from each source on the
-       placed netlist (``make latency``). The routed and extracted partition,
-       relay included, meets its budgets at SS (run 030, setup +0.7 ps).
-       After the plane's clock tree the row hop from one partition to the
-       next missed by 62.7 ps, driven by the partition's HB1xp67 port
-       buffers, which the flow has since replaced by BUFx2 (run 029). The
-       spine has not been timed on a routed plane.
+     - Passed: the RTL assertion of every cell's latency, in every bench
+       run, and 9 cycles for a lone cell from each source on the routed
+       netlists (``make latency``, run 047). The routed partition, relay
+       included, meets its budgets at SS and FF (run 042, setup +32.3 ps),
+       and flat timing across the routed plane and its partitions, the
+       spine's hops included, gives +50.7 ps of setup at SS and +9.0 ps of
+       hold at FF (run 048).
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2

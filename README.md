@@ -35,6 +35,10 @@ with an empty home folder, in 23.6 minutes with 4 threads beside other runs.
 The sign-off runs of this page are runs 042 (partition) and 048 (plane),
 from the layouts of commits 420ad8f and 73d4aed; `signoff/pending` lists
 every miss of theirs.
+`make signoff` has not yet been run whole from a clean checkout: these
+layouts were built stage by stage (the partition's with 4 threads, which
+the flow needs to repeat it exactly), and the partition's layout moves
+widely with any change before placement (`runs/036-partition-layout.rst`).
 
 | Work | State |
 |---|---|
