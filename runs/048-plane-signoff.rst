@@ -72,9 +72,11 @@ utilization, channels and the SLVT share (9.9% of the plane's cells) are
 within their targets. The sum of the two levels' drop fails: 8.268% on VDD
 and 6.490% on VSS against 3%.
 
-The M4 spacing faults have not been traced yet. They lie in the top cell
-over two partitions and by the counter memories, and the router's own
-check, which passes, does not see them.
+The M4 spacing faults have not been traced further. All 38 lie at the pin
+edges of memories that ship no layout, the register files inside the
+partitions (x near 40 and 206 um) and the plane's two counter memories
+(x near 105 and 145 um), and the router's own check, which passes, does
+not see them.
 
 What is left
 ------------
