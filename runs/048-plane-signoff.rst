@@ -73,10 +73,11 @@ within their targets. The sum of the two levels' drop fails: 8.268% on VDD
 and 6.490% on VSS against 3%.
 
 The M4 spacing faults have not been traced further. All 38 lie at the pin
-edges of memories that ship no layout, the register files inside the
-partitions (x near 40 and 206 um) and the plane's two counter memories
-(x near 105 and 145 um), and the router's own check, which passes, does
-not see them.
+edges of memories that ship no layout: the buffer memories of stack A1
+inside the partitions (x 49.22 um in u_group0, 39.14 um from the
+partition's edge) and the counter memory u_count_ram0 (x 107.69 um). The
+partition's own DRC passes on the same memories, and the router's own
+check does not see them.
 
 What is left
 ------------

@@ -66,7 +66,7 @@ widely with any change before placement (`runs/036-partition-layout.rst`).
 | partition, electrical | 3 SE pins at 0.333 ns, against 0.32 ns | one leaf of the scan enable tree; the ECO's SLVT tree took it from 69 pins at 0.384 ns; the tree's repair has no slew margin |
 | plane, electrical | 16 partition scan outputs at up to 0.394 ns, against 0.32 ns | the partitions' scan outputs drive the chains' wires from a BUFx2 inside the partition, and the plane finds no row for a buffer beside those pins |
 | plane, ir | 6.692% on VDD, 4.846% on VSS, against the top's share of 2.25% | the top's share is 2.25%; each partition draws its own run's 143.6 mW through the M7 straps at 10.8 um over it, and the worst point is a partition's own node |
-| plane, drc | 38 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at the pin edges of memories that ship no layout (the partitions' register files, the counter memories); not yet traced further, and the router's own check finds none |
+| plane, drc | 38 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at the pin edges of memories that ship no layout (the buffer memories of each partition's stack A1, a counter memory); the partition's own DRC passes; not yet traced further, and the router's own check finds none |
 | plane, levels | the partition's run says FAIL | follows from the partition's misses |
 | own, ir-sum | 8.268% on VDD, 6.490% on VSS, against 3% | the sum of the two levels |
 
