@@ -30,8 +30,8 @@ listed below with its cause. The RTL of the base revision is frozen at
 commit fd2cb5d. The figures below name their run; `runs/runs.csv` gives
 each run's commit and `runs/` holds the records.
 
-`make ci` passed all 13 of its steps at commit dcc9563, in a fresh clone
-with an empty home folder, in 23.6 minutes with 4 threads beside other runs.
+`make ci` passed all 13 of its steps at commit 3a6f81e, in a fresh clone
+with an empty home folder, in 15.7 minutes.
 The sign-off runs of this page are runs 042 (partition) and 048 (plane),
 from the layouts of commits 420ad8f and 73d4aed; `signoff/pending` lists
 every miss of theirs.
@@ -65,7 +65,7 @@ widely with any change before placement (`runs/036-partition-layout.rst`).
 | partition, ir | 1.576% on VDD, 1.644% on VSS, against the partition's share of 0.75% | worst at the next-pointer register file of channel B, which one M5 strap crosses; straps over the register files (run 034), at every row end (run 037) and at a shifted offset (run 043) each cost the router thousands of tracks of overflow; listed after three attempts |
 | partition, electrical | 3 SE pins at 0.333 ns, against 0.32 ns | one leaf of the scan enable tree; the ECO's SLVT tree took it from 69 pins at 0.384 ns; the tree's repair has no slew margin |
 | plane, electrical | 16 partition scan outputs at up to 0.394 ns, against 0.32 ns | the partitions' scan outputs drive the chains' wires from a BUFx2 inside the partition, and the plane finds no row for a buffer beside those pins |
-| plane, ir | 6.692% on VDD, 4.846% on VSS, against the top's share of 2.25% | the top's share is 2.25%; each partition draws its own run's 143.6 mW through the M7 straps at 10.8 um over it, and the worst point is a partition's own node |
+| plane, ir | 6.692% on VDD, 4.846% on VSS, against the top's share of 2.25% | each partition draws its own run's 143.6 mW through the top's M7 straps at 10.8 um over it, and the worst point is a partition's own node; the top's grid is the next work |
 | plane, drc | 38 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at the pin edges of memories that ship no layout (the buffer memories of each partition's stack A1, a counter memory); the partition's own DRC passes; not yet traced further, and the router's own check finds none |
 | plane, levels | the partition's run says FAIL | follows from the partition's misses |
 | own, ir-sum | 8.268% on VDD, 6.490% on VSS, against 3% | the sum of the two levels |
