@@ -304,11 +304,16 @@ CI_STEPS := \
 # Whole sign-off: every level from the committed files to GDS, the sign-off
 # command on each, then the own checks. A partition is signed off before
 # the top, which reads its run.
+# The router's results follow its thread count, so each level is laid out
+# with the count of its signed-off layout (runs 036 and 047)
+LAYOUT_THREADS.xbs_group := 4
+LAYOUT_THREADS.xbs_plane := 12
+
 signoff:
-	$(MAKE) NAME=xbs_group final views clock-report
+	$(MAKE) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views clock-report
 	@status=0; \
 	signoff run signoff/xbs_group.toml -j $(THREADS) || status=1; \
-	$(MAKE) NAME=xbs_plane final || exit 1; \
+	$(MAKE) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
 	signoff run signoff/xbs_plane.toml -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -36,8 +36,10 @@ The sign-off runs of this page are runs 042 (partition) and 048 (plane),
 from the layouts of commits 420ad8f and 73d4aed; `signoff/pending` lists
 every miss of theirs.
 `make signoff` has not yet been run whole from a clean checkout: these
-layouts were built stage by stage (the partition's with 4 threads, which
-the flow needs to repeat it exactly), and the partition's layout moves
+layouts were built stage by stage, the partition's with 4 threads and the
+plane's with 12, which `make signoff` now uses too. A clean clone at
+5747a34 rebuilt the partition's final netlist and DEF exactly (run 049);
+the plane's rebuild has not been compared. The partition's layout moves
 widely with any change before placement (`runs/036-partition-layout.rst`).
 
 | Work | State |
