@@ -48,3 +48,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 048,2026-12-20,73d4aed,xbs_plane,signoff,23689,2859.6,0.041,,0.015,,0,whole sign-off of the plane: FAIL; 25 checks pass (slack routing lvs power 604.3 mW); fails electrical (16 partition scan outputs at 0.394 ns) ir (6.692% VDD 4.846% VSS) drc (38 M4 spacing) levels; own checks 8 of 9 (flat setup +50.7 ps hold +9.0 ps; ir-sum fails)
 049,2026-12-20,5747a34,xbs_group,final,25016,,-0.014,,0.012,,9,clean clone built with make NAME=xbs_group THREADS=4 final: final netlist and DEF equal to those signed off in run 042
 050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted
+051,2026-12-20,8f4b37a,xbs_plane,final,23689,,0.042,,0.011,,0,clean clone built with make NAME=xbs_plane THREADS=12 final on the partition views of run 049: synthesized netlist final netlist and DEF equal to those signed off in run 048

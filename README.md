@@ -38,8 +38,10 @@ every miss of theirs.
 `make signoff` has not yet been run whole from a clean checkout: these
 layouts were built stage by stage, the partition's with 4 threads and the
 plane's with 12, which `make signoff` now uses too. A clean clone at
-5747a34 rebuilt the partition's final netlist and DEF exactly (run 049);
-the plane's rebuild has not been compared. The partition's layout moves
+5747a34 rebuilt the partition's final netlist and DEF exactly (run 049),
+and at 8f4b37a the plane's, with the partition's views of that clone (run
+051). The sign-off command and the own checks have not been rerun on
+those rebuilds. The partition's layout moves
 widely with any change before placement (`runs/036-partition-layout.rst`).
 
 | Work | State |
