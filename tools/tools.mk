@@ -66,3 +66,6 @@ LATENCY_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f $(LATENCY_WORK)/c
 
 # Flat timing across the levels, in the router's timer
 FLAT_TIMING = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
+
+# Static drop of the top with distributed partition loads
+IR_TOP_ANALYSIS = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
