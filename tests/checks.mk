@@ -21,7 +21,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_MODELS = $(PYTHON) tests/scan_shift/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $(1)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: scan-shift flat-timing latency utilization channels threshold ir-sum own-checks \
+.PHONY: scan-shift flat-timing latency utilization channels threshold ir-top ir-sum own-checks \
   test-own-check-cases
 
 # Scan shift through every chain of a level's netlist. The trace gives each
@@ -125,16 +125,38 @@ threshold:
 	@$(PYTHON) tests/checks/threshold_share.py --limit $(SLVT_LIMIT) --lefs $(CHECK_LEFS) $(GROUP_LEF) \
 	  --level xbs_group $(LAYOUT.xbs_group) --level xbs_plane $(LAYOUT.xbs_plane)
 
-# Static IR drop of both levels together, on each rail
+# Static IR drop of the top, with each partition's power spread over the
+# crossings of its M6 pins with the top's M7 straps, at the power of the
+# partition's sign-off run. It stands in for the sign-off's drop of the
+# top, which puts each partition's whole current on its centre column.
+IR_TOP_LIMIT := 2.25
+IR_TOP_VOLTS := 0.7
+IR_TOP_LAYOUT ?= $(LAYOUT.xbs_plane)
+IR_TOP_PARTITION_MW ?= $(shell $(PYTHON) tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_group)/report.json power_mw)
+IR_TOP_WORK ?= $(CHECKS_WORK)/ir_top
+IR_TOP_LIBS = $(foreach vt,R L SL,$(foreach file,AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_TT_nldm_220123.lib SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz, \
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(file))) \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib) $(LEVEL_OUT.xbs_group)/xbs_group_typ.lib
+
+ir-top:
+	@IR_TOP_LEFS="$(CHECK_LEFS) $(GROUP_LEF)" IR_TOP_LIBS="$(IR_TOP_LIBS)" IR_TOP_DEF=$(IR_TOP_LAYOUT) \
+	  IR_TOP_RC=$(CHECK_PLATFORM)/setRC.tcl IR_TOP_PARTITION=xbs_group \
+	  IR_TOP_PARTITION_MW="$(IR_TOP_PARTITION_MW)" IR_TOP_LIMIT=$(IR_TOP_LIMIT) \
+	  IR_TOP_VOLTS=$(IR_TOP_VOLTS) IR_TOP_WORK=$(IR_TOP_WORK) $(IR_TOP_ANALYSIS) tests/checks/ir_top.tcl
+
+# Static IR drop of both levels together, on each rail: the partition's
+# from its sign-off run, the top's from the check above
 IR_LIMIT := 3
-IR_REPORTS ?= $(SIGNOFF_OUT.xbs_group)/report.json $(SIGNOFF_OUT.xbs_plane)/report.json
+IR_REPORTS ?= $(SIGNOFF_OUT.xbs_group)/report.json $(IR_TOP_WORK)/drops.json
 
 ir-sum:
 	@$(PYTHON) tests/checks/ir_sum.py --limit $(IR_LIMIT) $(IR_REPORTS)
 
 # Every own check, each run to its end
 OWN_CHECKS := "scan-shift NAME=xbs_group" "scan-shift NAME=xbs_plane" "flat-timing FLAT_CORNER=slow" \
-  "flat-timing FLAT_CORNER=fast" latency utilization channels threshold ir-sum
+  "flat-timing FLAT_CORNER=fast" latency utilization channels threshold ir-top ir-sum
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \

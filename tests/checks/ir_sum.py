@@ -9,7 +9,7 @@ NUMBER = re.compile(r"^(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) %")
 
 
 def drops(path):
-    """Worst drop of each supply net, in percent, from a sign-off report"""
+    """Worst drop of each supply net, in percent, from a sign-off report or the top's own drop check"""
     try:
         with open(path) as stream:
             report = json.load(stream)
@@ -17,6 +17,12 @@ def drops(path):
         raise ValueError(f"cannot read {path}: {error.strerror}")
     except json.JSONDecodeError as error:
         raise ValueError(f"{path} is not a report: {error}")
+    # The own check of the top's drop gives its figures alone
+    if "drops" in report:
+        found = report["drops"]
+        if not found or not all(isinstance(value, (int, float)) for value in found.values()):
+            raise ValueError(f"{path}: cannot read the drops {found}")
+        return report.get("name", path), {net: float(value) for net, value in found.items()}
     check = report.get("checks", {}).get("ir")
     if check is None:
         words = "was not run" if "ir" in report.get("not_run", []) else "is missing"
@@ -40,7 +46,7 @@ def drops(path):
 def main():
     parser = argparse.ArgumentParser(description="Sum the levels' static IR drops on each supply net")
     parser.add_argument("--limit", type=float, required=True, help="percent of the supply")
-    parser.add_argument("reports", nargs="+", help="report.json of each level's sign-off run")
+    parser.add_argument("reports", nargs="+", help="report.json of a level's sign-off run, or drops.json of the top's own drop check")
     options = parser.parse_args()
 
     # Read each level's worst drop on each net
