@@ -166,7 +166,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 
 # Final report, GDS, and the routed design as DEF and netlist
 FINAL_FILES = flow/common/final_eco.tcl flow/common/port_nets.tcl flow/common/eco_vt.tcl \
-  $(wildcard flow/$(NAME)/drop_analysis.tcl) $(ADDITIONAL_GDS)
+  $(wildcard flow/$(NAME)/drop_analysis.tcl flow/$(NAME)/route_eco.tcl) $(ADDITIONAL_GDS)
 final: $(OUT)/final.def
 
 $(OUT)/final.def: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb

@@ -74,6 +74,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_more.tcl
 export ROUTE_MORE_SECONDS = 900
 
-# later stages: renaming and threshold ECO on the routed design
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_eco.tcl
+# later stages: driver ECO with its own routing, then renaming and
+# threshold ECO on the routed design
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/route_eco.tcl
 export GDS_ALLOW_EMPTY = fake.*
