@@ -49,3 +49,6 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 049,2026-12-20,5747a34,xbs_group,final,25016,,-0.014,,0.012,,9,clean clone built with make NAME=xbs_group THREADS=4 final: final netlist and DEF equal to those signed off in run 042
 050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted
 051,2026-12-20,8f4b37a,xbs_plane,final,23689,,0.042,,0.011,,0,clean clone built with make NAME=xbs_plane THREADS=12 final on the partition views of run 049: synthesized netlist final netlist and DEF equal to those signed off in run 048
+052,2026-12-20,c8b599b,xbs_group,route,,,-0.213,,,13354,,trial: M5 straps at 2.7 um in place of 5.4 um and an M6 pair along the north edge (a what-if on the routed design of run 036 gave 0.69% VDD and 0.71% VSS) and one row between the macros of a stack; global route's congestion total 13354 (run 036: 1686) and the relayed links missed setup by 213 ps; stopped at global route
+054,2026-12-20,05e7df9,xbs_group,route,,,-0.097,,,7111,,trial: M5 straps at 2.7 um over the register files only (a what-if on the routed design of run 036 gave 1.19% VDD) an M6 pair along the north edge and one row between the macros of a stack; global route's congestion total 7111 (run 036: 1686) and the relayed links missed setup by 97 ps; stopped in detailed routing
+055,2026-12-20,05e7df9,xbs_group,route,,,-0.062,,,5863,,trial: one row between the macros of a stack alone; global route's congestion total 5863 (run 036: 1686 on the same measure) and the relayed links missed setup by 62 ps; stopped in detailed routing
