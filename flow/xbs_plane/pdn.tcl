@@ -12,10 +12,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 
 # Mesh of VDD and VSS pairs, sized by the static drop with the partitions
-# at 0.1 W each. The M5 straps of the north and south strips reach no other
-# supply, so an M8 pair every 10 um, the first 3 um above the south edge,
-# keeps both nets inside each strip. Wide straps need 1 um of spacing.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10 -offset 2.9
+# at their 0.14 W each, spread over their pins. M8 pairs every 10 um left
+# 1.53% on VDD, and every 5.4 um 0.91%, which the partition's own drop
+# needs to stay within the 3% of both levels. The M5 straps of the north
+# and south strips reach no other supply, so the first pair stands 3 um
+# above the south edge. Wide straps need 1 um of spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 8.2
 
 add_pdn_connect -grid core -layers {M1 M2}
