@@ -135,6 +135,23 @@ def tighter_clock(source, target):
     return write(target, text.replace("create_clock -name clk -period 1111", "create_clock -name clk -period 600"))
 
 
+def pins_on_m5(source, target):
+    """The partition's abstract with its M6 supply pins moved to M5"""
+    text = read(source)
+    supply = re.compile(r"(  PIN (VDD|VSS)\n.*?  END \2\n)", re.S)
+    count = 0
+
+    def lower(match):
+        nonlocal count
+        count += 1
+        return match.group(1).replace("LAYER M6 ;", "LAYER M5 ;")
+
+    text = supply.sub(lower, text)
+    if count != 2:
+        raise RuntimeError(f"{source} has {count} of the supply pins VDD and VSS")
+    return write(target, text)
+
+
 def empty_parasitics(path, design):
     """A parasitics file that names no net of the design"""
     return write(path, f'''*SPEF "ieee 1481-1999"
@@ -252,11 +269,18 @@ def main():
                                               text="about one percent")])],
          [r"ir sum: FAIL: .* cannot read drop/VDD"]),
         ("ir-top-overload", "ir-top",
-         [stage, "IR_TOP_PARTITION_MW=450", f"IR_TOP_WORK={work}/ir_top_overload"],
+         [stage, "IR_TOP_PARTITION_MW=1000", f"IR_TOP_WORK={work}/ir_top_overload"],
          [r"ir top: VDD: FAIL \(", r"ir top: VSS: FAIL \("]),
         ("ir-top-no-power", "ir-top",
          [stage, f"IR_TOP_PARTITION_MW=no figure power_mw in {missing}.json", f"IR_TOP_WORK={work}/ir_top_no_power"],
          [r"ir top: FAIL: the partition's power .* is not a number"]),
+        ("ir-top-no-crossings", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_no_crossings",
+          f"GROUP_LEF={pins_on_m5('build/xbs_group/out/xbs_group.lef', os.path.join(work, 'pins_on_m5.lef'))}"],
+         [r"ir top: FAIL: u_group0: no M7 strap of VDD crosses its 0 M6 pins"]),
+        ("ir-top-bad-limit", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", "IR_TOP_LIMIT=3%", f"IR_TOP_WORK={work}/ir_top_bad_limit"],
+         [r"ir top: FAIL: the limit '3%' is not a number"]),
         ("ir-top-missing-layout", "ir-top",
          [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_LAYOUT={missing}.def", f"IR_TOP_WORK={work}/ir_top_missing"],
          [r"ir top: FAIL: .*no_such_file.def is missing"]),

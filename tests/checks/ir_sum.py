@@ -20,7 +20,8 @@ def drops(path):
     # The own check of the top's drop gives its figures alone
     if "drops" in report:
         found = report["drops"]
-        if not found or not all(isinstance(value, (int, float)) for value in found.values()):
+        if not found or not all(isinstance(value, (int, float)) and not isinstance(value, bool) and value >= 0
+                                for value in found.values()):
             raise ValueError(f"{path}: cannot read the drops {found}")
         return report.get("name", path), {net: float(value) for net, value in found.items()}
     check = report.get("checks", {}).get("ir")

@@ -5,7 +5,9 @@
 # draws 0.2 A, and its current reaches the top's grid through every via
 # between its M6 supply pins and the top's M7 straps. So each partition's
 # lumped load is set to zero here, and a small load instance stands over
-# every such crossing, with an equal share of the partition's power.
+# every such crossing, with an equal share of the partition's power. The
+# equal shares show no hot spot inside a partition; the partition's own
+# sign-off judges its drop from these pins inward.
 proc fail {message} {
   puts "ir top: FAIL: $message"
   exit 1
@@ -24,8 +26,14 @@ foreach path [concat $::env(IR_TOP_LEFS) $::env(IR_TOP_LIBS) $::env(IR_TOP_DEF) 
 if {![string is double -strict $::env(IR_TOP_PARTITION_MW)] || $::env(IR_TOP_PARTITION_MW) <= 0} {
   fail "the partition's power '$::env(IR_TOP_PARTITION_MW)' is not a number of mW"
 }
+if {![string is double -strict $::env(IR_TOP_LIMIT)] || $::env(IR_TOP_LIMIT) <= 0} {
+  fail "the limit '$::env(IR_TOP_LIMIT)' is not a number of percent"
+}
 set work $::env(IR_TOP_WORK)
 file mkdir $work
+
+# Drop the figures of an earlier run, which the sum would otherwise read
+file delete $work/drops.json
 set volts $::env(IR_TOP_VOLTS)
 set partition $::env(IR_TOP_PARTITION)
 
@@ -81,7 +89,7 @@ foreach {- name kohms} [regexp -all -inline -- {-via (V\d) -resistance (\S+)} $s
   [$tech findLayer $name] setResistance [expr {$kohms * 1000.0}]
   incr layers
 }
-if {$layers < 14} {
+if {$layers != 15} {
   fail "$::env(IR_TOP_RC) gives only $layers layer and via resistances"
 }
 foreach name {M8 M9} {
@@ -213,6 +221,7 @@ foreach net_name {VDD VSS} {
 
 # Drops for the sum of the levels
 set stream [open $work/drops.json w]
-puts $stream "{\"name\": \"[$block getName]\", \"drops\": {[join $drops {, }]}}"
+puts $stream "{\"name\": \"[$block getName]\", \"layout\": \"$::env(IR_TOP_DEF)\",\
+  \"partition_mw\": $::env(IR_TOP_PARTITION_MW), \"drops\": {[join $drops {, }]}}"
 close $stream
 exit $failed
