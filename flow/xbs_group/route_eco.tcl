@@ -16,10 +16,11 @@ proc eco_master {stem inst} {
 
 proc eco_resize {inst stem} {
   set master [eco_master $stem $inst]
-  if {[$inst getMaster] ne $master} {
-    puts "Routed ECO: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
+  if {[$inst getMaster] eq $master} {
+    return
   }
+  puts "Routed ECO: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+  $inst swapMaster $master
   lappend ::eco_changed $inst
 }
 
@@ -99,8 +100,9 @@ foreach port $strong_ports {
   eco_resize $driver BUFx6f
   $driver setDoNotTouch $hold
 
-  # Buffer a scan output again beside its pin where its driver is far
-  # away. The wire then loads the old driver, not the port. Scan outputs
+  # Buffer a scan output again near its pin where its driver is far
+  # away, so that the wire loads the old driver, not the port. Legalizing
+  # can move the new buffer some rows away. Scan outputs
   # alone get this, because shift has nanoseconds of slack and the
   # functional ports have little.
   set box [$bterm getBBox]
@@ -155,7 +157,8 @@ while {[llength $nets] > 0} {
 set split_leaves 0
 foreach net $leaves {
   set driver [eco_driver $net]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts "Routed ECO: [$net getName] has over $leaf_wire_um um of wire but no buffer as its driver, left as it is"
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
@@ -222,9 +225,10 @@ foreach inst $eco_changed {
 }
 
 # Add the nets of the route stage's violations between nets
-# Those against the memories' seam are left as they are. The upper
-# memory's lowest pin stands within M4 spacing of the memory below, so
-# they stayed when routed again, and the router left new shorts nearby.
+# Violations against an instance, which are those at the memories' seam,
+# are left as they are. The upper memory's lowest pin stands within M4
+# spacing of the memory below, so they stayed when routed again, and the
+# router left new shorts nearby.
 set faulty 0
 foreach net [eco_report_nets [file join $::env(REPORTS_DIR) 5_route_drc.rpt] 1] {
   if {[lsearch -exact $reroute $net] < 0} {
