@@ -162,8 +162,10 @@ Findings
        moved to the south edge, the column hops under the channels and the
        relayed links' row pins by the corner
        (``runs/017-partition-routing.rst``,
-       ``runs/036-partition-layout.rst``). Open: 5 router faults at the seam
-       between the two macros of a stack (run 042).
+       ``runs/036-partition-layout.rst``). Open: 4 router faults at the seam
+       between the two macros of a stack (run 058). A row between the
+       macros moved the placement, whose global route then crowded far
+       more (run 055).
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%

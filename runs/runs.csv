@@ -52,3 +52,8 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 052,2026-12-20,c8b599b,xbs_group,route,,,-0.213,,,13354,,trial: M5 straps at 2.7 um in place of 5.4 um and an M6 pair along the north edge (a what-if on the routed design of run 036 gave 0.69% VDD and 0.71% VSS) and one row between the macros of a stack; global route's congestion total 13354 (run 036: 1686) and the relayed links missed setup by 213 ps; stopped at global route
 054,2026-12-20,05e7df9,xbs_group,route,,,-0.097,,,7111,,trial: M5 straps at 2.7 um over the register files only (a what-if on the routed design of run 036 gave 1.19% VDD) an M6 pair along the north edge and one row between the macros of a stack; global route's congestion total 7111 (run 036: 1686) and the relayed links missed setup by 97 ps; stopped in detailed routing
 055,2026-12-20,05e7df9,xbs_group,route,,,-0.062,,,5863,,trial: one row between the macros of a stack alone; global route's congestion total 5863 (run 036: 1686 on the same measure) and the relayed links missed setup by 62 ps; stopped in detailed routing
+053,2026-12-20,c8b599b,both,signoff,,,,,,,,make signoff THREADS=6 in a clean clone: partition and plane laid out again to the same netlists and DEFs as runs 042 and 048 (record check 16 of 16); partition OPEN with 25 checks passed (open routing ir electrical); plane OPEN with 25 passed (open ir drc electrical levels); own checks 8 of 9 (ir-sum fails); figures as runs 042 and 048
+056,2026-12-20,78b02ba,xbs_group,final,,,0.031,,0.010,,4,routed ECO in the final stage on the route stage's database of run 042: BUFx6f on 11 port drivers and 3 scan outputs buffered again near their pins and one scan enable leaf split; signoff --only electrical routing slack: slew 0 pins over (worst 0.311 ns) and 4 router faults (the seam) against 3 pins and 9 faults; scan_out[0] 27 ps in the slow view against 340 ps
+057,2026-12-20,679720d,xbs_plane,final,,,0.041,,,2612,0,trial: the plane's M8 pairs every 5.4 um in place of 10 um on the views of run 042: detailed routing with no violation and setup +41.0 ps; make ir-top 0.910% VDD and 0.887% VSS against 1.530% and 1.135% on run 048's layout; adopted
+058,2026-12-20,372fd8c,both,signoff,25020,,0.031,,0.010,,4,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS); plane stopped during its DRC after electrical failed only on a pending row with nothing under it (the partition scan outputs now pass) and slack failed in shift at SS by 79 ps from rst_n through the reset synchronizer's bypass to u_counters.ingress_cell[1] (the flow timed only the functional mode there)
+059,2026-12-20,3443dea,xbs_plane,final,,,0.041,,0.012,,0,trial: repair after the tree and the final ECO also time rst_n through the reset synchronizers' bypass (test_mode free) on the partition views of run 058; signoff --only slack electrical: slack 36 of 36 (shift SS +168 ps against -79 ps; func SS +40.8 ps; hold FF +12.3 ps) and no slew over the limit; adopted

@@ -161,5 +161,17 @@ global_connect
 detailed_placement
 puts "Clock tree: $added ports given a buffer of their own"
 
+# Time rst_n and presetn through the reset synchronizers' bypass as well,
+# where a level asks for it. The shift mode holds test_mode at 1 and bounds
+# rst_n to every reset flop by 1,111 ps; under the functional constraints
+# alone repair never saw that path, and one layout of the plane missed it
+# by 79 ps.
+set test_mode_free [expr {[info exists ::env(REPAIR_TEST_MODE_FREE)] && $::env(REPAIR_TEST_MODE_FREE)}]
+if {$test_mode_free} {
+  unset_case_analysis [get_ports test_mode]
+}
 repair_timing_helper
+if {$test_mode_free} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 detailed_placement

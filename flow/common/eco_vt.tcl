@@ -75,6 +75,13 @@ while {[llength $nets] > 0} {
 }
 puts "ECO: $tree_cells cells of the scan enable tree swapped to SLVT"
 
+# Time the reset synchronizers' bypass of the shift mode too, where the
+# clock tree's repair did
+set test_mode_free [expr {[info exists ::env(REPAIR_TEST_MODE_FREE)] && $::env(REPAIR_TEST_MODE_FREE)}]
+if {$test_mode_free} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 set swapped {}
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.1f%%" \
   [sta::worst_slack -max] [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
@@ -111,6 +118,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$changed == 0} {
     break
   }
+}
+
+if {$test_mode_free} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Take back the swaps on paths that now miss hold

@@ -59,6 +59,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SCAN_AVOID_LAST = *stage1*
+# Repair after the tree, and the final ECO, also time rst_n through the
+# reset synchronizers' bypass, which only the shift mode's constraints reach
+export REPAIR_TEST_MODE_FREE = 1
 
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
