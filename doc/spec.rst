@@ -1396,6 +1396,16 @@ The macros take about 350 mW of the plane's estimated 0.45 W. On about
 M9 straps are set by the top's drop analysis, starting from a 40 um bump
 pitch. Power figures are estimates.
 
+The grid that came out of that analysis is a bump array at 20 um pitch, with
+VDD and VSS alternating, under M9 pairs every 20 um and M8 pairs every 5.4
+um, both 1.6 um wide, and M7 straps every 10.8 um over the partitions. Each
+partition's current reaches the top at the 176 crossings of its M6 pins
+with the M7 straps on each rail. The sign-off's drop analysis puts that
+current on the partition's centre column instead, so the top's drop is
+judged by ``make ir-top``, which spreads it over the crossings. By that
+measure M8 pairs every 10 um left 1.53% on VDD and pairs every 5.4 um
+0.91%.
+
 Partition port budgets
 ======================
 
