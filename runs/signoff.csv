@@ -27,4 +27,4 @@ xbs_plane,power_mw,604.248
 xbs_plane,setup_slack_ns,0.041157
 xbs_plane,synth_cells,12316
 xbs_plane,timed_endpoints,25418
-xbs_plane,wire_length_um,542348
+xbs_plane,wire_length_um,513501
