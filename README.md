@@ -14,7 +14,7 @@ slave and a 576-bit pass-through pipeline).
 
 ![The routed plane](doc/images/xbs_plane_routed.png)
 
-*The routed plane (run 047): the four partitions in grey, 2 x 2 around the
+*The routed plane (run 060): the four partitions in grey, 2 x 2 around the
 cross-shaped spine, the scheduler and credit counters in the centre and the
 30 um of each arm next to it, the APB slave, statistics counters and their
 two memories along the north edge, and the pass-through stages in the north
@@ -24,25 +24,20 @@ and south strips. The routed partition is in
 
 ## Status
 
-The design is **not signed off**. Both levels are routed, have GDS, views
-and a whole sign-off run in both modes at SS, TT and FF, and every miss is
-listed below with its cause. The RTL of the base revision is frozen at
-commit fd2cb5d. The figures below name their run; `runs/runs.csv` gives
-each run's commit and `runs/` holds the records.
+The design is **not signed off**. `make signoff` rebuilds both levels from
+a clean checkout to GDS and views, runs the sign-off command on each in both
+modes at SS, TT and FF, and then the own checks. Its last whole run, run
+060 at commit e62f65e, gives the figures below, and every miss of the
+sign-off is on `signoff/pending`. The partition ends OPEN. The plane ends
+FAIL on the record check alone, since its wire length was recorded before
+the last change of its power grid; it has been recorded again since, and
+the plane's whole sign-off has not been rerun. The RTL of the base
+revision is frozen at commit fd2cb5d. `runs/runs.csv` gives each run's
+commit and `runs/` holds the records, `runs/058-clean-signoff.rst` for the
+clean runs.
 
-`make ci` passed all 13 of its steps at commit 3a6f81e, in a fresh clone
-with an empty home folder, in 15.7 minutes.
-The sign-off runs of this page are runs 042 (partition) and 048 (plane),
-from the layouts of commits 420ad8f and 73d4aed; `signoff/pending` lists
-every miss of theirs.
-`make signoff` has not yet been run whole from a clean checkout: these
-layouts were built stage by stage, the partition's with 4 threads and the
-plane's with 12, which `make signoff` now uses too. A clean clone at
-5747a34 rebuilt the partition's final netlist and DEF exactly (run 049),
-and at 8f4b37a the plane's, with the partition's views of that clone (run
-051). The sign-off command and the own checks have not been rerun on
-those rebuilds. The partition's layout moves
-widely with any change before placement (`runs/036-partition-layout.rst`).
+`make ci` passed all 13 of its steps at commit 3443dea, in a fresh clone
+with an empty home folder, in 18.8 minutes.
 
 | Work | State |
 |---|---|
@@ -54,47 +49,61 @@ widely with any change before placement (`runs/036-partition-layout.rst`).
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; 108,039 unit-test checks and all 12 bench runs pass |
 | Coverage and mutants, in CI | done: partition 100% of lines and branches, mutants 30 of 30 and 20 of 20; plane 98.6% and 98.4%, 29 of 30 and 20 of 20 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
-| Partition: floorplan, power grid, scan, placement, clock tree, routing, final ECO, GDS, views | done; 9 router faults left (run 036) |
-| Partition: whole sign-off | run 042: 24 checks pass; routing, ir and electrical fail |
-| Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault (run 047) |
-| Plane: whole sign-off | run 048: see the misses below |
-| Own checks (`tests/checks.mk`) | written, seen to fail on broken inputs, run on both routed levels (see the table) |
+| Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; 4 router faults left at the macros' seam |
+| Partition: whole sign-off | run 060: OPEN, 26 checks pass; routing and ir open |
+| Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault |
+| Plane: whole sign-off | run 060: FAIL on the record check alone, whose wire length was recorded before the M8 change (recorded again since); 25 checks pass; ir, drc and levels open |
+| Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (25 cases), run on both routed levels: 10 of 10 pass (run 060) |
+| `make signoff` whole from a clean checkout | done, runs 053, 058 (stopped) and 060 |
 | Final revision (priority path) | open |
 
 ### Misses
 
 | Level, check | Miss | Cause and state |
 |---|---|---|
-| partition, routing | 9 router faults: 5 on M4 at the seam between the two macros of a stack, 3 end-of-line and 1 spacing on M5 and M4 beside a register file | the upper macro's lowest pin lies within M4's spacing of the lower macro; half a row between the macros clears it but moved the placement, which then missed timing and routed worse (runs 038, 039) |
-| partition, ir | 1.576% on VDD, 1.644% on VSS, against the partition's share of 0.75% | worst at the next-pointer register file of channel B, which one M5 strap crosses; straps over the register files (run 034), at every row end (run 037) and at a shifted offset (run 043) each cost the router thousands of tracks of overflow; listed after three attempts |
-| partition, electrical | 3 SE pins at 0.333 ns, against 0.32 ns | one leaf of the scan enable tree; the ECO's SLVT tree took it from 69 pins at 0.384 ns; the tree's repair has no slew margin |
-| plane, electrical | 16 partition scan outputs at up to 0.394 ns, against 0.32 ns | the partitions' scan outputs drive the chains' wires from a BUFx2 inside the partition, and the plane finds no row for a buffer beside those pins |
-| plane, ir | 6.692% on VDD, 4.846% on VSS, against the top's share of 2.25% | each partition draws its own run's 143.6 mW through the top's M7 straps at 10.8 um over it, and the worst point is a partition's own node; the top's grid is the next work |
-| plane, drc | 38 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at the pin edges of memories that ship no layout (the buffer memories of each partition's stack A1, a counter memory); the partition's own DRC passes; not yet traced further, and the router's own check finds none |
-| plane, levels | the partition's run says FAIL | follows from the partition's misses |
-| own, ir-sum | 8.268% on VDD, 6.490% on VSS, against 3% | the sum of the two levels |
+| partition, routing | 4 router faults on M4 at the seam between the two macros of a stack | the upper macro's lowest pin lies within M4's spacing of the lower macro; routed again by the final ECO they stayed; one row between the macros moved the placement, whose global route then crowded 3.5 times as much and missed setup on the relayed links (run 055) |
+| partition, ir | 1.576% on VDD, 1.644% on VSS, against the partition's share of 0.75% | worst at the next-pointer register file of channel B and at the cells beside the macros, which the M5 straps at 5.4 um reach from one side; M5 straps at 2.7 um meet the share on the routed design (0.69%), but every layout with them crowded the global route and missed setup (runs 052, 054) |
+| plane, ir | 5.615% on VDD, 4.388% on VSS in the sign-off's model, against the top's share of 2.25% | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre column. `make ir-top`, which spreads that current over the 176 crossings of the partition's M6 pins with the top's M7 straps, stands in and reads 0.911% and 0.887% |
+| plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at memory pins: the kit's abstract of `fakeram7_128x64` has a signal pin 24 nm from its own M4 supply bar, and at the partitions' buffer memories a wire end on a pin stands 39 nm from the grid's via on the memory's supply bar, whose abstract the top's check does not draw |
+| plane, levels | the partition's run says OPEN | follows from the partition's rows |
+| plane, record | wire length 513,501 um against the 542,350 um recorded | recorded before the plane's M8 pairs went to 5.4 um; recorded again from run 060's layout, with no whole sign-off of the plane since |
+
+### Known weaknesses
+
+- The partition's layout moves widely with any change before placement:
+  a row between the stacked macros, or M5 straps at a finer pitch, each
+  took the global route's congestion from 1,686 to 5,863 and more and made
+  the relayed links miss setup (runs 052, 054, 055).
+- `make ir-top` gives each crossing of a partition an equal share of its
+  current, so it shows no hot spot inside a partition, and it gives the
+  top's own cells their power at the default switching activity (16.6 mW,
+  against 29.9 mW of the workload).
+- The stage stamps hash the flow settings with their absolute paths, so a
+  checkout in another folder redoes every stage although no content changed.
+- The bench expects `COUNT_HI` to read 0 in every run, since no run counts
+  past 2^32 cells.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | partition: setup +32.3 ps at SS, hold +10.3 ps at FF, extracted; plane with the partitions' views: setup +41.2 ps, hold +15.0 ps | runs 042, 048 |
-| | | flat across both levels: +50.7 ps setup at SS, +9.0 ps hold at FF | `make flat-timing`, run 048's layouts |
-| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench at fd2cb5d |
-| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench at fd2cb5d |
-| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 047 |
-| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,016 routed, 12 macros | run 042 |
-| Size, top | about 17,000 cells, 2 macros | 12,316 cells at synthesis, 24,033 routed, 2 macros | run 048 |
-| Partition utilization | 51% (base), fixes the outline | 51.4% from the synthesized netlist, 59.9% routed | `make utilization`, run 036's layout |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 047 |
-| SLVT share | at most 25% of cells | 11.3% in the partition, 9.9% in the whole plane | `make threshold`, runs 042 and 047 |
-| Static IR drop | 3% per rail: 0.75% in the partition, 2.25% in the top | partition 1.576% VDD, 1.644% VSS; top 6.692% VDD, 4.846% VSS | runs 042, 048 |
-| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | runs 042, 048 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | runs 042, 048 |
-| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, runs 036 and 047 |
-| Clock tree, partition | skew within 55 ps (own limit) | 54.9 ps at SS, 43.7 ps at FF; mean insertion 368.2 ps and 200.3 ps | `make clock-report`, run 036 |
-| DRC, LVS | per the kit | partition pass; plane LVS pass, DRC 38 M4 spacing faults | runs 042, 048 |
-| Power | about 0.45 W estimated | partition 143.6 mW each, plane 604.3 mW in all | runs 042, 048 |
+| Core clock | 900 MHz (1.111 ns) | partition: setup +31.3 ps at SS, hold +10.3 ps at FF, extracted; plane with the partitions' views: setup +40.8 ps (`func`) and +168 ps (`shift`) at SS, hold +12.3 ps at FF | run 060 |
+| | | flat across both levels: +60.4 ps setup at SS, +1.8 ps hold at FF | `make flat-timing`, run 060 |
+| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench, run 060 |
+| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench, run 060 |
+| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 060 |
+| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,020 routed, 12 macros | run 060 |
+| Size, top | about 17,000 cells, 2 macros | 12,335 cells at synthesis, 23,379 routed, 2 macros | run 060 |
+| Partition utilization | 51% (base), fixes the outline | 51.4% from the synthesized netlist, 59.9% routed | `make utilization`, run 060 |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 060 |
+| SLVT share | at most 25% of cells | 11.3% in the partition, 9.7% in the whole plane | `make threshold`, run 060 |
+| Static IR drop | 3% per rail, shared as 0.75% in the partition and 2.25% in the top | partition 1.576% VDD, 1.644% VSS; top 0.911% VDD, 0.887% VSS by `make ir-top` (the sign-off's model: 5.615% and 4.388%); both levels together 2.486% VDD, 2.531% VSS | run 060, `make ir-top`, `make ir-sum` |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 060 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 060 |
+| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 060 |
+| Clock tree, partition | skew within 55 ps (own limit) | 54.9 ps at SS, 43.7 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 060 |
+| DRC, LVS | per the kit | partition pass; plane LVS pass, DRC 46 M4 spacing faults at memory pins | run 060 |
+| Power | about 0.45 W estimated | partition 143.6 mW each, plane 603.5 mW in all | run 060 |
 
 The outline is frozen with the RTL: the partition is 111.672 um by 174.96 um
 with its core inset by 1.08 um (51.4% standard-cell utilization on the base
@@ -108,7 +117,7 @@ make ci                       # what CI runs; the test command of this repositor
 make synth|floorplan|place|cts|route|final|views NAME=xbs_group|xbs_plane THREADS=8
 make clock-report NAME=xbs_group   # insertion delay and skew of the routed tree, by corner
 make signoff                  # every level to GDS, the sign-off command on each, then the own checks
-make own-checks               # scan shift, flat timing, latency, utilization, channels, SLVT share, IR sum
+make own-checks               # scan shift, flat timing, latency, utilization, channels, SLVT share, top's drop, IR sum
 make test                     # scheduler unit test, four-state reset check, floorplan check's bad inputs
 make model                    # the Murphi models (outside CI)
 signoff run signoff/xbs_plane.toml --only design,bench
