@@ -36,8 +36,8 @@ revision is frozen at commit fd2cb5d. `runs/runs.csv` gives each run's
 commit and `runs/` holds the records, `runs/058-clean-signoff.rst` for the
 clean runs.
 
-`make ci` passed all 13 of its steps at commit 3443dea, in a fresh clone
-with an empty home folder, in 18.8 minutes.
+`make ci` passed all 13 of its steps at commit cb0d46c, in a fresh clone
+with an empty home folder, in 18.5 minutes.
 
 | Work | State |
 |---|---|
