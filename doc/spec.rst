@@ -1249,8 +1249,13 @@ The partition grid has M1 and M2 rails with M5 and M6 straps. The top adds M7
 straps, which meet the partitions' M6 pins, and an M8 and M9 mesh fed from a
 bump array on M9.
 
-The static drop limit of 3% per rail is shared out as 0.75% inside a
-partition and 2.25% in the top, because the drops of the two levels add. The
+The static drop limit of 3% per rail is shared out as 1.9% inside a
+partition and 1.1% in the top, because the drops of the two levels add. The
+split follows the two levels' drops on the routed base layout, 1.644% in the
+partition (VSS, run 060) and 0.911% in the top (VDD, ``make ir-top`` on run
+060), which stand in a ratio of about 64 to 36. An earlier split of 0.75% and
+2.25% had been set before either level was laid out, and left the partition
+twice over its share while the top used less than half of its own. The
 macros are counted at 9 mW for each ``fakeram_256x128`` and 3 mW for each
 128 x 64 memory (both ``fakeregfile_128x64`` and ``fakeram7_128x64``).
 

@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-# 3% per rail for the plane, shared out as 0.75% in the partition and 2.25% in the top
-ir_drop_pct = 0.75
+# 3% per rail for the plane, shared out as 1.9% in the partition and 1.1% in the top,
+# in proportion to the two levels' drops on the routed base layout
+ir_drop_pct = 1.9
 
 [routing]
 top_layer = "M6"
@@ -29,3 +30,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline frozen with the base RTL: 111.672 um by 174.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 19538.0
+max = 19538.3

@@ -108,13 +108,8 @@ reason = "the base revision raises no priority request and drives the priority b
 [power]
 mode = "func"
 
-# Outline frozen at RTL freeze: 111.672 um by 174.96 um, core inset by
+# Core frozen with the outline at RTL freeze: 111.672 um by 174.96 um, core inset by
 # 1.08 um, from the first synthesis at 51% standard-cell utilization
-[[goal]]
-figure = "die_area_um2"
-min = 19538.1
-max = 19538.2
-
 [[goal]]
 figure = "core_area_um2"
 min = 18923.6

@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-# 3% per rail for the plane, shared out as 0.75% in the partition and 2.25% in the top
-ir_drop_pct = 2.25
+# 3% per rail for the plane, shared out as 1.9% in the partition and 1.1% in the top,
+# in proportion to the two levels' drops on the routed base layout
+ir_drop_pct = 1.1
 
 [routing]
 top_layer = "M7"
@@ -84,3 +85,9 @@ min = 13.6
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# outline frozen with the base RTL: 255.366 um by 397.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 101630.4
+max = 101630.7

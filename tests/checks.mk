@@ -129,7 +129,8 @@ threshold:
 # crossings of its M6 pins with the top's M7 straps, at the power of the
 # partition's sign-off run. It stands in for the sign-off's drop of the
 # top, which puts each partition's whole current on its centre column.
-IR_TOP_LIMIT := 2.25
+# The top's share of the drop, as the specification's limits give it
+IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/xbs_plane.limits.toml)
 IR_TOP_VOLTS := 0.7
 IR_TOP_LAYOUT ?= $(LAYOUT.xbs_plane)
 IR_TOP_PARTITION_MW ?= $(shell $(PYTHON) tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_group)/report.json power_mw)
