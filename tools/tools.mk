@@ -5,11 +5,11 @@ PNR_EXE ?= $(shell command -v laypnr)
 EQCHECK_EXE ?= eqcheck
 SIM_EXE ?= poppy
 
-# Scheduler unit test against the reference model
-SCHEDULER_TEST = $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1
+# Scheduler unit test against the reference model, in the revision's source
+SCHEDULER_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1
 
 # Plane control outputs after reset
-RESET_X_TEST = $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
+RESET_X_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
 
 # The stock flow runs its layout steps in the router. Its repair buffers
 # nets into and over hardened blocks against crosstalk, which no limit of
@@ -56,12 +56,12 @@ endef
 # Shift through every scan chain of a level's netlist, after the trace has
 # given each chain's length and polarity
 SCAN_SHIFT_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f $(SCAN_WORK)/cells/cells.f \
-  -f $(SCAN_WORK)/chains.f $(SCAN_MODELS) $(SCAN_NETLISTS) tests/scan_shift/scan_shift_checker.sv \
-  tests/scan_shift/$(NAME)_scan_tb.sv --top $(NAME)_scan_tb --threads $(THREADS)
+  -f $(SCAN_WORK)/chains.f $(SCAN_MODELS) $(SCAN_NETLISTS) $(SOURCE)tests/scan_shift/scan_shift_checker.sv \
+  $(SOURCE)tests/scan_shift/$(NAME)_scan_tb.sv --top $(NAME)_scan_tb --threads $(THREADS)
 
 # Lone cells through the plane's netlist, grant to first egress beat
 LATENCY_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps -f $(LATENCY_WORK)/cells/cells.f \
-  $(LATENCY_MODELS) $(LATENCY_NETLISTS) tests/latency/xbs_plane_latency_tb.sv \
+  $(LATENCY_MODELS) $(LATENCY_NETLISTS) $(SOURCE)tests/latency/xbs_plane_latency_tb.sv \
   --top xbs_plane_latency_tb --threads $(THREADS)
 
 # Flat timing across the levels, in the router's timer
