@@ -9,13 +9,26 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# The base revision is built from the committed sources. The final revision
+# is built from a copy with the patches of eco/final applied, in its own
+# folder, with the base's flow settings and scripts.
+REVISION ?= base
+FINAL_SOURCE := build/final/src
+ifeq ($(REVISION),base)
+SOURCE :=
 BUILD := build/$(NAME)
+else ifeq ($(REVISION),final)
+SOURCE := $(FINAL_SOURCE)/
+BUILD := build/final/$(NAME)
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+
 OUT := $(BUILD)/out
 STAMPS := $(BUILD)/stamps
 FLOW := $(BUILD)/flow
 RESULTS := $(FLOW)/results/asap7/$(NAME)/base
 CONFIG := flow/$(NAME)/config.mk
-SDC := constraints/$(NAME).sdc
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -25,17 +38,33 @@ define newline
 
 endef
 
+# Final revision's source
+FINAL_PATCH_DIR ?= eco/final
+FINAL_PATCHES := $(sort $(wildcard $(FINAL_PATCH_DIR)/*.patch))
+FINAL_FOLDERS := $(sort rtl tb sim tests $(if $(FINAL_PATCHES),$(shell sed -n \
+  's,^\(---\|+++\) [ab]/\([^/[:space:]]*\).*,\2,p' $(FINAL_PATCHES))))
+ifeq ($(REVISION),final)
+include $(FINAL_SOURCE)/source.mk
+# The final plane reads the final partition's views
+GROUP_VIEWS := $(abspath build/final/xbs_group/out)
+REVISION_FLOW_ARGS = VERILOG_FILES="$(VERILOG_FILES)" GROUP_VIEWS=$(GROUP_VIEWS)
+endif
+SDC := $(firstword $(wildcard $(SOURCE)constraints/$(NAME).sdc) constraints/$(NAME).sdc)
+
 # Level settings; every variable that the level's flow file assigns, and
 # any variable given on the command line, counts towards the stage stamps
 DESIGN_DIR := $(abspath flow/$(NAME))
 # Targets that only run other levels' makes read no level's settings, which
 # make would otherwise export into those makes
-ifeq ($(filter ci signoff,$(MAKECMDGOALS)),)
+ifeq ($(filter ci signoff handoff,$(MAKECMDGOALS)),)
 -include $(CONFIG)
+endif
+ifeq ($(REVISION),final)
+VERILOG_FILES := $(abspath $(sort $(wildcard $(FINAL_SOURCE)/rtl/$(subst xbs_,,$(NAME))/*.sv)))
 endif
 SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
   's/^[[:space:]]*\(override[[:space:]]\+\)\?\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\3/p' $(CONFIG))) \
-  $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
+  $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE REVISION FINAL_PATCH_DIR,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
 
 # Synthesis settings for a level whose flow file does not give them yet
 MACROS.xbs_group := fakeram_256x128 fakeregfile_128x64
@@ -50,9 +79,9 @@ include tools/tools.mk
 include tests/checks.mk
 
 # RTL of each level; the plane reads the partition as a black box
-RTL_COMMON := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
-RTL.xbs_group := $(RTL_COMMON) $(sort $(wildcard rtl/group/*.sv))
-RTL.xbs_plane := $(RTL.xbs_group) $(sort $(wildcard rtl/plane/*.sv))
+RTL_COMMON := $(sort $(wildcard $(SOURCE)rtl/common/*.sv)) $(sort $(wildcard $(SOURCE)rtl/mem/*.sv))
+RTL.xbs_group := $(RTL_COMMON) $(sort $(wildcard $(SOURCE)rtl/group/*.sv))
+RTL.xbs_plane := $(RTL.xbs_group) $(sort $(wildcard $(SOURCE)rtl/plane/*.sv))
 BLACKBOXES.xbs_group :=
 BLACKBOXES.xbs_plane := xbs_group
 RTL := $(RTL.$(NAME))
@@ -73,18 +102,21 @@ MISSING_VIEWS := $(filter-out $(wildcard $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)),
 # Stock flow, with the level's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS)
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(REVISION_FLOW_ARGS) $(FLOW_TOOLS)
 
-.PHONY: help synth floorplan place cts route final views clock-report signoff flow-check report equivalence floorplan-check \
-  test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci clean FORCE
+.PHONY: help final-source synth floorplan place cts route final views clock-report signoff flow-check report equivalence floorplan-check \
+  test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci handoff clean FORCE
 
 help:
-	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [THREADS=8]"
+	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [REVISION=base|final] [THREADS=8]"
+	@echo "make final-source   the final revision's sources, patched from eco/final"
 	@echo "make flow-check equivalence floorplan-check   checks of the placed partition"
 	@echo "make report    timing, congestion map and picture of the placed level"
 	@echo "make test      the project's own tests"
 	@echo "make model     the protocol models"
 	@echo "make ci        what CI runs"
+	@echo "make signoff   both revisions, both levels, to GDS and sign-off"
+	@echo "make handoff   GDS, abstracts, timing views, netlists, SPEF and SDC of both revisions"
 
 # Stage stamps: each holds a hash of its stage's inputs and is rewritten
 # only when that hash changes; a stage stamp includes the one before it
@@ -116,6 +148,27 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	@$(STAGE_HASH) $@ --after $< --stage final --settings $(STAMPS)/settings.txt \
 	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(FINAL_FILES)
+
+# Final revision's source: the folders that every revision reads and those
+# that the patches touch, copied, then patched in name order. Any hunk that
+# needs fuzz or is rejected stops the build.
+final-source: $(FINAL_SOURCE)/source.mk
+
+build/final/source.hash: FORCE
+	@test -n "$(FINAL_PATCHES)" || { echo "final source: no patch in $(FINAL_PATCH_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	@$(STAGE_HASH) $@ --files $(FINAL_PATCHES) $(shell find $(wildcard $(FINAL_FOLDERS)) -type f -not -name "*.pyc") \
+	  --values "patches=$(FINAL_PATCHES)" "folders=$(FINAL_FOLDERS)"
+
+$(FINAL_SOURCE)/source.mk: build/final/source.hash
+	@echo "final source: copying $(FINAL_FOLDERS)"
+	@rm -rf $(FINAL_SOURCE) && mkdir -p $(FINAL_SOURCE)
+	@cp -r $(wildcard $(FINAL_FOLDERS)) $(FINAL_SOURCE)/
+	@for patch in $(FINAL_PATCHES); do \
+	  echo "final source: applying $$patch"; \
+	  patch -p1 -d $(FINAL_SOURCE) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@printf '# Final revision source, patched with $(FINAL_PATCHES)\n' > $@
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -301,22 +354,33 @@ CI_STEPS := \
   "$(MAKE) NAME=xbs_plane place" \
   "$(MAKE) test-own-check-cases CHECK_STAGE=placed"
 
-# Whole sign-off: every level from the committed files to GDS, the sign-off
-# command on each, then the own checks. A partition is signed off before
-# the top, which reads its run.
+# Whole sign-off: every level of both revisions from the committed files to
+# GDS, the sign-off command on each, then the own checks. A partition is
+# signed off before the top, which reads its run, and the base revision
+# before the final one, whose frozen pins and outline are the base's.
 # The router's results follow its thread count, so each level is laid out
 # with the count of its signed-off layout (runs 036 and 047)
 LAYOUT_THREADS.xbs_group := 4
 LAYOUT_THREADS.xbs_plane := 12
+REVISIONS := base final
+SIGNOFF_CONFIG.base = signoff/$(1).toml
+SIGNOFF_CONFIG.final = signoff/$(1)_final.toml
 
 signoff:
-	$(MAKE) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views clock-report
 	@status=0; \
-	signoff run signoff/xbs_group.toml -j $(THREADS) || status=1; \
-	$(MAKE) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
-	signoff run signoff/xbs_plane.toml -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(foreach revision,$(REVISIONS),echo "signoff: $(revision) revision"; \
+	$(MAKE) REVISION=$(revision) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views clock-report || exit 1; \
+	signoff run $(call SIGNOFF_CONFIG.$(revision),xbs_group) -j $(THREADS) || status=1; \
+	$(MAKE) REVISION=$(revision) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
+	signoff run $(call SIGNOFF_CONFIG.$(revision),xbs_plane) -j $(THREADS) || status=1; \
+	$(MAKE) REVISION=$(revision) own-checks || status=1; ) \
 	exit $$status
+
+# Hand-off views of both revisions and both levels: GDS, netlist and DEF of
+# the final stage, then the abstract, the timing views, parasitics and SDC
+handoff:
+	$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
+	  $(MAKE) REVISION=$(revision) NAME=$(level) THREADS=$(LAYOUT_THREADS.$(level)) final views$(newline)))
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

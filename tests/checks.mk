@@ -1,24 +1,29 @@
 # Own sign-off checks
 
 # Each level's final layout is read by default. CHECK_STAGE=placed takes the
-# placed one while no routed level exists.
-CHECKS_WORK ?= build/checks
+# placed one while no routed level exists. REVISION=final checks the final
+# revision's layouts and sign-off runs.
+REVISION_BUILD.base := build
+REVISION_BUILD.final := build/final
+REVISION_SUFFIX.base :=
+REVISION_SUFFIX.final := _final
+CHECKS_WORK ?= $(REVISION_BUILD.$(REVISION))/checks
 CHECK_STAGE ?= final
-LEVEL_OUT.xbs_group ?= build/xbs_group/out
-LEVEL_OUT.xbs_plane ?= build/xbs_plane/out
+LEVEL_OUT.xbs_group ?= $(REVISION_BUILD.$(REVISION))/xbs_group/out
+LEVEL_OUT.xbs_plane ?= $(REVISION_BUILD.$(REVISION))/xbs_plane/out
 NETLIST.xbs_group ?= $(LEVEL_OUT.xbs_group)/$(CHECK_STAGE).v
 NETLIST.xbs_plane ?= $(LEVEL_OUT.xbs_plane)/$(CHECK_STAGE).v
 LAYOUT.xbs_group ?= $(LEVEL_OUT.xbs_group)/$(CHECK_STAGE).def
 LAYOUT.xbs_plane ?= $(LEVEL_OUT.xbs_plane)/$(CHECK_STAGE).def
-SIGNOFF_OUT.xbs_group ?= build/signoff/xbs_group
-SIGNOFF_OUT.xbs_plane ?= build/signoff/xbs_plane
+SIGNOFF_OUT.xbs_group ?= build/signoff/xbs_group$(REVISION_SUFFIX.$(REVISION))
+SIGNOFF_OUT.xbs_plane ?= build/signoff/xbs_plane$(REVISION_SUFFIX.$(REVISION))
 
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
-CELL_MODELS = $(PYTHON) tests/scan_shift/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $(1)
+CELL_MODELS = $(PYTHON) $(SOURCE)tests/scan_shift/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $(1)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: scan-shift flat-timing latency utilization channels threshold ir-top ir-sum own-checks \
@@ -30,8 +35,8 @@ SCAN_CHAINS.xbs_group := 4
 SCAN_CHAINS.xbs_plane := 20
 SCAN_NETLISTS.xbs_group = $(NETLIST.xbs_group)
 SCAN_NETLISTS.xbs_plane = $(NETLIST.xbs_plane) $(NETLIST.xbs_group)
-SCAN_MODELS.xbs_group := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
-SCAN_MODELS.xbs_plane := $(SCAN_MODELS.xbs_group) sim/fakeram7_128x64.sv
+SCAN_MODELS.xbs_group := $(SOURCE)sim/fakeram_256x128.sv $(SOURCE)sim/fakeregfile_128x64.sv
+SCAN_MODELS.xbs_plane := $(SCAN_MODELS.xbs_group) $(SOURCE)sim/fakeram7_128x64.sv
 SCAN_NETLISTS ?= $(SCAN_NETLISTS.$(NAME))
 SCAN_MODELS = $(SCAN_MODELS.$(NAME))
 SCAN_WORK ?= $(CHECKS_WORK)/scan_shift/$(NAME)
@@ -41,7 +46,7 @@ scan-shift:
 	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)
 	@$(call CELL_MODELS,$(SCAN_WORK)/cells)
 	@status=0; \
-	$(PYTHON) tests/scan_shift/chain_trace.py --top $(NAME) --chains $(SCAN_CHAINS.$(NAME)) \
+	$(PYTHON) $(SOURCE)tests/scan_shift/chain_trace.py --top $(NAME) --chains $(SCAN_CHAINS.$(NAME)) \
 	  --plusargs $(SCAN_WORK)/chains.f $(SCAN_NETLISTS) || status=1; \
 	$(SCAN_SHIFT_SIM) || status=1; \
 	exit $$status
@@ -68,9 +73,9 @@ FLAT_PLANE_SPEF ?= $(SIGNOFF_OUT.xbs_plane)/parasitics/$(FLAT_KIT).spef
 FLAT_PARASITICS ?= spef
 FLAT_CLOCKS ?= propagated
 FLAT_PATHS ?= 10
-FLAT_SDC ?= constraints/xbs_plane.sdc
+FLAT_SDC ?= $(firstword $(wildcard $(SOURCE)constraints/xbs_plane.sdc) constraints/xbs_plane.sdc)
 FLAT_TOP_FIGURE = $(FLAT_CHECK.$(FLAT_CORNER))_slack_func_$(FLAT_KIT)_ns
-FLAT_TOP_SLACK_NS ?= $(shell $(PYTHON) tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_plane)/report.json $(FLAT_TOP_FIGURE))
+FLAT_TOP_SLACK_NS ?= $(shell $(PYTHON) $(SOURCE)tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_plane)/report.json $(FLAT_TOP_FIGURE))
 
 flat-timing:
 	@echo "flat timing: $(FLAT_CORNER) corner"
@@ -79,7 +84,7 @@ flat-timing:
 	  FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) FLAT_PLANE_SPEF=$(FLAT_PLANE_SPEF) \
 	  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS) \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_TOP_SLACK_NS="$(FLAT_TOP_SLACK_NS)" \
-	  $(FLAT_TIMING) tests/flat_timing/flat_timing.tcl
+	  $(FLAT_TIMING) $(SOURCE)tests/flat_timing/flat_timing.tcl
 
 # Grant to first egress beat of lone cells, on the plane's netlist with its
 # partitions
@@ -99,13 +104,17 @@ latency:
 # Partition utilization in the final outline, measured as the outline was
 # sized, with the synthesized cells and scan flops and the taps over the
 # core less the macros
-UTILIZATION_TARGET ?= 51
+# about 55% for the final revision, whose logic grows by about 8% in the
+# base revision's outline
+UTILIZATION_TARGET.base := 51
+UTILIZATION_TARGET.final := 55
+UTILIZATION_TARGET ?= $(UTILIZATION_TARGET.$(REVISION))
 UTILIZATION_TOLERANCE ?= 1
 UTILIZATION_LAYOUT ?= $(LAYOUT.xbs_group)
 UTILIZATION_NETLIST ?= $(LEVEL_OUT.xbs_group)/synth.v
 
 utilization:
-	@$(PYTHON) tests/checks/utilization.py --def $(UTILIZATION_LAYOUT) --netlist $(UTILIZATION_NETLIST) \
+	@$(PYTHON) $(SOURCE)tests/checks/utilization.py --def $(UTILIZATION_LAYOUT) --netlist $(UTILIZATION_NETLIST) \
 	  --top xbs_group --config flow/xbs_group/config.mk --target $(UTILIZATION_TARGET) \
 	  --tolerance $(UTILIZATION_TOLERANCE) --lefs $(CHECK_LEFS)
 
@@ -115,14 +124,14 @@ CHANNELS_LAYOUT ?= $(LAYOUT.xbs_plane)
 GROUP_LEF ?= $(LEVEL_OUT.xbs_group)/xbs_group.lef
 
 channels:
-	@$(PYTHON) tests/checks/channels.py --def $(CHANNELS_LAYOUT) --partition xbs_group --count 4 \
+	@$(PYTHON) $(SOURCE)tests/checks/channels.py --def $(CHANNELS_LAYOUT) --partition xbs_group --count 4 \
 	  --limit $(CHANNEL_LIMIT) --lefs $(CHECK_LEFS) $(GROUP_LEF)
 
 # SLVT share of the cells, of the partition and of the whole plane
 SLVT_LIMIT := 25
 
 threshold:
-	@$(PYTHON) tests/checks/threshold_share.py --limit $(SLVT_LIMIT) --lefs $(CHECK_LEFS) $(GROUP_LEF) \
+	@$(PYTHON) $(SOURCE)tests/checks/threshold_share.py --limit $(SLVT_LIMIT) --lefs $(CHECK_LEFS) $(GROUP_LEF) \
 	  --level xbs_group $(LAYOUT.xbs_group) --level xbs_plane $(LAYOUT.xbs_plane)
 
 # Static IR drop of the top, with each partition's power spread over the
@@ -133,7 +142,7 @@ threshold:
 IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/xbs_plane.limits.toml)
 IR_TOP_VOLTS := 0.7
 IR_TOP_LAYOUT ?= $(LAYOUT.xbs_plane)
-IR_TOP_PARTITION_MW ?= $(shell $(PYTHON) tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_group)/report.json power_mw)
+IR_TOP_PARTITION_MW ?= $(shell $(PYTHON) $(SOURCE)tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_group)/report.json power_mw)
 IR_TOP_WORK ?= $(CHECKS_WORK)/ir_top
 IR_TOP_LIBS = $(foreach vt,R L SL,$(foreach file,AO_$(vt)VT_TT_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
@@ -145,7 +154,7 @@ ir-top:
 	@IR_TOP_LEFS="$(CHECK_LEFS) $(GROUP_LEF)" IR_TOP_LIBS="$(IR_TOP_LIBS)" IR_TOP_DEF=$(IR_TOP_LAYOUT) \
 	  IR_TOP_RC=$(CHECK_PLATFORM)/setRC.tcl IR_TOP_PARTITION=xbs_group \
 	  IR_TOP_PARTITION_MW="$(IR_TOP_PARTITION_MW)" IR_TOP_LIMIT=$(IR_TOP_LIMIT) \
-	  IR_TOP_VOLTS=$(IR_TOP_VOLTS) IR_TOP_WORK=$(IR_TOP_WORK) $(IR_TOP_ANALYSIS) tests/checks/ir_top.tcl
+	  IR_TOP_VOLTS=$(IR_TOP_VOLTS) IR_TOP_WORK=$(IR_TOP_WORK) $(IR_TOP_ANALYSIS) $(SOURCE)tests/checks/ir_top.tcl
 
 # Static IR drop of both levels together, on each rail: the partition's
 # from its sign-off run, the top's from the check above
@@ -153,7 +162,7 @@ IR_LIMIT := 3
 IR_REPORTS ?= $(SIGNOFF_OUT.xbs_group)/report.json $(IR_TOP_WORK)/drops.json
 
 ir-sum:
-	@$(PYTHON) tests/checks/ir_sum.py --limit $(IR_LIMIT) $(IR_REPORTS)
+	@$(PYTHON) $(SOURCE)tests/checks/ir_sum.py --limit $(IR_LIMIT) $(IR_REPORTS)
 
 # Every own check, each run to its end
 OWN_CHECKS := "scan-shift NAME=xbs_group" "scan-shift NAME=xbs_plane" "flat-timing FLAT_CORNER=slow" \
