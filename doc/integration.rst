@@ -4,41 +4,81 @@ Riez-XBS plane integration
 
 The plane is delivered as a hard block, ``xbs_plane``, with its four
 ``xbs_group`` partitions already placed inside it. You integrate it as one
-rectangle of about 243 um by 398 um (derived from the partition outline, until
-the top is placed), with its cell ports on the west and east edges, the
-clocks, resets, APB and test ports and ``pt_in`` on the north edge, and
-``pt_out`` on the south edge. The plane routes signals on M1 to M7, and M8
+rectangle of 255.366 um by 397.98 um, with its cell ports on the west and east
+edges, the clocks, resets, APB and test ports and ``pt_in`` on the north edge,
+and ``pt_out`` on the south edge. The plane routes signals on M1 to M7, and M8
 and M9 carry its power mesh, which is fed from a bump array on M9.
+
+Two revisions are delivered in this outline and with the same pins, so you
+can swap one for the other without touching the floorplan or the routing
+around it. The base revision comes first. The final revision adds a per-group
+priority threshold and waits for the customer's approval of its traffic
+behaviour.
 
 Hand-off views
 ==============
 
-The build produces the following views for the plane and for the partition.
+``make handoff`` builds every view below for both revisions and both levels.
+For one level of one revision, ``make final views REVISION=base|final
+NAME=xbs_plane|xbs_group`` does the same. The base revision is built from the
+committed sources into ``build/NAME/out``. The final revision is built from a
+copy of the sources with the patches of ``eco/final`` applied
+(``make final-source``, into ``build/final/src``) and written to
+``build/final/NAME/out``, with the same flow scripts and settings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 30 32 20
 
    * - View
-     - File
+     - File in ``out``
+     - Made by
+     - Corners
    * - Layout
-     - ``build/NAME/out/final.gds``
+     - ``final.gds``
+     - the final stage, after the routed ECO; the plane's GDS holds the
+       partition's
+     -
    * - Abstract
-     - ``build/NAME/out/NAME.lef``
+     - ``NAME.lef``
+     - ``write_abstract_lef`` on the routed database, in the slow corner's
+       session
+     -
    * - Timing models
-     - ``build/NAME/out/NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - ``write_timing_model`` on the routed database with its SPEF, one
+       corner in each session, from the routed SDC without its
+       ``set_driving_cell`` lines
+     - SS, TT and FF
    * - Netlist
-     - routed Verilog netlist
+     - ``final.v``
+     - the routed database, with scan stitched
+     -
    * - Parasitics
-     - SPEF of the routed design
+     - ``NAME.spef``
+     - extraction of the routed database
+     - the kit's one set of RC rules
    * - Constraints
-     - ``constraints/NAME.sdc`` (``func``) and ``constraints/NAME_shift.sdc``
-       (``shift``)
+     - ``NAME.sdc``
+     - the routed database's SDC of the ``func`` mode
+     -
+   * - Placement and wiring
+     - ``final.def``
+     - the final stage
+     -
 
-``NAME`` is ``xbs_plane`` or ``xbs_group``. The slow models are for SS at
-0.63 V and 100 C and the fast models for FF. The SRAM macros of the kit have
-a typical view only and are timed with a 10% derate, so every timing figure
-through a macro, and the models that include them, are estimates.
+``NAME`` is ``xbs_plane`` or ``xbs_group``. The slow corner is SS at 0.63 V
+and 100 C and the fast corner is FF. The timing models are written without a
+driving cell at the clock port, because the model would otherwise count that
+cell's delay into every arc. Each corner has a session of its own, because
+with several corners loaded the fast model takes the slow clock-to-output
+delays and hides hold misses above the block. The constraints of the
+``shift`` mode are ``constraints/NAME_shift.sdc``, which the sign-off reads
+with ``constraints/NAME.sdc``.
+
+The SRAM macros of the kit have a typical view only and are timed with a 10%
+derate, so every timing figure through a macro, and the models that include
+them, are estimates.
 
 Clocks and resets
 =================
@@ -123,20 +163,64 @@ Pass-through bus
 ================
 
 The 576-bit bus enters on ``pt_in`` at the north edge and leaves on
-``pt_out`` at the south edge two ``clk`` cycles later. Its two stages have no
-reset and no enable, so the bus keeps running through a core reset. The
-latency and the pins are fixed by the neighbouring blocks and are the same in
-both revisions.
+``pt_out`` at the south edge exactly two ``clk`` cycles later. Its pins are
+on M7, in three bands of 192 bits (over the west partitions, over the
+vertical arm and over the east partitions), and bit ``i`` of ``pt_in`` and
+of ``pt_out`` share one x position, so the bus runs straight through the
+plane. Its two stages have no reset and no enable, so the bus keeps running
+through a core reset. The latency and the pins are fixed by the neighbouring
+blocks and are the same in both revisions.
 
-Base and final revisions
-========================
+Scan
+====
 
-Two revisions of the plane are delivered in the same outline and with the
-same pins, so you can swap one for the other without touching the floorplan
-or the routing around it. The base revision comes first. The final revision
-adds a per-group priority threshold: each queue at or above its group's
-threshold is served ahead of the others. It waits for the customer's approval
-of its traffic behaviour.
+The plane has 20 scan chains, which shift at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. Every chain stays within one clock, so you shift the
+chains on ``clk`` and the chain on ``pclk`` with both clocks running at the
+shift frequency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Bits of ``scan_in``, ``scan_out``
+     - Chain
+     - Flops
+     - Output
+   * - ``4g + c`` (0 to 15)
+     - chain ``c`` of partition ``g``, on ``clk``
+     - 1,343
+     - inverted
+   * - 16 to 18
+     - top chains on ``clk``
+     - 1,051
+     - inverted
+   * - 19
+     - top chain on ``pclk``
+     - 82
+     - true
+
+The chain lengths and polarities are those of the base revision's routed
+netlists, traced and shifted by ``make scan-shift`` in run 060. An inverted
+chain gives the complement of the bit that was shifted in. The chains of the
+final revision are stitched by the same scripts but are not measured yet.
+
+Threshold registers
+===================
+
+The final revision adds four ``THRESH`` registers, one per group, at offsets
+0x010 to 0x01C. Bits 10:0 hold the threshold, and bits 31:11 read 0. The
+registers are held on ``clk``, reset by ``rst_n`` to 0, and reached over APB
+through the same handshake as the counter totals, so an access waits while it
+crosses and fails with ``apb_pslverr`` while the core is in reset. A queue
+whose cell count is at least 1 and at least its group's threshold is a
+priority queue, and the scheduler serves priority requests first. A
+threshold of 0 or 1 gives every non-empty queue of the group priority, and
+one above 1,024 gives none. A new threshold reaches the scheduler's request
+snapshot three ``clk`` edges after the register loads. After a core reset
+every threshold reads 0 until software writes it again. In the base
+revision these addresses are unmapped and answer with ``apb_pslverr``.
+Software tells the revisions apart by the ``ID`` register.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +238,48 @@ of its traffic behaviour.
    * - Scheduling
      - round robin
      - priority requests first, round robin within each level
-   * - Partition utilization
-     - 51%
-     - about 55%
 
-Software can read ``ID`` to tell the revisions apart. With every threshold
-left at 0, note that every non-empty queue is a priority queue in the final
-revision, so it schedules like the base revision.
+Power and static drop
+=====================
+
+The power figures are the sign-off's, at TT on the testbench's sustained
+workload, with the macros counted at 9 mW for each ``fakeram_256x128`` and
+3 mW for each 128 x 64 memory. They rest on the macros' typical-only views
+and are estimates. The specification shares the 3% static drop per rail as
+1.9% in the partition and 1.1% in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base
+     - Run
+     - Final
+   * - Power of one partition
+     - 143.6 mW
+     - 060
+     - to be measured
+   * - Power of the plane, partitions included
+     - 603.5 mW
+     - 060
+     - to be measured
+   * - Drop in the partition, VDD and VSS
+     - 1.576% and 1.644%
+     - 060
+     - to be measured
+   * - Drop in the top, VDD and VSS (``make ir-top``)
+     - 0.911% and 0.887%
+     - 060
+     - to be measured
+   * - Drop of both levels, VDD and VSS (``make ir-sum``)
+     - 2.486% and 2.531%
+     - 060
+     - to be measured
+
+The drop of the top is read by ``make ir-top``, which spreads each
+partition's current over the crossings of its M6 supply pins with the top's
+M7 straps. The sign-off's own analysis puts each partition's whole current on
+one node and reads 5.615% on VDD, which is listed as a fault of that check.
+Feed the plane's M9 bumps as the sign-off configuration of the plane gives
+them, or the drop will be higher than these figures.
