@@ -55,7 +55,7 @@ with an empty home folder, in 18.5 minutes.
 | Plane: whole sign-off | run 060: FAIL on the record check alone, whose wire length was recorded before the M8 change (recorded again since); 25 checks pass; ir, drc and levels open |
 | Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (25 cases), run on both routed levels: 10 of 10 pass (run 060) |
 | `make signoff` whole from a clean checkout | done, runs 053, 058 (stopped) and 060 |
-| Final revision (priority path) | open |
+| Final revision (priority path): build from `eco/final`, sign-off configurations, hand-off target | build and configurations done (`REVISION=final`, `signoff/*_final.toml`, `make handoff`); the patches and the final layouts are open |
 
 ### Misses
 
@@ -115,8 +115,11 @@ sign-off configurations.
 ```
 make ci                       # what CI runs; the test command of this repository
 make synth|floorplan|place|cts|route|final|views NAME=xbs_group|xbs_plane THREADS=8
+make final-source             # the final revision's sources: a copy with eco/final's patches applied
+make place NAME=xbs_group REVISION=final   # any level target, on the final revision, in build/final
+make handoff                  # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions
 make clock-report NAME=xbs_group   # insertion delay and skew of the routed tree, by corner
-make signoff                  # every level to GDS, the sign-off command on each, then the own checks
+make signoff                  # both revisions, every level to GDS, the sign-off command on each, then the own checks
 make own-checks               # scan shift, flat timing, latency, utilization, channels, SLVT share, top's drop, IR sum
 make test                     # scheduler unit test, four-state reset check, floorplan check's bad inputs
 make model                    # the Murphi models (outside CI)
