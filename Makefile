@@ -338,10 +338,15 @@ model:
 	@echo "model: model/model.mk is missing"; exit 1
 endif
 
-# Continuous integration
+# Continuous integration. The final revision's bench, mutants and coverage
+# are left to make signoff, since they would add about 9 minutes to the 19
+# that CI takes; its patches and design descriptions are checked here.
 CI_STEPS := \
   "signoff run signoff/xbs_group.toml --only lock,design,bench,mutants,coverage -j $(THREADS)" \
   "signoff run signoff/xbs_plane.toml --only lock,design,bench,mutants,coverage -j $(THREADS)" \
+  "$(MAKE) final-source" \
+  "signoff run signoff/xbs_group_final.toml --only lock,design -j $(THREADS)" \
+  "signoff run signoff/xbs_plane_final.toml --only lock,design -j $(THREADS)" \
   "$(MAKE) NAME=xbs_group place" \
   "$(MAKE) NAME=xbs_group flow-check" \
   "$(MAKE) NAME=xbs_group equivalence" \
