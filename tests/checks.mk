@@ -127,13 +127,18 @@ threshold:
 
 # Static IR drop of the top, with each partition's power spread over the
 # crossings of its M6 pins with the top's M7 straps, at the power of the
-# partition's sign-off run. It stands in for the sign-off's drop of the
-# top, which puts each partition's whole current on its centre column.
+# partition's sign-off run and in proportion to the current of each pin in
+# that run's drop analysis. The top's own cells take their workload power
+# from the plane's sign-off run. It stands in for the sign-off's drop of
+# the top, which puts each partition's whole current on its centre column.
 # The top's share of the drop, as the specification's limits give it
 IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/xbs_plane.limits.toml)
+IR_TOP_MACRO_MW := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([^ #]*\).*/\1 \2/p' signoff/xbs_plane.limits.toml)
 IR_TOP_VOLTS := 0.7
 IR_TOP_LAYOUT ?= $(LAYOUT.xbs_plane)
 IR_TOP_PARTITION_MW ?= $(shell $(PYTHON) tests/checks/report_figure.py $(SIGNOFF_OUT.xbs_group)/report.json power_mw)
+IR_TOP_PIN_CURRENTS ?= $(SIGNOFF_OUT.xbs_group)/ir
+IR_TOP_POWER_TABLE ?= $(SIGNOFF_OUT.xbs_plane)/power/instances.tsv
 IR_TOP_WORK ?= $(CHECKS_WORK)/ir_top
 IR_TOP_LIBS = $(foreach vt,R L SL,$(foreach file,AO_$(vt)VT_TT_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
@@ -144,7 +149,8 @@ IR_TOP_LIBS = $(foreach vt,R L SL,$(foreach file,AO_$(vt)VT_TT_nldm_211120.lib.g
 ir-top:
 	@IR_TOP_LEFS="$(CHECK_LEFS) $(GROUP_LEF)" IR_TOP_LIBS="$(IR_TOP_LIBS)" IR_TOP_DEF=$(IR_TOP_LAYOUT) \
 	  IR_TOP_RC=$(CHECK_PLATFORM)/setRC.tcl IR_TOP_PARTITION=xbs_group \
-	  IR_TOP_PARTITION_MW="$(IR_TOP_PARTITION_MW)" IR_TOP_LIMIT=$(IR_TOP_LIMIT) \
+	  IR_TOP_PARTITION_MW="$(IR_TOP_PARTITION_MW)" IR_TOP_PIN_CURRENTS=$(IR_TOP_PIN_CURRENTS) \
+	  IR_TOP_POWER_TABLE=$(IR_TOP_POWER_TABLE) IR_TOP_MACRO_MW="$(IR_TOP_MACRO_MW)" IR_TOP_LIMIT=$(IR_TOP_LIMIT) \
 	  IR_TOP_VOLTS=$(IR_TOP_VOLTS) IR_TOP_WORK=$(IR_TOP_WORK) $(IR_TOP_ANALYSIS) tests/checks/ir_top.tcl
 
 # Static IR drop of both levels together, on each rail: the partition's
