@@ -152,6 +152,48 @@ def pins_on_m5(source, target):
     return write(target, text)
 
 
+def power_table(layout_path, target, watts=1e-6):
+    """A power table in the form of the sign-off's power run, with every component of a layout at one power"""
+    text = read(layout_path)
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS")
+    names = re.findall(r"^\s*- (\S+) (\S+)", text[start:end], re.M)
+    if not names:
+        raise RuntimeError(f"{layout_path} has no components")
+    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+    rows += [f"{name.replace(chr(92), '')}\t{cell}\t0.0\t0.0\t0.0\t{watts}" for name, cell in names]
+    return write(target, "\n".join(rows) + "\n")
+
+
+def resized_cell(source, target):
+    """A power table whose first instance has another cell, as after a change of the layout"""
+    header, first, rest = read(source).split("\n", 2)
+    fields = first.split("\t")
+    fields[1] = "BUFx24_ASAP7_75t_R"
+    return write(target, "\n".join([header, "\t".join(fields), rest]))
+
+
+def pin_currents(lef_path, folder, shift_um=0.0, skip=None):
+    """Resistor currents in the form of the sign-off's drop analysis: one resistor below the middle of each M6
+    supply pin of an abstract, its node moved by shift_um, and none below the pin numbered skip"""
+    text = read(lef_path)
+    os.makedirs(folder, exist_ok=True)
+    for net in ("VDD", "VSS"):
+        match = re.search(rf"  PIN {net}\n(.*?)  END {net}\n", text, re.S)
+        if not match:
+            raise RuntimeError(f"{lef_path} has no pin {net}")
+        rows = ["Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"]
+        for index, layer_block in enumerate(re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(1))):
+            if index == skip:
+                continue
+            x1, y1, x2, y2 = map(float, layer_block)
+            x = (x1 + x2) / 2
+            y = (y1 + y2) / 2 + shift_um
+            rows.append(f"M6,{x:.4f},{y:.4f},M5,{x:.4f},{y:.4f},1.000e-02")
+        write(os.path.join(folder, f"{net}.current.csv"), "\n".join(rows) + "\n")
+    return folder
+
+
 def empty_parasitics(path, design):
     """A parasitics file that names no net of the design"""
     return write(path, f'''*SPEF "ieee 1481-1999"
@@ -196,11 +238,18 @@ def main():
     group = f"build/xbs_group/out/{options.stage}"
     plane = f"build/xbs_plane/out/{options.stage}"
     missing = os.path.join(work, "no_such_file")
-    for path in (group + ".v", group + ".def", plane + ".v", plane + ".def", "constraints/xbs_plane.sdc"):
+    for path in (group + ".v", group + ".def", plane + ".v", plane + ".def", "constraints/xbs_plane.sdc",
+                 "build/xbs_group/out/xbs_group.lef"):
         if not os.path.isfile(path):
             print(f"own check cases: FAIL: {path} is missing, so no broken copy can be made")
             return 1
     stage = f"CHECK_STAGE={options.stage}"
+    # Workload power of every instance of the plane and a current through
+    # every supply pin of the partition, for the top's drop
+    group_lef = "build/xbs_group/out/xbs_group.lef"
+    ir_table = power_table(plane + ".def", os.path.join(work, "plane_power.tsv"))
+    ir_currents = pin_currents(group_lef, os.path.join(work, "pin_currents"))
+    ir_inputs = [f"IR_TOP_POWER_TABLE={ir_table}", f"IR_TOP_PIN_CURRENTS={ir_currents}"]
     flat = ["FLAT_CORNER=slow", f"FLAT_GROUP_NETLIST={group}.v", f"FLAT_PLANE_NETLIST={plane}.v",
             "FLAT_PARASITICS=none", "FLAT_CLOCKS=ideal", "FLAT_TOP_SLACK_NS=0", "FLAT_PATHS=3"]
 
@@ -269,21 +318,52 @@ def main():
                                               text="about one percent")])],
          [r"ir sum: FAIL: .* cannot read drop/VDD"]),
         ("ir-top-overload", "ir-top",
-         [stage, "IR_TOP_PARTITION_MW=1000", f"IR_TOP_WORK={work}/ir_top_overload"],
+         [stage, "IR_TOP_PARTITION_MW=1000", f"IR_TOP_WORK={work}/ir_top_overload"] + ir_inputs,
          [r"ir top: VDD: FAIL \(", r"ir top: VSS: FAIL \("]),
         ("ir-top-no-power", "ir-top",
-         [stage, f"IR_TOP_PARTITION_MW=no figure power_mw in {missing}.json", f"IR_TOP_WORK={work}/ir_top_no_power"],
+         [stage, f"IR_TOP_PARTITION_MW=no figure power_mw in {missing}.json", f"IR_TOP_WORK={work}/ir_top_no_power"]
+         + ir_inputs,
          [r"ir top: FAIL: the partition's power .* is not a number"]),
         ("ir-top-no-crossings", "ir-top",
          [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_no_crossings",
-          f"GROUP_LEF={pins_on_m5('build/xbs_group/out/xbs_group.lef', os.path.join(work, 'pins_on_m5.lef'))}"],
+          f"GROUP_LEF={pins_on_m5('build/xbs_group/out/xbs_group.lef', os.path.join(work, 'pins_on_m5.lef'))}"]
+         + ir_inputs,
          [r"ir top: FAIL: u_group0: no M7 strap of VDD crosses its 0 M6 pins"]),
         ("ir-top-bad-limit", "ir-top",
-         [stage, "IR_TOP_PARTITION_MW=100", "IR_TOP_LIMIT=3%", f"IR_TOP_WORK={work}/ir_top_bad_limit"],
+         [stage, "IR_TOP_PARTITION_MW=100", "IR_TOP_LIMIT=3%", f"IR_TOP_WORK={work}/ir_top_bad_limit"] + ir_inputs,
          [r"ir top: FAIL: the limit '3%' is not a number"]),
         ("ir-top-missing-layout", "ir-top",
-         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_LAYOUT={missing}.def", f"IR_TOP_WORK={work}/ir_top_missing"],
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_LAYOUT={missing}.def", f"IR_TOP_WORK={work}/ir_top_missing"]
+         + ir_inputs,
          [r"ir top: FAIL: .*no_such_file.def is missing"]),
+        ("ir-top-no-activity", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_no_activity",
+          f"IR_TOP_POWER_TABLE={missing}.tsv", f"IR_TOP_PIN_CURRENTS={ir_currents}"],
+         [r"ir top: FAIL: .*no_such_file.tsv is missing"]),
+        ("ir-top-other-activity", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_other_activity",
+          f"IR_TOP_POWER_TABLE={power_table(group + '.def', os.path.join(work, 'group_power.tsv'))}",
+          f"IR_TOP_PIN_CURRENTS={ir_currents}"],
+         [r"ir top: FAIL: \d+ instances of the layout have no power in .*group_power.tsv"]),
+        ("ir-top-resized-activity", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_resized_activity",
+          f"IR_TOP_POWER_TABLE={resized_cell(ir_table, os.path.join(work, 'resized_power.tsv'))}",
+          f"IR_TOP_PIN_CURRENTS={ir_currents}"],
+         [r"ir top: FAIL: .*resized_power.tsv gives another cell to 1 instances of the layout"]),
+        ("ir-top-no-pin-currents", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_no_pin_currents",
+          f"IR_TOP_POWER_TABLE={ir_table}", f"IR_TOP_PIN_CURRENTS={missing}"],
+         [r"ir top: FAIL: .*no_such_file/VDD.current.csv is missing"]),
+        ("ir-top-moved-pin-currents", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_moved_pin_currents",
+          f"IR_TOP_POWER_TABLE={ir_table}",
+          f"IR_TOP_PIN_CURRENTS={pin_currents(group_lef, os.path.join(work, 'moved_pin_currents'), shift_um=1.0)}"],
+         [r"ir top: FAIL: .*VDD.current.csv: the M6 node at \(\S+, \S+\) lies on no VDD pin of xbs_group"]),
+        ("ir-top-pin-without-current", "ir-top",
+         [stage, "IR_TOP_PARTITION_MW=100", f"IR_TOP_WORK={work}/ir_top_pin_without_current",
+          f"IR_TOP_POWER_TABLE={ir_table}",
+          f"IR_TOP_PIN_CURRENTS={pin_currents(group_lef, os.path.join(work, 'short_pin_currents'), skip=3)}"],
+         [r"ir top: FAIL: .*VDD.current.csv: no current enters the grid from the VDD pin at \("]),
         ("ir-over-own-top", "ir-sum",
          ["IR_REPORTS=" + " ".join([ir_report(os.path.join(work, "ir_group.json"), "xbs_group", {"VDD": 0.7, "VSS": 0.5}),
                                     write(os.path.join(work, "ir_top_drops.json"),
