@@ -58,3 +58,8 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 058,2026-12-20,372fd8c,both,signoff,25020,,0.031,,0.010,,4,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS); plane stopped during its DRC after electrical failed only on a pending row with nothing under it (the partition scan outputs now pass) and slack failed in shift at SS by 79 ps from rst_n through the reset synchronizer's bypass to u_counters.ingress_cell[1] (the flow timed only the functional mode there)
 059,2026-12-20,3443dea,xbs_plane,final,,,0.041,,0.012,,0,trial: repair after the tree and the final ECO also time rst_n through the reset synchronizers' bypass (test_mode free) on the partition views of run 058; signoff --only slack electrical: slack 36 of 36 (shift SS +168 ps against -79 ps; func SS +40.8 ps; hold FF +12.3 ps) and no slew over the limit; adopted
 060,2026-12-20,e62f65e,both,signoff,23379,2811.9,0.041,,0.012,,0,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS; setup +31.3 ps hold +10.3 ps power 143.6 mW; netlist and DEF equal to run 058's); plane FAIL on the record check alone (wire length 513501 um against 542350 recorded before the M8 change) with 25 checks passed and ir drc levels open (setup +40.8 ps func +168 ps shift hold +12.3 ps power 603.5 mW; drop 5.615% in the check; 46 M4 spacing faults); own checks 10 of 10 (ir-top 0.911% VDD 0.887% VSS; ir-sum 2.486% and 2.531%; flat setup +60.4 ps hold +1.8 ps)
+100,2026-12-20,2ded462,xbs_plane,final,,,,,,,,make ir-top on run 060's layout with equal shares at every crossing and the top's cells at the default activity (16.7 mW): 0.911% VDD 0.887% VSS against the top's 1.1%; ir-sum 2.486% and 2.531%
+101,2026-12-20,669b4c8,xbs_plane,final,,,,,,,,make ir-top on run 060's layout with each partition pin's current from the partition's own drop analysis (7.1 to 17.5 mA a pin) and the top's cells at the workload power of the plane's sign-off run (29.0 mW): 1.101% VDD 1.115% VSS against 1.1% (FAIL); ir-sum 2.677% and 2.760%
+102,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 603.5 mW; drop 5.615% VDD 4.388% VSS against 1.1%; resistor currents equal to run 060's; the grid netlist still joins each partition at one node at its centre
+103,2026-12-20,2ded462,xbs_group,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 143.6 mW; drop 1.576% VDD 1.644% VSS within 1.9%; fails only on the two pending rows with nothing under them
+104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
