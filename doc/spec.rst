@@ -1253,11 +1253,12 @@ The static drop limit of 3% per rail is shared out as 1.9% inside a
 partition and 1.1% in the top, because the drops of the two levels add. The
 split follows the two levels' drops on the routed base layout, 1.644% in the
 partition (VSS, run 060) and 0.911% in the top (VDD, ``make ir-top`` on run
-060), which stand in a ratio of about 64 to 36. An earlier split of 0.75% and
-2.25% had been set before either level was laid out, and left the partition
-twice over its share while the top used less than half of its own. The
-macros are counted at 9 mW for each ``fakeram_256x128`` and 3 mW for each
-128 x 64 memory (both ``fakeregfile_128x64`` and ``fakeram7_128x64``).
+060, with equal shares at every crossing), which stand in a ratio of about
+64 to 36. An earlier split of 0.75% and 2.25% had been set before either
+level was laid out, and left the partition twice over its share while the
+top used less than half of its own. The macros are counted at 9 mW for each
+``fakeram_256x128`` and 3 mW for each 128 x 64 memory (both
+``fakeregfile_128x64`` and ``fakeram7_128x64``).
 
 Sizes and margins
 =================
@@ -1404,12 +1405,19 @@ pitch. Power figures are estimates.
 The grid that came out of that analysis is a bump array at 20 um pitch, with
 VDD and VSS alternating, under M9 pairs every 20 um and M8 pairs every 5.4
 um, both 1.6 um wide, and M7 straps every 10.8 um over the partitions. Each
-partition's current reaches the top at the 176 crossings of its M6 pins
-with the M7 straps on each rail. The sign-off's drop analysis puts that
-current on the partition's centre column instead, so the top's drop is
-judged by ``make ir-top``, which spreads it over the crossings. By that
-measure M8 pairs every 10 um left 1.53% on VDD and pairs every 5.4 um
-0.91%.
+partition's current reaches the top at the 176 crossings of its M6 pins with
+the M7 straps on each rail. The sign-off's drop analysis puts that current
+on one node at the partition's centre instead, so the top's drop is judged
+by ``make ir-top``, which spreads it over the crossings. Each M6 pin takes
+the share of the partition's current that it carries in the partition's own
+drop analysis (7.1 to 17.5 mA of 205 mA), split evenly among the pin's
+crossings. The top's own cells draw the power that the plane's sign-off
+power check gives them at the workload, 29.0 mW, which counts 3 mW for each
+``fakeram7_128x64`` beyond its Liberty power. With equal shares at every
+crossing and the default switching activity, M8 pairs every 10 um had left
+1.53% on VDD and pairs every 5.4 um 0.91%. The check as it now stands reads
+1.101% on VDD and 1.115% on VSS on the layout of run 060 (run 101), just
+over the top's 1.1%.
 
 Partition port budgets
 ======================
