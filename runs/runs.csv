@@ -25,7 +25,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 025,2026-12-20,37cf49a,xbs_group,route,,,,,,2455,,trial: M6 straps at 16.2 um; no better than 024
 026,2026-12-20,b09c112,xbs_group,route,26000,,,,,3547,3520,resynthesized RTL; tree skew bound 25 ps; scan chains ordered by clock leaf (1112 hold buffers against 3144); detailed route left 3520 violations and the extraction refused the shorts
 027,2026-12-20,ddd99b7,xbs_group,route,,,,,,627,513,trial: stacks against the south edge with the band along the north edge and all scheduler pins on the east edge; detailed route left 513 violations after one round
-028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW
+028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,"first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW"
 029,2026-12-20,ba5f088,xbs_plane,route,,,-0.063,,,6267,1230,plane to detailed routing with the routed partition's views: side margins of 10 um took the first global-route overflow from 30067 to 6267; the router's crosstalk cures off took the global-route repair from 10000 buffers to 100; detailed routing left 1230 violations at the centre of the cross; extraction refused the layout
 030,2026-12-20,c80fbb0,xbs_group,signoff,26646,,,,,,7,second whole sign-off of the partition with memory clock buffers of their own: see the record
 031,2026-12-20,339593c,xbs_group,route,,,,,,,113,trial: M5 straps 0.216 um and register-file straps at 1.8 um; 113 shorts on M6 left; extraction refused the layout
@@ -47,7 +47,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 047,2026-12-20,73d4aed,xbs_plane,final,23689,,0.042,,0.011,,0,plane as 046 with the scan output buffers held against repair: detailed routing with no violation; views of every corner written
 048,2026-12-20,73d4aed,xbs_plane,signoff,23689,2859.6,0.041,,0.015,,0,whole sign-off of the plane: FAIL; 25 checks pass (slack routing lvs power 604.3 mW); fails electrical (16 partition scan outputs at 0.394 ns) ir (6.692% VDD 4.846% VSS) drc (38 M4 spacing) levels; own checks 8 of 9 (flat setup +50.7 ps hold +9.0 ps; ir-sum fails)
 049,2026-12-20,5747a34,xbs_group,final,25016,,-0.014,,0.012,,9,clean clone built with make NAME=xbs_group THREADS=4 final: final netlist and DEF equal to those signed off in run 042
-050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted
+050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,"trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted"
 051,2026-12-20,8f4b37a,xbs_plane,final,23689,,0.042,,0.011,,0,clean clone built with make NAME=xbs_plane THREADS=12 final on the partition views of run 049: synthesized netlist final netlist and DEF equal to those signed off in run 048
 052,2026-12-20,c8b599b,xbs_group,route,,,-0.213,,,13354,,trial: M5 straps at 2.7 um in place of 5.4 um and an M6 pair along the north edge (a what-if on the routed design of run 036 gave 0.69% VDD and 0.71% VSS) and one row between the macros of a stack; global route's congestion total 13354 (run 036: 1686) and the relayed links missed setup by 213 ps; stopped at global route
 054,2026-12-20,05e7df9,xbs_group,route,,,-0.097,,,7111,,trial: M5 straps at 2.7 um over the register files only (a what-if on the routed design of run 036 gave 1.19% VDD) an M6 pair along the north edge and one row between the macros of a stack; global route's congestion total 7111 (run 036: 1686) and the relayed links missed setup by 97 ps; stopped in detailed routing
