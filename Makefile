@@ -206,20 +206,24 @@ $(OUT)/$(NAME).lef: $(VIEW_AFTER.$(VIEW_STAGE))
 	$(if $(filter final,$(VIEW_STAGE)),cp $(RESULTS)/6_final.sdc $(OUT)/$(NAME).sdc)
 
 # Insertion delay and skew of the routed level's tree, one corner a
-# session; the SDC keeps its driving cells but not the slow library's name
-CLOCK_SKEW_LIMIT_PS ?= 55
+# session, against the skew budget of the specification; the SDC keeps its
+# driving cells but not the slow library's name. It runs on every call, so
+# that a changed budget is judged at once.
+CLOCK_SPREAD_LIMIT_PS ?= 50
+CLOCK_PORT_LIMIT_PS ?= 25
 
 clock-report: $(OUT)/clock_tree.txt
 
-$(OUT)/clock_tree.txt: $(OUT)/final.def flow/common/clock_report.tcl
+$(OUT)/clock_tree.txt: $(OUT)/final.def flow/common/clock_report.tcl FORCE
 	@echo "clock report: $(NAME)"
 	sed -e 's/-library [^ ]* //' $(RESULTS)/6_final.sdc > $(RESULTS)/clock.sdc
 	rm -f $@.tmp
-	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
+	@status=0; $(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
 	  CORNERS=$(corner) REPORT_DB=6_final.odb REPORT_SDC=clock.sdc REPORT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
-	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT_FILE=$(abspath $@.tmp) > $(BUILD)/clock_$(corner).log 2>&1 \
-	  || { grep -E "FAIL|Error" $(BUILD)/clock_$(corner).log; exit 1; }$(newline))
-	@grep "Clock report:" $(BUILD)/clock_slow.log $(BUILD)/clock_fast.log
+	  CLOCK_SPREAD_LIMIT_PS=$(CLOCK_SPREAD_LIMIT_PS) CLOCK_PORT_LIMIT_PS=$(CLOCK_PORT_LIMIT_PS) \
+	  REPORT_FILE=$(abspath $@.tmp) > $(BUILD)/clock_$(corner).log 2>&1 || status=1;) \
+	grep -hE "Clock report:|FAIL|Error" $(BUILD)/clock_slow.log $(BUILD)/clock_fast.log; \
+	test $$status -eq 0
 	mv $@.tmp $@
 
 # Checks of the placed design
@@ -310,8 +314,9 @@ LAYOUT_THREADS.xbs_group := 4
 LAYOUT_THREADS.xbs_plane := 12
 
 signoff:
-	$(MAKE) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views clock-report
+	$(MAKE) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views
 	@status=0; \
+	$(MAKE) NAME=xbs_group clock-report || status=1; \
 	signoff run signoff/xbs_group.toml -j $(THREADS) || status=1; \
 	$(MAKE) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
 	signoff run signoff/xbs_plane.toml -j $(THREADS) || status=1; \
