@@ -959,6 +959,63 @@ both sides of a partition port then see the same mean clock arrival.
      - 1
      - 1
 
+Clock skew
+----------
+
+The partition's tree is held to the two bounds below at SS and at FF. A
+register's arrival is taken at its clock pin, midway between early and late.
+The mean is that of all registers, memories and clock gates left out, which
+is the mean the port budgets count from. ``make clock-report`` measures both
+bounds on the routed partition and fails when either is exceeded.
+
+.. list-table:: Skew budget of the partition
+   :header-rows: 1
+
+   * - Registers
+     - Bound
+     - SS
+     - FF
+   * - On a path to or from a port
+     - distance from the mean
+     - 25 ps
+     - 25 ps
+   * - All
+     - latest less earliest
+     - 50 ps
+     - 50 ps
+
+The port bound comes from the plane's budgets. These count from the mean
+arrival at the plane's registers, and the sign-off holds every register on a
+port path within 5% of the period of that mean, 55.5 ps. Behind the plane's
+``ig_`` and ``eg_`` pins those registers are the partition's. Their arrival
+is off the plane's mean by the error with which the top's tree places the
+partition's mean on its own, for which the top keeps 30 ps of the 75 ps it
+adds to each cell port budget, and by their own distance from the
+partition's mean. That leaves 55.5 - 30 = 25.5 ps, and the bound is 25 ps.
+The link and ``sc_`` ports are held to the same bound, because the split of
+the spine's cycle and the even split of the scheduler paths keep no time for
+skew either.
+
+Internal registers are timed path by path, and at FF their skew is paid in
+hold. Every hold check keeps the 8 ps of hold uncertainty, and the partition
+keeps at least 5 ps more, which hold can lose in flat timing across the
+levels. At FF the scan flop's clock to
+QN is 26.5 ps with the early derate, and its hold time at SI 9.2 ps (hold
+report of run 060). A link from one register to the next with no cell
+between therefore absorbs only
+
+.. code-block:: text
+
+   26.5 - 9.2 - 8 - 5 = 4.3 ps
+
+and any skew beyond that costs hold cells. The scan chains are ordered by
+clock leaf for this reason. The spread of all registers is held to what the
+port bound already allows between two port registers, 2 x 25 = 50 ps, since
+port registers lie in every unit and share their leaves with internal ones.
+Both bounds stay the same at FF, because the plane's 5% and the top's 30 ps
+hold at every corner. The tree's skew at FF is about four fifths of that at
+SS (run 060), so the SS figures bind.
+
 Resets
 ------
 
