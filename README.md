@@ -65,6 +65,7 @@ with an empty home folder, in 18.5 minutes.
 | partition, ir | 1.576% on VDD, 1.644% on VSS, against the partition's share of 0.75% | worst at the next-pointer register file of channel B and at the cells beside the macros, which the M5 straps at 5.4 um reach from one side; M5 straps at 2.7 um meet the share on the routed design (0.69%), but every layout with them crowded the global route and missed setup (runs 052, 054) |
 | plane, ir | 5.615% on VDD, 4.388% on VSS in the sign-off's model, against the top's share of 2.25% | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre column. `make ir-top`, which spreads that current over the 176 crossings of the partition's M6 pins with the top's M7 straps, stands in and reads 0.911% and 0.887% |
 | plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at memory pins: the kit's abstract of `fakeram7_128x64` has a signal pin 24 nm from its own M4 supply bar, and at the partitions' buffer memories a wire end on a pin stands 39 nm from the grid's via on the memory's supply bar, whose abstract the top's check does not draw |
+| partition, clock-report | skew 54.9 ps against 50 ps, a link register 34.9 ps from the mean against 25 ps (SS) | the gated branches of the link output have the longest nets of the tree, which routing slows by 19 to 28 ps more than estimated, and the memory clock buffers load the parents of their neighbours' leaves; trials 080 and 081 of the tree settings were stopped, `runs/080-partition-clock-skew.rst` |
 | plane, levels | the partition's run says OPEN | follows from the partition's rows |
 | plane, record | wire length 513,501 um against the 542,350 um recorded | recorded before the plane's M8 pairs went to 5.4 um; recorded again from run 060's layout, with no whole sign-off of the plane since |
 
@@ -101,7 +102,7 @@ with an empty home folder, in 18.5 minutes.
 | Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 060 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 060 |
 | Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 060 |
-| Clock tree, partition | skew within 55 ps (own limit) | 54.9 ps at SS, 43.7 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 060 |
+| Clock tree, partition | all registers within 50 ps, port registers within 25 ps of the mean, at SS and FF (specification's budget, derived under "Clock skew") | fails: 54.9 ps and 34.9 ps at SS, 43.7 ps and 28.8 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 060; trials 080 and 081 |
 | DRC, LVS | per the kit | partition pass; plane LVS pass, DRC 46 M4 spacing faults at memory pins | run 060 |
 | Power | about 0.45 W estimated | partition 143.6 mW each, plane 603.5 mW in all | run 060 |
 
