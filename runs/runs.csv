@@ -63,3 +63,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 102,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 603.5 mW; drop 5.615% VDD 4.388% VSS against 1.1%; resistor currents equal to run 060's; the grid netlist still joins each partition at one node at its centre
 103,2026-12-20,2ded462,xbs_group,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 143.6 mW; drop 1.576% VDD 1.644% VSS within 1.9%; fails only on the two pending rows with nothing under them
 104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
+080,2026-12-20,aac9c53,xbs_group,route,,,0.023,,0.010,,,trial: tree bounded to 60 um between its cells and 30 um wide leaf clusters on run 060's placement (make clock-report on run 060 fails the new budget: skew 54.9 ps SS 43.7 FF and port registers 34.9 ps and 28.8 ps from the mean against 50 and 25); 680 clock buffers against 366 and 986 hold buffers against 710; tree step 30.8 ps skew and 23.0 ps at the port registers with estimated wires but memories up to 467 ps against a register mean of 403; detailed routing at 237 violations when stopped; setup and hold are the repair's after the tree
+081,2026-12-20,aac9c53,xbs_group,route,,,-0.041,,0.010,,,trial: tree bounded to 40 um between its cells alone; 712 clock buffers and 1039 hold buffers; insertion 437 to 449 ps at the tree step; free registers beside the memories up to 469 ps and a port register 34.9 ps from the mean before routing; setup -41.1 ps in the repair at global route; stopped
