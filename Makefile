@@ -86,36 +86,42 @@ help:
 	@echo "make model     the protocol models"
 	@echo "make ci        what CI runs"
 
-# Stage stamps: each holds a hash of its stage's inputs and is rewritten
-# only when that hash changes; a stage stamp includes the one before it
+# Stage stamps. A stamp is rewritten only when the content that its stage
+# reads changes, and paths inside the checkout or build/ count relative to
+# them, so that a copy of a build in another folder stays current. Each
+# stamp takes in the one before it and the earlier stage's results.
+# The + runs the stamps under make -n as well, which would otherwise list
+# every stage as due.
 $(shell mkdir -p $(STAMPS))
-$(file >$(STAMPS)/settings.txt,$(foreach v,$(SETTINGS),$(v)=$(strip $($(v)))$(newline)))
+$(file >$(STAMPS)/settings.txt,$(foreach v,$(SETTINGS),$(v)=$(strip $($(v)))$(newline))$(foreach w,$(FLOW_TOOLS),$(w)$(newline)))
 STAGE_HASH = $(PYTHON) flow/common/stage_hash.py
+STAGE_SETTINGS = --settings $(STAMPS)/settings.txt --variables $(FLOW_HOME)/scripts/variables.yaml
 
 $(STAMPS)/synth.hash: FORCE
-	@$(STAGE_HASH) $@ --files $(RTL) $(SDC) $(SYNTH_SCRIPT) $(LIBS) $(LEFS) \
+	+@$(STAGE_HASH) $@ --files $(RTL) $(SDC) $(SYNTH_SCRIPT) $(LIBS) $(LEFS) \
 	  --values "top=$(NAME)" "blackboxes=$(BLACKBOXES)" "dont_use=$(DONT_USE_CELLS)" \
 	  "libs=$(LIBS)" "rtl=$(RTL)"
 
-$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	@$(STAGE_HASH) $@ --after $< --stage floorplan --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files flow/common/scan.tcl
+$(STAMPS)/floorplan.hash: $(OUT)/synth.v FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/synth.hash --stage floorplan $(STAGE_SETTINGS) \
+	  --files $(OUT)/synth.v $(SDC) flow/common/scan.tcl
 
-$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	@$(STAGE_HASH) $@ --after $< --stage place --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files flow/common/export.tcl
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/floorplan.hash --stage place $(STAGE_SETTINGS) \
+	  --files $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_FILES)
 
-$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	@$(STAGE_HASH) $@ --after $< --stage cts --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(CTS_FILES)
+$(STAMPS)/cts.hash: $(OUT)/placed.def FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/place.hash --stage cts $(STAGE_SETTINGS) \
+	  --files $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_FILES)
 
-$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	@$(STAGE_HASH) $@ --after $< --stage route --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(ROUTE_FILES)
+# The stock flow lists the global route's settings under a stage of their own
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/cts.hash --stage grt route $(STAGE_SETTINGS) \
+	  --files $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_FILES)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
-	@$(STAGE_HASH) $@ --after $< --stage final --settings $(STAMPS)/settings.txt \
-	  --variables $(FLOW_HOME)/scripts/variables.yaml --files $(FINAL_FILES)
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/route.hash --stage final $(STAGE_SETTINGS) \
+	  --files $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL_FILES)
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -129,7 +135,7 @@ $(OUT)/synth.v: $(STAMPS)/synth.hash
 # Floorplan, from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(OUT)/synth.v
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	@echo "floorplan: $(NAME)"
 	$(NEEDS_CONFIG)
 	@mkdir -p $(RESULTS)
@@ -137,10 +143,12 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(OUT)/synth.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
-# Global and detailed placement, then the placed design as DEF and netlist
+# Global and detailed placement, then the placed design as DEF and netlist;
+# the plane's port buffer script is sourced by one of its hooks
+PLACE_FILES = flow/common/export.tcl flow/common/scan.tcl $(if $(filter xbs_plane,$(NAME)),flow/common/port_buffers.tcl)
 place: $(OUT)/placed.def
 
-$(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+$(OUT)/placed.def: $(STAMPS)/place.hash
 	@echo "placement: $(NAME)"
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
@@ -152,7 +160,7 @@ $(OUT)/placed.def: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 CTS_FILES = flow/common/set_rc.tcl flow/common/cts_macro_clocks.tcl flow/common/cts_repair.tcl flow/common/scan.tcl $(SDC)
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(OUT)/placed.def
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	@echo "clock tree: $(NAME)"
 	$(ORFS) do-cts
 
@@ -160,7 +168,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(OUT)/placed.def
 ROUTE_FILES = $(wildcard flow/$(NAME)/fastroute.tcl)
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	@echo "routing: $(NAME)"
 	$(ORFS) do-route
 
@@ -169,7 +177,7 @@ FINAL_FILES = flow/common/final_eco.tcl flow/common/port_nets.tcl flow/common/ec
   $(wildcard flow/$(NAME)/drop_analysis.tcl flow/$(NAME)/route_eco.tcl) $(ADDITIONAL_GDS)
 final: $(OUT)/final.def
 
-$(OUT)/final.def: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+$(OUT)/final.def: $(STAMPS)/final.hash
 	@echo "final: $(NAME)"
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
@@ -211,7 +219,11 @@ CLOCK_SKEW_LIMIT_PS ?= 55
 
 clock-report: $(OUT)/clock_tree.txt
 
-$(OUT)/clock_tree.txt: $(OUT)/final.def flow/common/clock_report.tcl
+$(STAMPS)/clock-report.hash: $(OUT)/final.def FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/final.hash --values "skew_limit_ps=$(CLOCK_SKEW_LIMIT_PS)" \
+	  --files $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef flow/common/clock_report.tcl
+
+$(OUT)/clock_tree.txt: $(STAMPS)/clock-report.hash
 	@echo "clock report: $(NAME)"
 	sed -e 's/-library [^ ]* //' $(RESULTS)/6_final.sdc > $(RESULTS)/clock.sdc
 	rm -f $@.tmp
