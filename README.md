@@ -77,8 +77,9 @@ with an empty home folder, in 18.5 minutes.
 - `make ir-top` splits a partition pin's current evenly among the pin's
   crossings, and takes the split between pins from the partition's own
   analysis, whose pins are ideal supplies.
-- The stage stamps hash the flow settings with their absolute paths, so a
-  checkout in another folder redoes every stage although no content changed.
+- The views follow the date of the level's layout rather than a stage
+  stamp, so a change of `flow/common/views.tcl` alone does not write them
+  again (run 105).
 - The bench expects `COUNT_HI` to read 0 in every run, since no run counts
   past 2^32 cells.
 
@@ -123,12 +124,14 @@ signoff run signoff/xbs_plane.toml --only design,bench
 ```
 
 `make` rebuilds every result from the committed files into `build/`, and a
-stage is redone only when the content of its inputs changes. The machine
-needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, rumur
-for `make model`, and the synthesis, layout, simulation and equivalence tools
-that `tools/README.rst` lists with their versions and steps. `.ci/run`
-installs the rest.
+stage is redone only when the content of its inputs changes, not their dates
+or the folder of the checkout. You can therefore copy a build folder into
+another checkout, and `make -n` lists the stages that would be redone. The
+machine needs the `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+KLayout, Verilator, rumur for `make model`, and the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` lists with their
+versions and steps. `.ci/run` installs the rest.
 
 ## Layout of the repository
 
