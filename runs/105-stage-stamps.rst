@@ -144,6 +144,15 @@ nothing. A line added to ``clock_report.tcl`` redid the clock report alone
    stamp clock-report.hash: inputs changed: file ./flow/common/clock_report.tcl
    clock report: xbs_group
 
+Last, the plane was placed in the first clone on that partition with
+``make NAME=xbs_plane THREADS=4 place`` (2 min 5 s). Its stamps name the
+partition's views as ``build/xbs_group/out/xbs_group.lef`` and the like, and
+none of its netlists, DEF or results up to placement contains the path of
+the clone. Copied again into a fresh build folder of the second clone, the
+dry run and the real make of the plane's placement redid nothing (1.6 s),
+nor did they once the dates of the partition's LEF and Liberty views and of
+``flow/xbs_plane/hops.tcl`` were changed.
+
 ============================================  ====================  ====================
 Case, in the copied build                     63020a7               0684e8c
 ============================================  ====================  ====================
@@ -156,15 +165,15 @@ Comment added to ``tools/place_parts.tcl``    not counted           placement an
                                                                     tree (dry run)
 ``make final views clock-report``             not run               nothing, 5.2 s
 Line added to ``clock_report.tcl``            not run               clock report alone
+``make place`` of the plane                   not run               nothing, 1.6 s
 ============================================  ====================  ====================
 
 What was not checked
 --------------------
 
-The plane was not built. Its settings were hashed once in the worktree, and
-the partition's views came out as ``build/xbs_group/out/xbs_group.lef`` and
-the like. ``make ci`` and ``make signoff`` were not run, and the old stamps
-were not tried with changed dates or scripts.
+The plane was taken to placement only, and no change of content was tried
+at the plane. ``make ci`` and ``make signoff`` were not run, and the old
+stamps were not tried with changed dates or scripts.
 
 The views still follow the date of the layout rather than a stamp, so a
 change of ``flow/common/views.tcl`` alone does not write them again. The

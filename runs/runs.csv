@@ -63,4 +63,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 102,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 603.5 mW; drop 5.615% VDD 4.388% VSS against 1.1%; resistor currents equal to run 060's; the grid netlist still joins each partition at one node at its centre
 103,2026-12-20,2ded462,xbs_group,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 143.6 mW; drop 1.576% VDD 1.644% VSS within 1.9%; fails only on the two pending rows with nothing under them
 104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
-105,2026-12-20,0684e8c,xbs_group,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF)
+105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
