@@ -149,9 +149,9 @@ Last, the plane was placed in the first clone on that partition with
 partition's views as ``build/xbs_group/out/xbs_group.lef`` and the like, and
 none of its netlists, DEF or results up to placement contains the path of
 the clone. Copied again into a fresh build folder of the second clone, the
-dry run and the real make of the plane's placement redid nothing (1.6 s),
-nor did they once the dates of the partition's LEF and Liberty views and of
-``flow/xbs_plane/hops.tcl`` were changed.
+dry run and the real make of the plane's placement redid nothing (1.6 s).
+The real make still redid nothing once the dates of the partition's LEF and
+Liberty views and of ``flow/xbs_plane/hops.tcl`` were changed.
 
 ============================================  ====================  ====================
 Case, in the copied build                     63020a7               0684e8c
