@@ -65,3 +65,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
 080,2026-12-20,aac9c53,xbs_group,route,,,0.023,,0.010,,,trial: tree bounded to 60 um between its cells and 30 um wide leaf clusters on run 060's placement (make clock-report on run 060 fails the new budget: skew 54.9 ps SS 43.7 FF and port registers 34.9 ps and 28.8 ps from the mean against 50 and 25); 680 clock buffers against 366 and 986 hold buffers against 710; tree step 30.8 ps skew and 23.0 ps at the port registers with estimated wires but memories up to 467 ps against a register mean of 403; detailed routing at 237 violations when stopped; setup and hold are the repair's after the tree
 081,2026-12-20,aac9c53,xbs_group,route,,,-0.041,,0.010,,,trial: tree bounded to 40 um between its cells alone; 712 clock buffers and 1039 hold buffers; insertion 437 to 449 ps at the tree step; free registers beside the memories up to 469 ps and a port register 34.9 ps from the mean before routing; setup -41.1 ps in the repair at global route; stopped
+105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
