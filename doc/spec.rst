@@ -959,6 +959,63 @@ both sides of a partition port then see the same mean clock arrival.
      - 1
      - 1
 
+Clock skew
+----------
+
+The partition's tree is held to the two bounds below at SS and at FF. A
+register's arrival is taken at its clock pin, midway between early and late.
+The mean is that of all registers, memories and clock gates left out, which
+is the mean the port budgets count from. ``make clock-report`` measures both
+bounds on the routed partition and fails when either is exceeded.
+
+.. list-table:: Skew budget of the partition
+   :header-rows: 1
+
+   * - Registers
+     - Bound
+     - SS
+     - FF
+   * - On a path to or from a port
+     - distance from the mean
+     - 25 ps
+     - 25 ps
+   * - All
+     - latest less earliest
+     - 50 ps
+     - 50 ps
+
+The port bound comes from the plane's budgets. These count from the mean
+arrival at the plane's registers, and the sign-off holds every register on a
+port path within 5% of the period of that mean, 55.5 ps. Behind the plane's
+``ig_`` and ``eg_`` pins those registers are the partition's. Their arrival
+is off the plane's mean by the error with which the top's tree places the
+partition's mean on its own, for which the top keeps 30 ps of the 75 ps it
+adds to each cell port budget, and by their own distance from the
+partition's mean. That leaves 55.5 - 30 = 25.5 ps, and the bound is 25 ps.
+The link and ``sc_`` ports are held to the same bound, because the split of
+the spine's cycle and the even split of the scheduler paths keep no time for
+skew either.
+
+Internal registers are timed path by path, and at FF their skew is paid in
+hold. Every hold check keeps the 8 ps of hold uncertainty, and the partition
+keeps at least 5 ps more, which hold can lose in flat timing across the
+levels. At FF the scan flop's clock to
+QN is 26.5 ps with the early derate, and its hold time at SI 9.2 ps (hold
+report of run 060). A link from one register to the next with no cell
+between therefore absorbs only
+
+.. code-block:: text
+
+   26.5 - 9.2 - 8 - 5 = 4.3 ps
+
+and any skew beyond that costs hold cells. The scan chains are ordered by
+clock leaf for this reason. The spread of all registers is held to what the
+port bound already allows between two port registers, 2 x 25 = 50 ps, since
+port registers lie in every unit and share their leaves with internal ones.
+Both bounds stay the same at FF, because the plane's 5% and the top's 30 ps
+hold at every corner. The tree's skew at FF is about four fifths of that at
+SS (run 060), so the SS figures bind.
+
 Resets
 ------
 
@@ -1253,11 +1310,12 @@ The static drop limit of 3% per rail is shared out as 1.9% inside a
 partition and 1.1% in the top, because the drops of the two levels add. The
 split follows the two levels' drops on the routed base layout, 1.644% in the
 partition (VSS, run 060) and 0.911% in the top (VDD, ``make ir-top`` on run
-060), which stand in a ratio of about 64 to 36. An earlier split of 0.75% and
-2.25% had been set before either level was laid out, and left the partition
-twice over its share while the top used less than half of its own. The
-macros are counted at 9 mW for each ``fakeram_256x128`` and 3 mW for each
-128 x 64 memory (both ``fakeregfile_128x64`` and ``fakeram7_128x64``).
+060, with equal shares at every crossing), which stand in a ratio of about
+64 to 36. An earlier split of 0.75% and 2.25% had been set before either
+level was laid out, and left the partition twice over its share while the
+top used less than half of its own. The macros are counted at 9 mW for each
+``fakeram_256x128`` and 3 mW for each 128 x 64 memory (both
+``fakeregfile_128x64`` and ``fakeram7_128x64``).
 
 Sizes and margins
 =================
@@ -1404,12 +1462,19 @@ pitch. Power figures are estimates.
 The grid that came out of that analysis is a bump array at 20 um pitch, with
 VDD and VSS alternating, under M9 pairs every 20 um and M8 pairs every 5.4
 um, both 1.6 um wide, and M7 straps every 10.8 um over the partitions. Each
-partition's current reaches the top at the 176 crossings of its M6 pins
-with the M7 straps on each rail. The sign-off's drop analysis puts that
-current on the partition's centre column instead, so the top's drop is
-judged by ``make ir-top``, which spreads it over the crossings. By that
-measure M8 pairs every 10 um left 1.53% on VDD and pairs every 5.4 um
-0.91%.
+partition's current reaches the top at the 176 crossings of its M6 pins with
+the M7 straps on each rail. The sign-off's drop analysis puts that current
+on one node at the partition's centre instead, so the top's drop is judged
+by ``make ir-top``, which spreads it over the crossings. Each M6 pin takes
+the share of the partition's current that it carries in the partition's own
+drop analysis (7.1 to 17.5 mA of 205 mA), split evenly among the pin's
+crossings. The top's own cells draw the power that the plane's sign-off
+power check gives them at the workload, 29.0 mW, which counts 3 mW for each
+``fakeram7_128x64`` beyond its Liberty power. With equal shares at every
+crossing and the default switching activity, M8 pairs every 10 um had left
+1.53% on VDD and pairs every 5.4 um 0.91%. The check as it now stands reads
+1.101% on VDD and 1.115% on VSS on the layout of run 060 (run 101), just
+over the top's 1.1%.
 
 Partition port budgets
 ======================

@@ -25,7 +25,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 025,2026-12-20,37cf49a,xbs_group,route,,,,,,2455,,trial: M6 straps at 16.2 um; no better than 024
 026,2026-12-20,b09c112,xbs_group,route,26000,,,,,3547,3520,resynthesized RTL; tree skew bound 25 ps; scan chains ordered by clock leaf (1112 hold buffers against 3144); detailed route left 3520 violations and the extraction refused the shorts
 027,2026-12-20,ddd99b7,xbs_group,route,,,,,,627,513,trial: stacks against the south edge with the band along the north edge and all scheduler pins on the east edge; detailed route left 513 violations after one round
-028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW
+028,2026-12-20,c80fbb0,xbs_group,signoff,26646,3880,0.018,,0.012,,7,"first whole sign-off of the partition: FAIL; 22 checks pass (slack 36 of 36, lvs, drc, bench, equiv, crossings, coverage, mutants); fails: electrical (scan enable slew, 2 bare ports), routing (7), ir (2.085% against 0.75), clocks (port skew 63.5 ps, leaf slew at TT), gatesim (assertions before reset), record; power 143 mW"
 029,2026-12-20,ba5f088,xbs_plane,route,,,-0.063,,,6267,1230,plane to detailed routing with the routed partition's views: side margins of 10 um took the first global-route overflow from 30067 to 6267; the router's crosstalk cures off took the global-route repair from 10000 buffers to 100; detailed routing left 1230 violations at the centre of the cross; extraction refused the layout
 030,2026-12-20,c80fbb0,xbs_group,signoff,26646,,,,,,7,second whole sign-off of the partition with memory clock buffers of their own: see the record
 031,2026-12-20,339593c,xbs_group,route,,,,,,,113,trial: M5 straps 0.216 um and register-file straps at 1.8 um; 113 shorts on M6 left; extraction refused the layout
@@ -47,7 +47,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 047,2026-12-20,73d4aed,xbs_plane,final,23689,,0.042,,0.011,,0,plane as 046 with the scan output buffers held against repair: detailed routing with no violation; views of every corner written
 048,2026-12-20,73d4aed,xbs_plane,signoff,23689,2859.6,0.041,,0.015,,0,whole sign-off of the plane: FAIL; 25 checks pass (slack routing lvs power 604.3 mW); fails electrical (16 partition scan outputs at 0.394 ns) ir (6.692% VDD 4.846% VSS) drc (38 M4 spacing) levels; own checks 8 of 9 (flat setup +50.7 ps hold +9.0 ps; ir-sum fails)
 049,2026-12-20,5747a34,xbs_group,final,25016,,-0.014,,0.012,,9,clean clone built with make NAME=xbs_group THREADS=4 final: final netlist and DEF equal to those signed off in run 042
-050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted
+050,2026-12-20,5747a34,xbs_plane,final,,,,,,,0,"trial: the top's M7 straps over the partitions at 5.4 um in place of 10.8 um; detailed routing with no violation; signoff --only power,ir: drop 5.701% VDD and 4.270% VSS against 6.692% and 4.846% in run 048; not adopted"
 051,2026-12-20,8f4b37a,xbs_plane,final,23689,,0.042,,0.011,,0,clean clone built with make NAME=xbs_plane THREADS=12 final on the partition views of run 049: synthesized netlist final netlist and DEF equal to those signed off in run 048
 052,2026-12-20,c8b599b,xbs_group,route,,,-0.213,,,13354,,trial: M5 straps at 2.7 um in place of 5.4 um and an M6 pair along the north edge (a what-if on the routed design of run 036 gave 0.69% VDD and 0.71% VSS) and one row between the macros of a stack; global route's congestion total 13354 (run 036: 1686) and the relayed links missed setup by 213 ps; stopped at global route
 054,2026-12-20,05e7df9,xbs_group,route,,,-0.097,,,7111,,trial: M5 straps at 2.7 um over the register files only (a what-if on the routed design of run 036 gave 1.19% VDD) an M6 pair along the north edge and one row between the macros of a stack; global route's congestion total 7111 (run 036: 1686) and the relayed links missed setup by 97 ps; stopped in detailed routing
@@ -58,3 +58,11 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 058,2026-12-20,372fd8c,both,signoff,25020,,0.031,,0.010,,4,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS); plane stopped during its DRC after electrical failed only on a pending row with nothing under it (the partition scan outputs now pass) and slack failed in shift at SS by 79 ps from rst_n through the reset synchronizer's bypass to u_counters.ingress_cell[1] (the flow timed only the functional mode there)
 059,2026-12-20,3443dea,xbs_plane,final,,,0.041,,0.012,,0,trial: repair after the tree and the final ECO also time rst_n through the reset synchronizers' bypass (test_mode free) on the partition views of run 058; signoff --only slack electrical: slack 36 of 36 (shift SS +168 ps against -79 ps; func SS +40.8 ps; hold FF +12.3 ps) and no slew over the limit; adopted
 060,2026-12-20,e62f65e,both,signoff,23379,2811.9,0.041,,0.012,,0,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS; setup +31.3 ps hold +10.3 ps power 143.6 mW; netlist and DEF equal to run 058's); plane FAIL on the record check alone (wire length 513501 um against 542350 recorded before the M8 change) with 25 checks passed and ir drc levels open (setup +40.8 ps func +168 ps shift hold +12.3 ps power 603.5 mW; drop 5.615% in the check; 46 M4 spacing faults); own checks 10 of 10 (ir-top 0.911% VDD 0.887% VSS; ir-sum 2.486% and 2.531%; flat setup +60.4 ps hold +1.8 ps)
+100,2026-12-20,2ded462,xbs_plane,final,,,,,,,,make ir-top on run 060's layout with equal shares at every crossing and the top's cells at the default activity (16.7 mW): 0.911% VDD 0.887% VSS against the top's 1.1%; ir-sum 2.486% and 2.531%
+101,2026-12-20,669b4c8,xbs_plane,final,,,,,,,,make ir-top on run 060's layout with each partition pin's current from the partition's own drop analysis (7.1 to 17.5 mA a pin) and the top's cells at the workload power of the plane's sign-off run (29.0 mW): 1.101% VDD 1.115% VSS against 1.1% (FAIL); ir-sum 2.677% and 2.760%
+102,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 603.5 mW; drop 5.615% VDD 4.388% VSS against 1.1%; resistor currents equal to run 060's; the grid netlist still joins each partition at one node at its centre
+103,2026-12-20,2ded462,xbs_group,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 143.6 mW; drop 1.576% VDD 1.644% VSS within 1.9%; fails only on the two pending rows with nothing under them
+104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
+080,2026-12-20,aac9c53,xbs_group,route,,,0.023,,0.010,,,trial: tree bounded to 60 um between its cells and 30 um wide leaf clusters on run 060's placement (make clock-report on run 060 fails the new budget: skew 54.9 ps SS 43.7 FF and port registers 34.9 ps and 28.8 ps from the mean against 50 and 25); 680 clock buffers against 366 and 986 hold buffers against 710; tree step 30.8 ps skew and 23.0 ps at the port registers with estimated wires but memories up to 467 ps against a register mean of 403; detailed routing at 237 violations when stopped; setup and hold are the repair's after the tree
+081,2026-12-20,aac9c53,xbs_group,route,,,-0.041,,0.010,,,trial: tree bounded to 40 um between its cells alone; 712 clock buffers and 1039 hold buffers; insertion 437 to 449 ps at the tree step; free registers beside the memories up to 469 ps and a port register 34.9 ps from the mean before routing; setup -41.1 ps in the repair at global route; stopped
+105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
