@@ -66,3 +66,6 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 080,2026-12-20,aac9c53,xbs_group,route,,,0.023,,0.010,,,trial: tree bounded to 60 um between its cells and 30 um wide leaf clusters on run 060's placement (make clock-report on run 060 fails the new budget: skew 54.9 ps SS 43.7 FF and port registers 34.9 ps and 28.8 ps from the mean against 50 and 25); 680 clock buffers against 366 and 986 hold buffers against 710; tree step 30.8 ps skew and 23.0 ps at the port registers with estimated wires but memories up to 467 ps against a register mean of 403; detailed routing at 237 violations when stopped; setup and hold are the repair's after the tree
 081,2026-12-20,aac9c53,xbs_group,route,,,-0.041,,0.010,,,trial: tree bounded to 40 um between its cells alone; 712 clock buffers and 1039 hold buffers; insertion 437 to 449 ps at the tree step; free registers beside the memories up to 469 ps and a port register 34.9 ps from the mean before routing; setup -41.1 ps in the repair at global route; stopped
 105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
+130,2026-12-20,e68753c,xbs_group,place,22063,,-0.028,-0.028,,1495,,"final revision by make REVISION=final from eco/final's RTL and model patches (copied, not committed): 18188 cells at synthesis against the base's 18570; make utilization 51.3% on the netlist against about 55% and 56.0% placed; worst path an own link register to lk_col_out[43] (base rebuilt the same way: -47.9 ps, congestion 504, placed.def equal to run 060's); not routed"
+131,2026-12-20,e68753c,xbs_plane,place,,,,,,,,"final revision on the final partition's views of its clock tree stage: 16779 cells and 3523 registers at synthesis (base 12341 and 3235); global placement stops with the scheduler's region at 103.6% (1066.2 um2 of cells in 1029.4 um2 of rows; base 665.1 um2 at 64.6% with its round path at +143.0 ps placed); synthesis before repair -123.7 ps into u_sched.sc_grant[15], layout estimate +5.0 ps on the round path"
+132,2026-12-20,e68753c,xbs_plane,place,,,-0.178,-26.091,,20261,,"trial: final revision (patches of bee0707) placed with the scheduler's region removed by a hook outside the repository; the round path from u_sched.pending[43] to u_sched.sc_grant[70] misses by 178.1 ps with 569 ps in the register's output wire and six repeaters; credit counters -127.1 ps; congestion total 20261 against the base's 1772; not kept"
