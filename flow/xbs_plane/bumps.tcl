@@ -2,7 +2,7 @@
 
 # The bumps form an array at 20 um pitch with VDD and VSS alternating like
 # a checkerboard. A 40 um array left 3.7% of static drop on VDD, against the
-# top's share of 2.25%. Each bump becomes a pin on the M9 strap of its net
+# top's share of 1.1%. Each bump becomes a pin on the M9 strap of its net
 # nearest to the site, centred on the nearest M8 strap of that net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
