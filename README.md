@@ -64,7 +64,7 @@ with an empty home folder, in 18.5 minutes.
 | partition, routing | 4 router faults on M4 at the seam between the two macros of a stack | the upper macro's lowest pin lies within M4's spacing of the lower macro; routed again by the final ECO they stayed; one row between the macros moved the placement, whose global route then crowded 3.5 times as much and missed setup on the relayed links (run 055) |
 | partition, ir | 1.576% on VDD, 1.644% on VSS, against the partition's share of 0.75% | worst at the next-pointer register file of channel B and at the cells beside the macros, which the M5 straps at 5.4 um reach from one side; M5 straps at 2.7 um meet the share on the routed design (0.69%), but every layout with them crowded the global route and missed setup (runs 052, 054) |
 | plane, ir | 5.615% on VDD, 4.388% on VSS in the sign-off's model, against the top's share of 2.25% | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre column. `make ir-top`, which spreads that current over the 176 crossings of the partition's M6 pins with the top's M7 straps, stands in and reads 0.911% and 0.887% |
-| plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at memory pins: the kit's abstract of `fakeram7_128x64` has a signal pin 24 nm from its own M4 supply bar, and at the partitions' buffer memories a wire end on a pin stands 39 nm from the grid's via on the memory's supply bar, whose abstract the top's check does not draw |
+| plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at the buffer memories of stack A1 inside the partitions, where a wire end on a pin stands 39 nm from the partition grid's via on the memory's supply bar, whose abstract the top's check does not draw; the counter memories add none, since the check leaves out the 24 nm between a pin and a supply bar inside their abstract (`runs/090-plane-memory-pins.rst`) |
 | plane, levels | the partition's run says OPEN | follows from the partition's rows |
 | plane, record | wire length 513,501 um against the 542,350 um recorded | recorded before the plane's M8 pairs went to 5.4 um; recorded again from run 060's layout, with no whole sign-off of the plane since |
 
