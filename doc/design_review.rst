@@ -131,8 +131,11 @@ Findings
        0, which APB then reads, and an APB reset leaves them.
      - To run: the bench runs ``core_reset`` and ``apb_reset`` on the final
        revision, with thresholds programmed, read back and the priority
-       order checked. The handshake that the thresholds will use passes
-       the base revision's runs ``apb_counters`` and ``apb_reset``.
+       order checked. The handshake that the thresholds use is built like
+       the one that passes the base revision's runs ``apb_counters`` and
+       ``apb_reset``. A ``THRESH`` write aborted by an APB reset takes
+       effect whole or not at all, because its data registers on ``pclk``
+       have no reset.
    * - R7
      - The scheduler does not fit the centre. The centre is 12 x 12 =
        144 um2, while the scheduler has about 470 flops (171 um2 of scan
@@ -299,13 +302,20 @@ Findings
        times) held over 30 random runs. A selection per output returns to
        rounds 1 to 3, so the round path is back to its earlier length and
        must be timed, and rule 1 of the service rules becomes a bound on
-       time.
-     - Open, final revision: the ``workload`` run with thresholds of 8 in
-       group 0, 32 in groups 0 and 1, and 62 in all four, each giving at
-       least 13.6 cells per cell time. A directed run with group 0's
+       time. The final revision makes spare grants only on mixed outputs,
+       those with backlogged queues at both levels, so that an output whose
+       queues stand at one level keeps the base rules and the count bound
+       of rule 1. The levels of step 1 and the spare selection are fixed in
+       ``doc/spec.rst``, "Final revision".
+     - Scheduler unit test, which compares the RTL with the reference
+       model in every cycle: in the model the R15 case gives 16 grants in
+       every grant word after the first 8, and saturated uniform traffic
+       gives 14.29 to 15.35 with the thresholds of the finding. Random
+       priority bits. Open, final revision: the
+       ``workload`` run with those thresholds, each giving at least 13.6
+       cells per cell time, and a directed bench run with group 0's
        priority queues for all 16 outputs and the other groups
-       backlogged, which must give 16. Unit-test cases with random
-       priority bits.
+       backlogged, which must give 16.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues
@@ -330,9 +340,11 @@ Findings
        times each with a single credit. The spare grants of R15 alone give
        0 with a single credit. With both fixes every case passed (uniform
        14.7, 14.9 and 15.5).
-     - Open, final revision: a directed run of this pattern with output 13
-       on full and on single credit, which fails when group 1 or 2 waits
-       more than 16 cell times.
+     - Scheduler unit test: this pattern with output 13 on full and on
+       single credit fails when group 1 or 2 waits more than 16 cell
+       times. The reference model's longest waits are 2 and 10 cell
+       times. Open, final revision: the same
+       pattern as a bench run.
    * - R17
      - An output idles while another group requests it on a free link.
        Group 0 is backlogged for all 16 outputs and group 1 for outputs 0
@@ -348,7 +360,10 @@ Findings
      - minor
      - None in the base revision, because no target is missed. The
        specification states the loss with these figures under
-       "Properties". The spare grants of R15 would give 7.0 here.
+       "Properties". In the final revision spare grants apply only to
+       mixed outputs, so the loss stays when both groups' queues stand at
+       one level (4.99 in the reference model under the unit test). With
+       priority on one group's queues alone it gives 6.99 or 7.99.
      - Not fixed; the specification states the loss. No bench run
        measures the throughput while such a backlog drains.
    * - R18
@@ -366,10 +381,10 @@ Findings
        snapshot holds a backlogged priority queue for its output. This is
        an OR of four snapshot bits from registers, formed in parallel with
        the request, so it adds no level to the round loop.
-     - Open, final revision: a unit-test case of this pattern, and an
-       assertion that no output is granted to its named group without
-       priority while the snapshot holds a priority queue for it (spare
-       grants excepted).
+     - Scheduler unit test: a case of this pattern, a check of every named grant
+       against the snapshot, and an RTL assertion that no output is granted
+       to its named group without priority while the snapshot holds a
+       priority queue for it.
 
 Bench runs
 ==========

@@ -378,7 +378,11 @@ side and captured by a register on the other within one cycle.
      - One-cycle pulse from a register, after the edge at which the fourth
        beat of a cell is accepted.
    * - ``sc_thresh``
-     - Static between APB writes to ``THRESH``.
+     - Driven straight from ``THRESH[g]`` of the top, so it is static
+       between APB writes. The partition loads it into its threshold
+       register at every edge. For a ``THRESH`` write that loads at edge E,
+       the request register uses the new value from E+2, and the first
+       snapshot taken at E+3 or later sees it.
 
 The ``source`` field of ``sc_xsel`` selects the link bus as follows.
 
@@ -439,7 +443,8 @@ the slave is in reset, so no transfer completes then.
      - RW, final revision only
      - ``clk``
      - 0
-     - bits 10:0 threshold of group ``g``. Bits 31:11 read 0.
+     - bits 10:0 threshold of group ``g``. Bits 31:11 read 0 and are
+       ignored on a write.
    * - 0x400 + 8i
      - ``COUNT_LO[i]``
      - RO
@@ -456,7 +461,14 @@ the slave is in reset, so no transfer completes then.
        any ``i``
 
 The counter index ``i`` is defined in ``doc/spec.rst``. In the base revision
-the ``THRESH`` addresses are unmapped.
+the ``THRESH`` addresses are unmapped and ``ID`` reads 0x5842_5300.
+
+In the final revision a VOQ of group ``g`` raises its priority bit while it
+holds at least 1 cell and at least ``THRESH[g]`` cells. A value of 0 or 1
+gives every non-empty VOQ of the group priority, and a value above 1,024
+gives none. ``THRESH`` is held only on ``clk``. A read returns the value of
+that register, so a read after a write returns the written value, and a read
+after a core reset returns 0.
 
 .. list-table:: Access rules
    :header-rows: 1
@@ -479,6 +491,10 @@ the ``THRESH`` addresses are unmapped.
      - ends with ``apb_pslverr`` high and ``apb_prdata`` 0
    * - ``COUNT_LO`` read that ends with an error
      - ``COUNT_HI`` keeps its value
+   * - ``THRESH`` write that ends with an error
+     - no effect, except that a core reset has cleared the register
+   * - ``THRESH`` write aborted by an APB reset
+     - takes effect with its whole value or not at all
 
 A read of ``COUNT_LO[i]`` returns the total as of the last spill of counter
 ``i``, which is at most 100 core cycles old, and the following read of
@@ -542,6 +558,20 @@ resource, the outcome or that the order is free.
      - Only the group that the output pointer names can pick the output, and
        its pick is granted. The other groups wait, even where they have a
        free link. An output receives at most one cell per cell time.
+   * - One output in rounds 1 to 3, final revision
+     - a named pick and spare picks of other groups
+     - The named pick is granted. Without one, spare picks with priority
+       go first, then those without, each from the output's spare pointer.
+       Losing picks leave their links free. The rules are in
+       ``doc/spec.rst``, "Final revision".
+   * - ``THRESH[g]``
+     - an APB write and a snapshot
+     - The snapshot uses the old threshold unless it is taken at least
+       three edges after the register loads.
+   * - ``THRESH[g]``
+     - an APB write and a core reset
+     - The reset wins. The register reads 0 afterwards and the write ends
+       with ``apb_pslverr`` high.
    * - Credit counter of one output
      - a grant and a registered credit pulse
      - Both are counted, +1 and -1, so the counter is unchanged.
@@ -622,7 +652,9 @@ When ``rst_n`` is asserted in mid-traffic, without ``presetn``:
   ``EG_CREDITS``.
 * ``eg_credit`` pulses are ignored from low 1 up to high 3.
 * The counter totals are cleared. ``COUNT_HI`` and the other ``pclk``
-  registers keep their values.
+  registers keep their values. In the final revision ``THRESH`` returns
+  to 0, so every non-empty VOQ has priority until software writes it
+  again.
 * An APB access to core state ends with ``apb_pslverr`` high, as in the
   access rules. Accesses to ``ID``, ``STATUS`` and ``COUNT_HI`` are served
   as usual, and ``STATUS.CORE_READY`` reads 0 until the initialization ends.
@@ -636,7 +668,9 @@ reset from the third ``pclk`` edge that samples ``presetn`` low, and
 ``apb_pready`` and ``apb_pslverr`` are low after that edge. The transfer in
 progress is aborted and ``COUNT_HI`` and the handshake state return to their
 reset values. No cell is lost or delayed, and the counters, their totals and
-``THRESH`` keep their values.
+``THRESH`` keep their values. A ``THRESH`` write in progress takes effect
+with its whole value or not at all, because the clk side reads its data
+from pclk registers that the APB reset does not clear.
 
 First cycle after each reset
 ----------------------------
@@ -647,7 +681,8 @@ After a core reset, ``ig_ready`` rises after the 131st edge that samples
 handled like any other. A beat offered then without ``ig_first`` is accepted
 and dropped. Every output starts with full credit. The first ``COUNT_LO``
 read after ``STATUS.CORE_READY`` reads 1 returns the events counted since the
-reset, 0 when there has been no traffic.
+reset, 0 when there has been no traffic. In the final revision a ``THRESH``
+read then returns 0, and a ``THRESH`` write then takes effect as usual.
 
 After an APB reset, the slave takes transfers again from the third ``pclk``
 edge that samples ``presetn`` high. A transfer whose setup phase comes

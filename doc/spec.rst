@@ -253,6 +253,14 @@ Request unit
 include all grants that the partition has received. In the base revision
 ``sc_req_prio`` is driven 0.
 
+In the final revision the partition loads ``sc_thresh`` at every edge into a
+threshold register of its own, which its reset clears, and sets
+``sc_req_prio[o]`` when the count of VOQ ``o`` is at least 1 and at least
+that register's value. The three request bits of a VOQ are loaded at the
+same edge from the same count, so a snapshot never takes them from two
+different cycles. A threshold of 0 or 1 gives every non-empty VOQ priority,
+and a threshold above 1,024 gives none.
+
 Top units
 =========
 
@@ -276,6 +284,22 @@ The top keeps one credit counter per output. It resets to ``EG_CREDITS``
 (8 cells), drops by one for each grant of the output and rises by one for each
 ``sc_credit`` pulse, which the top registers first. Credit is counted nowhere
 else. The exact update rule is given with the scheduling algorithm.
+
+Threshold registers
+-------------------
+
+In the final revision the top holds one 11-bit threshold register per group
+(``THRESH[g]``) on ``clk``. It is the only copy of the threshold. APB reaches
+it through a request and acknowledge handshake of its own, built like the
+one of the counter totals, and the register drives ``sc_thresh`` of
+partition ``g`` directly. A core reset clears it to 0, and an APB reset
+leaves it as it is. The register map and the access rules are given in
+``doc/interface.rst``.
+
+The clk side takes a write at one edge, E. ``sc_thresh`` changes after E,
+the partition's threshold register takes the new value at E+1 and its
+request register at E+2. The first snapshot that sees the new priority bits
+is the first one taken at E+3 or later.
 
 Statistics counters
 -------------------
@@ -814,16 +838,288 @@ times.
 Final revision
 --------------
 
-In the final revision step 1 serves eligible priority requests first and
-the other eligible requests after them, from the same start ``s1`` and in
-the same order. An output pointer moves to the first group in its order
-from ``s`` that has a backlogged priority queue for the output, and by the
-base rule when there is none. A request is a priority request when its
-``sc_req_prio`` bit was set in the snapshot. Link pointers move by the same
-rule, whichever level a grant came from. The priority path is computed in
-the same cycle as the base rounds. Rule 1 under "Properties" then holds for
-priority queues, and a queue without priority also waits for the priority
-queues of its output.
+The final revision adds a priority level to both steps, spare grants in
+rounds 1 to 3 and a yield of the output pointer at the end of round 3. When
+every backlogged queue of a snapshot stands at one level, it grants exactly
+as the base revision. With the thresholds at their reset value of 0 a queue
+has priority exactly when it is backlogged, so the base revision's schedule
+is kept until you program a threshold.
+
+Priority in the request matrix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot register samples ``sc_req_prio`` at the same edge as
+``sc_req_valid`` and ``sc_req_multi``. A priority queue is a backlogged queue
+whose bit is set, and an output is mixed when it has backlogged queues of
+both levels:
+
+.. code-block:: text
+
+   prio[g][o]     = backlog[g][o] & sc_req_prio[g][o]
+   has_prio[o]    = prio[0][o] | prio[1][o] | prio[2][o] | prio[3][o]
+   has_plain[o]   = OR over h of (backlog[h][o] & ~prio[h][o])
+   mixed[o]       = has_prio[o] & has_plain[o]
+
+These are held for the four rounds of the cell time, like the backlog.
+
+.. list-table:: Scheduler state added in the final revision
+   :header-rows: 1
+
+   * - Register
+     - One per
+     - Value
+     - Reset
+   * - spare pointer ``P3[o]``
+     - output ``o``
+     - group 0 to 3
+     - 0
+   * - round 0 priority flag ``F[g][d]``
+     - group ``g`` and diagonal ``d``
+     - 0 or 1
+     - 0
+
+Step 1 with levels
+~~~~~~~~~~~~~~~~~~
+
+A candidate of link ``l`` of group ``g`` in round ``r`` is open when
+``req[g][o]`` is set and neither output ``o`` nor the link has been granted
+earlier in the cell time. An open candidate stands at one of four levels, or
+at none, in which case it is not eligible:
+
+.. list-table:: Levels of an open candidate
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Level
+     - Name
+     - Condition
+   * - 1
+     - named, priority
+     - ``P2[o] = g`` and ``prio[g][o]``
+   * - 2
+     - spare, priority
+     - ``r`` is 1, 2 or 3, ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at
+       least 2, and ``prio[g][o]``
+   * - 3
+     - named, without priority
+     - ``P2[o] = g``, ``prio[g][o]`` clear and ``has_prio[o]`` clear
+   * - 4
+     - spare, without priority
+     - ``r`` is 1, 2 or 3, ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at
+       least 2, and ``prio[g][o]`` clear
+
+The credit of a spare candidate is the output's credit counter as it stands
+in the cycle of the round. Each link picks from the lowest level that holds
+an eligible candidate, and within that level the first block in the order
+from ``s1 = P1[g][d]``, as in the base revision. A named candidate without
+priority is left out while any group holds a priority queue for its output,
+so that no grant without priority goes to the named group ahead of a
+priority queue (R18 of ``doc/design_review.rst``).
+
+Step 2 with spare grants
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pick at level 1 or 3 is a named pick. Only group ``P2[o]`` can make one
+for output ``o``, so it is always granted, and every other pick of the
+output loses. An output without a named pick is granted to one of its spare
+picks: those at level 2 first, taking the first group in the order
+``P3[o]``, ``P3[o] + 1``, ``P3[o] + 2``, ``P3[o] + 3`` (mod 4), and only when
+there is none, those at level 4 in the same order. A link whose pick loses
+stays free for the later rounds. Round 0 has no spare picks.
+
+A spare grant leaves the named group at least one credit, because an output
+is granted at most once per cell time and the counter read at least 2. Spare
+grants fill outputs that the priority level leaves idle (R15). They are
+limited to mixed outputs, so an output whose queues stand at one level is
+served by the base rules alone.
+
+Pointer update
+~~~~~~~~~~~~~~
+
+Link pointers move as in the base revision, at the end of round 0, for every
+grant of round 0, whatever its level. Every grant of round 0 is a named
+grant. At the end of round 0, ``F[g][d]`` is set when the link of group
+``g`` that carries diagonal ``d`` was granted a level 1 candidate, and
+cleared otherwise.
+
+A spare grant of output ``o`` to group ``h`` sets ``P3[o] = (h + 1) mod 4``
+at the end of its round. It moves no link pointer and no output pointer.
+
+Output pointers move at the end of every round. The search of the base
+revision is made over the priority queues first:
+
+.. code-block:: text
+
+   s = (P2[o] + 1) mod 4     if o had a named grant in this round, or yields
+   s = P2[o]                 otherwise
+
+``P2[o]`` takes the first group ``h`` in the order ``s``, ``s + 1``,
+``s + 2``, ``s + 3`` (mod 4) with ``prio[h][o]`` set. When there is none, it
+takes the first with ``backlog[h][o]`` set, and when there is none of those
+either, it keeps its value.
+
+Output ``o`` yields at the end of round 3 when all of the following hold,
+with ``g = P2[o]``:
+
+* ``req[g][o]`` is set, and output ``o`` has not been granted in the cell
+  time.
+* ``prio[g][o]`` is clear.
+* ``F[g][d]`` is set, where ``d = (o div 4 + o mod 4) mod 4`` is the
+  diagonal of output ``o``.
+
+The named group's queue has then waited through the cell time while the
+group's round 0 link for its diagonal took a priority cell. That link serves
+priority queues first and moves its pointer past them, so without the yield
+the queue could wait as long as the group keeps priority queues on that
+diagonal, and hold the output from every other group (R16). After round 0
+the pointer names a group with a priority queue whenever the output has
+one, so a yielding output has no priority queue, and a yield never passes
+one.
+
+Properties of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* When every backlogged queue of the snapshot has priority, or none has, no
+  output is mixed, level 2 and 4 stay empty, one of levels 1 and 3 holds
+  every candidate, and no output yields. The scheduler then grants exactly
+  as the base revision.
+* A (group, link) and an output are each granted at most once per cell
+  time, spare grants included.
+* No named grant without priority is made while a group's snapshot holds a
+  priority queue for the output. The RTL asserts this.
+* Rules 1 to 3 under "Properties" hold for a queue that stays backlogged
+  with priority, counting named grants only: at most three named grants of
+  its output to other groups before its own, and a grant within four cell
+  times with credit once the output pointer names its group. Such a queue
+  therefore waits at most 16 cell times in which its output has credit,
+  whatever spare grants are made.
+* A queue without priority has these bounds only while no queue of the
+  snapshot has priority. Otherwise it waits for the priority queues of its
+  output, and a yield passes it while its own group's round 0 link serves
+  priority cells on its diagonal. It can then wait for as long as that
+  priority traffic lasts.
+
+Worked cases of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below is a directed case of the scheduler unit test
+(``tests/sched``). The unit test compares the RTL with the reference model
+in every cycle, and the figures quoted are those of the reference model in
+the unit test, run from reset with seed 1.
+
+R15, spare grants. Group 0 keeps priority queues for all 16 outputs, groups
+1 to 3 keep queues without priority for all 16, and every output has 3 or
+more credits. From the end of the first round, every output pointer names
+group 0 and every output is mixed. In round 0 group 0's four links each take
+one output of their diagonal at level 1. In rounds 1 to 3 group 0 has no
+free link, and the links of groups 1 to 3 offer level 4 candidates. These
+groups receive no grant in round 0, so their link pointers stay at 0 from
+reset, and the three links that carry one diagonal in a round pick the same
+block, the first one not yet granted. One of them wins in the turn of
+``P3``. A link that wins a diagonal in round ``r`` carries the next diagonal
+in round ``r + 1``, and at most two of the three groups have spent the link
+that carries a given diagonal in round 3, so every diagonal has a free link
+in every round. Each of rounds 1 to 3 grants one output per diagonal, and
+the plane carries 16 cells per cell time against 4 without spare grants.
+The reference model gives 16 grants in each of the 1,493 grant words after
+the first 8.
+
+R16, yield. At phase 0, group 0 keeps priority queues for outputs 0, 7 and
+10 (diagonal 0) and 3 (diagonal 3), and a queue without priority for
+output 13 (diagonal 0, block 3). Groups 1 and 2 keep queues without
+priority for output 13, which therefore is not mixed and gets no spare
+grant. While ``P2[13]`` names group 0, group 0's round 0 link for diagonal
+0 takes output 0, 7 or 10 at level 1. In this pattern the group's four
+links take its four priority outputs in every cell time, so output 13 stays
+idle. At the end of round 3 the
+output yields and its pointer passes to group 1, whose round 0 link for
+diagonal 0 picks output 13 in the next cell time. The pointer then passes to
+group 2, which is granted, and back to group 0, which yields again. With
+prompt credit the reference model grants output 13 500 times to group 1 and 499
+times to group 2 in 1,500 cell times, with a longest wait of 2 cell times.
+With a receiver that keeps 7 of its 8 cells, so that the output has a
+single credit, the figures are 158 and 156 grants and a longest wait of 10
+cell times. Group 0's own queue for output 13 is granted in neither run,
+as the last property above says.
+
+R18, level of the named candidate. At phase 0, ``P2[5]`` names group 0,
+whose queue for output 5 has no priority, and group 1's queue for output 5
+has priority. No other queue is backlogged. In round 0 group 0's link 2
+carries diagonal 2, which holds output 5 in block 1, but the candidate
+stands at no level, and group 1 is not named, so output 5 stays idle. At
+the end of round 0 ``P2[5]`` moves to group 1, the first group with a
+priority queue. In round 1 group 1's link 0 carries diagonal 2 and picks
+output 5 at level 1. The base revision would have granted output 5 to group
+0 on link 2 in round 0.
+
+R17, idle output. Group 0 is backlogged for all 16 outputs and group 1 for
+outputs 0 to 3, with credit everywhere. When both groups' queues stand at
+one level, the final revision grants as the base revision, and the
+reference model gives 4.99 cells per cell time. The loss is stated and not fixed in
+that case. With priority on group 0's queues alone, outputs 0 to 3 are mixed
+and group 1 takes them in spare grants, giving 6.99. With priority on group
+1's queues alone, it gives 7.99.
+
+Throughput with thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the reference model in the scheduler unit test
+(seed 1), with one
+arriving cell per ingress port in every cell time, each to an output drawn
+at random, and credits returned 12 to 20 cycles after their grant. The
+queues have no limit, so they grow from reset and the figure is the
+saturated throughput over 1,500 cell times. Thresholds of 2,047 give no
+priority. The specification asks for at least 13.6 cells per cell time.
+
+.. list-table:: Saturated uniform throughput (reference model, unit test)
+   :header-rows: 1
+
+   * - Thresholds of groups 0, 1, 2, 3
+     - Cells per cell time
+   * - 0, 0, 0, 0 (reset value)
+     - 15.35
+   * - 2,047 in all four
+     - 15.31
+   * - 8, 2,047, 2,047, 2,047
+     - 14.29
+   * - 32, 32, 2,047, 2,047
+     - 15.35
+   * - 62 in all four
+     - 15.33
+
+Round loop
+~~~~~~~~~~
+
+One round still runs in one cycle, and the grant register still loads at
+the end of round 3, so T0, the pipeline below and the 9-cycle grant to
+egress latency are those of the base revision. The priority bits travel with
+the request bits. The partition loads ``sc_req_prio`` at T0+3 with the other
+two, and the snapshot register samples all three at T0+4.
+
+Everything that the levels need apart from the round's own exclusions comes
+from registers: ``prio``, ``has_prio`` and ``mixed`` from the snapshot and
+grant registers, ``P2`` and ``P3`` from their own registers, and the credit
+test from the credit counters. These terms are formed in parallel with
+round 0's request and give four level masks for every candidate. The path
+that closes a round runs as follows:
+
+#. The open candidates (the snapshot in round 0, the pending register
+   after it) and the link-free register are ANDed with the four masks.
+#. Four round-robins per link run in parallel from ``s1``, and the lowest
+   level that holds a candidate is chosen.
+#. At each output, where the picks of all four groups meet, the named pick
+   is found by an OR, and two round-robins over the spare picks, one per
+   level, run in parallel from ``P3[o]``.
+#. The result returns to each link as granted or not, and loads the
+   link-free and pending registers, the grant's output number, ``P3`` and
+   the select of ``P2``.
+
+Compared with the base revision, a round gains the choice of level in step
+1 and the spare selection in step 2. An output counts as granted for the
+pending and output-done registers when any group picks it, because one of
+the picks always wins, so that term is as short as in the base revision.
+The selects of ``P1`` and ``P2`` keep the round's grant as their one late
+term, and the yield adds a term formed from registers.
 
 Pipeline and latency
 ====================
@@ -987,7 +1283,9 @@ When you assert ``rst_n`` without ``presetn``, the following happens:
 
 * All state on ``clk`` returns to its reset value. The scheduler's phase
   and round counters return to 0, and its pointers to the reset values of
-  "Counters and pointers".
+  "Counters and pointers". In the final revision the spare pointers return
+  to 0 and the ``THRESH`` registers to 0, which APB then reads, so every
+  non-empty queue has priority until you program them again.
 * The buffer is emptied. Cells held in the buffer, the link stores and the
   egress pipeline are lost.
 * ``ig_ready`` and ``eg_valid`` fall after the third ``clk`` edge that
@@ -1013,7 +1311,8 @@ APB reset alone
 When you assert ``presetn`` without ``rst_n``, a transfer in progress is
 aborted, and the registers on ``pclk`` (``COUNT_HI`` and the handshake state)
 return to their reset values. Traffic, the counters, their totals and all
-configuration held on ``clk`` are left as they are. The first access to core
+configuration held on ``clk`` are left as they are, the ``THRESH``
+registers of the final revision included. The first access to core
 state after the release waits until the clk side has dropped its
 acknowledge.
 
