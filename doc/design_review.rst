@@ -309,7 +309,7 @@ Findings
        ``doc/spec.rst``, "Final revision".
      - Scheduler unit test, which compares the RTL with the reference
        model in every cycle: in the model the R15 case gives 16 grants in
-       every grant word after the first 8, and saturated uniform traffic
+       every cell time after the first 8, and saturated uniform traffic
        gives 14.29 to 15.35 with the thresholds of the finding. Random
        priority bits. Open, final revision: the
        ``workload`` run with those thresholds, each giving at least 13.6

@@ -1021,7 +1021,7 @@ in round ``r + 1``, and at most two of the three groups have spent the link
 that carries a given diagonal in round 3, so every diagonal has a free link
 in every round. Each of rounds 1 to 3 grants one output per diagonal, and
 the plane carries 16 cells per cell time against 4 without spare grants.
-The reference model gives 16 grants in each of the 1,493 grant words after
+The reference model gives 16 grants in each of the 1,492 cell times after
 the first 8.
 
 R16, yield. At phase 0, group 0 keeps priority queues for outputs 0, 7 and
@@ -1096,12 +1096,15 @@ egress latency are those of the base revision. The priority bits travel with
 the request bits. The partition loads ``sc_req_prio`` at T0+3 with the other
 two, and the snapshot register samples all three at T0+4.
 
-Everything that the levels need apart from the round's own exclusions comes
-from registers: ``prio``, ``has_prio`` and ``mixed`` from the snapshot and
-grant registers, ``P2`` and ``P3`` from their own registers, and the credit
-test from the credit counters. These terms are formed in parallel with
-round 0's request and give four level masks for every candidate. The path
-that closes a round runs as follows:
+The scheduler holds its snapshot in the frame of the round. The request
+bits and the last grants are rotated into the frame of round 0 as they are
+taken, and they move by one position with each round after, like the
+pending register. The backlog, ``prio``, ``has_prio``, ``mixed`` and the
+four level masks of every candidate are then a few gates from registers,
+formed in parallel with round 0's request, and no rotation stands at the
+start of a round. ``P2`` and ``P3`` come from their own registers, and the
+credit tests from the credit counters under a copy of the rotation register
+of their own. The path that closes a round runs as follows:
 
 #. The open candidates (the snapshot in round 0, the pending register
    after it) and the link-free register are ANDed with the four masks.
@@ -1118,8 +1121,26 @@ Compared with the base revision, a round gains the choice of level in step
 1 and the spare selection in step 2. An output counts as granted for the
 pending and output-done registers when any group picks it, because one of
 the picks always wins, so that term is as short as in the base revision.
-The selects of ``P1`` and ``P2`` keep the round's grant as their one late
-term, and the yield adds a term formed from registers.
+The select of ``P2`` keeps the round's named grant as its one late term,
+and the yield adds a term formed from registers. ``P1`` moves on the picks
+of round 0 without waiting for step 2, because every pick of round 0 is
+named and granted.
+
+Synthesis of the plane at SS, with the partitions as black boxes, gives the
+round path a slack of +21.4 ps with ideal clocks and before any repair,
+where the base revision's worst path has +4.6 ps in the same run (run 061).
+A first RTL that rotated the snapshot at the start of each round, as the
+base revision does, gave -21.4 ps. The scheduler alone synthesizes to 7,460
+cells with 942 flops in 906.7 um2, against 4,151 cells, 730 flops and
+542.9 um2 in the base revision. With scan flops it fills the 1,584 um2 of
+the centre and its arms to about 62%, against about 38% before. The
+partition gains only its threshold register and the priority compare (27
+flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against 18,570
+cells in 2,880.0 um2 for the base revision in the same run, macros left out
+(run 062). The
+added logic of the final revision therefore sits in the top, and the
+partition stays near its base utilization of 51% rather than the 55% that
+the specification expects.
 
 Pipeline and latency
 ====================
