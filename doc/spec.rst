@@ -1126,21 +1126,33 @@ and the yield adds a term formed from registers. ``P1`` moves on the picks
 of round 0 without waiting for step 2, because every pick of round 0 is
 named and granted.
 
-Synthesis of the plane at SS, with the partitions as black boxes, gives the
-round path a slack of +21.4 ps with ideal clocks and before any repair,
-where the base revision's worst path has +4.6 ps in the same run (run 061).
-A first RTL that rotated the snapshot at the start of each round, as the
-base revision does, gave -21.4 ps. The scheduler alone synthesizes to 7,460
-cells with 942 flops in 906.7 um2, against 4,151 cells, 730 flops and
-542.9 um2 in the base revision. With scan flops it fills the 1,584 um2 of
-the centre and its arms to about 62%, against about 38% before. The
-partition gains only its threshold register and the priority compare (27
-flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against 18,570
-cells in 2,880.0 um2 for the base revision in the same run, macros left out
-(run 062). The
-added logic of the final revision therefore sits in the top, and the
-partition stays near its base utilization of 51% rather than the 55% that
-the specification expects.
+At synthesis the final revision's plane meets the clock by synthesis's
+estimate of the layout, as the base revision does (run 061). Before any
+repair, with ideal clocks and wires by fanout, its worst paths are round
+paths into the grant register, about 35 ps later than the base revision's
+worst path in the same run. These figures move by about 50 ps between
+versions of the RTL that differ off the loop, so the round path's real
+margin is known only from a placed layout.
+
+The scheduler alone synthesizes to 7,269 cells with 942 flops in 883.8 um2,
+against 4,151 cells, 730 flops and 542.9 um2 in the base revision. It does
+not fit the scheduler's region of the base floorplan. There the region
+offers 1,029 um2 of rows beside taps and blockages, and the final
+revision's scheduler with the credit counters takes 1,054 um2 before any
+repair, so placement stops (run 063). The region cannot grow along the
+arms as the floorplan stands, because the arms' rows are cut from the first
+to the last hop pin, from 17 um of the centre on the horizontal arm and
+from 32 um on the vertical arm. On the horizontal arm the rows between the
+two column-hop channels, about 39 to 71 um from the vertical arm, carry no
+hop and could hold part of the scheduler. The final revision's floorplan
+must give the scheduler that room or another.
+
+The partition gains only its threshold register and the priority compare
+(27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against
+18,570 cells in 2,880.0 um2 for the base revision in the same run, macros
+left out (run 062). The added logic of the final revision therefore sits in
+the top, and the partition stays near its base utilization of 51% rather
+than the 55% that the specification expects.
 
 Pipeline and latency
 ====================

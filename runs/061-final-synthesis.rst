@@ -1,37 +1,35 @@
-Synthesis of the final revision
-===============================
+Synthesis and first placement of the final revision
+===================================================
 
 Both levels of the final revision were synthesized with ``make synth
 NAME=... THREADS=2`` in a copy of the repository whose ``rtl/``, ``tb/``,
-``sim/`` and ``tests/`` had the patches of ``eco/final`` applied (commit
-94c7810). The base revision was synthesized the same way in a clean copy of
-the same commit, so that both sets of figures come from one tool version
-and one set of settings. The scheduler was also synthesized alone, with the
-same script and settings and ``xbs_scheduler`` as the top. The partitions
-were black boxes without timing in the plane's runs, because their views
-had not been built in either copy.
+``sim/`` and ``tests/`` had the patches of ``eco/final`` applied. The base
+revision was synthesized the same way in a clean copy, so that both sets of
+figures come from one tool version and one set of settings. The scheduler
+was also synthesized alone, with the same script and settings and
+``xbs_scheduler`` as the top. The plane was synthesized twice, first with
+the partitions as black boxes without timing and then with the partition's
+views from its clock tree stage (``make views VIEW_STAGE=cts``), and then
+placed (run 063).
 
 Round path
 ----------
 
 The first RTL of the final revision kept the base revision's structure,
 with the request bits held in natural order and rotated into the round's
-frame at the start of every round. It missed by 21.4 ps with ideal clocks
-and before repair, and the 13 failing endpoints were link pointers, credit
-counters and output pointers. Each path started at the rotation register,
-which drove over 300 gates once the priority terms were rotated too, and
-ran through a rotation multiplexer into the four level masks, step 1,
-step 2 and the link's grant:
+frame at the start of every round. Each of its worst paths started at the
+rotation register, which drove over 300 gates once the priority terms were
+rotated too, and ran through a rotation multiplexer into the four level
+masks, step 1, step 2 and the link's grant:
 
 ::
 
    Endpoint u_sched.link_pointer[12]$_SDFF_PP1_/D, slack -21.4204
    Startpoint u_sched.rotation[0]$_SDFF_PP1_/CLK, rising edge of clk
      103.3896   189.2804 ^    152   117.7085   206.1433  _21116_/A -> Y (INVx6_ASAP7_75t_SL)
-     ...
    1088.5536   arrival at u_sched.link_pointer[12]$_SDFF_PP1_/D
 
-Three changes to the RTL took the rotation out of the loop:
+Three changes to the RTL took the rotation out of the start of the round:
 
 * The snapshot is rotated into the frame of round 0 as it is taken, on the
   request inputs, whose budget leaves the top 540 ps. It then moves by one
@@ -41,15 +39,20 @@ Three changes to the RTL took the rotation out of the loop:
   granted, instead of on the grant that step 2 returns.
 * The credit terms are rotated under a copy of the rotation register.
 
-The worst path is now the round loop from the round counter to the grant
-register, with 21.4 ps to spare:
+That version gave +21.4 ps. A later change that searches the output
+pointer's priority and backlog requests with one pair of round-robins,
+which saves 191 cells off the loop, gave -28.5 ps, on a path that starts at
+a credit counter, passes the credit's rotation and the level masks and ends
+at the grant register:
 
 ::
 
-   Endpoint u_sched.sc_grant[27]$_SDFF_PP0_/D, slack 21.3977
-   Startpoint u_sched.round[0]$_SDFF_PP1_/CLK, rising edge of clk
-   1027.9968   arrival at u_sched.sc_grant[27]$_SDFF_PP0_/D
-   1049.3945   required
+   Endpoint u_sched.sc_grant[60]$_SDFF_PP0_/D, slack -28.4719
+   Startpoint u_credit.count[1][3]$_SDFF_PP1_/CLK, rising edge of clk
+   1076.5006   arrival at u_sched.sc_grant[60]$_SDFF_PP0_/D
+
+So these slacks move by about 50 ps with changes off the loop, and only a
+placed layout will tell the round path's margin.
 
 Figures
 -------
@@ -58,33 +61,72 @@ Slack is at SS with ideal clocks, wires by fanout and no repair. The
 estimate rows are synthesis's own estimate of the layout for the whole
 level. The partition's area leaves out the macros.
 
-================================  ==========  =============  ==============
-Run                               Base        Final, first   Final, adopted
-================================  ==========  =============  ==============
-Plane cells                       13,101      16,720         16,878
-Plane flops                       3,235       3,455          3,523
-Plane area (um2)                  2,440.6     2,812.1        2,847.8
-Plane worst slack (ps)            +4.6        -21.4          +21.4
-Plane negative slack total (ps)   0           -162.4         0
-Plane estimate (ps)               +6          +5             +7
-Scheduler alone, cells            4,151                      7,460
-Scheduler alone, flops            730                        942
-Scheduler alone, area (um2)       542.9                      906.7
-Partition cells                   18,570      18,188         18,188
-Partition area (um2)              2,880.0     2,872.2        2,872.2
-Partition estimate (ps)           +5          +4             +4
-================================  ==========  =============  ==============
+==========================================  ==========  ==========
+Figure                                      Base        Final
+==========================================  ==========  ==========
+Plane cells, partitions without timing      13,101      16,675
+Plane flops                                 3,235       3,523
+Plane area (um2)                            2,440.6     2,828.5
+Plane worst slack (ps)                      +4.6        -28.5
+Plane negative slack total (ps)             0           -153.2
+Plane estimate (ps)                         +6          +5
+Plane worst slack with partition views      -87.6       -123.1
+Negative slack total with views (ps)        -4,979.1    -15,352.7
+Plane estimate with views (ps)              +6          +22
+Scheduler alone, cells                      4,151       7,269
+Scheduler alone, flops                      730         942
+Scheduler alone, area (um2)                 542.9       883.8
+Partition cells                             18,570      18,188
+Partition area (um2)                        2,880.0     2,872.2
+Partition estimate (ps)                     +5          +4
+==========================================  ==========  ==========
 
-The partition changes only in its request unit, 11 threshold flops and 16
-priority flops with their compares, and its cell count falls within the
-noise of synthesis. Its utilization stays near 51%.
+With the partition views, the worst paths of both revisions start at
+registers that drive 20 to 30 gates without a buffer (218 ps from a
+rotation register's clock pin in the final revision), which repair will
+buffer. The partition changes only in its request unit, 11 threshold flops
+and 16 priority flops with their compares, and its cell count falls within
+the noise of synthesis. Its utilization stays near 51%.
+
+Placement
+---------
+
+The plane's placement on the final netlist stops in global placement,
+because the scheduler's region is full:
+
+::
+
+   In region scheduler: the cells, with padding, take 1053.68 um^2, and the
+   rows have 1029.35 um^2 beside taps, fixed cells and blockages
+   [ERROR GPL-0301] Utilization 102.364 % exceeds 100% in region scheduler.
+
+The region holds the scheduler, the credit counters and the logic that
+drives them. The base revision's own fill of it was not read. Two trials
+were made on the floorplan script of a scratch copy, and none is kept:
+
+=====================================================  ===========  ============
+Floorplan                                              Region rows  Fill
+=====================================================  ===========  ============
+Base, 30 um along each arm                             1,029 um2    102.4%
+50 um along each arm                                   1,070 um2    98.5%
+30 um along the vertical arm, 73 um along the          1,029 um2    102.4%
+horizontal arm
+=====================================================  ===========  ============
+
+The arms' rows are cut from the first to the last hop pin of each kind,
+from 17 um of the centre on the horizontal arm and from 32 um on the
+vertical arm, so a longer reach finds no rows. At 50 um the placer packed
+the region at a density of 0.99, and the timing of that placement, -927 ps
+at worst, says nothing about the design. On the horizontal arm the rows
+between the two column-hop channels, about 39 to 71 um from the vertical
+arm, carry no hop. A trial that cut the rows only across each channel
+stopped in the floorplan's macro placement, which expects exactly two
+column channels.
 
 What was not checked
 --------------------
 
-The partitions had no timing views in the plane's runs, so the request
-inputs into the new rotation on the snapshot registers were not timed. No
-level was placed, so the fill of the scheduler's region, about 62% with
-scan flops, has not been tried against the router. Equivalence was not run
-on these netlists. The first RTL was a trial in a scratch copy and is not
-committed.
+No placed timing of the final revision exists, so its round path has no
+figure beyond synthesis. Equivalence was not run on these netlists. The
+trial RTL versions and the floorplan trials are in scratch copies and are
+not committed.
