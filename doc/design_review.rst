@@ -150,7 +150,10 @@ Findings
        +41.2 ps of setup slack at SS (run 048), and its detailed
        routing ends with no violation at the centre (runs 044, 046, 047).
        The scheduler has 730 flops and about 3,300 gates in the centre and
-       arms.
+       arms. Open for the final revision: its scheduler, 942 flops and
+       7,269 cells at synthesis, overfills that region (1,054 um2 of cells
+       in 1,029 um2 of rows, run 063), and the arms give no more rows
+       because they are cut across the hop pins.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
