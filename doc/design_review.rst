@@ -152,7 +152,7 @@ Findings
        The scheduler has 730 flops and about 3,300 gates in the centre and
        arms. Open for the final revision: its scheduler, 942 flops and
        7,269 cells at synthesis, overfills that region (1,054 um2 of cells
-       in 1,029 um2 of rows, run 063), and the arms give no more rows
+       in 1,029 um2 of rows, run 122), and the arms give no more rows
        because they are cut across the hop pins.
    * - R8
      - Buffer macro pins cannot share one channel. Each

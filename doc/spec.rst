@@ -1127,7 +1127,7 @@ of round 0 without waiting for step 2, because every pick of round 0 is
 named and granted.
 
 At synthesis the final revision's plane meets the clock by synthesis's
-estimate of the layout, as the base revision does (run 061). Before any
+estimate of the layout, as the base revision does (run 120). Before any
 repair, with ideal clocks and wires by fanout, its worst paths are round
 paths into the grant register, about 35 ps later than the base revision's
 worst path in the same run. These figures move by about 50 ps between
@@ -1139,7 +1139,7 @@ against 4,151 cells, 730 flops and 542.9 um2 in the base revision. It does
 not fit the scheduler's region of the base floorplan. There the region
 offers 1,029 um2 of rows beside taps and blockages, and the final
 revision's scheduler with the credit counters takes 1,054 um2 before any
-repair, so placement stops (run 063). The region cannot grow along the
+repair, so placement stops (run 122). The region cannot grow along the
 arms as the floorplan stands, because the arms' rows are cut from the first
 to the last hop pin, from 17 um of the centre on the horizontal arm and
 from 32 um on the vertical arm. On the horizontal arm the rows between the
@@ -1150,7 +1150,7 @@ must give the scheduler that room or another.
 The partition gains only its threshold register and the priority compare
 (27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against
 18,570 cells in 2,880.0 um2 for the base revision in the same run, macros
-left out (run 062). The added logic of the final revision therefore sits in
+left out (run 121). The added logic of the final revision therefore sits in
 the top, and the partition stays near its base utilization of 51% rather
 than the 55% that the specification expects.
 

@@ -58,6 +58,6 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 058,2026-12-20,372fd8c,both,signoff,25020,,0.031,,0.010,,4,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS); plane stopped during its DRC after electrical failed only on a pending row with nothing under it (the partition scan outputs now pass) and slack failed in shift at SS by 79 ps from rst_n through the reset synchronizer's bypass to u_counters.ingress_cell[1] (the flow timed only the functional mode there)
 059,2026-12-20,3443dea,xbs_plane,final,,,0.041,,0.012,,0,trial: repair after the tree and the final ECO also time rst_n through the reset synchronizers' bypass (test_mode free) on the partition views of run 058; signoff --only slack electrical: slack 36 of 36 (shift SS +168 ps against -79 ps; func SS +40.8 ps; hold FF +12.3 ps) and no slew over the limit; adopted
 060,2026-12-20,e62f65e,both,signoff,23379,2811.9,0.041,,0.012,,0,make signoff THREADS=6 in a clean clone: partition OPEN with 26 checks passed (open routing with the 4 seam faults and ir 1.576% VDD 1.644% VSS; setup +31.3 ps hold +10.3 ps power 143.6 mW; netlist and DEF equal to run 058's); plane FAIL on the record check alone (wire length 513501 um against 542350 recorded before the M8 change) with 25 checks passed and ir drc levels open (setup +40.8 ps func +168 ps shift hold +12.3 ps power 603.5 mW; drop 5.615% in the check; 46 M4 spacing faults); own checks 10 of 10 (ir-top 0.911% VDD 0.887% VSS; ir-sum 2.486% and 2.531%; flat setup +60.4 ps hold +1.8 ps)
-061,2026-12-20,bee0707,xbs_plane,synth,16675,2828.5,0.005,,,,,final revision (eco/final applied to a copy) with the partitions as black boxes: worst -28.5 ps at SS before repair on a round path against +4.6 ps for the base in the same run (13101 cells); with the partition views -123.1 ps against -87.6 ps and estimate +22 ps; scheduler alone 7269 cells 942 flops 883.8 um2; slack is the synthesis estimate
-062,2026-12-20,bee0707,xbs_group,synth,18188,2872.2,0.004,,,,,final revision (eco/final applied to a copy): request unit with threshold register and priority compare; base in the same run 18570 cells 2880.0 um2; slack is the synthesis estimate; macros not counted
-063,2026-12-20,bee0707,xbs_plane,place,,,,,,,,final revision on the partition views of its clock tree stage: global placement stops with the scheduler's region at 102.4% (1053.7 um2 of cells in 1029.4 um2 of rows); trials of 50 um and 73 um reach along the arms found no more rows than 1070 um2 because the arms' rows are cut from the first to the last hop pin; not kept
+120,2026-12-20,bee0707,xbs_plane,synth,16675,2828.5,0.005,,,,,final revision (eco/final applied to a copy) with the partitions as black boxes: worst -28.5 ps at SS before repair on a round path against +4.6 ps for the base in the same run (13101 cells); with the partition views -123.1 ps against -87.6 ps and estimate +22 ps; scheduler alone 7269 cells 942 flops 883.8 um2; slack is the synthesis estimate
+121,2026-12-20,bee0707,xbs_group,synth,18188,2872.2,0.004,,,,,final revision (eco/final applied to a copy): request unit with threshold register and priority compare; base in the same run 18570 cells 2880.0 um2; slack is the synthesis estimate; macros not counted
+122,2026-12-20,bee0707,xbs_plane,place,,,,,,,,final revision on the partition views of its clock tree stage: global placement stops with the scheduler's region at 102.4% (1053.7 um2 of cells in 1029.4 um2 of rows); trials of 50 um and 73 um reach along the arms found no more rows than 1070 um2 because the arms' rows are cut from the first to the last hop pin; not kept

@@ -10,7 +10,7 @@ was also synthesized alone, with the same script and settings and
 ``xbs_scheduler`` as the top. The plane was synthesized twice, first with
 the partitions as black boxes without timing and then with the partition's
 views from its clock tree stage (``make views VIEW_STAGE=cts``), and then
-placed (run 063).
+placed (run 122).
 
 Round path
 ----------
