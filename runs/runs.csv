@@ -68,3 +68,6 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
 090,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,drc alone with --seed 1 on the layout of run 060 to draw a window on a counter memory's pin column; the draw held none and the run was stopped after it
 091,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,drc alone with --seed 2 on the layout of run 060; its draw held u_count_ram0's pin column (window 153) but the run was stopped at 38 of 208 windows since it needed about 2.5 hours at the machine's load; window 149 of run 060 already held that column (deck marks at 17 pins and none listed) so the counter memories add no M4.S.2 marker and all 46 of run 060 lie at stack A1 of the partitions
+120,2026-12-20,bee0707,xbs_plane,synth,16675,2828.5,0.005,,,,,final revision (eco/final applied to a copy) with the partitions as black boxes: worst -28.5 ps at SS before repair on a round path against +4.6 ps for the base in the same run (13101 cells); with the partition views -123.1 ps against -87.6 ps and estimate +22 ps; scheduler alone 7269 cells 942 flops 883.8 um2; slack is the synthesis estimate
+121,2026-12-20,bee0707,xbs_group,synth,18188,2872.2,0.004,,,,,final revision (eco/final applied to a copy): request unit with threshold register and priority compare; base in the same run 18570 cells 2880.0 um2; slack is the synthesis estimate; macros not counted
+122,2026-12-20,bee0707,xbs_plane,place,,,,,,,,final revision on the partition views of its clock tree stage: global placement stops with the scheduler's region at 102.4% (1053.7 um2 of cells in 1029.4 um2 of rows); trials of 50 um and 73 um reach along the arms found no more rows than 1070 um2 because the arms' rows are cut from the first to the last hop pin; not kept
