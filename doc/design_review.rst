@@ -24,6 +24,20 @@ keeps the revised algorithm. R17 is not fixed, and the specification states
 its loss. R15, R16 and R18 concern the priority path, so their fixes and
 covers belong to the final revision's patch.
 
+Findings R19 to R21 come from an independent review of the final
+revision's specification (commit 94c7360), made against the requirements,
+the plan and the specification. Its figures come from a cell-time model
+written from the specification alone, which reproduces the worked example
+and the R15, R16 and R17 cases. The figures given for the fixes come from
+the reference model in the scheduler unit test, which the RTL matches in
+every cycle. The same review found three points that the specification
+left open, and the specification now settles them: the credit counter
+counts a returned credit at every edge and a grant at T0, the level masks
+are formed again in every round, and the yield applies to the group named
+in round 3 whenever it became named. It also asked why spare grants are
+limited to mixed outputs, which narrowed the fix of R15, and the reason
+now stands under "Step 2 with spare grants" in ``doc/spec.rst``.
+
 Findings
 ========
 
@@ -313,7 +327,8 @@ Findings
      - Scheduler unit test, which compares the RTL with the reference
        model in every cycle: in the model the R15 case gives 16 grants in
        every cell time after the first 8, and saturated uniform traffic
-       gives 14.29 to 15.35 with the thresholds of the finding. Random
+       gives 14.39 to 15.38 with the thresholds of the finding over three
+       seeds (runs 123 and 129). Random
        priority bits. Open, final revision: the
        ``workload`` run with those thresholds, each giving at least 13.6
        cells per cell time, and a directed bench run with group 0's
@@ -388,6 +403,95 @@ Findings
        against the snapshot, and an RTL assertion that no output is granted
        to its named group without priority while the snapshot holds a
        priority queue for it.
+   * - R19
+     - A spare grant takes an output from a priority queue that would have
+       been granted it later in the same cell time (final revision). With
+       reset pointers and ``p = 0``, group 0 keeps priority queues for
+       outputs 0 and 7 (diagonal 0) and 3, and group 1 a queue without
+       priority for output 7. In round 0 group 0's links 0 and 3 take
+       outputs 0 and 3. In round 1 group 1's link 2 carries diagonal 0 and
+       is granted output 7 at level 4. In round 2 group 0's link 2 carries
+       diagonal 0 and would have taken output 7 at level 1, but the output
+       is gone. The pattern repeats every other cell time, so the priority
+       queue gets half of its output against a queue without priority. With
+       one arriving cell per cell time on each of these flows, the review's
+       model gives the priority queue 1,001 cells after 2,000 cell times,
+       and its group's buffer fills within about 9 us.
+     - serious, final revision
+     - A spare candidate in round ``r`` of 1 to 3 is eligible only when
+       every link of the named group that carries the output's diagonal in
+       rounds ``r + 1`` to 3 is already granted at the start of round
+       ``r``. The test reads ``P2``, the link-free register and the round
+       counter, all registers, so it joins the level masks in parallel with
+       the request.
+     - Passed in the scheduler unit test: the directed case grants output 7
+       to group 0 in 1,499 of 1,500 cell times and never to group 1, and a
+       check of every spare grant against the named group's links judges
+       28,833 spare grants with no miss (run 123). The same test on the
+       earlier rules fails both, with 749 grants to group 1 and 1,914
+       misses (run 124). Open, final revision: the pattern as a bench run.
+   * - R20
+     - A queue without priority starves on an output that idles in three of
+       four cell times, while its own group leaves a link unused (final
+       revision). Group 3 keeps priority queues on every diagonal, among
+       them output 5, and group 1 priority queues for outputs 4, 10 and 6
+       and a queue without priority for output 5. Group 3's round 0 link
+       for diagonal 2 takes output 5 once in four cell times. Group 1's
+       round 0 grants take the links that carry output 5's diagonal in
+       rounds 1 to 3, and spare grants were allowed only there, so the
+       queue (1, 5) is never offered at level 4. The review's model gives
+       it 1 grant in 1,000 cell times while output 5 idles with credit in
+       749.
+     - serious, final revision
+     - Spare picks in round 0. There a link takes its named candidates
+       first and makes a spare pick only when it has none. Since the
+       link-free register cannot tell in round 0 whether the named group
+       will still have a link for the output, a spare pick of round 0 is
+       granted only when the named group holds a priority queue for the
+       output and makes a named pick on all four of its links, which are
+       then all granted. Such a grant moves no link pointer and sets no
+       ``F``. The review proposed a round 0 spare for an output that idled
+       in the previous cell time. That rule can still take an output from
+       a named priority queue that would reach it in rounds 1 to 3, against
+       R19. The review's cell-time model, run with each rule, served the
+       queue in 250 and in 749 of 1,000 cell times. Stating the case as
+       accepted was not taken, because "every round-robin and selector
+       serves priority requests first" asks that priority requests go
+       first, not that an output idle with credit while another group
+       requests it on a free link. Round 0 stays in one cycle, because
+       the test comes from step 1's masks and is ready before the picks
+       (runs 125 to 127).
+     - Passed in the scheduler unit test: the directed case grants output 5
+       1,123 times to group 1, with a longest wait of 1 cell time, and 374
+       times to group 3, whose share is unchanged (run 123). On the earlier
+       rules group 1 is granted it once and waits 1,497 cell times, and the
+       case fails (run 124). Open, final revision: the pattern as a bench
+       run.
+   * - R21
+     - A ``THRESH`` write acknowledged just before a core reset ends
+       without an error, while the interface asked for an error (final
+       revision). The clk side writes ``THRESH[g]`` and raises its
+       acknowledge at t = 0, ``rst_n`` falls 0.2 ns later, and the pclk
+       edge at 2 ns samples the acknowledge and ``CORE_READY`` both high.
+       From the pclk edges at 12 ns and 22 ns the APB side sees the
+       acknowledge with a ready core and ends the write with
+       ``apb_pslverr`` low, while ``THRESH`` already reads 0. No number of
+       wait states closes this window. The read register of ``THRESH`` was
+       also cleared by the core reset while the APB side could still be
+       sampling it.
+     - minor, final revision
+     - ``doc/interface.rst`` now defines the outcome from the clk side. An
+       access that the clk side served before the reset reached it can end
+       with either response, one that it did not serve ends with an error,
+       and ``THRESH`` reads 0 after the reset in every case. A testbench
+       accepts either response and judges the register afterwards. The
+       ``THRESH`` read register has no reset, like the counter totals, so a
+       read served before the reset returns a whole value.
+     - Partly passed: the bench runs ``core_reset``, ``apb_reset``,
+       ``first_cycle`` and ``apb_counters`` and the four-state reset check
+       (6,363 checks) pass on the patched RTL with thresholds at reset (run
+       128). Open, final revision: a bench run that writes ``THRESH`` while
+       ``rst_n`` is asserted at several phases and checks the rule above.
 
 Bench runs
 ==========

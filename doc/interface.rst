@@ -488,13 +488,41 @@ after a core reset returns 0.
    * - Access to core state while ``STATUS.CORE_READY`` reads 0
      - ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0
    * - Access to core state when a core reset arrives during it
-     - ends with ``apb_pslverr`` high and ``apb_prdata`` 0
+     - ends with ``apb_pslverr`` high and ``apb_prdata`` 0, or without an
+       error when the clk side served it first (see below)
    * - ``COUNT_LO`` read that ends with an error
      - ``COUNT_HI`` keeps its value
    * - ``THRESH`` write that ends with an error
-     - no effect, except that a core reset has cleared the register
+     - no lasting effect, because a core reset has cleared the register or
+       the write was not served
    * - ``THRESH`` write aborted by an APB reset
      - takes effect with its whole value or not at all
+
+The clk side serves an access to core state at one ``clk`` edge, at which a
+``THRESH`` write loads the register or a read takes its value, and raises
+its acknowledge there. The pclk side learns of that acknowledge and of a
+core reset (``STATUS.CORE_READY`` falling) through two separate
+synchronizers, in the order in which the clk side produced them. When
+``rst_n`` is asserted while an access is in progress, the outcome is
+therefore as follows:
+
+* If the clk side served the access before the core reset reached it (low
+  3), the access can end with ``apb_pslverr`` low or high, depending on the
+  phase of the two clocks. With ``apb_pslverr`` low, a read returns the
+  value that the clk side took, because the registers that hold a read
+  value for the pclk side have no reset.
+* If the core reset reached the clk side first, the access is not served
+  and ends with ``apb_pslverr`` high and ``apb_prdata`` 0.
+* In both cases a ``THRESH`` write has been cleared by the reset, so
+  ``THRESH`` reads 0 once ``STATUS.CORE_READY`` reads 1 again, and a
+  ``COUNT_LO`` read that ended without an error has latched ``COUNT_HI``.
+
+A testbench must accept either response for an access during which
+``rst_n`` is asserted and judge the register values afterwards. An access
+whose setup phase comes after the pclk side has seen ``CORE_READY`` at 0
+always ends at once with an error. Extra wait states cannot narrow this
+window, because a reset that arrives within the synchronizer delay before
+completion cannot be seen in time.
 
 A read of ``COUNT_LO[i]`` returns the total as of the last spill of counter
 ``i``, which is at most 100 core cycles old, and the following read of
@@ -558,20 +586,24 @@ resource, the outcome or that the order is free.
      - Only the group that the output pointer names can pick the output, and
        its pick is granted. The other groups wait, even where they have a
        free link. An output receives at most one cell per cell time.
-   * - One output in rounds 1 to 3, final revision
+   * - One output in one round, final revision
      - a named pick and spare picks of other groups
      - The named pick is granted. Without one, spare picks with priority
        go first, then those without, each from the output's spare pointer.
-       Losing picks leave their links free. The rules are in
-       ``doc/spec.rst``, "Final revision".
+       A spare pick is made only when the named group can no longer reach
+       the output in the cell time, and in round 0 it is granted only when
+       the named group makes a named pick on all four links. Losing picks
+       leave their links free. The rules are in ``doc/spec.rst``, "Final
+       revision".
    * - ``THRESH[g]``
      - an APB write and a snapshot
      - The snapshot uses the old threshold unless it is taken at least
        three edges after the register loads.
    * - ``THRESH[g]``
      - an APB write and a core reset
-     - The reset wins. The register reads 0 afterwards and the write ends
-       with ``apb_pslverr`` high.
+     - The reset wins. The register reads 0 afterwards in every case. The
+       write ends as the access rules give for a core reset during an
+       access.
    * - Credit counter of one output
      - a grant and a registered credit pulse
      - Both are counted, +1 and -1, so the counter is unchanged.
@@ -655,8 +687,9 @@ When ``rst_n`` is asserted in mid-traffic, without ``presetn``:
   registers keep their values. In the final revision ``THRESH`` returns
   to 0, so every non-empty VOQ has priority until software writes it
   again.
-* An APB access to core state ends with ``apb_pslverr`` high, as in the
-  access rules. Accesses to ``ID``, ``STATUS`` and ``COUNT_HI`` are served
+* An APB access to core state that is in progress ends as the access rules
+  give for a core reset during an access, and a later one ends with
+  ``apb_pslverr`` high. Accesses to ``ID``, ``STATUS`` and ``COUNT_HI`` are served
   as usual, and ``STATUS.CORE_READY`` reads 0 until the initialization ends.
 * ``pt_out`` keeps following ``pt_in``.
 

@@ -579,10 +579,12 @@ Grant word and credits
 
 At the end of round 3 the grant register loads, per group and link, a valid
 bit and the granted output. This edge is called T0 in the rest of this
-document. At T0 each credit counter changes by the number of its registered
-``sc_credit`` pulses (0 or 1) less the number of its grants (0 or 1). A
-grant and a credit in the same cycle leave it unchanged. The counter stays
-within 0 to ``EG_CREDITS``.
+document. Each credit counter adds its registered ``sc_credit`` pulse (0 or
+1) at every edge, and at T0 it also subtracts the number of its grants (0
+or 1). A grant and a credit at the same edge leave it unchanged. The counter
+stays within 0 to ``EG_CREDITS``. The request matrix reads the counter once
+per cell time, as given under "Request matrix", while the spare levels of
+the final revision read it in every round.
 
 For output ``o = 4d + k`` granted to group ``s`` on link ``l``, the top drives
 the ``sc_xsel`` field of egress port ``k`` in group ``d`` with
@@ -838,10 +840,11 @@ times.
 Final revision
 --------------
 
-The final revision adds a priority level to both steps, spare grants in
-rounds 1 to 3 and a yield of the output pointer at the end of round 3. When
-every backlogged queue of a snapshot stands at one level, it grants exactly
-as the base revision. With the thresholds at their reset value of 0 a queue
+The final revision adds a priority level to both steps, spare grants of an
+output that its named group can no longer reach in the cell time, and a
+yield of the output pointer at the end of round 3. When every backlogged
+queue of a snapshot stands at one level, it grants exactly as the base
+revision. With the thresholds at their reset value of 0 a queue
 has priority exactly when it is backlogged, so the base revision's schedule
 is kept until you program a threshold.
 
@@ -883,8 +886,13 @@ Step 1 with levels
 
 A candidate of link ``l`` of group ``g`` in round ``r`` is open when
 ``req[g][o]`` is set and neither output ``o`` nor the link has been granted
-earlier in the cell time. An open candidate stands at one of four levels, or
-at none, in which case it is not eligible:
+earlier in the cell time. In round ``r`` the named group ``h = P2[o]`` can
+still reach output ``o`` when a link of ``h`` that carries the diagonal
+``d`` of ``o`` in a later round is free at the start of round ``r``. That
+link is ``(d - h - p - r') mod 4`` in round ``r'``, so the test looks at
+rounds ``r + 1`` to 3, and it never holds in round 3. An open candidate
+stands at one of four levels, or at none, in which case it is not
+eligible:
 
 .. list-table:: Levels of an open candidate
    :header-rows: 1
@@ -898,20 +906,29 @@ at none, in which case it is not eligible:
      - ``P2[o] = g`` and ``prio[g][o]``
    * - 2
      - spare, priority
-     - ``r`` is 1, 2 or 3, ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at
-       least 2, and ``prio[g][o]``
+     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in rounds
+       1 to 3 the named group cannot still reach ``o``, and ``prio[g][o]``
    * - 3
      - named, without priority
      - ``P2[o] = g``, ``prio[g][o]`` clear and ``has_prio[o]`` clear
    * - 4
      - spare, without priority
-     - ``r`` is 1, 2 or 3, ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at
-       least 2, and ``prio[g][o]`` clear
+     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in rounds
+       1 to 3 the named group cannot still reach ``o``, and ``prio[g][o]``
+       clear
 
-The credit of a spare candidate is the output's credit counter as it stands
-in the cycle of the round. Each link picks from the lowest level that holds
-an eligible candidate, and within that level the first block in the order
-from ``s1 = P1[g][d]``, as in the base revision. A named candidate without
+The levels are formed again in every round. Each round reads the snapshot
+terms, which are held for the cell time, the pointers ``P2`` and ``P3`` and
+the link-free register as they stand at the start of the round, and the
+credit counter as it stands in the cycle of the round. The counter can
+therefore rise between rounds, when a credit pulse is counted, but it
+never falls within a cell time.
+
+In rounds 1 to 3 each link picks from the lowest level that holds an
+eligible candidate. In round 0 it takes the named levels 1 and 3 before the
+spare levels 2 and 4, so that every named candidate of round 0 is picked
+and granted, as in the base revision. Within a level the link takes the
+first block in the order from ``s1 = P1[g][d]``. A named candidate without
 priority is left out while any group holds a priority queue for its output,
 so that no grant without priority goes to the named group ahead of a
 priority queue (R18 of ``doc/design_review.rst``).
@@ -925,25 +942,43 @@ output loses. An output without a named pick is granted to one of its spare
 picks: those at level 2 first, taking the first group in the order
 ``P3[o]``, ``P3[o] + 1``, ``P3[o] + 2``, ``P3[o] + 3`` (mod 4), and only when
 there is none, those at level 4 in the same order. A link whose pick loses
-stays free for the later rounds. Round 0 has no spare picks.
+stays free for the later rounds.
+
+In round 0 the reach test cannot be made from the link-free register,
+because every link is free. A spare pick of round 0 is therefore granted
+only when, in addition, the named group ``h = P2[o]`` holds a priority
+queue for ``o`` and makes a named pick on each of its four links in that
+round. Every named pick of round 0 is granted, so ``h`` then has no free
+link for the rest of the cell time. Otherwise every spare pick of the
+output loses.
 
 A spare grant leaves the named group at least one credit, because an output
 is granted at most once per cell time and the counter read at least 2. Spare
-grants fill outputs that the priority level leaves idle (R15). They are
-limited to mixed outputs, so an output whose queues stand at one level is
-served by the base rules alone.
+grants fill outputs that the priority level leaves idle and that the named
+group can no longer reach in the cell time (R15, R19 and R20). A spare
+grant never takes an output from a named group that could still have been
+granted it in the same cell time.
+
+Spare grants are limited to mixed outputs. An output whose queues all stand
+at one level is then served by the base rules alone, so the count bound of
+rule 1 holds for every queue on it, and the order within its level is the
+base revision's turn of the output pointer rather than the spare pointer's.
+With thresholds of 0, or with no queue at or above its threshold, the
+schedule is therefore exactly the base revision's. The cost is that the
+idle outputs of R17 stay idle when both groups' queues stand at one
+level.
 
 Pointer update
 ~~~~~~~~~~~~~~
 
 Link pointers move as in the base revision, at the end of round 0, for every
-grant of round 0, whatever its level. Every grant of round 0 is a named
-grant. At the end of round 0, ``F[g][d]`` is set when the link of group
-``g`` that carries diagonal ``d`` was granted a level 1 candidate, and
-cleared otherwise.
+named grant of round 0, whatever its level. At the end of round 0,
+``F[g][d]`` is set when the link of group ``g`` that carries diagonal ``d``
+was granted a level 1 candidate, and cleared otherwise.
 
 A spare grant of output ``o`` to group ``h`` sets ``P3[o] = (h + 1) mod 4``
-at the end of its round. It moves no link pointer and no output pointer.
+at the end of its round. It moves no link pointer and no output pointer, and
+a spare grant of round 0 sets no ``F``.
 
 Output pointers move at the end of every round. The search of the base
 revision is made over the priority queues first:
@@ -967,8 +1002,12 @@ with ``g = P2[o]``:
 * ``F[g][d]`` is set, where ``d = (o div 4 + o mod 4) mod 4`` is the
   diagonal of output ``o``.
 
-The named group's queue has then waited through the cell time while the
-group's round 0 link for its diagonal took a priority cell. That link serves
+Here ``g`` is the group that ``P2[o]`` names in round 3, whether it was
+named at the start of the cell time or only at the end of round 0, 1 or 2.
+``F[g][d]`` records what the group's round 0 link did on the diagonal, not
+whether the group was named then. The named group's queue has then waited
+through the cell time while the group's round 0 link for its diagonal took
+a priority cell. That link serves
 priority queues first and moves its pointer past them, so without the yield
 the queue could wait as long as the group keeps priority queues on that
 diagonal, and hold the output from every other group (R16). After round 0
@@ -987,6 +1026,9 @@ Properties of the final revision
   time, spare grants included.
 * No named grant without priority is made while a group's snapshot holds a
   priority queue for the output. The RTL asserts this.
+* No spare grant of an output is made in round ``r`` while a link of the
+  named group that carries the output's diagonal in a later round is still
+  free. The scheduler unit test checks every spare grant for this.
 * Rules 1 to 3 under "Properties" hold for a queue that stays backlogged
   with priority, counting named grants only: at most three named grants of
   its output to other groups before its own, and a grant within four cell
@@ -997,7 +1039,9 @@ Properties of the final revision
   snapshot has priority. Otherwise it waits for the priority queues of its
   output, and a yield passes it while its own group's round 0 link serves
   priority cells on its diagonal. It can then wait for as long as that
-  priority traffic lasts.
+  priority traffic lasts. On a mixed output it is also served by spare
+  grants, in any round, whenever the named group has spent the links that
+  could still carry the output.
 
 Worked cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1011,18 +1055,16 @@ R15, spare grants. Group 0 keeps priority queues for all 16 outputs, groups
 1 to 3 keep queues without priority for all 16, and every output has 3 or
 more credits. From the end of the first round, every output pointer names
 group 0 and every output is mixed. In round 0 group 0's four links each take
-one output of their diagonal at level 1. In rounds 1 to 3 group 0 has no
-free link, and the links of groups 1 to 3 offer level 4 candidates. These
-groups receive no grant in round 0, so their link pointers stay at 0 from
-reset, and the three links that carry one diagonal in a round pick the same
-block, the first one not yet granted. One of them wins in the turn of
-``P3``. A link that wins a diagonal in round ``r`` carries the next diagonal
-in round ``r + 1``, and at most two of the three groups have spent the link
-that carries a given diagonal in round 3, so every diagonal has a free link
-in every round. Each of rounds 1 to 3 grants one output per diagonal, and
-the plane carries 16 cells per cell time against 4 without spare grants.
-The reference model gives 16 grants in each of the 1,492 cell times after
-the first 8.
+one output of their diagonal at level 1, so group 0 spends all four links.
+The links of groups 1 to 3 have no named candidate and pick at level 4.
+Spare grants move no link pointer, so these groups' link pointers stay at 0
+from reset, and the three links that carry one diagonal in a round pick the
+same block, the first one not yet granted. One of them wins it in the turn
+of ``P3``, in round 0 unless group 0 took that output. In rounds 1 to 3
+group 0 has no free link, so every spare candidate passes the reach test,
+and the remaining outputs are granted there. The plane carries
+16 cells per cell time against 4 without spare grants. The reference model
+gives 16 grants in each of the 1,491 cell times after the first 8.
 
 R16, yield. At phase 0, group 0 keeps priority queues for outputs 0, 7 and
 10 (diagonal 0) and 3 (diagonal 3), and a queue without priority for
@@ -1038,7 +1080,7 @@ group 2, which is granted, and back to group 0, which yields again. With
 prompt credit the reference model grants output 13 500 times to group 1 and 499
 times to group 2 in 1,500 cell times, with a longest wait of 2 cell times.
 With a receiver that keeps 7 of its 8 cells, so that the output has a
-single credit, the figures are 158 and 156 grants and a longest wait of 10
+single credit, the figures are 156 and 154 grants and a longest wait of 10
 cell times. Group 0's own queue for output 13 is granted in neither run,
 as the last property above says.
 
@@ -1052,6 +1094,39 @@ priority queue. In round 1 group 1's link 0 carries diagonal 2 and picks
 output 5 at level 1. The base revision would have granted output 5 to group
 0 on link 2 in round 0.
 
+R19, reach in a later round. Group 0 keeps priority queues for outputs 0
+and 7 (diagonal 0, blocks 0 and 1) and 3 (diagonal 3), and group 1 a queue
+without priority for output 7, so output 7 is mixed. Take reset pointers
+and ``p = 0``. In round 0 group 0's link 0 carries diagonal 0 and takes
+output 0 at level 1, and its link 3 takes output 3. Group 1's candidate for
+output 7 lies on its link 3, below no named candidate, and makes a spare
+pick, which loses because group 0's links 1 and 2 make no named pick. In
+round 1 group 0's links for diagonal 0 in rounds 2 and 3 (links 2 and 1)
+are free, so group 1's candidate stands at no level. In round 2 group 0's
+link 2 carries diagonal 0 from ``P1[0][0] = 1`` and takes output 7 at level
+1. The reference model grants output 7 to group 0 in 1,499 of 1,500 cell
+times and never to group 1. Under the earlier rule, which allowed spare
+grants in rounds 1 and 2 without the reach test, group 1 took output 7 in
+round 1 of every other cell time (749 grants against 750), and the priority
+queue grew by half a cell per cell time under matching arrivals.
+
+R20, idle output with an idle link. Group 3 keeps priority queues for
+outputs 2, 5, 8 and 15 (diagonal 2), 11 (diagonal 1), 13 (diagonal 0) and 9
+(diagonal 3). Group 1 keeps priority queues for outputs 4 (diagonal 1), 10
+(diagonal 0) and 6 (diagonal 3), and a queue without priority for output 5.
+``P2[5]`` names group 3, the only group with a priority queue for it, and
+group 3's round 0 link for diagonal 2 turns through outputs 2, 5, 8 and 15,
+so it takes output 5 once in four cell times. Group 1's round 0 grants of
+outputs 4, 10 and 6 take exactly the links that carry diagonal 2 in rounds
+1, 2 and 3, so the queue (1, 5) is offered only in round 0. There its link
+has no named candidate and picks it at level 4, and since group 3 makes a
+named pick on all four links, the pick is granted whenever group 3 has not
+taken output 5 itself. The reference model grants output 5 1,123 times to
+group 1 and 374 times to group 3 in 1,500 cell times, with a longest wait
+of 1 cell time for group 1. Under the earlier rule, with no spare grant in
+round 0, group 1 was granted output 5 once, in the first cell time, and the
+output idled with credit in three of four cell times.
+
 R17, idle output. Group 0 is backlogged for all 16 outputs and group 1 for
 outputs 0 to 3, with credit everywhere. When both groups' queues stand at
 one level, the final revision grants as the base revision, and the
@@ -1064,28 +1139,52 @@ Throughput with thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the reference model in the scheduler unit test
-(seed 1), with one
-arriving cell per ingress port in every cell time, each to an output drawn
-at random, and credits returned 12 to 20 cycles after their grant. The
-queues have no limit, so they grow from reset and the figure is the
-saturated throughput over 1,500 cell times. Thresholds of 2,047 give no
-priority. The specification asks for at least 13.6 cells per cell time.
+(runs 123 and 129, seeds 1 to 3), with one arriving cell per ingress port in
+every cell time, each to an output drawn at random, and credits returned 12
+to 20 cycles after their grant. The queues have no limit, so they grow from
+reset and the figure is the saturated throughput over 1,500 cell times.
+Thresholds of 2,047 give no priority. The specification asks for at least
+13.6 cells per cell time. Between seeds the figures move by up to 0.1.
 
 .. list-table:: Saturated uniform throughput (reference model, unit test)
    :header-rows: 1
 
    * - Thresholds of groups 0, 1, 2, 3
-     - Cells per cell time
+     - Seed 1
+     - Seed 2
+     - Seed 3
    * - 0, 0, 0, 0 (reset value)
-     - 15.35
-   * - 2,047 in all four
      - 15.31
-   * - 8, 2,047, 2,047, 2,047
-     - 14.29
-   * - 32, 32, 2,047, 2,047
-     - 15.35
-   * - 62 in all four
+     - 15.27
+     - 15.38
+   * - 2,047 in all four
      - 15.33
+     - 15.36
+     - 15.34
+   * - 4, 2,047, 2,047, 2,047
+     - 13.99
+     - 13.91
+     - 13.91
+   * - 8, 2,047, 2,047, 2,047
+     - 14.41
+     - 14.43
+     - 14.39
+   * - 32, 32, 2,047, 2,047
+     - 15.17
+     - 15.25
+     - 15.33
+   * - 62 in all four
+     - 15.34
+     - 15.36
+     - 15.33
+
+A threshold of 4 in one group is the hardest case found, because that
+group's priority queues take most outputs in round 0 while the other groups
+queue deep behind them. Under the earlier rules the unit test gave 13.85
+for it with seed 1 (run 124). With a buffer of 1,024 cells per group the
+queues stop growing, and the review's cell-time model gave 13.79 to 13.90
+for this case over three seeds, against 13.76 to 13.82 under the earlier
+rules. No bench run has measured it yet.
 
 Round loop
 ~~~~~~~~~~
@@ -1104,7 +1203,9 @@ four level masks of every candidate are then a few gates from registers,
 formed in parallel with round 0's request, and no rotation stands at the
 start of a round. ``P2`` and ``P3`` come from their own registers, and the
 credit tests from the credit counters under a copy of the rotation register
-of their own. The path that closes a round runs as follows:
+of their own. The reach test of rounds 1 to 3 reads only ``P2``, the
+link-free register and the round counter, so it joins the spare masks in
+parallel with the request. The path that closes a round runs as follows:
 
 #. The open candidates (the snapshot in round 0, the pending register
    after it) and the link-free register are ANDed with the four masks.
@@ -1112,7 +1213,10 @@ of their own. The path that closes a round runs as follows:
    level that holds a candidate is chosen.
 #. At each output, where the picks of all four groups meet, the named pick
    is found by an OR, and two round-robins over the spare picks, one per
-   level, run in parallel from ``P3[o]``.
+   level, run in parallel from ``P3[o]``. In round 0 the spare winner is
+   also gated by the named group's test, whose terms (a named candidate on
+   each of the group's links) come from the masks of step 1 and are ready
+   before the picks.
 #. The result returns to each link as granted or not, and loads the
    link-free and pending registers, the grant's output number, ``P3`` and
    the select of ``P2``.
@@ -1120,26 +1224,33 @@ of their own. The path that closes a round runs as follows:
 Compared with the base revision, a round gains the choice of level in step
 1 and the spare selection in step 2. An output counts as granted for the
 pending and output-done registers when any group picks it, because one of
-the picks always wins, so that term is as short as in the base revision.
-The select of ``P2`` keeps the round's named grant as its one late term,
-and the yield adds a term formed from registers. ``P1`` moves on the picks
-of round 0 without waiting for step 2, because every pick of round 0 is
-named and granted.
+the picks always wins. Only a spare pick of round 0 can lose without a
+winner, so that term adds the round 0 test, which is ready early. The
+select of ``P2`` keeps the round's named grant as its one late term, and
+the yield adds a term formed from registers. ``P1`` moves on the named
+picks of round 0 without waiting for step 2, because every named pick of
+round 0 is granted.
 
 At synthesis the final revision's plane meets the clock by synthesis's
-estimate of the layout, as the base revision does (run 120). Before any
-repair, with ideal clocks and wires by fanout, its worst paths are round
-paths into the grant register, about 35 ps later than the base revision's
-worst path in the same run. These figures move by about 50 ps between
-versions of the RTL that differ off the loop, so the round path's real
-margin is known only from a placed layout.
+estimate of the layout, as the base revision does (runs 120 and 125).
+Before any repair, with ideal clocks and wires by fanout, its worst round
+paths run from a credit counter into the grant register, at -16.4 ps with
+the partitions as black boxes and -102.0 ps with their views (runs 125 and
+127), against -28.5 ps and -123.1 ps for the final revision before the
+reach test and the round 0 spare grants, synthesized in the same runs.
+These figures move by 20 to 50 ps between versions of the RTL that differ
+off the loop. Removing the reset of the 11-bit ``THRESH`` read register
+alone moved them from +0.2 ps and -88.2 ps to the figures above, so the
+round path's real margin is known only from a placed layout.
 
-The scheduler alone synthesizes to 7,269 cells with 942 flops in 883.8 um2,
-against 4,151 cells, 730 flops and 542.9 um2 in the base revision. It does
-not fit the scheduler's region of the base floorplan. There the region
-offers 1,029 um2 of rows beside taps and blockages, and the final
-revision's scheduler with the credit counters takes 1,054 um2 before any
-repair, so placement stops (run 122). The region cannot grow along the
+The scheduler alone synthesizes to 7,561 cells with 942 flops in 910.6 um2
+(run 126), against 7,256 cells and 882.9 um2 before the reach test and the
+round 0 spare grants, and 4,151 cells, 730 flops and 542.9 um2 in the base
+revision (run 120). It does not fit the scheduler's region of the base
+floorplan. There the region offers 1,029 um2 of rows beside taps and
+blockages, and the final revision's scheduler with the credit counters took
+1,054 um2 before any repair in run 122, before the latest 27.6 um2 were
+added, so placement stops. The region cannot grow along the
 arms as the floorplan stands, because the arms' rows are cut from the first
 to the last hop pin, from 17 um of the centre on the horizontal arm and
 from 32 um on the vertical arm. On the horizontal arm the rows between the
