@@ -123,6 +123,83 @@ arm, carry no hop. A trial that cut the rows only across each channel
 stopped in the floorplan's macro placement, which expects exactly two
 column channels.
 
+Spare grants after the specification review (runs 123 to 129)
+--------------------------------------------------------------
+
+An independent review of the final revision's specification showed two
+faults of the spare grants (R19 and R20 of ``doc/design_review.rst``). A
+spare grant in round 1 or 2 could take an output that the named group's
+priority queue would have been granted later in the same cell time, and a
+queue without priority could starve on an output that idled in three of
+four cell times, because its group's round 0 grants used the only links
+that carried its diagonal in rounds 1 to 3. The RTL patch now makes a spare
+pick in rounds 1 to 3 only when the named group has no free link left for
+the output in a later round, and lets round 0 grant a spare pick when the
+named group makes a named pick on all four links. The ``THRESH`` read
+register lost its reset (R21).
+
+The scheduler unit test gained a directed case for each of R19 and R20 and
+a check of every spare grant against the named group's links. On the
+patched RTL it passes with seeds 1 to 3 (runs 123 and 129). Run on the
+earlier rules in a scratch copy (run 124), where RTL and model still agree
+in every cycle, it fails as follows:
+
+::
+
+   FAIL R19 case: output 7 went 749 times to group 1 without priority and 750 times to group 0's priority queue in 1500 cell times
+   FAIL R20 case: queue (1, 5) waited up to 1497 cell times (16 allowed), and group 3 was granted output 5 374 times
+   ERROR: tests/sched/xbs_scheduler_tb.sv:857: 1914 spare grants took an output that its named group could still reach
+
+Both levels were synthesized again as above, with the earlier patch in a
+second copy in the same runs, which reproduced the figures of this record
+exactly. The worst round path still starts at a credit counter and ends at
+the grant register:
+
+::
+
+   Endpoint u_sched.sc_grant[56]$_SDFF_PP0_/D, slack -16.3658
+   Startpoint u_credit.count[12][1]$_SDFF_PP0_/CLK, rising edge of clk
+   1064.3757   arrival at u_sched.sc_grant[56]$_SDFF_PP0_/D
+
+==========================================  ============  ============
+Figure                                      Before R19    After R19
+                                            and R20       to R21
+==========================================  ============  ============
+Plane cells, partitions without timing      16,675        17,109
+Plane area (um2)                            2,828.5       2,864.6
+Round path worst slack (ps)                 -28.5         -16.4
+Plane estimate (ps)                         +5            +4
+Round path worst slack with views (ps)      -123.1        -102.0
+Plane estimate with views (ps)              +22           +4
+Scheduler alone, cells                      7,256         7,561
+Scheduler alone, area (um2)                 882.9         910.6
+Scheduler alone, worst slack (ps)           -14.2         -25.2
+Unit test checks, none failed               228,074       252,083
+==========================================  ============  ============
+
+The scheduler grows by 305 cells and 27.6 um2 (3.1%), and the flop count
+stays at 942. With the partitions' views the plane's worst path, -108.8
+ps, now lies in the counters' initialization, off the round loop. The same
+RTL with the ``THRESH`` read register still reset gave +0.2 ps and -88.2 ps
+on the round path, so 11 flops off the loop moved it by 16 ps, and these
+slacks keep their spread of 20 to 50 ps between versions. One round still
+runs in one cycle and the grant register still loads after round 3, so the
+9-cycle latency is unchanged.
+
+The plane bench ran on the patched RTL with the thresholds at reset (run
+128). It needs the final revision's ``ID`` and the ``THRESH`` addresses
+taken off its unmapped list, which were changed by hand in a scratch copy
+of the bench. All 12 runs pass, with 16.000 cells per cell time on
+permutations and 15.541 under uniform traffic, and the four-state reset
+check passes 6,363 checks. With thresholds of 0 every backlogged queue has
+priority, so these runs exercise neither the reach test nor the spare
+grants.
+
+Not run: the bench with thresholds programmed, the directed bench runs of
+R19 and R20, a ``THRESH`` access during a core reset (R21), placement of
+the new netlist and equivalence. The region of the scheduler in the base
+floorplan was already full before these 27.6 um2.
+
 What was not checked
 --------------------
 
