@@ -458,9 +458,11 @@ Findings
        accepted was not taken, because "every round-robin and selector
        serves priority requests first" asks that priority requests go
        first, not that an output idle with credit while another group
-       requests it on a free link. Round 0 stays in one cycle, because
-       the test comes from step 1's masks and is ready before the picks
-       (runs 125 to 127).
+       requests it on a free link. Round 0 still runs in one cycle. The
+       test comes from step 1's masks and is ready before the picks, and
+       synthesis puts the worst round path at -16.4 ps before repair,
+       against -28.5 ps before the fix (run 125), which only a placed
+       layout can confirm.
      - Passed in the scheduler unit test: the directed case grants output 5
        1,123 times to group 1, with a longest wait of 1 cell time, and 374
        times to group 3, whose share is unchanged (run 123). On the earlier
