@@ -190,8 +190,9 @@ The plane bench ran on the patched RTL with the thresholds at reset (run
 128). It needs the final revision's ``ID`` and the ``THRESH`` addresses
 taken off its unmapped list, which were changed by hand in a scratch copy
 of the bench. All 12 runs pass, with 16.000 cells per cell time on
-permutations and 15.541 under uniform traffic, and the four-state reset
-check passes 6,363 checks. With thresholds of 0 every backlogged queue has
+permutations and 15.541 under uniform traffic. The same 12 runs also pass
+in Verilator with timing, where the uniform figure is 15.535, and the
+four-state reset check passes 6,363 checks. With thresholds of 0 every backlogged queue has
 priority, so these runs exercise neither the reach test nor the spare
 grants.
 
