@@ -178,7 +178,11 @@ Unit test checks, none failed               228,074       252,083
 ==========================================  ============  ============
 
 The scheduler grows by 305 cells and 27.6 um2 (3.1%), and the flop count
-stays at 942. With the partitions' views the plane's worst path, -108.8
+stays at 942. A trial in a scratch copy with the round 0 spare grants
+switched off gave 7,408 cells in 900.8 um2, so the reach test of R19 and the
+round 0 spare grants of R20 take about 150 cells each. Writing the reach
+terms once per link instead of once per output gave the same netlist size,
+because synthesis already shares them. With the partitions' views the plane's worst path, -108.8
 ps, now lies in the counters' initialization, off the round loop. The same
 RTL with the ``THRESH`` read register still reset gave +0.2 ps and -88.2 ps
 on the round path, so 11 flops off the loop moved it by 16 ps, and these

@@ -74,7 +74,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 123,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision (eco/final applied to a copy) with the reach test and the round 0 spare grants, seed 1: 252083 checks passed and 0 failed; R19 case output 7 to group 0 in 1499 of 1500 cell times and never to group 1; R20 case output 5 1123 times to group 1 (longest wait 1 cell time) and 374 to group 3; 28833 spare grants judged against the named group's links with no miss; thresholds 8 in group 0 14.41 and 4 in group 0 13.99 cells per cell time"
 124,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"the unit test of run 123 on the earlier rules (scheduler RTL and model without the reach test and the round 0 spare grants, in a scratch copy): RTL and model agree in 252083 checks but the test fails: R19 case 749 grants of output 7 to group 1 against 750 to group 0; R20 case 1 grant to group 1 and a wait of 1497 cell times; 1914 of 31689 spare grants took an output that the named group could still reach"
 125,2026-12-20,b3f831c,xbs_plane,synth,17109,2864.6,0.004,,,,,"final revision with the partitions as black boxes: worst round path -16.4 ps at SS before repair (credit counter to grant register) against -28.5 ps for the final revision of run 120 in the same run (16675 cells 2828.5 um2); the same RTL with THRESH's read register still reset gave +0.2 ps; slack is the synthesis estimate"
-126,2026-12-20,b3f831c,xbs_plane,synth,7561,910.6,0.000,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints): 7561 cells 942 flops 910.6 um2 and -25.2 ps before repair, against 7256 cells and 882.9 um2 (-14.2 ps) for the scheduler of run 120 in the same run; slack is the synthesis estimate"
+126,2026-12-20,b3f831c,xbs_plane,synth,7561,910.6,0.000,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints): 7561 cells 942 flops 910.6 um2 and -25.2 ps before repair, against 7256 cells and 882.9 um2 (-14.2 ps) for the scheduler of run 120 in the same run; a scratch trial without the round 0 spare grants gave 7408 cells and 900.8 um2; slack is the synthesis estimate"
 127,2026-12-20,b3f831c,xbs_plane,synth,15941,,0.004,,,,,"final revision on the partition views of run 120's clock tree stage: worst round path -102.0 ps at SS before repair and worst path -108.8 ps in the counters' initialization (off the loop), against -123.1 ps for run 120's RTL in the same run; estimate +4 ps against +22 ps; slack is the synthesis estimate"
 128,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the patched RTL with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; the same 12 pass in Verilator with timing (uniform 15.535); four-state reset check 6363 passed 0 failed"
 129,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"scheduler unit test of run 123 with seeds 2 and 3: 252083 checks passed and 0 failed in each; R19 and R20 cases as run 123; saturated throughput 13.91 to 15.36 over the threshold settings"
