@@ -24,6 +24,20 @@ keeps the revised algorithm. R17 is not fixed, and the specification states
 its loss. R15, R16 and R18 concern the priority path, so their fixes and
 covers belong to the final revision's patch.
 
+Findings R19 to R21 come from an independent review of the final
+revision's specification (commit 94c7360), made against the requirements,
+the plan and the specification. Its figures come from a cell-time model
+written from the specification alone, which reproduces the worked example
+and the R15, R16 and R17 cases. The figures given for the fixes come from
+the reference model in the scheduler unit test, which the RTL matches in
+every cycle. The same review found three points that the specification
+left open, and the specification now settles them: the credit counter
+counts a returned credit at every edge and a grant at T0, the level masks
+are formed again in every round, and the yield applies to the group named
+in round 3 whenever it became named. It also asked why spare grants are
+limited to mixed outputs, which narrowed the fix of R15, and the reason
+now stands under "Step 2 with spare grants" in ``doc/spec.rst``.
+
 Findings
 ========
 
@@ -131,8 +145,11 @@ Findings
        0, which APB then reads, and an APB reset leaves them.
      - To run: the bench runs ``core_reset`` and ``apb_reset`` on the final
        revision, with thresholds programmed, read back and the priority
-       order checked. The handshake that the thresholds will use passes
-       the base revision's runs ``apb_counters`` and ``apb_reset``.
+       order checked. The handshake that the thresholds use is built like
+       the one that passes the base revision's runs ``apb_counters`` and
+       ``apb_reset``. A ``THRESH`` write aborted by an APB reset takes
+       effect whole or not at all, because its data registers on ``pclk``
+       have no reset.
    * - R7
      - The scheduler does not fit the centre. The centre is 12 x 12 =
        144 um2, while the scheduler has about 470 flops (171 um2 of scan
@@ -147,7 +164,10 @@ Findings
        +41.2 ps of setup slack at SS (run 048), and its detailed
        routing ends with no violation at the centre (runs 044, 046, 047).
        The scheduler has 730 flops and about 3,300 gates in the centre and
-       arms.
+       arms. Open for the final revision: its scheduler, 942 flops and
+       7,269 cells at synthesis, overfills that region (1,054 um2 of cells
+       in 1,029 um2 of rows, run 122), and the arms give no more rows
+       because they are cut across the hop pins.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on
@@ -299,13 +319,21 @@ Findings
        times) held over 30 random runs. A selection per output returns to
        rounds 1 to 3, so the round path is back to its earlier length and
        must be timed, and rule 1 of the service rules becomes a bound on
-       time.
-     - Open, final revision: the ``workload`` run with thresholds of 8 in
-       group 0, 32 in groups 0 and 1, and 62 in all four, each giving at
-       least 13.6 cells per cell time. A directed run with group 0's
+       time. The final revision makes spare grants only on mixed outputs,
+       those with backlogged queues at both levels, so that an output whose
+       queues stand at one level keeps the base rules and the count bound
+       of rule 1. The levels of step 1 and the spare selection are fixed in
+       ``doc/spec.rst``, "Final revision".
+     - Scheduler unit test, which compares the RTL with the reference
+       model in every cycle: in the model the R15 case gives 16 grants in
+       every cell time after the first 8, and saturated uniform traffic
+       gives 14.39 to 15.38 with the thresholds of the finding over three
+       seeds (runs 123 and 129). Random
+       priority bits. Open, final revision: the
+       ``workload`` run with those thresholds, each giving at least 13.6
+       cells per cell time, and a directed bench run with group 0's
        priority queues for all 16 outputs and the other groups
-       backlogged, which must give 16. Unit-test cases with random
-       priority bits.
+       backlogged, which must give 16.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues
@@ -330,9 +358,11 @@ Findings
        times each with a single credit. The spare grants of R15 alone give
        0 with a single credit. With both fixes every case passed (uniform
        14.7, 14.9 and 15.5).
-     - Open, final revision: a directed run of this pattern with output 13
-       on full and on single credit, which fails when group 1 or 2 waits
-       more than 16 cell times.
+     - Scheduler unit test: this pattern with output 13 on full and on
+       single credit fails when group 1 or 2 waits more than 16 cell
+       times. The reference model's longest waits are 2 and 10 cell
+       times. Open, final revision: the same
+       pattern as a bench run.
    * - R17
      - An output idles while another group requests it on a free link.
        Group 0 is backlogged for all 16 outputs and group 1 for outputs 0
@@ -348,7 +378,10 @@ Findings
      - minor
      - None in the base revision, because no target is missed. The
        specification states the loss with these figures under
-       "Properties". The spare grants of R15 would give 7.0 here.
+       "Properties". In the final revision spare grants apply only to
+       mixed outputs, so the loss stays when both groups' queues stand at
+       one level (4.99 in the reference model under the unit test). With
+       priority on one group's queues alone it gives 6.99 or 7.99.
      - Not fixed; the specification states the loss. No bench run
        measures the throughput while such a backlog drains.
    * - R18
@@ -366,10 +399,101 @@ Findings
        snapshot holds a backlogged priority queue for its output. This is
        an OR of four snapshot bits from registers, formed in parallel with
        the request, so it adds no level to the round loop.
-     - Open, final revision: a unit-test case of this pattern, and an
-       assertion that no output is granted to its named group without
-       priority while the snapshot holds a priority queue for it (spare
-       grants excepted).
+     - Scheduler unit test: a case of this pattern, a check of every named grant
+       against the snapshot, and an RTL assertion that no output is granted
+       to its named group without priority while the snapshot holds a
+       priority queue for it.
+   * - R19
+     - A spare grant takes an output from a priority queue that would have
+       been granted it later in the same cell time (final revision). With
+       reset pointers and ``p = 0``, group 0 keeps priority queues for
+       outputs 0 and 7 (diagonal 0) and 3, and group 1 a queue without
+       priority for output 7. In round 0 group 0's links 0 and 3 take
+       outputs 0 and 3. In round 1 group 1's link 2 carries diagonal 0 and
+       is granted output 7 at level 4. In round 2 group 0's link 2 carries
+       diagonal 0 and would have taken output 7 at level 1, but the output
+       is gone. The pattern repeats every other cell time, so the priority
+       queue gets half of its output against a queue without priority. With
+       one arriving cell per cell time on each of these flows, the review's
+       model gives the priority queue 1,001 cells after 2,000 cell times,
+       and its group's buffer fills within about 9 us.
+     - serious, final revision
+     - A spare candidate in round ``r`` of 1 to 3 is eligible only when
+       every link of the named group that carries the output's diagonal in
+       rounds ``r + 1`` to 3 is already granted at the start of round
+       ``r``. The test reads ``P2``, the link-free register and the round
+       counter, all registers, so it joins the level masks in parallel with
+       the request.
+     - Passed in the scheduler unit test: the directed case grants output 7
+       to group 0 in 1,499 of 1,500 cell times and never to group 1, and a
+       check of every spare grant against the named group's links judges
+       28,833 spare grants with no miss (run 123). The same test on the
+       earlier rules fails both, with 749 grants to group 1 and 1,914
+       misses (run 124). Open, final revision: the pattern as a bench run.
+   * - R20
+     - A queue without priority starves on an output that idles in three of
+       four cell times, while its own group leaves a link unused (final
+       revision). Group 3 keeps priority queues on every diagonal, among
+       them output 5, and group 1 priority queues for outputs 4, 10 and 6
+       and a queue without priority for output 5. Group 3's round 0 link
+       for diagonal 2 takes output 5 once in four cell times. Group 1's
+       round 0 grants take the links that carry output 5's diagonal in
+       rounds 1 to 3, and spare grants were allowed only there, so the
+       queue (1, 5) is never offered at level 4. The review's model gives
+       it 1 grant in 1,000 cell times while output 5 idles with credit in
+       749.
+     - serious, final revision
+     - Spare picks in round 0. There a link takes its named candidates
+       first and makes a spare pick only when it has none. Since the
+       link-free register cannot tell in round 0 whether the named group
+       will still have a link for the output, a spare pick of round 0 is
+       granted only when the named group holds a priority queue for the
+       output and makes a named pick on all four of its links, which are
+       then all granted. Such a grant moves no link pointer and sets no
+       ``F``. The review proposed a round 0 spare for an output that idled
+       in the previous cell time. That rule can still take an output from
+       a named priority queue that would reach it in rounds 1 to 3, against
+       R19. The review's cell-time model, run with each rule, served the
+       queue in 250 and in 749 of 1,000 cell times. Stating the case as
+       accepted was not taken, because "every round-robin and selector
+       serves priority requests first" asks that priority requests go
+       first, not that an output idle with credit while another group
+       requests it on a free link. Round 0 still runs in one cycle. The
+       test comes from step 1's masks and is ready before the picks, and
+       synthesis puts the worst round path at -16.4 ps before repair,
+       against -28.5 ps before the fix (run 125), which only a placed
+       layout can confirm.
+     - Passed in the scheduler unit test: the directed case grants output 5
+       1,123 times to group 1, with a longest wait of 1 cell time, and 374
+       times to group 3, whose share is unchanged (run 123). On the earlier
+       rules group 1 is granted it once and waits 1,497 cell times, and the
+       case fails (run 124). Open, final revision: the pattern as a bench
+       run.
+   * - R21
+     - A ``THRESH`` write acknowledged just before a core reset ends
+       without an error, while the interface asked for an error (final
+       revision). The clk side writes ``THRESH[g]`` and raises its
+       acknowledge at t = 0, ``rst_n`` falls 0.2 ns later, and the pclk
+       edge at 2 ns samples the acknowledge and ``CORE_READY`` both high.
+       From the pclk edges at 12 ns and 22 ns the APB side sees the
+       acknowledge with a ready core and ends the write with
+       ``apb_pslverr`` low, while ``THRESH`` already reads 0. No number of
+       wait states closes this window. The read register of ``THRESH`` was
+       also cleared by the core reset while the APB side could still be
+       sampling it.
+     - minor, final revision
+     - ``doc/interface.rst`` now defines the outcome from the clk side. An
+       access that the clk side served before the reset reached it can end
+       with either response, one that it did not serve ends with an error,
+       and ``THRESH`` reads 0 after the reset in every case. A testbench
+       accepts either response and judges the register afterwards. The
+       ``THRESH`` read register has no reset, like the counter totals, so a
+       read served before the reset returns a whole value.
+     - Partly passed: the bench runs ``core_reset``, ``apb_reset``,
+       ``first_cycle`` and ``apb_counters`` and the four-state reset check
+       (6,363 checks) pass on the patched RTL with thresholds at reset (run
+       128). Open, final revision: a bench run that writes ``THRESH`` while
+       ``rst_n`` is asserted at several phases and checks the rule above.
 
 Bench runs
 ==========

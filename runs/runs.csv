@@ -66,6 +66,18 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 080,2026-12-20,aac9c53,xbs_group,route,,,0.023,,0.010,,,trial: tree bounded to 60 um between its cells and 30 um wide leaf clusters on run 060's placement (make clock-report on run 060 fails the new budget: skew 54.9 ps SS 43.7 FF and port registers 34.9 ps and 28.8 ps from the mean against 50 and 25); 680 clock buffers against 366 and 986 hold buffers against 710; tree step 30.8 ps skew and 23.0 ps at the port registers with estimated wires but memories up to 467 ps against a register mean of 403; detailed routing at 237 violations when stopped; setup and hold are the repair's after the tree
 081,2026-12-20,aac9c53,xbs_group,route,,,-0.041,,0.010,,,trial: tree bounded to 40 um between its cells alone; 712 clock buffers and 1039 hold buffers; insertion 437 to 449 ps at the tree step; free registers beside the memories up to 469 ps and a port register 34.9 ps from the mean before routing; setup -41.1 ps in the repair at global route; stopped
 105,2026-12-20,0684e8c,both,final,,,,,,,,stage stamps that hash content: a second clean clone in another folder with a cp -a copy of the first clone's build redid nothing in make -n and make final views clock-report (5.2 s) where the copy at 63020a7 redid floorplan and placement; changed dates of scripts and results redid nothing; a comment in cts_repair.tcl redid the clock tree alone with results equal byte for byte to the first clone's; a line in clock_report.tcl redid the clock report alone; clock report as run 060 (skew 54.9 ps SS and 43.7 ps FF); the plane placed on that partition and copied likewise redid nothing (1.6 s)
+090,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,drc alone with --seed 1 on the layout of run 060 to draw a window on a counter memory's pin column; the draw held none and the run was stopped after it
+091,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,drc alone with --seed 2 on the layout of run 060; its draw held u_count_ram0's pin column (window 153) but the run was stopped at 38 of 208 windows since it needed about 2.5 hours at the machine's load; window 149 of run 060 already held that column (deck marks at 17 pins and none listed) so the counter memories add no M4.S.2 marker and all 46 of run 060 lie at stack A1 of the partitions
+120,2026-12-20,bee0707,xbs_plane,synth,16675,2828.5,0.005,,,,,final revision (eco/final applied to a copy) with the partitions as black boxes: worst -28.5 ps at SS before repair on a round path against +4.6 ps for the base in the same run (13101 cells); with the partition views -123.1 ps against -87.6 ps and estimate +22 ps; scheduler alone 7269 cells 942 flops 883.8 um2; slack is the synthesis estimate
+121,2026-12-20,bee0707,xbs_group,synth,18188,2872.2,0.004,,,,,final revision (eco/final applied to a copy): request unit with threshold register and priority compare; base in the same run 18570 cells 2880.0 um2; slack is the synthesis estimate; macros not counted
+122,2026-12-20,bee0707,xbs_plane,place,,,,,,,,final revision on the partition views of its clock tree stage: global placement stops with the scheduler's region at 102.4% (1053.7 um2 of cells in 1029.4 um2 of rows); trials of 50 um and 73 um reach along the arms found no more rows than 1070 um2 because the arms' rows are cut from the first to the last hop pin; not kept
+123,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision (eco/final applied to a copy) with the reach test and the round 0 spare grants, seed 1: 252083 checks passed and 0 failed; R19 case output 7 to group 0 in 1499 of 1500 cell times and never to group 1; R20 case output 5 1123 times to group 1 (longest wait 1 cell time) and 374 to group 3; 28833 spare grants judged against the named group's links with no miss; thresholds 8 in group 0 14.41 and 4 in group 0 13.99 cells per cell time"
+124,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"the unit test of run 123 on the earlier rules (scheduler RTL and model without the reach test and the round 0 spare grants, in a scratch copy): RTL and model agree in 252083 checks but the test fails: R19 case 749 grants of output 7 to group 1 against 750 to group 0; R20 case 1 grant to group 1 and a wait of 1497 cell times; 1914 of 31689 spare grants took an output that the named group could still reach"
+125,2026-12-20,b3f831c,xbs_plane,synth,17109,2864.6,0.004,,,,,"final revision with the partitions as black boxes: worst round path -16.4 ps at SS before repair (credit counter to grant register) against -28.5 ps for the final revision of run 120 in the same run (16675 cells 2828.5 um2); the same RTL with THRESH's read register still reset gave +0.2 ps; slack is the synthesis estimate"
+126,2026-12-20,b3f831c,xbs_plane,synth,7561,910.6,0.000,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints): 7561 cells 942 flops 910.6 um2 and -25.2 ps before repair, against 7256 cells and 882.9 um2 (-14.2 ps) for the scheduler of run 120 in the same run; a scratch trial without the round 0 spare grants gave 7408 cells and 900.8 um2; slack is the synthesis estimate"
+127,2026-12-20,b3f831c,xbs_plane,synth,15941,,0.004,,,,,"final revision on the partition views of run 120's clock tree stage: worst round path -102.0 ps at SS before repair and worst path -108.8 ps in the counters' initialization (off the loop), against -123.1 ps for run 120's RTL in the same run; estimate +4 ps against +22 ps; slack is the synthesis estimate"
+128,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the patched RTL with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; the same 12 pass in Verilator with timing (uniform 15.535); four-state reset check 6363 passed 0 failed"
+129,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"scheduler unit test of run 123 with seeds 2 and 3: 252083 checks passed and 0 failed in each; R19 and R20 cases as run 123; saturated throughput 13.91 to 15.36 over the threshold settings"
 130,2026-12-20,e68753c,xbs_group,place,22063,,-0.028,-0.028,,1495,,"final revision by make REVISION=final from eco/final's RTL and model patches (copied, not committed): 18188 cells at synthesis against the base's 18570; make utilization 51.3% on the netlist against about 55% and 56.0% placed; worst path an own link register to lk_col_out[43] (base rebuilt the same way: -47.9 ps, congestion 504, placed.def equal to run 060's); not routed"
 131,2026-12-20,e68753c,xbs_plane,place,,,,,,,,"final revision on the final partition's views of its clock tree stage: 16779 cells and 3523 registers at synthesis (base 12341 and 3235); global placement stops with the scheduler's region at 103.6% (1066.2 um2 of cells in 1029.4 um2 of rows; base 665.1 um2 at 64.6% with its round path at +143.0 ps placed); synthesis before repair -123.7 ps into u_sched.sc_grant[15], layout estimate +5.0 ps on the round path"
 132,2026-12-20,e68753c,xbs_plane,place,,,-0.178,-26.091,,20261,,"trial: final revision (patches of bee0707) placed with the scheduler's region removed by a hook outside the repository; the round path from u_sched.pending[43] to u_sched.sc_grant[70] misses by 178.1 ps with 569 ps in the register's output wire and six repeaters; credit counters -127.1 ps; congestion total 20261 against the base's 1772; not kept"
