@@ -127,7 +127,15 @@ What was not done
 -----------------
 
 The final partition was not taken past placement, and the final plane was
-not placed in its floorplan. No final sign-off, views or own checks have run. The final
+not placed in its floorplan. No final sign-off, views or own checks have run.
+On the placed netlist of run 132, ``signoff run --only crossings,structure``
+with the final plane's configuration passed every crossing entry, the
+threshold handshake's four among them, and found every unread input listed.
+Its structure check failed only on ``scan_out[16]``, whose net keeps the
+port's name until the final ECO renames it, as in the base revision. With
+``REVISION=final``, the scheduler unit test passed 252,083 checks and the
+reset check read the final ``ID`` (0x5842_5301), both run inside the
+patched copy. The final
 configurations' ``[frozen]`` table was run only on the placed partition
 (pins, pin order and outline unchanged against run 060's final DEF), and
 once on a copy with one pin moved, which it failed. ``runs/signoff.csv``
