@@ -57,6 +57,12 @@ Between registers                      +90.7 ps        +39.9 ps
 Trial global route, congestion total   504             1,495
 =====================================  ==============  ==============
 
+On the placed final partition, ``make floorplan-check``, ``make flow-check``
+and ``make equivalence`` with ``REVISION=final`` passed: outline, macro
+stacks, pin sides, layers and keep-outs as in the base, 5,399 scan flops in
+chains of 1,349 and 1,350, every endpoint constrained, both supply nets
+whole, and the placed netlist proved equal to the patched RTL.
+
 The worst path of both is an own link's register to ``lk_col_out``
 (``u_link_output.g_link[0].data_q[43]`` in the final revision), which the
 patches do not touch and which the repair after the tree closes in the base.
