@@ -382,15 +382,18 @@ LAYOUT_THREADS.xbs_plane := 12
 REVISIONS := base final
 SIGNOFF_CONFIG.base = signoff/$(1).toml
 SIGNOFF_CONFIG.final = signoff/$(1)_final.toml
+# make -n runs every recipe line that holds $(MAKE), so the sign-off runs
+# are only printed then; otherwise a dry run would start whole sign-offs
+SIGNOFF_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo signoff run,signoff run)
 
 signoff:
 	@status=0; \
 	$(foreach revision,$(REVISIONS),echo "signoff: $(revision) revision"; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views || exit 1; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_group clock-report || status=1; \
-	signoff run $(call SIGNOFF_CONFIG.$(revision),xbs_group) -j $(THREADS) || status=1; \
+	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_group) -j $(THREADS) || status=1; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
-	signoff run $(call SIGNOFF_CONFIG.$(revision),xbs_plane) -j $(THREADS) || status=1; \
+	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_plane) -j $(THREADS) || status=1; \
 	$(MAKE) REVISION=$(revision) own-checks || status=1; ) \
 	exit $$status
 
