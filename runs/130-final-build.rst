@@ -129,21 +129,30 @@ final-source`` and the lock and design checks of both final configurations
 (36 s each). With the real patches the bench fails until its own patch
 exists (``ID at 0x000: read 58425301, expected 58425300``).
 
+Checks on the placed netlists
+-----------------------------
+
+Trial copies of the final configurations that read the placed DEFs were
+run with ``--only`` on the final partition of run 130 and the final plane
+of run 132:
+
+* ``frozen`` on the partition passed pins, pin order and outline against
+  run 060's final DEF. On a copy of the DEF with ``eg_credit[0]`` moved by
+  10 um it failed ``pins`` and ``pin_order``.
+* ``crossings`` passed on both levels, on the plane with every entry used,
+  the four of the threshold handshake among them.
+* ``structure`` found every unread input listed on both levels and failed
+  only on ``scan_out[0]`` and ``scan_out[16]``, whose nets keep the port's
+  name until the final ECO renames them, as in the base revision.
+
+With ``REVISION=final`` the scheduler unit test passed 252,083 checks and
+the reset check read the final ``ID`` (0x5842_5301), both run inside the
+patched copy.
+
 What was not done
 -----------------
 
 The final partition was not taken past placement, and the final plane was
-not placed in its floorplan. No final sign-off, views or own checks have run.
-On the placed netlist of run 132, ``signoff run --only crossings,structure``
-with the final plane's configuration passed every crossing entry, the
-threshold handshake's four among them, and found every unread input listed.
-Its structure check failed only on ``scan_out[16]``, whose net keeps the
-port's name until the final ECO renames it, as in the base revision. With
-``REVISION=final``, the scheduler unit test passed 252,083 checks and the
-reset check read the final ``ID`` (0x5842_5301), both run inside the
-patched copy. The final
-configurations' ``[frozen]`` table was run only on the placed partition
-(pins, pin order and outline unchanged against run 060's final DEF), and
-once on a copy with one pin moved, which it failed. ``runs/signoff.csv``
-has no rows for the final configurations yet, so their first whole run
-must be recorded.
+not placed in its floorplan. No final sign-off, views or own checks have
+run, and ``make handoff`` has not run. ``runs/signoff.csv`` has no rows for
+the final configurations yet, so their first whole run must be recorded.
