@@ -137,8 +137,9 @@ run with ``--only`` on the final partition of run 130 and the final plane
 of run 132:
 
 * ``frozen`` on the partition passed pins, pin order and outline against
-  run 060's final DEF. On a copy of the DEF with ``eg_credit[0]`` moved by
-  10 um it failed ``pins`` and ``pin_order``.
+  run 060's final DEF. On a copy of a placed DEF from the stand-in patch,
+  with ``eg_credit[0]`` moved by 10 um, it failed ``pins`` and
+  ``pin_order``.
 * ``crossings`` passed on both levels, on the plane with every entry used,
   the four of the threshold handshake among them.
 * ``structure`` found every unread input listed on both levels and failed
