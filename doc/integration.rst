@@ -181,29 +181,34 @@ shift frequency.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 20 20
+   :widths: 22 30 16 16 16
 
    * - Bits of ``scan_in``, ``scan_out``
      - Chain
-     - Flops
-     - Output
+     - Flops, base
+     - Flops, final
+     - Output, base
    * - ``4g + c`` (0 to 15)
      - chain ``c`` of partition ``g``, on ``clk``
      - 1,343
+     - 1,349 or 1,350
      - inverted
    * - 16 to 18
      - top chains on ``clk``
      - 1,051
+     - to be measured
      - inverted
    * - 19
      - top chain on ``pclk``
      - 82
+     - to be measured
      - true
 
-The chain lengths and polarities are those of the base revision's routed
-netlists, traced and shifted by ``make scan-shift`` in run 060. An inverted
-chain gives the complement of the bit that was shifted in. The chains of the
-final revision are stitched by the same scripts but are not measured yet.
+The base revision's lengths and polarities are those of its routed
+netlists, traced and shifted by ``make scan-shift`` in run 060. The final
+partition's lengths are those of its placed layout in run 130, and its
+chains have not been shifted yet. An inverted chain gives the complement of
+the bit that was shifted in.
 
 Threshold registers
 ===================
