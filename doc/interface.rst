@@ -500,7 +500,10 @@ after a core reset returns 0.
 
 The clk side serves an access to core state at one ``clk`` edge, at which a
 ``THRESH`` write loads the register or a read takes its value, and raises
-its acknowledge there. The pclk side learns of that acknowledge and of a
+its acknowledge there. It serves a request only while its
+initialization-done flag, the one that ``STATUS.CORE_READY`` reads, is set,
+so no request is served during a core reset or the 128-cycle initialization
+that follows it. The pclk side learns of that acknowledge and of a
 core reset (``STATUS.CORE_READY`` falling) through two separate
 synchronizers, in the order in which the clk side produced them. When
 ``rst_n`` is asserted while an access is in progress, the outcome is
@@ -512,7 +515,11 @@ therefore as follows:
   value that the clk side took, because the registers that hold a read
   value for the pclk side have no reset.
 * If the core reset reached the clk side first, the access is not served
-  and ends with ``apb_pslverr`` high and ``apb_prdata`` 0.
+  and ends with ``apb_pslverr`` high and ``apb_prdata`` 0. This holds also
+  for a reset of the four-cycle minimum, which ends before the pclk side
+  has seen ``CORE_READY`` fall. The request that is still high after the
+  reset waits for the initialization, and the pclk side drops it within
+  three ``pclk`` edges of ``CORE_READY`` falling.
 * In both cases a ``THRESH`` write has been cleared by the reset, so
   ``THRESH`` reads 0 once ``STATUS.CORE_READY`` reads 1 again, and a
   ``COUNT_LO`` read that ended without an error has latched ``COUNT_HI``.

@@ -296,6 +296,14 @@ partition ``g`` directly. A core reset clears it to 0, and an APB reset
 leaves it as it is. The register map and the access rules are given in
 ``doc/interface.rst``.
 
+The clk side serves a ``THRESH`` or ``COUNT_LO`` request only while the
+initialization-done flag that ``STATUS.CORE_READY`` reads is set. A request
+that is still high when a core reset ends therefore waits through the
+128-cycle initialization. The pclk side drops it within three ``pclk``
+edges of ``CORE_READY`` falling and ends the access with an error, long
+before the flag is set again. A write cut by a core
+reset thus never loads ``THRESH`` afterwards (R24).
+
 The clk side takes a write at one edge, E. ``sc_thresh`` changes after E,
 the partition's threshold register takes the new value at E+1 and its
 request register at E+2. The first snapshot that sees the new priority bits
@@ -886,13 +894,13 @@ Step 1 with levels
 
 A candidate of link ``l`` of group ``g`` in round ``r`` is open when
 ``req[g][o]`` is set and neither output ``o`` nor the link has been granted
-earlier in the cell time. In round ``r`` the named group ``h = P2[o]`` can
-still reach output ``o`` when a link of ``h`` that carries the diagonal
-``d`` of ``o`` in a later round is free at the start of round ``r``. That
-link is ``(d - h - p - r') mod 4`` in round ``r'``, so the test looks at
-rounds ``r + 1`` to 3, and it never holds in round 3. An open candidate
-stands at one of four levels, or at none, in which case it is not
-eligible:
+earlier in the cell time. In round ``r`` a group ``h`` can still reach
+output ``o`` when a link of ``h`` that carries the diagonal ``d`` of ``o``
+in a later round is free at the start of round ``r``. That link is
+``(d - h - p - r') mod 4`` in round ``r'``, so the test looks at rounds
+``r + 1`` to 3. It always holds in round 0, where every link is free, and
+never in round 3. An open candidate stands at one of four levels, or at
+none, in which case it is not eligible:
 
 .. list-table:: Levels of an open candidate
    :header-rows: 1
@@ -914,8 +922,9 @@ eligible:
    * - 4
      - spare, without priority
      - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in rounds
-       1 to 3 the named group cannot still reach ``o``, and ``prio[g][o]``
-       clear
+       1 to 3 the named group cannot still reach ``o``, no group other than
+       ``P2[o]`` with ``prio[h][o]`` can still reach ``o``, and
+       ``prio[g][o]`` clear
 
 The levels are formed again in every round. Each round reads the snapshot
 terms, which are held for the cell time, the pointers ``P2`` and ``P3`` and
@@ -924,14 +933,22 @@ credit counter as it stands in the cycle of the round. The counter can
 therefore rise between rounds, when a credit pulse is counted, but it
 never falls within a cell time.
 
-In rounds 1 to 3 each link picks from the lowest level that holds an
-eligible candidate. In round 0 it takes the named levels 1 and 3 before the
-spare levels 2 and 4, so that every named candidate of round 0 is picked
-and granted, as in the base revision. Within a level the link takes the
-first block in the order from ``s1 = P1[g][d]``. A named candidate without
-priority is left out while any group holds a priority queue for its output,
-so that no grant without priority goes to the named group ahead of a
-priority queue (R18 of ``doc/design_review.rst``).
+In rounds 1 to 3 each link takes the levels in the order 1, 2, 3, 4 and
+picks from the first that holds an eligible candidate. In round 0 the order
+is 1, 3, 2, 4, so that every named candidate of round 0 is picked and
+granted, as in the base revision. Levels 1 and 3 are not merged there, so a
+link with named candidates at both levels takes the one at level 1, whatever
+their blocks. Within a level the link takes the first block in the order
+from ``s1 = P1[g][d]``. A named candidate without priority is left out while
+any group holds a priority queue for its output, so that no grant without
+priority goes to the named group ahead of a priority queue (R18 of
+``doc/design_review.rst``).
+
+The last condition of level 4 keeps a spare grant without priority from
+taking an output that another group's priority queue could still be
+granted as a spare at level 2 in a later round (R22). In round 0 it bars
+level 4 whenever a group other than ``P2[o]`` holds a priority queue for
+``o``. Level 2 needs no such test, because its picks all have priority.
 
 Step 2 with spare grants
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -957,7 +974,16 @@ is granted at most once per cell time and the counter read at least 2. Spare
 grants fill outputs that the priority level leaves idle and that the named
 group can no longer reach in the cell time (R15, R19 and R20). A spare
 grant never takes an output from a named group that could still have been
-granted it in the same cell time.
+granted it in the same cell time, and a spare grant without priority never
+takes one from another group with a priority queue for it that could still
+reach it (R22).
+
+The reach test counts a link as able to carry the output when it is free at
+the start of the round, even if the link is granted another output before
+the round in which it carries the output's diagonal. The output can then
+idle with credit while another group requests it on a free link. This loss
+is accepted and stated with the R23 case under "Worked cases of the final
+revision".
 
 Spare grants are limited to mixed outputs. An output whose queues all stand
 at one level is then served by the base rules alone, so the count bound of
@@ -1029,6 +1055,11 @@ Properties of the final revision
 * No spare grant of an output is made in round ``r`` while a link of the
   named group that carries the output's diagonal in a later round is still
   free. The scheduler unit test checks every spare grant for this.
+* No spare grant without priority is made in round 0 while a group other
+  than the named one holds a priority queue for the output, nor in round 1
+  or 2 while such a group has a free link that carries the output's diagonal
+  in a later round. The scheduler unit test checks every spare grant without
+  priority for this.
 * Rules 1 to 3 under "Properties" hold for a queue that stays backlogged
   with priority, counting named grants only: at most three named grants of
   its output to other groups before its own, and a grant within four cell
@@ -1049,7 +1080,7 @@ Worked cases of the final revision
 Each case below is a directed case of the scheduler unit test
 (``tests/sched``). The unit test compares the RTL with the reference model
 in every cycle, and the figures quoted are those of the reference model in
-the unit test, run from reset with seed 1.
+the unit test, run from reset with seed 1 (run 133).
 
 R15, spare grants. Group 0 keeps priority queues for all 16 outputs, groups
 1 to 3 keep queues without priority for all 16, and every output has 3 or
@@ -1080,7 +1111,7 @@ group 2, which is granted, and back to group 0, which yields again. With
 prompt credit the reference model grants output 13 500 times to group 1 and 499
 times to group 2 in 1,500 cell times, with a longest wait of 2 cell times.
 With a receiver that keeps 7 of its 8 cells, so that the output has a
-single credit, the figures are 156 and 154 grants and a longest wait of 10
+single credit, the figures are 158 and 156 grants and a longest wait of 10
 cell times. Group 0's own queue for output 13 is granted in neither run,
 as the last property above says.
 
@@ -1127,6 +1158,42 @@ of 1 cell time for group 1. Under the earlier rule, with no spare grant in
 round 0, group 1 was granted output 5 once, in the first cell time, and the
 output idled with credit in three of four cell times.
 
+R22, another group's priority queue. Group 0 keeps priority queues for
+outputs 2, 8 and 15 and queues without priority for outputs 0, 6 and 14.
+Group 1 keeps priority queues for outputs 2 and 8, and group 2 a queue
+without priority for output 2, which is therefore mixed. Take a cell time
+of the steady state in which ``P2[2]`` names group 0 and ``P2[8]`` group 1.
+Group 0 makes a named pick on all four links in round 0 (output 15 takes
+the link that carries diagonal 2), and group 1's link for diagonal 2 takes
+output 8 at level 1. Group 2's candidate for output 2 stands at no level in
+round 0, because group 1 holds a priority queue for it, and in round 1 group
+1's link for diagonal 2 picks output 2 at level 2 and is granted. The
+reference model grants output
+2 998 times to group 1, 500 times to group 0 and never to group 2 in 1,500
+cell times. Under the earlier rule, which tested the named group alone,
+group 2 took output 2 in round 0 in every third cell time (499 grants), so
+the two priority queues shared the output with a queue without priority.
+
+R23, spent link. Group 0 keeps queues without priority for outputs 0, 8 and
+9. Group 1 keeps priority queues for outputs 2, 5, 8 and 15 (diagonal 2) and
+queues without priority for outputs 3, 11 and 14, so output 8 is mixed and
+``P2[8]`` names group 1. In a cell time with ``p = 0``, group 1's round 0
+links take outputs 15, 14 and 3, and its link 3 stays free. In round 1 group 0's link 1 carries
+diagonal 2 and requests output 8, but group 1's link 3, which carries
+diagonal 2 in round 2, is free, so the candidate stands at no level. In the
+same round that link carries diagonal 1 and takes output 11 at level 3. In
+rounds 2 and 3 group 0's links for diagonal 2 are already granted, and
+output 8 idles with credit. The reference model gives 5.99 cells per cell
+time, output 8 goes to group 1 374 times in 1,500 cell times with a longest
+wait of 3 cell times, and group 0 is granted it only in the first cell time.
+This loss is stated and not fixed. A reach test that counts a free link only
+when it has no open candidate before its round served output 8 to group 0
+in three of four cell times in the review's cell-time model (6.75 cells per
+cell time). In the same model, 551 spare grants over 200 random standing
+patterns then took an output while the named group's link for its diagonal
+ended the cell time free, which is the fault that R19 removed, so the
+stricter priority rule is kept.
+
 R17, idle output. Group 0 is backlogged for all 16 outputs and group 1 for
 outputs 0 to 3, with credit everywhere. When both groups' queues stand at
 one level, the final revision grants as the base revision, and the
@@ -1139,7 +1206,7 @@ Throughput with thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the reference model in the scheduler unit test
-(runs 123 and 129, seeds 1 to 3), with one arriving cell per ingress port in
+(runs 133 and 135, seeds 1 to 3), with one arriving cell per ingress port in
 every cell time, each to an output drawn at random, and credits returned 12
 to 20 cycles after their grant. The queues have no limit, so they grow from
 reset and the figure is the saturated throughput over 1,500 cell times.
@@ -1154,37 +1221,43 @@ Thresholds of 2,047 give no priority. The specification asks for at least
      - Seed 2
      - Seed 3
    * - 0, 0, 0, 0 (reset value)
+     - 15.38
+     - 15.35
+     - 15.29
+   * - 2,047 in all four
+     - 15.36
+     - 15.38
+     - 15.42
+   * - 3, 2,047, 2,047, 2,047
+     - 13.84
+     - 13.84
+     - 13.80
+   * - 4, 2,047, 2,047, 2,047
+     - 13.89
+     - 13.96
+     - 13.90
+   * - 8, 2,047, 2,047, 2,047
+     - 14.34
+     - 14.37
+     - 14.36
+   * - 32, 32, 2,047, 2,047
+     - 15.30
      - 15.31
      - 15.27
-     - 15.38
-   * - 2,047 in all four
-     - 15.33
-     - 15.36
-     - 15.34
-   * - 4, 2,047, 2,047, 2,047
-     - 13.99
-     - 13.91
-     - 13.91
-   * - 8, 2,047, 2,047, 2,047
-     - 14.41
-     - 14.43
-     - 14.39
-   * - 32, 32, 2,047, 2,047
-     - 15.17
-     - 15.25
-     - 15.33
    * - 62 in all four
-     - 15.34
-     - 15.36
+     - 15.31
+     - 15.35
      - 15.33
 
-A threshold of 4 in one group is the hardest case found, because that
+A threshold of 3 or 4 in one group is the hardest case found, because that
 group's priority queues take most outputs in round 0 while the other groups
-queue deep behind them. Under the earlier rules the unit test gave 13.85
-for it with seed 1 (run 124). With a buffer of 1,024 cells per group the
-queues stop growing, and the review's cell-time model gave 13.79 to 13.90
-for this case over three seeds, against 13.76 to 13.82 under the earlier
-rules. No bench run has measured it yet.
+queue deep behind them. The rules of R22 moved these figures by less than
+the spread between seeds (13.83 for a threshold of 3 with seed 1 on the
+earlier rules, run 134). With a buffer of 1,024 cells per group the queues
+stop growing, and the second review's cell-time model gave 13.71 to 13.75
+for a threshold of 3 over three seeds, with and without the rules of R22.
+That is less than 1% above the specification's 13.6. No bench run has
+measured it yet.
 
 Round loop
 ~~~~~~~~~~
@@ -1195,17 +1268,75 @@ egress latency are those of the base revision. The priority bits travel with
 the request bits. The partition loads ``sc_req_prio`` at T0+3 with the other
 two, and the snapshot register samples all three at T0+4.
 
-The scheduler holds its snapshot in the frame of the round. The request
-bits and the last grants are rotated into the frame of round 0 as they are
-taken, and they move by one position with each round after, like the
-pending register. The backlog, ``prio``, ``has_prio``, ``mixed`` and the
-four level masks of every candidate are then a few gates from registers,
-formed in parallel with round 0's request, and no rotation stands at the
-start of a round. ``P2`` and ``P3`` come from their own registers, and the
-credit tests from the credit counters under a copy of the rotation register
-of their own. The reach test of rounds 1 to 3 reads only ``P2``, the
-link-free register and the round counter, so it joins the spare masks in
-parallel with the request. The path that closes a round runs as follows:
+The scheduler holds the state of the loop in the frame of the round. In the
+frame of round ``r``, position ``k`` of block ``j`` stands for output
+``4j + ((k + p + r) mod 4)``. A candidate of link ``l`` of group ``g`` in
+block ``j`` then sits at position ``(g + l - j) mod 4`` in every round, so
+step 1 and step 2 read fixed wires. A register kept in this frame moves by
+one position at each edge within the cell time, and by two at the edge that
+begins the next cell time, where the phase steps and the round returns to 0.
+The request bits and the last grants arrive in natural order and are rotated
+into the frame of round 0 as the snapshot takes them.
+
+.. list-table:: Registers of the round loop
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Register
+     - Bits
+     - Order
+     - Contents
+   * - round counter
+     - 4
+     - one-hot
+     - bit ``r`` set in round ``r``
+   * - rotation
+     - 4
+     - one-hot
+     - ``(p + r) mod 4`` of the round, which returns the round's grants
+       to natural order. A copy of its own rotates the credit tests into
+       the frame.
+   * - snapshot
+     - 4 x 64
+     - frame
+     - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio`` and
+       ``granted_last`` of each group, taken at the edge that begins the
+       cell time
+   * - pending
+     - 64
+     - frame
+     - open candidates of the next round: queues that requested in round 0
+       and whose output has not been granted in this cell time. Round 0
+       reads the snapshot instead.
+   * - link-free
+     - 16
+     - group, link
+     - links not yet granted in the cell time, all set at its start
+   * - output-done
+     - 16
+     - natural
+     - outputs granted in the earlier rounds of the cell time. With round
+       3's grants it gives each credit counter its grant at T0.
+   * - ``P1``
+     - 16 x 4
+     - group, link
+     - one-hot block of the diagonal that the link carries in this round.
+       Each moves one link down per round with its diagonal.
+   * - ``P2``, ``P3``
+     - 16 x 4 each
+     - frame
+     - one-hot group of each output
+   * - ``F``
+     - 16
+     - group, link
+     - round 0 links granted at level 1, read by the yield in round 3
+
+The backlog, ``prio``, ``has_prio``, ``mixed`` and the four level masks of
+every candidate are a few gates from registers, formed in parallel with
+round 0's request, and no rotation stands at the start of a round. The
+reach tests read only ``P2``, the snapshot's priority bits, the link-free
+register and the round counter, so both join the spare masks in parallel
+with the request. The path that closes a round runs as follows:
 
 #. The open candidates (the snapshot in round 0, the pending register
    after it) and the link-free register are ANDed with the four masks.
@@ -1232,25 +1363,28 @@ picks of round 0 without waiting for step 2, because every named pick of
 round 0 is granted.
 
 At synthesis the final revision's plane meets the clock by synthesis's
-estimate of the layout, as the base revision does (runs 120 and 125).
+estimate of the layout, as the base revision does (runs 120, 125 and 136).
 Before any repair, with ideal clocks and wires by fanout, its worst round
-paths run from a credit counter into the grant register, at -16.4 ps with
-the partitions as black boxes and -102.0 ps with their views (runs 125 and
-127), against -28.5 ps and -123.1 ps for the final revision before the
-reach test and the round 0 spare grants, synthesized in the same runs.
-These figures move by 20 to 50 ps between versions of the RTL that differ
-off the loop. Removing the reset of the 11-bit ``THRESH`` read register
-alone moved them from +0.2 ps and -88.2 ps to the figures above, so the
-round path's real margin is known only from a placed layout.
+path runs from the credit rotation register into a credit counter at
++15.5 ps with the partitions as black boxes (run 136), and from a credit
+counter into the grant register at -102.1 ps with their views (run 138).
+The rules before R22 gave -16.4 ps and -102.0 ps in the same runs, and the
+final revision before the reach test and the round 0 spare grants gave
+-28.5 ps and -123.1 ps (runs 125 and 127). These figures move by 20 to
+50 ps between versions of the RTL that differ off the loop. Removing the
+reset of the 11-bit ``THRESH`` read register alone moved them by 16 ps, so
+the round path's real margin is known only from a placed layout.
 
-The scheduler alone synthesizes to 7,561 cells with 942 flops in 910.6 um2
-(run 126), against 7,256 cells and 882.9 um2 before the reach test and the
-round 0 spare grants, and 4,151 cells, 730 flops and 542.9 um2 in the base
-revision (run 120). It does not fit the scheduler's region of the base
-floorplan. There the region offers 1,029 um2 of rows beside taps and
-blockages, and the final revision's scheduler with the credit counters took
-1,054 um2 before any repair in run 122, before the latest 27.6 um2 were
-added, so placement stops. The region cannot grow along the
+The scheduler alone synthesizes to 7,481 cells with 942 flops in 905.5 um2
+(run 137), against 7,561 cells and 910.6 um2 under the rules before R22 in
+the same run, 7,256 cells and 882.9 um2 before the reach test and the round
+0 spare grants (run 126), and 4,151 cells, 730 flops and 542.9 um2 in the
+base revision (run 120). The test of R22 adds no flop, and the difference
+lies within the spread of synthesis. The scheduler does not fit its region
+of the base floorplan. There the region offers 1,029 um2 of rows beside
+taps and blockages, and the final revision's scheduler with the credit
+counters took 1,054 um2 before any repair in run 122, before the reach test
+and the round 0 spare grants added about 25 um2, so placement stops. The region cannot grow along the
 arms as the floorplan stands, because the arms' rows are cut from the first
 to the last hop pin, from 17 um of the centre on the horizontal arm and
 from 32 um on the vertical arm. On the horizontal arm the rows between the
