@@ -38,6 +38,19 @@ in round 3 whenever it became named. It also asked why spare grants are
 limited to mixed outputs, which narrowed the fix of R15, and the reason
 now stands under "Step 2 with spare grants" in ``doc/spec.rst``.
 
+Findings R22 to R24 come from a second independent review of the final
+revision's specification (commit 90768eb), made against the requirements,
+the plan and the specification. Its figures come from a cell-time model
+written from the specification alone, which reproduces the R15, R16, R17,
+R19 and R20 cases within one grant. The figures given for the fixes come
+from the reference model in the scheduler unit test. The same review found four
+points that the specification left open, and the specification now settles
+them: round 0 takes the levels in the order 1, 3, 2, 4 without merging the
+named ones, rounds 1 to 3 take them in the order 1, 2, 3, 4, the clk side
+serves no APB request during a core reset or the initialization, and the
+registers of the round loop (the frame, the pending, link-free and
+output-done registers) are defined under "Round loop".
+
 Findings
 ========
 
@@ -494,6 +507,92 @@ Findings
        (6,363 checks) pass on the patched RTL with thresholds at reset (run
        128). Open, final revision: a bench run that writes ``THRESH`` while
        ``rst_n`` is asserted at several phases and checks the rule above.
+
+   * - R22
+     - A spare grant without priority takes an output from another group's
+       priority queue (final revision). Group 0 keeps priority queues for
+       outputs 2, 8 and 15 and queues without priority for 0, 6 and 14,
+       group 1 priority queues for outputs 2 and 8, and group 2 a queue
+       without priority for output 2. When ``P2[2]`` names group 0, group 0
+       makes a named pick on all four links in round 0 and none of output 2,
+       so group 2's level 4 pick of output 2 is granted in round 0. Group
+       1's link for output 2 in round 1 was free and would have taken it at
+       level 2. The three queues share output 2 equally, so two priority
+       queues that each receive 0.45 cells per cell time grow while the
+       queue without priority is served. The same happens in rounds 1 and
+       2, where the reach test looked only at the named group. Over 200
+       random standing patterns the review's model counts 82 such grants in
+       round 0, 76 in round 1 and 7 in round 2.
+     - serious, final revision
+     - A candidate stands at level 4 only when no group other than the
+       named one that holds a priority queue for the output can still reach
+       it in a later round. In round 0 every link is free, so there the
+       test bars level 4 whenever another group holds a priority queue for
+       the output. The test reads ``P2``, the snapshot's priority bits, the
+       link-free register and the round counter, all registers, and joins
+       the level 4 mask. The review's model found no such grant over the
+       200 patterns with the fix, and R15, R20 and the uniform figures
+       unchanged.
+     - Passed in the scheduler unit test: the directed case grants output 2
+       998 times to group 1, 500 times to group 0 and never to group 2 in
+       1,500 cell times, and a check of every spare grant without priority
+       against the other priority groups judges 29,807 grants with no miss
+       (run 133). On the rules of 90768eb group 2 takes output 2 499 times
+       and 574 spare grants miss, and the test fails (run 134). Synthesis
+       puts the worst round path at +15.5 ps before repair, against -16.4
+       ps for the rules of 90768eb in the same run (run 136). Open, final
+       revision: the pattern as a bench run.
+   * - R23
+     - The reach test counts a link of the named group that is granted
+       before the round in which it would carry the output, and the output
+       idles (final revision). Group 0 keeps queues without priority for
+       outputs 0, 8 and 9, group 1 priority queues for outputs 2, 5, 8 and
+       15 and queues without priority for 3, 11 and 14. In round 1 group
+       0's free link requests output 8, but group 1's link 3, which carries
+       output 8 in round 2, is free, so the candidate stands at no level.
+       The same link takes output 11 in round 1, and output 8 idles with
+       credit in three of four cell times. The plane carries 6.0 cells per
+       cell time, and the review's model finds 827 such idle outputs over
+       200 random standing patterns.
+     - minor, final revision
+     - None. The specification states the loss with the case under "Worked
+       cases of the final revision". The review proposed to count a free
+       link only when it has no open candidate in the rounds before its
+       round with the output. In its model that served output 8 to group 0
+       in three of four cell times, but 551 spare grants then took an
+       output whose named group's link for it ended the cell time free,
+       which is the fault of R19 in a narrower form. Priority service is
+       the purpose of the final revision and uniform traffic keeps 13.80
+       cells per cell time at worst in the unit test, so the stricter rule
+       is kept.
+     - Stated. The scheduler unit test runs the case and fails if the
+       priority queue (1, 8) waits more than 16 cell times: it gives 5.99
+       cells per cell time, 374 grants of output 8 to group 1 with a
+       longest wait of 3 cell times, and none to group 0 after the first
+       cell time (run 133).
+   * - R24
+     - A ``THRESH`` write cut by a short core reset can still take effect
+       (final revision). The pclk side holds a write in wait states with
+       its request high. ``rst_n`` is asserted for the minimum of 4 cycles
+       before the clk side serves it, and the pclk side learns that
+       ``CORE_READY`` fell only 2 or 3 ``pclk`` edges later. Nothing in the
+       specification kept the clk side from serving the request still high
+       when it left reset, after which ``THRESH`` would read the written
+       value, against the interface's rule that it reads 0. A ``COUNT_LO``
+       read could be served the same way while the totals are cleared.
+     - minor, final revision
+     - ``doc/spec.rst`` and ``doc/interface.rst`` now state that the clk
+       side serves a request only while its initialization-done flag is
+       set. The pclk side drops the request within three ``pclk`` edges of
+       seeing ``CORE_READY`` fall, well inside the 128 cycles of the
+       initialization. The RTL already gated both handshakes with that
+       flag (``core_ready`` in ``xbs_threshold`` and ``xbs_counters``), so
+       no RTL changed.
+     - Open, final revision: a bench run that writes ``THRESH`` and reads
+       ``COUNT_LO`` across core resets of 4 to 8 cycles and checks that
+       ``THRESH`` reads 0 afterwards. The plane bench's ``core_reset`` run
+       passes on the patched RTL with thresholds at reset (run 139), but it
+       makes no such access.
 
 Bench runs
 ==========

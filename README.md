@@ -42,7 +42,7 @@ with an empty home folder, in 18.5 minutes.
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
-| Design review R1 to R21, with the second review's cases and the reviews of the revised scheduling algorithm and of the final revision's specification | done; R15, R16 and R18 to R21 open for the final revision's bench runs, R17 stated in the specification, `doc/design_review.rst` |
+| Design review R1 to R24, with the second review's cases, the review of the revised scheduling algorithm and two reviews of the final revision's specification | done; R15, R16, R18 to R22 and R24 open for the final revision's bench runs, R17 and R23 stated in the specification, `doc/design_review.rst` |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, frozen at fd2cb5d, `rtl/` |
 | Scheduler: output pointers that name the served group, registered link pointers (R11, R12) | done; the `fairness` run passes |
