@@ -205,6 +205,82 @@ R19 and R20, a ``THRESH`` access during a core reset (R21), placement of
 the new netlist and equivalence. The region of the scheduler in the base
 floorplan was already full before these 27.6 um2.
 
+Spare grants after the second review (runs 133 to 139)
+------------------------------------------------------
+
+A second review of the specification found that a spare grant without
+priority could still take an output from a group's priority queue, when
+that group was not the named one (R22 of ``doc/design_review.rst``). The
+round 0 gate and the reach test of rounds 1 and 2 looked only at the named
+group. In its case the named group spends all four links in round 0, group
+2's pick of output 2 without priority is granted there, and group 1, whose
+link in round 1 would have taken the output with priority, loses it in one
+cell time of three. The RTL patch now gives a spare candidate without
+priority no level while a group other than the named one holds a priority
+queue for the output and still has a free link for it in a later round. In
+round 0 every link is free, so there any such group bars it. The term is
+formed from ``P2``, the snapshot's priority bits and the link-free register
+beside the existing reach test.
+
+The scheduler unit test gained the R22 case, a check of every spare grant
+without priority against the other groups' priority queues, the R23 case of
+the stated loss and a threshold of 3 in one group. It passes with seeds 1 to
+3 (runs 133 and 135). On the rules of 90768eb in a scratch copy (run 134),
+where RTL and model agree in every cycle, it fails:
+
+::
+
+   FAIL R22 case: output 2 went 499 times to group 2 without priority and 999 times to the priority queues of groups 0 and 1 in 1500 cell times
+   ERROR: tests/sched/xbs_scheduler_tb.sv:948: 574 spare grants without priority took an output that another group could still take with priority
+
+Both versions were synthesized again in one run as before. The earlier patch
+reproduced the figures of runs 125 to 127 exactly. With the partitions as
+black boxes the worst path of the new RTL still lies on the round loop, but
+it now starts at the credit rotation register and ends at a credit counter:
+
+::
+
+   Endpoint u_credit.count[8][3]$_SDFF_PP1_/D, slack 15.5265
+   Startpoint u_sched.rotation_credit[0]$_SDFF_PP1_/CLK, rising edge of clk
+   1032.4872   arrival at u_credit.count[8][3]$_SDFF_PP1_/D (DFFHQNx1_ASAP7_75t_R)
+
+==========================================  ============  ============
+Figure                                      Rules of      With R22
+                                            90768eb
+==========================================  ============  ============
+Plane cells, partitions without timing      17,109        16,982
+Plane area (um2)                            2,864.6       2,861.9
+Round path worst slack (ps)                 -16.4         +15.5
+Plane estimate (ps)                         +4            +17
+Round path worst slack with views (ps)      -102.0        -102.1
+Plane estimate with views (ps)              +4            +5
+Scheduler alone, cells                      7,561         7,481
+Scheduler alone, area (um2)                 910.6         905.5
+Scheduler alone, worst slack (ps)           -25.2         -7.4
+Unit test checks, none failed               276,092       276,092 [#]_
+==========================================  ============  ============
+
+.. [#] On the rules of 90768eb the same checks agree but the test fails
+   its R22 case and 574 spare checks (run 134).
+
+The new term adds no flop, and the scheduler came out 80 cells smaller.
+The slack with black boxes moved by 32 ps, within the spread of 20 to 50 ps
+seen before between versions of the RTL, and with the views the round path
+stays at -102 ps. So synthesis shows no cost of the term, and the scheduler
+still does not fit its region of the base floorplan.
+
+The plane bench ran on the patched RTL with the thresholds at reset and the
+same hand changes to a scratch copy of the bench as in run 128 (run 139).
+All 12 runs pass, with 16.000 cells per cell time on permutations and
+15.541 under uniform traffic. The RTL already served ``THRESH`` and
+``COUNT_LO`` requests only once the initialization was done (R24), so no
+RTL changed for it, and no bench run makes an access across a short core
+reset.
+
+Not run: Verilator and the four-state reset check on this RTL, the bench
+with thresholds programmed, the directed bench runs of R19, R20 and R22,
+placement of the new netlist and equivalence.
+
 What was not checked
 --------------------
 

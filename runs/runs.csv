@@ -78,3 +78,10 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 127,2026-12-20,b3f831c,xbs_plane,synth,15941,,0.004,,,,,"final revision on the partition views of run 120's clock tree stage: worst round path -102.0 ps at SS before repair and worst path -108.8 ps in the counters' initialization (off the loop), against -123.1 ps for run 120's RTL in the same run; estimate +4 ps against +22 ps; slack is the synthesis estimate"
 128,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the patched RTL with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; the same 12 pass in Verilator with timing (uniform 15.535); four-state reset check 6363 passed 0 failed"
 129,2026-12-20,b3f831c,xbs_plane,test,,,,,,,,"scheduler unit test of run 123 with seeds 2 and 3: 252083 checks passed and 0 failed in each; R19 and R20 cases as run 123; saturated throughput 13.91 to 15.36 over the threshold settings"
+133,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision (eco/final applied to a copy) with the R22 rule, seed 1: 276092 checks passed and 0 failed; R22 case output 2 998 times to group 1 and 500 to group 0 and never to group 2; R23 case 5.99 cells per cell time with output 8 374 times to group 1 (longest wait 3 cell times) and once to group 0; 29807 spare grants without priority judged against the other priority groups with no miss; R15 R16 (full credit) R19 R20 R17 as run 123; threshold 3 in group 0 13.84 and 4 in group 0 13.89 cells per cell time"
+134,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"the unit test of run 133 on the rules of 90768eb (scheduler RTL and model of the earlier patch, in a scratch copy): RTL and model agree in 276092 checks but the test fails: R22 case 499 grants of output 2 to group 2 without priority against 999 to the priority queues of groups 0 and 1; 574 of 30287 spare grants without priority took an output that another group could still take with priority; threshold 3 in group 0 13.83"
+135,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"scheduler unit test of run 133 with seeds 2 and 3: 276092 checks passed and 0 failed in each; R22 and R23 cases as run 133; saturated throughput 13.80 to 15.42 over the threshold settings (threshold 3 in group 0 13.84 and 13.80)"
+136,2026-12-20,20c8567,xbs_plane,synth,16982,2861.9,0.017,,,,,"final revision with the R22 rule and the partitions as black boxes: worst path +15.5 ps at SS before repair on the round loop (credit rotation register to a credit counter; grant register +21.4 ps) against -16.4 ps for the rules of 90768eb in the same run (17109 cells 2864.6 um2, as run 125); slack is the synthesis estimate"
+137,2026-12-20,20c8567,xbs_plane,synth,7481,905.5,0.008,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints) with the R22 rule: 7481 cells 942 flops 905.5 um2 and -7.4 ps before repair, against 7561 cells and 910.6 um2 (-25.2 ps) for the rules of 90768eb in the same run; slack is the synthesis estimate"
+138,2026-12-20,20c8567,xbs_plane,synth,15832,,0.005,,,,,"final revision with the R22 rule on the partition views of run 120's clock tree stage: worst round path -102.1 ps at SS before repair (credit counter to grant register) against -102.0 ps for the rules of 90768eb in the same run, whose worst path lies at -108.8 ps in the counters' initialization; estimate +5 ps against +4 ps; slack is the synthesis estimate"
+139,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL with the R22 rule and thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time"
