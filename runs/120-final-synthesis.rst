@@ -272,13 +272,15 @@ still does not fit its region of the base floorplan.
 The plane bench ran on the patched RTL with the thresholds at reset and the
 same hand changes to a scratch copy of the bench as in run 128 (run 139).
 All 12 runs pass, with 16.000 cells per cell time on permutations and
-15.541 under uniform traffic. The RTL already served ``THRESH`` and
+15.541 under uniform traffic. They also pass in Verilator with timing
+(uniform 15.535), and the four-state reset check passes 6,363 checks, as
+in run 128. With thresholds of 0 these runs exercise neither the reach
+tests nor the spare grants. The RTL already served ``THRESH`` and
 ``COUNT_LO`` requests only once the initialization was done (R24), so no
 RTL changed for it, and no bench run makes an access across a short core
 reset.
 
-Not run: Verilator and the four-state reset check on this RTL, the bench
-with thresholds programmed, the directed bench runs of R19, R20 and R22,
+Not run: the bench with thresholds programmed, the directed bench runs of R19, R20 and R22,
 placement of the new netlist and equivalence.
 
 What was not checked

@@ -84,4 +84,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 136,2026-12-20,20c8567,xbs_plane,synth,16982,2861.9,0.017,,,,,"final revision with the R22 rule and the partitions as black boxes: worst path +15.5 ps at SS before repair on the round loop (credit rotation register to a credit counter; grant register +21.4 ps) against -16.4 ps for the rules of 90768eb in the same run (17109 cells 2864.6 um2, as run 125); slack is the synthesis estimate"
 137,2026-12-20,20c8567,xbs_plane,synth,7481,905.5,0.008,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints) with the R22 rule: 7481 cells 942 flops 905.5 um2 and -7.4 ps before repair, against 7561 cells and 910.6 um2 (-25.2 ps) for the rules of 90768eb in the same run; slack is the synthesis estimate"
 138,2026-12-20,20c8567,xbs_plane,synth,15832,,0.005,,,,,"final revision with the R22 rule on the partition views of run 120's clock tree stage: worst round path -102.1 ps at SS before repair (credit counter to grant register) against -102.0 ps for the rules of 90768eb in the same run, whose worst path lies at -108.8 ps in the counters' initialization; estimate +5 ps against +4 ps; slack is the synthesis estimate"
-139,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL with the R22 rule and thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time"
+139,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL with the R22 rule and thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; the same 12 pass in Verilator with timing (uniform 15.535); four-state reset check 6363 passed 0 failed"
