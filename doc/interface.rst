@@ -598,8 +598,10 @@ resource, the outcome or that the order is free.
      - The named pick is granted. Without one, spare picks with priority
        go first, then those without, each from the output's spare pointer.
        A spare pick is made only when the named group can no longer reach
-       the output in the cell time, and in round 0 it is granted only when
-       the named group makes a named pick on all four links. Losing picks
+       the output in the cell time, and one without priority only when no
+       other group with a priority queue for the output can still reach it.
+       In round 0 a spare pick is granted only when the named group makes a
+       named pick on all four links. Losing picks
        leave their links free. The rules are in ``doc/spec.rst``, "Final
        revision".
    * - ``THRESH[g]``

@@ -1071,8 +1071,8 @@ Properties of the final revision
   output, and a yield passes it while its own group's round 0 link serves
   priority cells on its diagonal. It can then wait for as long as that
   priority traffic lasts. On a mixed output it is also served by spare
-  grants, in any round, whenever the named group has spent the links that
-  could still carry the output.
+  grants, in any round, whenever neither the named group nor another group
+  with a priority queue for the output can still take it in the cell time.
 
 Worked cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
