@@ -29,14 +29,24 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M7 straps across the partitions' M6 supply pins, up to the mesh
+# M7 straps across the partitions' M6 supply pins, up to the mesh. Each
+# crossing takes its pin's current through six V6 cuts, which at 10.8 um
+# left 1.10% on VDD at the east ends of the partitions' busiest pins. At
+# 5.4 um a crossing carries half as much. The top routes almost no signal
+# on M7 over the partitions, so the straps cost no tracks that are used.
 define_pdn_grid -name partition -macro -cells xbs_group -grid_over_boundary \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 
-# Counter memories, whose M4 supply pins meet the M5 straps
+# Counter memories, with M5 pairs every 0.54 um over their M4 supply bars.
+# Fed only by the core's straps every 2.16 um, a memory at its 5.6 mW left
+# 1.12% on VSS, most of it along the thin bars. The pairs stop 1.2 um short
+# of both long edges to keep clear of the signal pins on either side of a
+# mirrored memory.
 define_pdn_grid -name memory -macro -cells fakeram7_128x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 1.2 -number_of_straps 27
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
