@@ -22,22 +22,22 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 8.
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 has a V6 level, which needs the same cut pitch as
-# the partitions' M6 to M7 vias. Six rows keep its M6 pads under the 0.64 um
+# The cuts of the stack from M5 to M8 must stand 45 nm apart on each level,
+# which the default pitch breaks. Six rows keep its M6 pads under the 0.64 um
 # that the kit allows across an M6 shape; over the full 1.6 um M8 strap they
 # broke that rule at 1,097 places.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M7 straps across the partitions' M6 supply pins, up to the mesh. Each
-# crossing takes its pin's current through six V6 cuts, which at 10.8 um
-# left 1.10% on VDD at the east ends of the partitions' busiest pins. At
-# 5.4 um a crossing carries half as much. The top routes almost no signal
-# on M7 over the partitions, so the straps cost no tracks that are used.
+# M7 straps across the partitions' M6 supply pins, up to the mesh. A
+# crossing carries up to 1.1 mW of its pin's current, so its V6 cuts are
+# packed 80 nm apart both ways, 21 in place of 6, which took the top's drop
+# on VDD from 1.10% to 0.83%. The straps keep their 10.8 um pitch, because
+# the pass-through pins are placed on the free M7 tracks between them.
 define_pdn_grid -name partition -macro -cells xbs_group -grid_over_boundary \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 
 # Counter memories, with M5 pairs every 0.54 um over their M4 supply bars.
