@@ -1245,9 +1245,54 @@ top routes signals up to M7. The pass-through bus runs on M7, over the
 vertical arm and in two bands over the partitions, above the link hops. M8
 and M9 carry power only.
 
-The partition grid has M1 and M2 rails with M5 and M6 straps. The top adds M7
-straps, which meet the partitions' M6 pins, and an M8 and M9 mesh fed from a
-bump array on M9.
+The partition grid has M1 and M2 rails with M5 and M6 straps. It brings 16
+supply pins of each rail out on M6, 10.8 um apart, each across the
+partition's core width. The top's grid is built by ``flow/xbs_plane/pdn.tcl``
+from the following straps, and a bump array at 20 um pitch, with VDD and VSS
+alternating, feeds its M9 straps.
+
+.. list-table:: Supply grid of the top
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width and spacing of a pair (um)
+     - Pitch of the pairs (um)
+   * - M1, M2
+     - rails of the top's own rows
+     - 0.018
+     - 0.54
+   * - M5
+     - the whole core
+     - 0.12, 0.072
+     - 2.16
+   * - M5
+     - over each counter memory, 1.2 um inside both long edges
+     - 0.12, 0.072
+     - 0.54
+   * - M7
+     - over the partitions
+     - 0.544, 0.128
+     - 10.8
+   * - M8
+     - the whole core
+     - 1.6, 1.0
+     - 5.4
+   * - M9
+     - the whole core
+     - 1.6, 1.0
+     - 20
+
+A partition's current enters the top where its M6 pins cross the M7 straps,
+at 176 crossings on each rail. At each crossing 21 V6 cuts, 80 nm apart in
+both directions, join the pin to the strap. The M7 straps must stay where
+they are, because the pass-through pins are placed on the free M7 tracks
+between them, and the neighbouring blocks fix those pins. A counter memory
+brings its supply out on thin M4 bars, which its own M5 pairs tap every
+0.54 um. These pairs stop short of the memory's long edges, because the
+mirrored memory (``u_count_ram0``) has its signal pins on the east edge and
+the other one on the west edge. The V6 cuts and the memories' pairs follow
+from the top's drop, under "IR drop and power".
 
 The static drop limit of 3% per rail is shared out as 1.9% inside a
 partition and 1.1% in the top, because the drops of the two levels add. The
@@ -1387,10 +1432,8 @@ partitions carry the rest.
 IR drop and power
 -----------------
 
-At 0.63 V the limit of 3% is 18.9 mV per rail, shared as 4.7 mV in a
-partition and 14.2 mV in the top. The partition's share is the smaller one
-because a partition is fed at each of its M6 straps and its drop is a small
-part of the total.
+The drop is analysed at the typical supply of 0.7 V, where the limit of 3%
+is 21 mV per rail, shared as 13.3 mV in a partition and 7.7 mV in the top.
 
 .. code-block:: text
 
@@ -1402,22 +1445,28 @@ The macros take about 350 mW of the plane's estimated 0.45 W. On about
 M9 straps are set by the top's drop analysis, starting from a 40 um bump
 pitch. Power figures are estimates.
 
-The grid that came out of that analysis is a bump array at 20 um pitch, with
-VDD and VSS alternating, under M9 pairs every 20 um and M8 pairs every 5.4
-um, both 1.6 um wide, and M7 straps every 10.8 um over the partitions. Each
-partition's current reaches the top at the 176 crossings of its M6 pins with
-the M7 straps on each rail. The sign-off's drop analysis puts that current
-on one node at the partition's centre instead, so the top's drop is judged
-by ``make ir-top``, which spreads it over the crossings. Each M6 pin takes
-the share of the partition's current that it carries in the partition's own
-drop analysis (7.1 to 17.5 mA of 205 mA), split evenly among the pin's
-crossings. The top's own cells draw the power that the plane's sign-off
-power check gives them at the workload, 29.0 mW, which counts 3 mW for each
-``fakeram7_128x64`` beyond its Liberty power. With equal shares at every
-crossing and the default switching activity, M8 pairs every 10 um had left
-1.53% on VDD and pairs every 5.4 um 0.91%. The check as it now stands reads
-1.101% on VDD and 1.115% on VSS on the layout of run 060 (run 101), just
-over the top's 1.1%.
+The sign-off's drop analysis puts each partition's current on one node at
+the partition's centre, so the top's drop is judged by ``make ir-top``, which
+spreads that current over the crossings of the partition's M6 pins with the
+top's M7 straps. Each M6 pin takes the share of the partition's current that
+it carries in the partition's own drop analysis (7.1 to 17.5 mA of 205 mA),
+split evenly among the pin's crossings. The top's own cells draw the power
+that the plane's sign-off power check gives them at the workload, about
+30 mW, which counts 3 mW for each ``fakeram7_128x64`` beyond its Liberty
+power.
+
+The bump pitch and the M8 and M9 mesh were sized first. With equal shares at
+every crossing and the default switching activity, M8 pairs every 10 um left
+1.53% on VDD and pairs every 5.4 um 0.91%. With each pin's own current and
+the workload power, the first grid left 1.101% on VDD and 1.115% on VSS
+(run 101). On VDD the worst point lay at the east end of the busiest
+partition pins, where a crossing carried up to 1.1 mW through six V6 cuts
+of 8.2 ohm each. On VSS it lay at the counter memory ``u_count_ram1``, whose
+5.6 mW reached the core's M5 straps, 2.16 um apart, along its M4 bars. The
+21 cuts of a crossing and the memories' own M5 pairs shorten both local
+paths. The routed plane with this grid reads 0.827% on VDD and
+0.766% on VSS (run 116). Scaled by the final revision's 8% more logic, that
+is about 0.89% and 0.83%, still within the top's 1.1%.
 
 Partition port budgets
 ======================
