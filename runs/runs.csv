@@ -63,3 +63,15 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 102,2026-12-20,2ded462,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 603.5 mW; drop 5.615% VDD 4.388% VSS against 1.1%; resistor currents equal to run 060's; the grid netlist still joins each partition at one node at its centre
 103,2026-12-20,2ded462,xbs_group,signoff,,,,,,,,signoff --only power and ir on run 060's layout with the current limits: power 143.6 mW; drop 1.576% VDD 1.644% VSS within 1.9%; fails only on the two pending rows with nothing under them
 104,2026-12-20,f863fcb,both,final,,,,,,,,make test-own-check-cases on run 060's placed and final levels: 31 of 31 cases caught on each (6 new cases of the top's drop for its power table and pin currents)
+106,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if: the plane's supply grid removed from run 060's routed DEF and built again by the unchanged grid script; make ir-top 1.101% VDD 1.115% VSS (equal to run 101), so what-ifs on that layout stand for a new grid"
+107,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if on run 060's layout: M7 straps over the partitions every 5.4 um in place of 10.8 um; make ir-top 0.791% VDD 1.115% VSS; the partitions' crossings read 0.701% and 0.718%, and both rails' worst points move to the counter memories"
+108,2026-12-20,63020a7,xbs_plane,final,,,,,,,,what-if on run 060's layout: M5 pairs every 0.54 um over the counter memories alone; make ir-top 1.101% VDD 0.981% VSS (memories 0.568% and 0.696%)
+109,2026-12-20,63020a7,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 1.08 um over the whole width of each counter memory; make ir-top 0.701% VDD 0.782% VSS; a pair lay over the signal pins on the east edge of the mirrored u_count_ram0 (56 M4 to M5 vias not inserted there); rejected
+110,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 1.08 um kept 1.2 um inside the memories' long edges; make ir-top 0.701% VDD 0.874% VSS, and 0.748% VSS with 0.216 um straps; not adopted"
+111,2026-12-20,ad3eff8,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 0.54 um 1.2 um inside the memories' long edges; make ir-top 0.701% VDD 0.718% VSS
+112,2026-12-20,ad3eff8,xbs_plane,final,,,0.041,,0.008,3027,0,"trial: the grid of run 111 laid out with make NAME=xbs_plane THREADS=4 final on the partition views of run 060; signoff --only slack routing electrical grid pass (setup +41.1 ps hold +7.8 ps; wire length 543790 um); make ir-top 0.700% VDD 0.718% VSS; but 1040 pt_in and pt_out pins moved, since pins.tcl places them on M7 tracks clear of the straps; not kept"
+113,2026-12-20,ad3eff8,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 10.8 um and memory M5 pairs every 0.54 um with the V6 cuts of each partition crossing 80 nm apart (21 cuts): make ir-top 0.826% VDD 0.766% VSS; 120 nm by 80 nm (15 cuts) 0.834% and 0.802%; 170 nm by 80 nm (9 cuts) 1.081% and 0.878%
+114,2026-12-20,d7b0e2b,xbs_plane,final,,,0.036,,0.009,2514,0,the grid of run 113 with 21 cuts laid out with make NAME=xbs_plane THREADS=4 final on the partition views of run 060: detailed routing with no violation; all 3489 pins and the bump sources equal to run 060's; the flow's own final report gave -30.3 ps on u_group0/eg_data[30] where the sign-off's timing gives +36.3 ps
+115,2026-12-20,d7b0e2b,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 114's layout with the partition's run of run 060: power 603.9 mW (top's cells 29.4 mW); drop 4.540% VDD 3.218% VSS in the sign-off's model (5.615% and 4.388% in run 102)
+116,2026-12-20,d7b0e2b,xbs_plane,final,,,,,,,,make ir-top on run 114's layout with run 115's power table: 0.827% VDD 0.766% VSS against 1.1%; ir-sum 2.402% and 2.410%; with a partition at 1000 mW it fails at 5.705% and 5.324%
+117,2026-12-20,d7b0e2b,xbs_plane,signoff,,,0.036,,0.009,,0,signoff --only slack routing electrical grid on run 114's layout: 4 of 4 pass; setup +36.3 ps func SS (u_group0/eg_data[30]) +97.2 ps shift SS; hold +9.0 ps FF (pt_in[504]); wire length 518322 um; 0 router violations
