@@ -53,7 +53,7 @@ with an empty home folder, in 18.5 minutes.
 | Partition: whole sign-off | run 060: OPEN, 26 checks pass; routing and ir open |
 | Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault |
 | Plane: whole sign-off | run 060: FAIL on the record check alone, whose wire length was recorded before the M8 change (recorded again since); 25 checks pass; ir, drc and levels open |
-| Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (31 cases, run 104), run on both routed levels: 10 of 10 pass (run 060); the top's drop as it now stands misses by 0.015 points (run 101) |
+| Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (31 cases, run 104), run on both routed levels: 10 of 10 pass (run 060); the top's drop passes at 0.827% on the plane laid out with its new grid (run 116) |
 | `make signoff` whole from a clean checkout | done, runs 053, 058 (stopped) and 060 |
 | Final revision (priority path) | open |
 
@@ -62,8 +62,7 @@ with an empty home folder, in 18.5 minutes.
 | Level, check | Miss | Cause and state |
 |---|---|---|
 | partition, routing | 4 router faults on M4 at the seam between the two macros of a stack | the upper macro's lowest pin lies within M4's spacing of the lower macro; routed again by the final ECO they stayed; one row between the macros moved the placement, whose global route then crowded 3.5 times as much and missed setup on the relayed links (run 055) |
-| plane, ir | 5.615% on VDD, 4.388% on VSS in the sign-off's model, against the top's share of 1.1% | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (run 102). `make ir-top`, which spreads that current over the 176 crossings of the partition's M6 pins with the top's M7 straps, stands in |
-| plane, `make ir-top` | 1.101% on VDD, 1.115% on VSS, against the top's 1.1% | with each pin's current from the partition's own analysis and the top's cells at their workload power (run 101); worst at the east end of `u_group1`'s 17.5 mA pin and at the counter memory `u_count_ram1`; the grid of the top is unchanged |
+| plane, ir | 4.540% on VDD, 3.218% on VSS in the sign-off's model, against the top's share of 1.1% | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top`, which spreads that current over the 176 crossings of the partition's M6 pins with the top's M7 straps, stands in |
 | plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others | all at memory pins: the kit's abstract of `fakeram7_128x64` has a signal pin 24 nm from its own M4 supply bar, and at the partitions' buffer memories a wire end on a pin stands 39 nm from the grid's via on the memory's supply bar, whose abstract the top's check does not draw |
 | plane, levels | the partition's run says OPEN | follows from the partition's rows |
 | plane, record | wire length 513,501 um against the 542,350 um recorded | recorded before the plane's M8 pairs went to 5.4 um; recorded again from run 060's layout, with no whole sign-off of the plane since |
@@ -96,7 +95,7 @@ with an empty home folder, in 18.5 minutes.
 | Partition utilization | 51% (base), fixes the outline | 51.4% from the synthesized netlist, 59.9% routed | `make utilization`, run 060 |
 | Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 060 |
 | SLVT share | at most 25% of cells | 11.3% in the partition, 9.7% in the whole plane | `make threshold`, run 060 |
-| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS (run 103); top 1.101% VDD, 1.115% VSS by `make ir-top` (run 101; the sign-off's model: 5.615% and 4.388%, run 102); both levels together 2.677% VDD, 2.760% VSS | runs 101 to 103, `make ir-top`, `make ir-sum` |
+| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS (run 103); top 0.827% VDD, 0.766% VSS by `make ir-top` on the plane laid out with its new grid (run 116; the sign-off's model: 4.540% and 3.218%, run 115); both levels together 2.402% VDD, 2.410% VSS | runs 103, 115 and 116, `make ir-top`, `make ir-sum` |
 | Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 060 |
 | Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 060 |
 | Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 060 |
