@@ -22,8 +22,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 8.
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The cuts of the stack from M5 to M8 must stand 45 nm apart on each level,
-# which the default pitch breaks. Six rows keep its M6 pads under the 0.64 um
+# The V6 level of the stack from M5 to M8 needs its cuts 45 nm apart, which
+# the default pitch breaks. Six rows keep its M6 pads under the 0.64 um
 # that the kit allows across an M6 shape; over the full 1.6 um M8 strap they
 # broke that rule at 1,097 places.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
