@@ -102,7 +102,9 @@ more than the grid explains. The worst setup path is now the output
 ``u_group0/eg_data[30]``, behind four hold buffers. The flow's own final
 report put that path at -30.3 ps, where the sign-off's timing, which
 counts the port budget from the mean clock arrival, gives +36.3 ps. With
-a partition at 1000 mW the check still fails, at 5.705% and 5.324%.
+a partition at 1000 mW the check still fails, at 5.705% and 5.324%, and
+``make test-own-check-cases`` caught all 31 of its broken cases on this
+layout (run 118).
 
 Failed trials
 -------------

@@ -75,3 +75,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 115,2026-12-20,d7b0e2b,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 114's layout with the partition's run of run 060: power 603.9 mW (top's cells 29.4 mW); drop 4.540% VDD 3.218% VSS in the sign-off's model (5.615% and 4.388% in run 102)
 116,2026-12-20,d7b0e2b,xbs_plane,final,,,,,,,,make ir-top on run 114's layout with run 115's power table: 0.827% VDD 0.766% VSS against 1.1%; ir-sum 2.402% and 2.410%; with a partition at 1000 mW it fails at 5.705% and 5.324%
 117,2026-12-20,d7b0e2b,xbs_plane,signoff,,,0.036,,0.009,,0,signoff --only slack routing electrical grid on run 114's layout: 4 of 4 pass; setup +36.3 ps func SS (u_group0/eg_data[30]) +97.2 ps shift SS; hold +9.0 ps FF (pt_in[504]); wire length 518322 um; 0 router violations
+118,2026-12-20,751479a,both,final,,,,,,,,make test-own-check-cases on run 114's final plane and run 060's final partition: 31 of 31 cases caught (ir-top overload at a partition's 1000 mW: 4.655% VDD 5.069% VSS)
