@@ -61,7 +61,8 @@ M7 every 5.4 um, memory pairs every 0.54 um (run 111)  0.701%      0.718%
 
 With 21 cuts the worst VDD point is still the east end of ``u_group1``'s
 busiest pin, and the worst VSS point a crossing of ``u_group0``. The
-memories read 0.57% and 0.70%.
+memories read 0.57% and 0.70%. The 9-cut array gains far less over 6 cuts
+than its cut count suggests, which was not followed up.
 
 Routed plane
 ------------
@@ -133,10 +134,14 @@ beside it, so the partitions counted at 0 mW and its drop passed at
 What was not checked
 --------------------
 
-DRC was not run on the new layout, so the 21-cut V6 arrays and the denser
-M5 over the memories are judged by the deck's rules alone, not by a run.
-LVS, the record check and a whole sign-off were not run. The layout was
-made with 4 threads, and ``make signoff`` lays the plane out with 12.
-The final revision's drop is estimated by scaling the base revision's by
-8%, about 0.89% on VDD. The partitions' own drop and current split are
-those of run 060, since the partition was not laid out again.
+The sign-off's DRC (``--only drc``) was started on run 114's layout and
+stopped after 113 of its 208 windows, so it gave no verdict. In those
+windows the deck's markers fall in the same classes as in the same windows
+of run 060, with 522 of V6.M7.AUX.2 against 174, and 118 of M4.S.2 against
+120. The 21-cut V6 arrays and the denser M5 over the memories are
+therefore judged by the deck's rules, not by a finished run. LVS, the
+record check and a whole sign-off were not run. The layout was made with
+4 threads, and ``make signoff`` lays the plane out with 12. The final
+revision's drop is estimated by scaling the base revision's by 8%, about
+0.89% on VDD. The partitions' own drop and current split are those of run
+060, since the partition was not laid out again.
