@@ -88,3 +88,16 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 137,2026-12-20,20c8567,xbs_plane,synth,7481,905.5,0.008,,,,,"scheduler alone (xbs_scheduler as top, the plane's constraints) with the R22 rule: 7481 cells 942 flops 905.5 um2 and -7.4 ps before repair, against 7561 cells and 910.6 um2 (-25.2 ps) for the rules of 90768eb in the same run; slack is the synthesis estimate"
 138,2026-12-20,20c8567,xbs_plane,synth,15832,,0.005,,,,,"final revision with the R22 rule on the partition views of run 120's clock tree stage: worst round path -102.1 ps at SS before repair (credit counter to grant register) against -102.0 ps for the rules of 90768eb in the same run, whose worst path lies at -108.8 ps in the counters' initialization; estimate +5 ps against +4 ps; slack is the synthesis estimate"
 139,2026-12-20,20c8567,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL with the R22 rule and thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; the same 12 pass in Verilator with timing (uniform 15.535); four-state reset check 6363 passed 0 failed"
+106,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if: the plane's supply grid removed from run 060's routed DEF and built again by the unchanged grid script; make ir-top 1.101% VDD 1.115% VSS (equal to run 101), so what-ifs on that layout stand for a new grid"
+107,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if on run 060's layout: M7 straps over the partitions every 5.4 um in place of 10.8 um; make ir-top 0.791% VDD 1.115% VSS; the partitions' crossings read 0.701% and 0.718%, and both rails' worst points move to the counter memories"
+108,2026-12-20,63020a7,xbs_plane,final,,,,,,,,what-if on run 060's layout: M5 pairs every 0.54 um over the counter memories alone; make ir-top 1.101% VDD 0.981% VSS (memories 0.568% and 0.696%)
+109,2026-12-20,63020a7,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 1.08 um over the whole width of each counter memory; make ir-top 0.701% VDD 0.782% VSS; a pair lay over the signal pins on the east edge of the mirrored u_count_ram0 (56 M4 to M5 vias not inserted there); rejected
+110,2026-12-20,63020a7,xbs_plane,final,,,,,,,,"what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 1.08 um kept 1.2 um inside the memories' long edges; make ir-top 0.701% VDD 0.874% VSS, and 0.748% VSS with 0.216 um straps; not adopted"
+111,2026-12-20,ad3eff8,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 5.4 um and M5 pairs every 0.54 um 1.2 um inside the memories' long edges; make ir-top 0.701% VDD 0.718% VSS
+112,2026-12-20,ad3eff8,xbs_plane,final,,,0.041,,0.008,3027,0,"trial: the grid of run 111 laid out with make NAME=xbs_plane THREADS=4 final on the partition views of run 060; signoff --only slack routing electrical grid pass (setup +41.1 ps hold +7.8 ps; wire length 543790 um); make ir-top 0.700% VDD 0.718% VSS; but 1040 pt_in and pt_out pins moved, since pins.tcl places them on M7 tracks clear of the straps; not kept"
+113,2026-12-20,ad3eff8,xbs_plane,final,,,,,,,,what-if on run 060's layout: M7 every 10.8 um and memory M5 pairs every 0.54 um with the V6 cuts of each partition crossing 80 nm apart (21 cuts): make ir-top 0.826% VDD 0.766% VSS; 120 nm by 80 nm (15 cuts) 0.834% and 0.802%; 170 nm by 80 nm (9 cuts) 1.081% and 0.878%
+114,2026-12-20,d7b0e2b,xbs_plane,final,,,0.036,,0.009,2514,0,the grid of run 113 with 21 cuts laid out with make NAME=xbs_plane THREADS=4 final on the partition views of run 060: detailed routing with no violation; all 3489 pins and the bump sources equal to run 060's; the flow's own final report gave -30.3 ps on u_group0/eg_data[30] where the sign-off's timing gives +36.3 ps
+115,2026-12-20,d7b0e2b,xbs_plane,signoff,,,,,,,,signoff --only power and ir on run 114's layout with the partition's run of run 060: power 603.9 mW (top's cells 29.4 mW); drop 4.540% VDD 3.218% VSS in the sign-off's model (5.615% and 4.388% in run 102)
+116,2026-12-20,d7b0e2b,xbs_plane,final,,,,,,,,make ir-top on run 114's layout with run 115's power table: 0.827% VDD 0.766% VSS against 1.1%; ir-sum 2.402% and 2.410%; with a partition at 1000 mW it fails at 5.705% and 5.324%
+117,2026-12-20,d7b0e2b,xbs_plane,signoff,,,0.036,,0.009,,0,signoff --only slack routing electrical grid on run 114's layout: 4 of 4 pass; setup +36.3 ps func SS (u_group0/eg_data[30]) +97.2 ps shift SS; hold +9.0 ps FF (pt_in[504]); wire length 518322 um; 0 router violations
+118,2026-12-20,751479a,both,final,,,,,,,,make test-own-check-cases on run 114's final plane and run 060's final partition: 31 of 31 cases caught (ir-top overload at a partition's 1000 mW: 4.655% VDD 5.069% VSS)
