@@ -136,7 +136,7 @@ $(STAMPS)/synth.hash: FORCE
 
 $(STAMPS)/floorplan.hash: $(OUT)/synth.v FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/synth.hash --stage floorplan $(STAGE_SETTINGS) \
-	  --files $(OUT)/synth.v $(SDC) flow/common/scan.tcl
+	  --files $(OUT)/synth.v $(SDC) flow/common/scan.tcl $(FLOORPLAN_BASE)
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/floorplan.hash --stage place $(STAGE_SETTINGS) \
@@ -186,6 +186,8 @@ $(OUT)/synth.v: $(STAMPS)/synth.hash
 	$(SYNTHESIZE)
 
 # Floorplan, from the synthesized netlist
+# The final revision's floorplan scripts start from the base's
+FLOORPLAN_BASE = $(if $(filter final,$(REVISION)),$(wildcard flow/$(NAME)/floorplan.tcl))
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash

@@ -25,6 +25,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 # The platform sets its own tracks after this file is read
 override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# The final revision's scheduler outgrows the base region and takes rows
+# under the inner column hops
+ifeq ($(REVISION),final)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_final.tcl
+endif
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
