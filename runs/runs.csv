@@ -81,3 +81,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 130,2026-12-20,e68753c,xbs_group,place,22063,,-0.028,-0.028,,1495,,"final revision by make REVISION=final from eco/final's RTL and model patches (copied, not committed): 18188 cells at synthesis against the base's 18570; make utilization 51.3% on the netlist against about 55% and 56.0% placed; worst path an own link register to lk_col_out[43] (base rebuilt the same way: -47.9 ps, congestion 504, placed.def equal to run 060's); not routed"
 131,2026-12-20,e68753c,xbs_plane,place,,,,,,,,"final revision on the final partition's views of its clock tree stage: 16779 cells and 3523 registers at synthesis (base 12341 and 3235); global placement stops with the scheduler's region at 103.6% (1066.2 um2 of cells in 1029.4 um2 of rows; base 665.1 um2 at 64.6% with its round path at +143.0 ps placed); synthesis before repair -123.7 ps into u_sched.sc_grant[15], layout estimate +5.0 ps on the round path"
 132,2026-12-20,e68753c,xbs_plane,place,,,-0.178,-26.091,,20261,,"trial: final revision (patches of bee0707) placed with the scheduler's region removed by a hook outside the repository; the round path from u_sched.pending[43] to u_sched.sc_grant[70] misses by 178.1 ps with 569 ps in the register's output wire and six repeaters; credit counters -127.1 ps; congestion total 20261 against the base's 1772; not kept"
+140,2026-12-20,b1a04d8,xbs_plane,place,23700,,0.086,0.000,,19151,,"final revision in its own floorplan (flow/xbs_plane/floorplan_final.tcl): 43 horizontal arm rows restored from the outer column hop clusters inward and the scheduler's region 45 um along the horizontal arm; scheduler region 67.1% at global placement (1046.0 um2 of cells); round path +137.3 ps and credit counters +132.3 ps at SS after placement repair; congestion 16831 of 19151 within about 25 um of the centre, horizontal on the horizontal arm and vertical on the vertical arm; 656 nets cross the horizontal arm 5.75 um from the vertical arm (base 266) against 704 tracks; frozen pins, pin order and outline pass on the placed DEF"
+141,2026-12-20,b1a04d8,xbs_plane,place,24435,,0.039,0.000,,27938,,"as run 140 with the region over every restored row (70.9 um of the horizontal arm), set in a working copy of the script: 51.2% at global placement; round path +39.2 ps, credit counters +44.1 ps; 706 nets across the arm at the same cut; not kept"
+142,2026-12-20,b1a04d8,xbs_plane,route,,,,,,14293,162807,"run 140 taken through the clock tree and routing; placement byte for byte run 140's; after the tree the worst path is a port path (ig_valid[8] into u_group2, -2.6 ps); global route overflow 14293 tracks (base 2524); detailed routing 69513 then 160414 violations (base 3145 then 0), stopped in its third pass at 162807"
+143,2026-12-20,b1a04d8,xbs_plane,place,23596,,0.086,0.000,,19723,,"as run 140 with a reach of 36 um along the horizontal arm, set in a working copy of the script: 75.3% at global placement; round path +89.1 ps, credit counters +90.4 ps; 643 nets across the arm at the same cut; not kept"
