@@ -166,8 +166,14 @@ Findings
        The scheduler has 730 flops and about 3,300 gates in the centre and
        arms. Open for the final revision: its scheduler, 942 flops and
        7,269 cells at synthesis, overfills that region (1,054 um2 of cells
-       in 1,029 um2 of rows, run 122), and the arms give no more rows
-       because they are cut across the hop pins.
+       in 1,029 um2 of rows, run 122). The final revision's floorplan
+       restores the horizontal arm's rows under the inner column hops and
+       takes 45 um of that arm, where the scheduler places at 67.1% with
+       the round path at +137.3 ps at SS (run 140). It does not route,
+       because 656 of its nets must cross the horizontal arm 5.75 um from
+       the vertical arm, against 704 tracks in the arm (base 266), and the
+       router diverged (runs 140 to 143). The scheduler's RTL must cut the
+       nets between its parts.
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on

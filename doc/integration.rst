@@ -24,9 +24,10 @@ NAME=xbs_plane|xbs_group`` does the same. The base revision is built from the
 committed sources into ``build/NAME/out``. The final revision is built from a
 copy of the sources with the patches of ``eco/final`` applied
 (``make final-source``, into ``build/final/src``) and written to
-``build/final/NAME/out``, with the same flow scripts and settings. The
-final plane's views cannot be built yet, because its scheduler does not fit
-the region of the frozen floorplan and the plane does not place (run 131).
+``build/final/NAME/out``, with the same flow scripts and settings, except
+the final plane's floorplan script. The final plane's views cannot be built
+yet, because its scheduler's wiring does not fit the arms of the frozen
+outline and the plane does not route (run 142).
 
 .. list-table::
    :header-rows: 1

@@ -1255,8 +1255,22 @@ arms as the floorplan stands, because the arms' rows are cut from the first
 to the last hop pin, from 17 um of the centre on the horizontal arm and
 from 32 um on the vertical arm. On the horizontal arm the rows between the
 two column-hop channels, about 39 to 71 um from the vertical arm, carry no
-hop and could hold part of the scheduler. The final revision's floorplan
-must give the scheduler that room or another.
+hop and could hold part of the scheduler.
+
+The final revision's floorplan (``flow/xbs_plane/floorplan_final.tcl``)
+restores the horizontal arm's rows from the outer column-hop clusters
+inward, since the column hops cross the rails at right angles, and extends
+the scheduler's region 45 um along that arm. The scheduler then places at
+67.1% of its rows, and the round path meets the clock at SS with 137.3 ps
+to spare after placement repair (run 140). Its wiring does not fit the
+arms, however. The top has no horizontal layer over the partitions, so
+every net between the west part of the region and the centre crosses the
+arm's 11.872 um, which hold 704 tracks on M2, M4 and M6. The final
+scheduler puts 656 nets across the arm 5.75 um from the vertical arm,
+against 266 in the base revision, and detailed routing diverges (run 142).
+A longer or shorter region does not lower that count (runs 141 and 143).
+The scheduler's RTL must therefore reduce the nets between its parts
+before the final plane can be routed in this outline.
 
 The partition gains only its threshold register and the priority compare
 (27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against

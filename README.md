@@ -55,7 +55,7 @@ with an empty home folder, in 18.5 minutes.
 | Plane: whole sign-off | run 060: FAIL on the record check alone, whose wire length was recorded before the M8 change (recorded again since); 25 checks pass; ir, drc and levels open |
 | Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (31 cases, run 104), run on both routed levels: 10 of 10 pass (run 060); the top's drop as it now stands misses by 0.015 points (run 101) |
 | `make signoff` whole from a clean checkout | done, runs 053, 058 (stopped) and 060 |
-| Final revision (priority path): build from `eco/final`, sign-off configurations, hand-off target | build and configurations done (`REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% utilization against about 55% (run 130); the plane's scheduler overfills its region and the plane does not place in the base floorplan (runs 131, 132); not signed off |
+| Final revision (priority path): build from `eco/final`, sign-off configurations, hand-off target | build and configurations done (`REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% utilization against about 55% (run 130); the plane places in a floorplan of its own with the round path at +137.3 ps, but the scheduler's wiring overflows the 12 um arms and detailed routing diverges, so the scheduler's RTL must change (runs 140 to 143); not signed off |
 
 ### Misses
 
