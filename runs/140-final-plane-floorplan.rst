@@ -166,6 +166,10 @@ since routing did not converge. No hold, clock tree or routed timing of the
 final plane is given beyond the clock tree stage of run 142, whose worst
 path after repair was a port path (``ig_valid[8]`` into ``u_group2``,
 -2.6 ps) and not the scheduler. Rows under the row hops of the vertical
-arm, which would need a power grid without M4 vias there, were not tried.
+arm, which would need a power grid without M4 vias there, were not tried,
+nor was a route of the pass-through bus's middle 192 bits over the
+partitions to free the vertical arm's M7. Both together would let more of
+the scheduler sit along the vertical arm, but the horizontal arm alone
+already needs 93% of its tracks.
 The track counts above are from the track grid and the placed DEFs, not
 from the router's own resources.
