@@ -101,3 +101,7 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 116,2026-12-20,d7b0e2b,xbs_plane,final,,,,,,,,make ir-top on run 114's layout with run 115's power table: 0.827% VDD 0.766% VSS against 1.1%; ir-sum 2.402% and 2.410%; with a partition at 1000 mW it fails at 5.705% and 5.324%
 117,2026-12-20,d7b0e2b,xbs_plane,signoff,,,0.036,,0.009,,0,signoff --only slack routing electrical grid on run 114's layout: 4 of 4 pass; setup +36.3 ps func SS (u_group0/eg_data[30]) +97.2 ps shift SS; hold +9.0 ps FF (pt_in[504]); wire length 518322 um; 0 router violations
 118,2026-12-20,751479a,both,final,,,,,,,,make test-own-check-cases on run 114's final plane and run 060's final partition: 31 of 31 cases caught (ir-top overload at a partition's 1000 mW: 4.655% VDD 5.069% VSS)
+140,2026-12-20,b1a04d8,xbs_plane,place,23700,,0.086,0.000,,19151,,"final revision in its own floorplan (flow/xbs_plane/floorplan_final.tcl): 43 horizontal arm rows restored from the outer column hop clusters inward and the scheduler's region 45 um along the horizontal arm; scheduler region 67.1% at global placement (1046.0 um2 of cells); round path +137.3 ps and credit counters +132.3 ps at SS after placement repair; congestion 16831 of 19151 within about 25 um of the centre, horizontal on the horizontal arm and vertical on the vertical arm; 656 nets cross the horizontal arm 5.75 um from the vertical arm (base 266) against 704 tracks; frozen pins, pin order and outline pass on the placed DEF"
+141,2026-12-20,b1a04d8,xbs_plane,place,24435,,0.039,0.000,,27938,,"as run 140 with the region over every restored row (70.9 um of the horizontal arm), set in a working copy of the script: 51.2% at global placement; round path +39.2 ps, credit counters +44.1 ps; 706 nets across the arm at the same cut; not kept"
+142,2026-12-20,b1a04d8,xbs_plane,route,,,,,,14293,162807,"run 140 taken through the clock tree and routing; placement byte for byte run 140's; after the tree the worst path is a port path (ig_valid[8] into u_group2, -2.6 ps); global route overflow 14293 tracks (base 2524); detailed routing 69513 then 160414 violations (base 3145 then 0), stopped in its third pass at 162807"
+143,2026-12-20,b1a04d8,xbs_plane,place,23596,,0.086,0.000,,19723,,"as run 140 with a reach of 36 um along the horizontal arm, set in a working copy of the script: 75.3% at global placement; round path +89.1 ps, credit counters +90.4 ps; 643 nets across the arm at the same cut; not kept"
