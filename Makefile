@@ -387,15 +387,18 @@ SIGNOFF_CONFIG.final = signoff/$(1)_final.toml
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs
 # are only printed then; otherwise a dry run would start whole sign-offs
 SIGNOFF_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo signoff run,signoff run)
+# Further options of the sign-off runs, such as --record after a change
+# that moves the recorded figures
+SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
 	$(foreach revision,$(REVISIONS),echo "signoff: $(revision) revision"; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_group THREADS=$(LAYOUT_THREADS.xbs_group) final views || exit 1; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_group clock-report || status=1; \
-	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_group) -j $(THREADS) || status=1; \
+	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_group) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) REVISION=$(revision) NAME=xbs_plane THREADS=$(LAYOUT_THREADS.xbs_plane) final views || exit 1; \
-	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_plane) -j $(THREADS) || status=1; \
+	$(SIGNOFF_RUN) $(call SIGNOFF_CONFIG.$(revision),xbs_plane) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) REVISION=$(revision) own-checks || status=1; ) \
 	exit $$status
 
