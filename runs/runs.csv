@@ -105,3 +105,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 141,2026-12-20,b1a04d8,xbs_plane,place,24435,,0.039,0.000,,27938,,"as run 140 with the region over every restored row (70.9 um of the horizontal arm), set in a working copy of the script: 51.2% at global placement; round path +39.2 ps, credit counters +44.1 ps; 706 nets across the arm at the same cut; not kept"
 142,2026-12-20,b1a04d8,xbs_plane,route,,,,,,14293,162807,"run 140 taken through the clock tree and routing; placement byte for byte run 140's; after the tree the worst path is a port path (ig_valid[8] into u_group2, -2.6 ps); global route overflow 14293 tracks (base 2524); detailed routing 69513 then 160414 violations (base 3145 then 0), stopped in its third pass at 162807"
 143,2026-12-20,b1a04d8,xbs_plane,place,23596,,0.086,0.000,,19723,,"as run 140 with a reach of 36 um along the horizontal arm, set in a working copy of the script: 75.3% at global placement; round path +89.1 ps, credit counters +90.4 ps; 643 nets across the arm at the same cut; not kept"
+160,2026-12-20,2b40612,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench on signoff/xbs_plane_final.toml after make final-source with the patches 10, 20 and 30: design 14 of 14, bench 15 of 16; one_group fails, its R15 pattern giving 15.500 cells per cell time against 16.0; permutation 16.0 at reset and with thresholds, workload 15.535 at reset and 14.492, 15.105 and 14.480 with thresholds of 8, 32 and 62"
