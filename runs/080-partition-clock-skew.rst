@@ -112,13 +112,144 @@ route read -41.1 ps of setup, and it was stopped there. It shows the second
 cause alone, and that bounding the wire everywhere deepens the whole tree
 by 70 ps.
 
+The fix (runs 082 to 088)
+-------------------------
+
+Both causes are now treated where they arise, in the tree step's own
+scripts (``flow/common/cts_macro_clocks.tcl`` and the partition's tree
+settings). The placement was rebuilt in this worktree, and its tree step
+with the old settings gave run 060's figures (365.3 to 384.9 ps, 19.6 ps
+of skew with estimated wires).
+
+Gated branches. Before the tree is built, every clock gate whose
+registers lie on both sides of the core's middle gets one ``BUFx12f`` for
+each side, at the centre of that side's registers, and the tree is built
+with ``-no_gate_clones``. The tree builder treats each such buffer as a
+gate and balances the tree behind it. Left free to copy gates, it made 217
+copies of those buffers and clustered them across the channels again, so
+copies are off. In the tree step's database no gated net with more than
+two loads crosses the middle stacks any more, against 44 nets with up to
+42 loads in run 060. The nets that still cross carry the gate's clock to
+the far side's buffer alone.
+
+Memory clock buffers. In trial 082 each memory buffer was moved beside the
+leaf buffer that it copies. The parents were relieved, but the memories
+then came at 405.7 to 442.6 ps against a register mean of 386.5 ps, and
+hold repair after the tree took 979 buffers against 710, so it was stopped
+after the tree step. From run 083 each memory clock pin gets a
+``BUFx6f`` where it stands before the tree is built, on the clock net. The
+tree builder takes it for a sink with the memory behind it and balances
+the memories with the registers. No memory buffer is added after the tree
+any more.
+
+Trial 084 split the gated registers by quarter of the core and held the
+buffers in place. The tree took 343 buffers, but it was built from chains
+of small cells. Its repair after the tree read -23.7 ps of setup and took
+1,694 hold buffers, and at global route the clock report read 73.0 ps of
+skew at SS and 75.9 ps at FF, so it was stopped in detailed routing.
+
+Run 083 was routed through the final stage. Its routed ECO stopped at
+first, because the scan chains, ordered by clock leaf, now end on other
+registers and repair left ``scan_out[2]`` behind a hold buffer and
+``scan_out[3]`` behind an inverter pair. The ECO now gives such a port a
+buffer of its own. The sign-off then failed electrical on hold buffers of
+the slow corner::
+
+   fail slew/func/SS: 26 pins over; worst u_crossbar_slice.g_egress[3].
+        u_egress_port.eg_data[27]$_DFF_P_/D 0.5755 ns (at most 0.32),
+        hold9563/Y 0.5698 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst hold9563/Y 24.59 fF
+        (at most 23.04)
+
+These ``HB1xp67`` cells drive 57 to 129 um of routed wire. Run 085 gave
+the 52 of them on more than 50 um of wire the next delay cell,
+``HB2xp67``, in the routed ECO. That cell only delays more and drives no
+harder, and electrical failed again on 29 pins (``hold9563/Y`` 0.5786 ns).
+Run 086 gives each of them a ``BUFx4f`` beside it instead, which takes
+the long wire, and electrical then failed on one pin alone, the input of
+the buffer that the routed ECO puts beside the ``scan_out[0]`` pin
+(0.3391 ns at SS). Its driver, at the far end of the chain, now lies over
+100 um away, because the chains end on other registers. Run 087 gave that
+driver a ``BUFx12f``, which left the edge at 0.3293 ns, since the wire
+sets it. Run 088 repeats that wire halfway with a ``BUFx6f`` instead. Runs
+085 to 088 share the tree and routing of run 083 up to the final stage.
+
+Results
+-------
+
+``make clock-report`` and ``signoff run signoff/xbs_group.toml --only
+clocks,slack,electrical,routing`` on the routed layouts:
+
+=================================== ============= ============= =============
+Figure                              Run 060       Run 083       Run 088
+=================================== ============= ============= =============
+skew at SS                          54.9 ps       46.8 ps       47.2 ps
+port registers from the mean, SS    34.9 ps       29.3 ps       29.5 ps
+skew at FF                          43.7 ps       27.5 ps       27.4 ps
+port registers from the mean, FF    28.8 ps       15.5 ps       15.7 ps
+mean insertion, SS and FF           368.3, 200.4  355.3, 195.5  355.4, 195.5
+memories at SS                      370.9-407.5   348.4-363.2   348.3-363.1
+clock buffers                       382           624           624
+hold buffers, tree and global route 710, 1,172    744, 1,091    744, 1,091
+setup at SS, hold at FF             +31.3, +10.3  +9.1, +0.7    +7.6, +0.6
+sign-off clocks                     pass          pass          not run
+sign-off electrical                 pass          fail          pass
+router faults                       4 (seam)      4 (seam)      4 (seam)
+=================================== ============= ============= =============
+
+Clock buffers count the tree's own, the 44 split buffers and the 16 memory
+buffers. The sign-off's clocks check takes 35 minutes here and was run on
+run 083 alone, whose tree the later runs keep. The sign-off's own port skew of run 083 is 28.0 ps against the
+plane's 30 ps bound, which passes, and its clock skew 44.1 ps.
+
+The memories now arrive within 8 ps of the register mean at SS and the
+skew over all registers is within 50 ps at both corners. The port bound
+still fails at SS by 4.5 ps (run 088)::
+
+   slow  registers: insertion mean 355.4 ps, min 337.7, max 384.9, skew
+         47.2; port registers within 29.5 of the mean; memories 348.3 to
+         363.1 ps
+   FAIL: slow: port register u_link_output.g_link[1].data_q[59]$_DFF_P_/CLK
+         lies 29.5 ps from the mean, over the budget of 25 ps
+
+The late registers are those of link 1 in channel B. Its gate's tree
+arrives about 20 ps after the mean on every leaf, and its northern branch
+8 ps more: the tree builder moved the east buffer to the gate, and one
+net of the tree behind it spans 52 um of channel B to three leaf buffers
+(69 um of half-perimeter). With estimated wires the same registers lay
+within 11 ps of the mean, and at global route the report read 74.0 ps of
+skew and 49.2 ps at the port registers against 85.5 ps and 59.5 ps on the
+layout of run 060. From the tree step to the routed layout the link
+output's gated registers moved by 20 ps on average and the ingress gates'
+registers in channel A by 2 ps.
+
 What is open
 ------------
 
-Neither trial was routed to the end or signed off, so the fix is not made
-and ``make clock-report`` fails on the current layout. The next step is to
-bound the wire behind the clock gates only, where routing adds the skew,
-and to place each memory clock buffer beside the leaf buffer that it
-copies, so that its parent net carries only one more input pin and the
-long wire to the memory lies on the memory's own net. Setup and hold at SS
-and FF were not run on either trial.
+The port bound at SS is missed by 4.5 ps, so ``make clock-report`` still
+fails and the row stays on the pending list. Setup at SS fell from
++31.3 ps to +7.6 ps and hold at FF from +10.3 ps to +0.6 ps (run 088).
+Both pass, but the hold slack is below the 5 ps that the specification
+keeps in the partition for flat timing across the levels.
+The quarter split of trial 084 was not routed to the end. A next step is
+to keep the split buffers at the centre of their registers without
+holding their size, so that no net behind link 1's east buffer spans half
+of channel B. The whole sign-off was not run on these layouts.
+
+Not adopted
+-----------
+
+The tree of runs 083 to 088 and its routed ECO changes are kept out of the
+main flow. Run 161 joined them with the floorplan of the seam runs' first
+step (the V4 cuts beside the memories' pin bands, on the placement of run
+060) and laid out the partition with 4 threads. Detailed routing ended with
+44 shorts on M6, 4 M4 spacing faults, 2 M5 end-of-line faults and 3 more,
+and extraction stopped on 84 nets that touch metal of another net::
+
+   Violations left: 44 Short on M6, 4 Metal Spacing on M4, 2 Lef58EolKeepOut on M5, ...
+   [ERROR RCX-0577] 84 faults of the layout; no parasitics are kept.
+
+With hold at +0.6 ps and setup at +7.6 ps on its own layout, and this
+result beside the new floorplan, the tree change needs another round
+before it can join the partition's flow. The skew of the signed-off
+partition is given in the README with its run.

@@ -106,3 +106,11 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 142,2026-12-20,b1a04d8,xbs_plane,route,,,,,,14293,162807,"run 140 taken through the clock tree and routing; placement byte for byte run 140's; after the tree the worst path is a port path (ig_valid[8] into u_group2, -2.6 ps); global route overflow 14293 tracks (base 2524); detailed routing 69513 then 160414 violations (base 3145 then 0), stopped in its third pass at 162807"
 143,2026-12-20,b1a04d8,xbs_plane,place,23596,,0.086,0.000,,19723,,"as run 140 with a reach of 36 um along the horizontal arm, set in a working copy of the script: 75.3% at global placement; round path +89.1 ps, credit counters +90.4 ps; 643 nets across the arm at the same cut; not kept"
 160,2026-12-20,2b40612,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench on signoff/xbs_plane_final.toml after make final-source with the patches 10, 20 and 30: design 14 of 14, bench 15 of 16; one_group fails, its R15 pattern giving 15.500 cells per cell time against 16.0; permutation 16.0 at reset and with thresholds, workload 15.535 at reset and 14.492, 15.105 and 14.480 with thresholds of 8, 32 and 62"
+082,2026-12-20,831a316,xbs_group,cts,,,,,,,,trial: clock gates with registers in both channels split by channel behind a BUFx12f for each side and the tree built without gate copies; memory clock buffers moved beside the leaf buffer they copy; tree 390.3 to 401.0 ps with estimated wires but memories 405.7 to 442.6 ps against a register mean of 386.5 and 979 hold buffers after the tree (run 060: 710); stopped after the tree step
+083,2026-12-20,4b9beed,xbs_group,final,25677,,0.009,,0.001,,4,channel split as in 082 with each memory clock pin buffered by a BUFx6f where it stands as a sink of the tree; make clock-report SS skew 46.8 ps and port registers 29.3 ps from the mean (FAIL against 25) FF 27.5 and 15.5; memories 348.4 to 363.2 ps at SS; 624 clock buffers and 744 + 1091 hold buffers; signoff clocks slack pass (setup +9.1 ps SS hold +0.7 ps FF; port skew 28.0 ps) routing open with the 4 seam faults and electrical FAIL on 26 hold buffer pins at SS (worst 0.5755 ns)
+084,2026-12-20,4b9beed,xbs_group,route,,,-0.012,,,,,trial: gated registers split by quarter of the core with the buffers held in place; 343 tree buffers but 1694 hold buffers after the tree and setup -23.7 ps there; at global route make clock-report's estimate read 73.0 ps of skew at SS and 75.9 ps at FF; stopped in detailed routing
+085,2026-12-20,8aaf600,xbs_group,final,,,,,,,4,run 083 with the routed ECO giving the 52 HB1xp67 hold buffers on over 50 um of wire an HB2xp67; make clock-report SS skew 45.5 ps port registers 29.2 ps (FAIL) FF 27.4 and 15.5; signoff electrical FAIL again on 29 pins (hold9563/Y 0.5786 ns at SS) since the larger HB cell only delays more; slack pass; the clocks check was stopped
+086,2026-12-20,e3add4d,xbs_group,final,,,,,,,4,run 085 with the routed ECO of e3add4d less its BUFx12f step: a BUFx4f in place of the HB2xp67 after each of the 52 hold buffers on over 50 um of wire; make clock-report SS skew 46.8 ps port registers 29.3 ps (FAIL) FF 27.3 and 15.5; signoff slack pass routing open (4 seam faults) electrical FAIL on one pin alone (port_drive10142/A 0.3391 ns at SS: the far scan_out[0] driver); the clocks check was stopped
+087,2026-12-20,e3add4d,xbs_group,final,,,,,,,4,run 086 with the far scan_out[0] driver as BUFx12f (commit e3add4d); make clock-report SS skew 46.8 ps port registers 29.3 ps (FAIL) FF 27.3 and 15.5; signoff slack pass routing open (4 seam faults) electrical FAIL on the same pin alone (port_drive10142/A 0.3293 ns at SS and 0.3207 ns at FF) since the wire sets the edge; the clocks check was not run
+088,2026-12-20,20aa2db,xbs_group,final,,,0.008,,0.001,,4,run 087 with the far scan_out[0] wire repeated halfway by a BUFx6f in place of the BUFx12f driver; make clock-report SS skew 47.2 ps port registers 29.5 ps from the mean (FAIL against 25) FF 27.4 and 15.7 pass; memories 348.3 to 363.1 ps at SS; signoff --only slack electrical routing: slack pass (setup +7.6 ps SS hold +0.6 ps FF) electrical pass routing open with the 4 seam faults; the clocks check was not run (it passed on run 083 with the same tree)
+161,2026-12-20,4f1fb05,xbs_group,route,,,,,,,84,"trial: the tree of run 088 (branch clock2) joined with the V4 cuts beside the memories pin bands on run 060s placement, 4 threads: 44 M6 shorts and 9 other faults left by the router, extraction stopped on 84 touching nets; not adopted"
