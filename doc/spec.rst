@@ -1296,12 +1296,17 @@ into the frame of round 0 as the snapshot takes them.
      - ``(p + r) mod 4`` of the round, which returns the round's grants
        to natural order. A copy of its own rotates the credit tests into
        the frame.
-   * - snapshot
-     - 4 x 64
+   * - backlog, priority
+     - 2 x 64
      - frame
-     - ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio`` and
-       ``granted_last`` of each group, taken at the edge that begins the
-       cell time
+     - ``backlog[g][o]`` and ``prio[g][o]`` of each queue, formed from
+       ``sc_req_valid``, ``sc_req_multi``, ``sc_req_prio`` and the cell
+       time's grants at the edge that begins the cell time
+   * - granted
+     - 64
+     - frame
+     - queues granted in the earlier rounds of the cell time, which give
+       ``granted_last`` to the next snapshot
    * - pending
      - 64
      - frame
@@ -1331,9 +1336,10 @@ into the frame of round 0 as the snapshot takes them.
      - group, link
      - round 0 links granted at level 1, read by the yield in round 3
 
-The backlog, ``prio``, ``has_prio``, ``mixed`` and the four level masks of
-every candidate are a few gates from registers, formed in parallel with
-round 0's request, and no rotation stands at the start of a round. The
+The backlog and ``prio`` are registers, and ``has_prio``, ``mixed`` and the
+four level masks of every candidate are a few gates from registers, formed
+in parallel with round 0's request, and no rotation stands at the start of
+a round. The
 reach tests read only ``P2``, the snapshot's priority bits, the link-free
 register and the round counter, so both join the spare masks in parallel
 with the request. The path that closes a round runs as follows:
@@ -1361,6 +1367,73 @@ select of ``P2`` keeps the round's named grant as its one late term, and
 the yield adds a term formed from registers. ``P1`` moves on the named
 picks of round 0 without waiting for step 2, because every named pick of
 round 0 is granted.
+
+Parts of the scheduler
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's scheduler is built from four output blocks
+(``xbs_output_block``, one for each block ``j`` of four outputs) and four
+link groups (``xbs_link_group``, one for each group). A block holds the
+backlog, priority, pending and granted registers of the 16 queues for its
+outputs, and ``P2`` and ``P3`` of its outputs. It forms the reach tests,
+the spare masks and the level of each queue, and makes step 2 and the
+pointer updates of its outputs. A link group holds ``P1``, the link-free
+bits and ``F`` of its group's links, makes step 1 for its four links and
+loads the group's grant word. The frame turns within a block, so no
+register moves between blocks, and the round counter, the rotation, the
+last grants, the selects and the output-done register stay in the
+scheduler itself. Both parts keep their own hierarchy through synthesis,
+so that the floorplan can find them by name.
+
+Only the following signals pass between blocks and link groups. A block
+also takes ``sc_req_valid``, ``sc_req_multi`` and ``sc_req_prio`` of its
+16 queues and the two credit tests of its outputs.
+
+.. list-table:: Signals between output blocks and link groups
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Signal
+     - From, to
+     - Bits
+     - Meaning
+   * - ``named``
+     - block, link group
+     - 64
+     - ``P2[o]`` names the queue's group
+   * - ``eligible_priority``
+     - block, link group
+     - 64
+     - the queue is open and stands at level 1 or 2
+   * - ``eligible_plain``
+     - block, link group
+     - 64
+     - the queue is open and stands at level 3 or 4
+   * - ``request``
+     - link group, block
+     - 64
+     - the link picked the queue
+   * - ``won``
+     - block, link group
+     - 64
+     - the pick is granted
+   * - link-free, ``F``
+     - link group, every block
+     - 16 each
+     - the registers of that name, for the reach tests and the yield
+   * - ``named_full``
+     - link group, every block
+     - 4
+     - the group makes a named pick on all four links, for round 0's spare
+       grants
+
+A link finds its four masks from these bits and its own link-free bit:
+level 1 is ``eligible_priority`` with ``named``, level 2
+``eligible_priority`` without it, and levels 3 and 4 the same with
+``eligible_plain``. A block sorts the picks of its outputs by its own
+``P2`` and priority bits, since only the named group can pick at level 1
+or 3 and a spare pick's level is its own priority bit. One bit per queue
+therefore crosses in each direction for the picks and the grants.
 
 At synthesis the final revision's plane meets the clock by synthesis's
 estimate of the layout, as the base revision does (runs 120, 125 and 136).
