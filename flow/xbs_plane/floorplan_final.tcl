@@ -66,20 +66,150 @@ foreach row [$block getRows] {
 }
 puts [format "Restored %d horizontal arm rows from %.3f to %.3f um" $restored $rows_west $rows_east]
 
-# Scheduler region, longer along the horizontal arm, the only arm whose rows
-# can grow. Taking every restored row spreads it further and crowds the arm
-# more.
+# Scheduler regions, longer along the horizontal arm, the only arm whose
+# rows can grow. Taking every restored row spreads it further and crowds the
+# arm more.
 set scheduler_reach_horizontal 45.0
 set scheduler_cells [[$block findGroup scheduler] getInsts]
 odb::dbGroup_destroy [$block findGroup scheduler]
 odb::dbRegion_destroy [$block findRegion scheduler]
-guide_region scheduler [list \
-  [list $west_right $scheduler_south $east_left $scheduler_north] \
-  [list [expr {$west_right - $scheduler_reach_horizontal}] $south_top \
-    [expr {$east_left + $scheduler_reach_horizontal}] $north_bottom]] $scheduler_cells
-set cell_area 0.0
+
+# The scheduler's output blocks 0 and 1 (outputs 0 to 7) go to the west arm
+# and blocks 2 and 3 to the east arm, beyond the arm's root. A block holds
+# the queues and pointers of its outputs, so only picks, grants and one
+# level per queue cross the root. Each output's credit counter follows its
+# block, with the logic that only it reads or only it drives. The link
+# groups stay in the centre with the grant word. In the north and south
+# parts of the vertical arm they crowded that arm, which also carries the
+# pass-through bus, to 4,174 and 2,935 of overflow at the trial global
+# route, against 998 and 2,065 with them in the centre.
+set arm_root 6.0
+set arm_side [dict create]
 foreach cell $scheduler_cells {
-  set master [$cell getMaster]
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set name [$cell getName]
+  if {[regexp {^u_sched\.g_block\\\[(\d)\\\]} $name -> block_index]} {
+    dict set arm_side $name [expr {$block_index < 2 ? "west" : "east"}]
+  } elseif {[regexp {^u_credit\.(count|returned)\\\[(\d+)\\\]} $name -> kind output]} {
+    dict set arm_side $name [expr {$output < 8 ? "west" : "east"}]
+  }
 }
-puts [format "Region scheduler: %.1f um2 of cells" $cell_area]
+
+# Add the logic whose loads or drivers all lie in one arm's part
+proc single_side {iterms side_of} {
+  set sides {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $side_of $name]} {
+      return ""
+    }
+    lappend sides [dict get $side_of $name]
+  }
+  set sides [lsort -unique $sides]
+  return [expr {[llength $sides] == 1 ? [lindex $sides 0] : ""}]
+}
+
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach cell $scheduler_cells {
+    set name [$cell getName]
+    if {[dict exists $arm_side $name] || [[$cell getMaster] isSequential]} {
+      continue
+    }
+    set loads {}
+    set drivers {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $cell} {
+          continue
+        }
+        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          lappend loads $other
+        } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          lappend drivers $other
+        }
+      }
+    }
+    foreach terms [list $loads $drivers] {
+      if {[llength $terms] > 0 && [set side [single_side $terms $arm_side]] ne ""} {
+        dict set arm_side $name $side
+        set changed 1
+        break
+      }
+    }
+  }
+}
+
+# Add the cells that hang free off the scheduler, such as the inverters
+# before the grant and select pins and the capture registers of the grant
+# events, to the part that drives all their data inputs. Left free, the
+# placer put them in the arms' rows beyond the scheduler.
+set free_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend free_cells $inst
+  }
+}
+foreach cell $scheduler_cells {
+  if {![dict exists $arm_side [$cell getName]]} {
+    dict set arm_side [$cell getName] centre
+  }
+}
+set added 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach cell $free_cells {
+    set name [$cell getName]
+    if {[dict exists $arm_side $name]} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers $other
+        }
+      }
+    }
+    if {[llength $drivers] > 0 && [set side [single_side $drivers $arm_side]] ne ""} {
+      dict set arm_side $name $side
+      lappend scheduler_cells $cell
+      incr added
+      set changed 1
+    }
+  }
+}
+puts "Scheduler: $added free cells added after the parts that drive them"
+
+foreach side {centre west east} {
+  set cells($side) {}
+}
+foreach cell $scheduler_cells {
+  set name [$cell getName]
+  lappend cells([dict get $arm_side $name]) $cell
+}
+
+guide_region scheduler [list \
+  [list [expr {$west_right - $arm_root}] $south_top [expr {$east_left + $arm_root}] $north_bottom] \
+  [list $west_right $scheduler_south $east_left $scheduler_north]] $cells(centre)
+guide_region scheduler_west [list [list [expr {$west_right - $scheduler_reach_horizontal}] $south_top \
+  [expr {$west_right - $arm_root}] $north_bottom]] $cells(west)
+guide_region scheduler_east [list [list [expr {$east_left + $arm_root}] $south_top \
+  [expr {$east_left + $scheduler_reach_horizontal}] $north_bottom]] $cells(east)
+foreach {region side} {scheduler centre scheduler_west west scheduler_east east} {
+  set cell_area 0.0
+  foreach cell $cells($side) {
+    set master [$cell getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  puts [format "Region %s: %.1f um2 of cells" $region $cell_area]
+}
