@@ -185,8 +185,12 @@ Findings
        the round path at +137.3 ps at SS (run 140). It does not route,
        because 656 of its nets must cross the horizontal arm 5.75 um from
        the vertical arm, against 704 tracks in the arm (base 266), and the
-       router diverged (runs 140 to 143). The scheduler's RTL must cut the
-       nets between its parts.
+       router diverged (runs 140 to 143). Split into output blocks placed
+       in the horizontal arms and link groups in the centre, it puts 440
+       nets across that place and the horizontal arms route, with the round
+       path at +83.2 ps after placement, but detailed routing rests at
+       10,060 violations in the centre, the vertical arm and the north
+       strip (runs 150 to 158).
    * - R8
      - Buffer macro pins cannot share one channel. Each
        ``fakeram_256x128`` is 16.72 um by 84 um with all 267 signal pins on

@@ -26,8 +26,9 @@ copy of the sources with the patches of ``eco/final`` applied
 (``make final-source``, into ``build/final/src``) and written to
 ``build/final/NAME/out``, with the same flow scripts and settings, except
 the final plane's floorplan script. The final plane's views cannot be built
-yet, because its scheduler's wiring does not fit the arms of the frozen
-outline and the plane does not route (run 142).
+yet, because the plane does not route in the frozen outline. Its router
+rests at 10,060 violations in the centre, the vertical arm and the north
+strip (run 155).
 
 .. list-table::
    :header-rows: 1

@@ -1473,11 +1473,21 @@ to spare after placement repair (run 140). Its wiring does not fit the
 arms, however. The top has no horizontal layer over the partitions, so
 every net between the west part of the region and the centre crosses the
 arm's 11.872 um, which hold 704 tracks on M2, M4 and M6. The final
-scheduler puts 656 nets across the arm 5.75 um from the vertical arm,
-against 266 in the base revision, and detailed routing diverges (run 142).
-A longer or shorter region does not lower that count (runs 141 and 143).
-The scheduler's RTL must therefore reduce the nets between its parts
-before the final plane can be routed in this outline.
+scheduler of run 140 put 656 nets across the arm 5.75 um from the
+vertical arm, against 266 in the base revision, and detailed routing
+diverged (run 142). A longer or shorter region did not lower that count
+(runs 141 and 143).
+
+With the scheduler in the parts described above, the floorplan places
+output blocks 0 and 1 in the west arm and blocks 2 and 3 in the east arm,
+from 6 um to 45 um of the vertical arm, each with its outputs' credit
+counters, and keeps the link groups, the grant word and the selects in the
+centre. Then 440 nets cross the arm at the same place, the round path
+meets the clock at SS with 83.2 ps to spare after placement repair, and
+the horizontal arms route (runs 154 and 155). Detailed routing still rests
+at 10,060 violations, 5,235 in the centre and the vertical arm and 4,612
+over the counter memories in the north strip, so the final plane is not
+yet routed in this outline.
 
 The partition gains only its threshold register and the priority compare
 (27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against

@@ -55,7 +55,7 @@ with an empty home folder, in 18.5 minutes.
 | Plane: whole sign-off | run 060: FAIL on the record check alone, whose wire length was recorded before the M8 change (recorded again since); 25 checks pass; ir, drc and levels open |
 | Own checks (`tests/checks.mk`) | written, each seen to fail on broken inputs (31 cases, run 104), run on both routed levels: 10 of 10 pass (run 060); the top's drop passes at 0.827% on the plane laid out with its new grid (run 116) |
 | `make signoff` whole from a clean checkout | done, runs 053, 058 (stopped) and 060 |
-| Final revision (priority path): build from `eco/final`, sign-off configurations, hand-off target | build and configurations done (`REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% utilization against about 55% (run 130); the plane places in a floorplan of its own with the round path at +137.3 ps, but the scheduler's wiring overflows the 12 um arms and detailed routing diverges, so the scheduler's RTL must change (runs 140 to 143); not signed off |
+| Final revision (priority path): build from `eco/final`, sign-off configurations, hand-off target | build and configurations done (`REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% utilization against about 55% (run 130); the plane places in a floorplan of its own; with the scheduler split into output blocks in the horizontal arms and link groups in the centre, 440 nets cross the arm's root instead of 656 and the horizontal arms route, but detailed routing rests at 10,060 violations in the centre, the vertical arm and the north strip (runs 150 to 158); not signed off |
 
 ### Misses
 
