@@ -188,7 +188,7 @@ Findings
        router diverged (runs 140 to 143). Split into output blocks placed
        in the horizontal arms and link groups in the centre, it puts 440
        nets across that place and the horizontal arms route, with the round
-       path at +83.2 ps after placement, but detailed routing rests at
+       path at +10.8 to +83.2 ps after placement, but detailed routing rests at
        10,060 violations in the centre, the vertical arm and the north
        strip (runs 150 to 158).
    * - R8

@@ -1482,9 +1482,10 @@ With the scheduler in the parts described above, the floorplan places
 output blocks 0 and 1 in the west arm and blocks 2 and 3 in the east arm,
 from 6 um to 45 um of the vertical arm, each with its outputs' credit
 counters, and keeps the link groups, the grant word and the selects in the
-centre. Then 440 nets cross the arm at the same place, the round path
-meets the clock at SS with 83.2 ps to spare after placement repair, and
-the horizontal arms route (runs 154 and 155). Detailed routing still rests
+centre. Then 440 nets cross the arm at the same place and the horizontal
+arms route (run 155). After placement repair the round path meets the
+clock at SS by 83.2 ps in run 154 and by 10.8 ps in run 155, whose
+placement differs only in the order in which cells join the regions. Detailed routing still rests
 at 10,060 violations, 5,235 in the centre and the vertical arm and 4,612
 over the counter memories in the north strip, so the final plane is not
 yet routed in this outline.

@@ -76,20 +76,19 @@ Nets across x = 116 um (west)      656      716     494     416     424     440
 Nets across x = 139.37 um (east)   611      682     493     437     455     472
 Nets across y = 204.66 um (north)  668                      763     568     594
 Nets across y = 181.29 um (south)  755                      681     649     648
-Round path slack, placed (ps)      +137.3           +82.6   +97.9   +83.2
-Worst slack, placed (ps)           +86.0            +61.5   +81.6   +72.8
-Global route overflow, total       19,151           24,849  21,697  8,000   18,081
-in the horizontal arms             8,613            4,549   3,029   1,592   1,775
-in the vertical arm and centre     7,971            7,705   9,383   4,814   6,121
-in the north and south strips      123              11,385  8,310   1,066   10,024
-elsewhere                          2,444            1,210   975     528     161
+Round path slack, placed (ps)      +137.3           +82.6   +97.9   +83.2   +10.8
+Worst slack, placed (ps)           +86.0            +61.5   +81.6   +72.8   -9.3
+Global route overflow, total       19,151           24,849  21,697  8,000   17,362
+in the horizontal arms             8,613            4,549   3,029   1,592   2,019
+in the vertical arm and centre     7,971            7,705   9,383   4,814   5,415
+in the north and south strips      123              11,385  8,310   1,066   9,448
+elsewhere                          2,444            1,210   975     528     480
 =================================  =======  ======  ======  ======  ======  ======
 
 The base plane has 266 nets across the west cut, 564 and 530 across the
 two cuts of the vertical arm, and a trial global route of 1,772. Run
-152's placement, not reported here, gave 510, 521, 708 and 698 nets.
-Run 155's global route figures are those of the route stage after the
-clock tree, and the others those of the trial report after placement. The
+152's placement, not reported here, gave 510, 521, 708 and 698 nets. The
+global route figures are those of the trial report after placement. The
 horizontal arms are the gcells within 15 um of the arm's axis outside the
 vertical arm, the vertical arm and centre those of the vertical arm between
 the strips, and each row counts horizontal and vertical overflow together.
@@ -106,6 +105,12 @@ link group's grant register, and meets the clock after placement repair::
    Endpoint: u_sched.g_link_group[0].u_links/sc_grant[2]$_SDFF_PP0_
                                  83.2   slack (MET)
 
+Run 155 placed the same netlist with the cells joining the regions in
+another order, and its round path came out at +10.8 ps, from a link group's
+link-free register into its own grant register. The slack of the loop
+thus moves by 70 ps between placements that differ in order alone, as the
+synthesis figures of the specification moved between versions of the RTL.
+
 Synthesis puts 16,092 cells in the top with 3,459 registers, against
 15,941 and 3,523 for the RTL of run 140, and its estimate meets the clock
 with 5 ps to spare (4 ps for run 140's RTL). The blocks and link groups
@@ -117,7 +122,9 @@ Routing
 Run 155's clock tree and global route repair left a port path at the worst
 (``u_group0/ig_valid[0]``, -41.4 ps after the global route's repair). The
 round path reads +58.1 ps on the global routed database by the placement
-estimate of the path-kind report. Detailed routing went as follows::
+estimate of the path-kind report. The route stage's own global route
+overflowed by 18,081 tracks (horizontal arms 1,775, vertical arm and
+centre 6,121, strips 10,024). Detailed routing went as follows::
 
    [INFO DRT-0199]   Number of violations = 19799.
    [INFO DRT-0199]   Number of violations = 28958.
@@ -146,12 +153,13 @@ Total                                  17,824            10,060
 The horizontal arms now route. What is left lies in the centre and the
 south part of the vertical arm (2,442 and 1,978, on M3, M5 and M7 along
 the arm), and in the north strip over the two counter memories (x 90 to
-110 um and 140 to 170 um, mostly shorts on M6 among the counters' nets).
+110 um and 140 to 170 um, mostly shorts on M6). Of the 200 nets with the
+most violations there, 154 are pass-through nets or chains of repair
+buffers running across the strip, and 30 reach the counters' registers.
 The strips' overflow is not the scheduler's. It rose from 123 in run 140
 to between 8,310 and 11,385 in runs 151, 153 and 155, but was 1,066 in run
-154, whose placement differs from run 155's only in order, so the
-counters' place in the strip moves with the placement of the rest of the
-plane and needs a fix of its own.
+154, whose placement differs from run 155's only in order, so it moves
+with the placement of the rest of the plane and needs a fix of its own.
 
 Checks
 ------
