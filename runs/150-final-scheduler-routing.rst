@@ -170,7 +170,12 @@ schedule is unchanged. The plane bench, with the final ``ID`` and the
 ``THRESH`` addresses taken off its unmapped list by hand in a scratch copy
 as in run 139, passes its 12 runs in the simulator with 16.000 cells per
 cell time on permutations and 15.541 under uniform traffic, and the
-four-state reset check passes 6,363 checks (run 157). ``signoff run``
+four-state reset check passes 6,363 checks (run 157). The same 12 runs
+pass in Verilator under ``signoff run --only bench`` on a copy of the
+configuration whose design description names the scratch bench, with
+15.535 cells per cell time under uniform traffic
+(``build/signoff/158-bench``), and ``--only design`` passes on the
+committed configuration (``build/signoff/158-design``). ``signoff run``
 with ``--only frozen`` on a copy of ``signoff/xbs_plane_final.toml`` that
 reads run 155's placed DEF passed in ``build/signoff/155-frozen`` (run
 158). With the final source remade after the last changes to the RTL and
@@ -189,9 +194,8 @@ What was not done
 The plane is not routed, so ``signoff run signoff/xbs_plane_final.toml
 --only slack,routing,electrical`` was not run. It also needs the final
 partition's views at the final stage, and this build has them only from
-the partition's clock tree stage. The bench with thresholds programmed,
-the bench in Verilator and the netlist simulations were not run on the
-new RTL. No proof ties the new RTL's registers to the old ones. Its
+the partition's clock tree stage. The bench with thresholds programmed
+and the netlist simulations were not run on the new RTL. No proof ties the new RTL's registers to the old ones. Its
 schedule rests on the unit test, which compares every cycle with the
 reference model. The north strip was not looked at beyond locating its
 violations, and no attempt was made to route the vertical arm's remainder.

@@ -112,5 +112,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 154,2026-12-20,c81953e,xbs_plane,place,23682,,0.073,0.000,,8000,,"trial in a working copy: run 153 with the link groups back in the centre region; 424 and 455 nets across the horizontal arms' roots, 568 and 649 across the vertical arm's; round path +83.2 ps (g_block[3] priority register to g_link_group[0] grant register); overflow 1592 in the horizontal arms, 4814 in the vertical arm and centre, 1066 in the strips"
 155,2026-12-20,c81953e,xbs_plane,route,24449,,-0.041,-0.579,,18081,10060,"committed RTL and floorplan (run 154's arrangement; cells join the regions in another order): 440 and 472 nets across the horizontal arms' roots, 594 and 648 across the vertical arm's; placed round path +10.8 ps (link-free to grant register in one link group), worst -9.3 ps, trial global route 17362 with 9448 in the strips; after the tree and global route repair the worst path is a port path (u_group0/ig_valid[0], -41.4 ps) and the round path +58.1 ps by placement estimate; global route 18081 (horizontal arms 1775, vertical arm and centre 6121, strips 10024); detailed routing 19799, 28958 ... 6148 (pass 7) ... and rests at 10060 violations: 191 in the horizontal arms, 5235 in the vertical arm and centre, 4612 in the north strip over the counter memories (run 142 5929, 9145 and 2750 of 17824); not routed"
 156,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision on the RTL in parts, seeds 1 to 3: 276092 checks passed and 0 failed with each; same figures as runs 133 and 135 (threshold 3 in group 0: 13.84 grants per cell time with seed 1)"
-157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed; not run in Verilator"
-158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0"
+157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed"
+158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0; signoff --only bench on a copy of the configuration naming the scratch bench passes 16 of 16 in Verilator (uniform 15.535, build/signoff/158-bench) and --only design passes 14 of 14 (build/signoff/158-design)"
