@@ -1339,10 +1339,9 @@ into the frame of round 0 as the snapshot takes them.
 The backlog and ``prio`` are registers, and ``has_prio``, ``mixed`` and the
 four level masks of every candidate are a few gates from registers, formed
 in parallel with round 0's request, and no rotation stands at the start of
-a round. The
-reach tests read only ``P2``, the snapshot's priority bits, the link-free
-register and the round counter, so both join the spare masks in parallel
-with the request. The path that closes a round runs as follows:
+a round. The reach tests read only ``P2``, the snapshot's priority bits,
+the link-free register and the round counter, so both join the spare masks
+in parallel with the request. The path that closes a round runs as follows:
 
 #. The open candidates (the snapshot in round 0, the pending register
    after it) and the link-free register are ANDed with the four masks.
@@ -1483,12 +1482,12 @@ output blocks 0 and 1 in the west arm and blocks 2 and 3 in the east arm,
 from 6 um to 45 um of the vertical arm, each with its outputs' credit
 counters, and keeps the link groups, the grant word and the selects in the
 centre. Then 440 nets cross the arm at the same place and the horizontal
-arms route (run 155). After placement repair the round path meets the
-clock at SS by 83.2 ps in run 154 and by 10.8 ps in run 155, whose
-placement differs only in the order in which cells join the regions. Detailed routing still rests
-at 10,060 violations, 5,235 in the centre and the vertical arm and 4,612
-over the counter memories in the north strip, so the final plane is not
-yet routed in this outline.
+arms route (run 155). After placement repair the round path meets the clock
+at SS by 83.2 ps in run 154 and by 10.8 ps in run 155, whose placement
+differs only in the order in which cells join the regions. Detailed routing
+still rests at 10,060 violations, 5,235 in the centre and the vertical arm
+and 4,612 over the counter memories in the north strip, so the final plane
+is not yet routed in this outline.
 
 The partition gains only its threshold register and the priority compare
 (27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against
