@@ -114,3 +114,12 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 087,2026-12-20,e3add4d,xbs_group,final,,,,,,,4,run 086 with the far scan_out[0] driver as BUFx12f (commit e3add4d); make clock-report SS skew 46.8 ps port registers 29.3 ps (FAIL) FF 27.3 and 15.5; signoff slack pass routing open (4 seam faults) electrical FAIL on the same pin alone (port_drive10142/A 0.3293 ns at SS and 0.3207 ns at FF) since the wire sets the edge; the clocks check was not run
 088,2026-12-20,20aa2db,xbs_group,final,,,0.008,,0.001,,4,run 087 with the far scan_out[0] wire repeated halfway by a BUFx6f in place of the BUFx12f driver; make clock-report SS skew 47.2 ps port registers 29.5 ps from the mean (FAIL against 25) FF 27.4 and 15.7 pass; memories 348.3 to 363.1 ps at SS; signoff --only slack electrical routing: slack pass (setup +7.6 ps SS hold +0.6 ps FF) electrical pass routing open with the 4 seam faults; the clocks check was not run (it passed on run 083 with the same tree)
 161,2026-12-20,4f1fb05,xbs_group,route,,,,,,,84,"trial: the tree of run 088 (branch clock2) joined with the V4 cuts beside the memories pin bands on run 060s placement, 4 threads: 44 M6 shorts and 9 other faults left by the router, extraction stopped on 84 touching nets; not adopted"
+150,2026-12-20,c81953e,xbs_plane,place,,,,,,,,"trial in a working copy: the final scheduler's RTL with one pick bit per queue into step 2 and a snapshot of backlog and priority (2 x 64) in place of the request bits and last grant, placed in run 140's floorplan; scheduler region 63.8% (994.4 um2); the placer again mixed one group's links with one block's outputs in each arm (group 1 with block 0, group 3 with block 2); 716 nets across x = 116 um and 682 across x = 139.37 um; not kept alone"
+151,2026-12-20,c81953e,xbs_plane,place,,,0.062,0.000,,24849,,"trial in a working copy: the scheduler in four output blocks and four link groups kept whole by synthesis, blocks 0 and 1 in a west arm region and 2 and 3 in an east one (6 to 45 um of the vertical arm); round path +82.6 ps after placement repair; 494 and 493 nets across the arms' roots; horizontal arms' overflow 4549 (run 140 8613), vertical arm and centre 7705, strips 11385 (counters over their memories)"
+152,2026-12-20,c81953e,xbs_plane,place,,,,,,,,"trial in a working copy: as run 151 with the link groups of groups 0 and 2 in the north part of the vertical arm and those of 1 and 3 in the south; 510 and 521 nets across the horizontal arms' roots, 708 and 698 across the vertical arm's (run 140 668 and 755); not kept"
+153,2026-12-20,c81953e,xbs_plane,place,24183,,0.082,0.000,,21697,,"trial in a working copy: run 152 with the cells that hang off the scheduler (pin inverters, grant event capture registers) added to the part that drives them; 416 and 437 nets across the horizontal arms' roots, 763 and 681 across the vertical arm's; round path +97.9 ps; overflow 3029 in the horizontal arms, 9383 in the vertical arm and centre (north arm 4199), 8310 in the strips; not kept"
+154,2026-12-20,c81953e,xbs_plane,place,23682,,0.073,0.000,,8000,,"trial in a working copy: run 153 with the link groups back in the centre region; 424 and 455 nets across the horizontal arms' roots, 568 and 649 across the vertical arm's; round path +83.2 ps (g_block[3] priority register to g_link_group[0] grant register); overflow 1592 in the horizontal arms, 4814 in the vertical arm and centre, 1066 in the strips"
+155,2026-12-20,c81953e,xbs_plane,route,24449,,-0.041,-0.579,,18081,10060,"committed RTL and floorplan (run 154's arrangement; cells join the regions in another order): 440 and 472 nets across the horizontal arms' roots, 594 and 648 across the vertical arm's; placed round path +10.8 ps (link-free to grant register in one link group), worst -9.3 ps, trial global route 17362 with 9448 in the strips; after the tree and global route repair the worst path is a port path (u_group0/ig_valid[0], -41.4 ps) and the round path +58.1 ps by placement estimate; global route 18081 (horizontal arms 1775, vertical arm and centre 6121, strips 10024); detailed routing 19799, 28958 ... 6148 (pass 7) ... and rests at 10060 violations: 191 in the horizontal arms, 5235 in the vertical arm and centre, 4612 in the north strip over the counter memories (run 142 5929, 9145 and 2750 of 17824); not routed"
+156,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision on the RTL in parts, seeds 1 to 3: 276092 checks passed and 0 failed with each; same figures as runs 133 and 135 (threshold 3 in group 0: 13.84 grants per cell time with seed 1)"
+157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed"
+158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0; signoff --only bench on a copy of the configuration naming the scratch bench passes 16 of 16 in Verilator (uniform 15.535, build/signoff/158-bench) and --only design passes 14 of 14 (build/signoff/158-design)"
