@@ -123,3 +123,25 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 156,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision on the RTL in parts, seeds 1 to 3: 276092 checks passed and 0 failed with each; same figures as runs 133 and 135 (threshold 3 in group 0: 13.84 grants per cell time with seed 1)"
 157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed"
 158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0; signoff --only bench on a copy of the configuration naming the scratch bench passes 16 of 16 in Verilator (uniform 15.535, build/signoff/158-bench) and --only design passes 14 of 14 (build/signoff/158-design)"
+061,2026-12-20,2ded462,xbs_group,route,,,-0.062,,,5863,,trial 055 rebuilt (one row between the macros of a stack): the same congestion and relay slack; the queue manager moved to the top of channel B and the link output split over both channels' bottoms; stopped at global route
+062,2026-12-20,2ded462,xbs_group,route,,,-0.220,-14.733,,16675,,trial: as 061 with every port buffer fixed beside its pin and the link registers in columns over their column pins through global placement; the arrangement flipped as in 061 and M3 crowded in channel B; stopped
+063,2026-12-20,2ded462,xbs_group,route,,,-0.191,,,10204,,trial: as 062 with all link registers in channel B; stopped
+064,2026-12-20,2ded462,xbs_group,place,,,,,,,,trial: as 061 with each unit's registers held on its side of the middle stacks in placement regions; the placer bars all other cells from a region (GPL-9040) and stopped with GPL-0303 (seeds 1 and 2)
+065,2026-12-20,2ded462,xbs_group,route,,,,,,43526,,trial: as 061 with every cell held on a side by connectivity through global placement (not timing-driven); the arrangement held but bank group A's read data crossed the middle stacks before its first multiplexer (514 nets); stopped
+066,2026-12-20,2ded462,xbs_group,route,,,,,,40372,,trial: as 065 with placement seed 2; the same arrangement; stopped
+067,2026-12-20,2ded462,xbs_group,route,,,-0.050,-1.489,,11349,,trial: as 065 with the macros voting for their logic's side and the port buffers sided by vote (2 read-data crossings); repairs after placement added 1040 buffers (run 060: 396); stopped
+068,2026-12-20,2ded462,xbs_group,route,,,-0.071,,,10300,,trial: as 067 with placement seed 2; the same arrangement; stopped
+069,2026-12-20,2ded462,xbs_group,route,,,-0.086,,,8986,,trial: as 067 with a timing-driven incremental placement after the sides were released; stopped
+070,2026-12-20,2ded462,xbs_group,route,,,-0.067,,,4959,,trial: as 069 with placement seed 2; stopped
+071,2026-12-20,db54783,xbs_group,place,,,,,,,,the grid's V4 cuts within 40 nm of a memory's pin band removed (220 on stack A1) on run 060's floorplan: placement within 3.1 um of run 060's (median 0.05 um)
+072,2026-12-20,db54783,xbs_group,final,,,0.000,,,2697,52,trial: as 071 with an M4 blockage below each upper macro's lowest pin before detailed routing: the 4 seam faults stayed (the lower macro is wide metal and asks 72 nm; the pin lies 48 nm above it) and 44 M6 shorts at stack B0's pin edge were left after the routed ECO; extraction refused (RCX-0577)
+073,2026-12-20,db54783,xbs_group,route,,,-0.007,-0.048,,1506,445,trial: as 072 with placement seed 2: the arrangement of run 061 on run 060's floorplan; detailed routing at 445 violations when stopped
+074,2026-12-20,abdafcb,xbs_group,route,,,-0.008,-0.008,,2683,70,trial: the upper macro of each stack lifted by one M4 pitch (48 nm): no fault at the seam pins any more but 6 M4 faults between the two macros of a stack (their obstructions 48 nm apart against the 72 nm of wide metal) and 59 M6 shorts over the west part of stack B1 at y 60 to 100 um; the whole placement moved (median 11.8 um against run 072); stopped in the final stage
+075,2026-12-20,abdafcb,xbs_group,route,,,-0.118,-3.889,,4860,,trial: as 074 with placement seed 2: link registers of links 2 and 3 to lk_col_out missed by 118 ps at global route; stopped
+076,2026-12-20,abdafcb,xbs_group,route,,,-0.161,,,8685,,trial: as 074 with placement seed 3: the relay missed by 161 ps at global route; stopped
+078,2026-12-20,8630fd1,xbs_group,route,,,-0.145,,,6064,,trial: as 077 with placement seed 2: the relay missed by 145 ps at global route; stopped
+077,2026-12-20,8630fd1,xbs_group,final,,,-0.148,,0.009,1202,0,the upper macro of each stack lifted by two M4 pitches (96 nm) with the grid cuts: the arrangement of run 060; 37 router faults at the route stage (M6 shorts at the pin edges of B0 and B1) and none after the routed ECO; the flow's final report misses setup by 168 ps at one egress select whose last gate drives 45 fF of wire
+079,2026-12-20,8630fd1,xbs_group,signoff,,,-0.148,,0.009,,0,signoff --only slack routing electrical on run 077: routing passes once the seam row is removed from the pending list; setup/func/SS -148.2 ps from lk_row_in[472] to select_data_q[24] of egress 1 (2 endpoints); hold at FF +8.9 ps; slew over 0.32 ns at 3 pins on the same net; drc --seed 1 passes on 44 of the 216 windows
+163,2026-12-20,de11d66,xbs_group,final,,,-0.182,,0.0095,,0,trial: the routed ECO of run 077 with one repair round on extracted wires after its first reroute (repair_design and repair_timing -setup without cell moves or tree changes; 65 cells changed and 416 nets routed again with no router fault); the repair read -166.5 ps and cured it by estimate but the router gave the new crossing net of egress 1's select the same detour over stacks A1 and B0 (42.7 fF extracted against 10.3 fF at global route); final report -182.2 ps and 7 slew violations; not kept
+164,2026-12-20,de11d66,xbs_group,final,,,,,,,10,trial: as 163 with up to three rounds of extraction and repair; round 2 read -180.4 ps and 7 slew violations and its reroute of 351 nets left 10 router violations which the extraction refused (RCX-0577); stopped
+165,2026-12-20,de11d66,xbs_group,final,,,-0.168,,0.0098,,0,run 077 built again from the unchanged script: DEF equal to run 077's; make clock-report fails at SS with register skew 72.9 ps against its 55 ps limit (insertion 357.9 to 430.8 ps) and reads 37.7 ps at FF (199.2 to 236.9 ps); port registers not reported apart
