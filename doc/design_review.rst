@@ -156,9 +156,11 @@ Findings
      - The thresholds are held only on ``clk`` and reached over APB through
        the handshake, like the counter totals. A core reset returns them to
        0, which APB then reads, and an APB reset leaves them.
-     - To run: the bench runs ``core_reset`` and ``apb_reset`` on the final
-       revision, with thresholds programmed, read back and the priority
-       order checked. The handshake that the thresholds use is built like
+     - Passed in the bench on the final revision (run 160): ``core_reset``
+       and ``apb_reset`` program the thresholds, read them back, check
+       the priority order of one output and access ``THRESH`` in the first
+       cycle after each reset; every ``THRESH`` reads 0 after a core reset
+       and keeps its value over an APB reset. The handshake that the thresholds use is built like
        the one that passes the base revision's runs ``apb_counters`` and
        ``apb_reset``. A ``THRESH`` write aborted by an APB reset takes
        effect whole or not at all, because its data registers on ``pclk``
@@ -352,11 +354,12 @@ Findings
        every cell time after the first 8, and saturated uniform traffic
        gives 14.39 to 15.38 with the thresholds of the finding over three
        seeds (runs 123 and 129). Random
-       priority bits. Open, final revision: the
-       ``workload`` run with those thresholds, each giving at least 13.6
-       cells per cell time, and a directed bench run with group 0's
-       priority queues for all 16 outputs and the other groups
-       backlogged, which must give 16.
+       priority bits. In the bench on the final revision (run 160) the
+       ``workload`` run gives 14.492, 15.105 and 14.480 cells per cell
+       time with those thresholds, against at least 13.6. Open: the
+       directed ``one_group`` run with group 0's priority queues for all
+       16 outputs and the other groups backlogged gives 15.500 against
+       16 with the rule of R22 (run 160), listed as pending.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues
@@ -384,8 +387,9 @@ Findings
      - Scheduler unit test: this pattern with output 13 on full and on
        single credit fails when group 1 or 2 waits more than 16 cell
        times. The reference model's longest waits are 2 and 10 cell
-       times. Open, final revision: the same
-       pattern as a bench run.
+       times. Passed in the bench on the final revision (``fairness``,
+       run 160): with full credit groups 1 and 2 wait at most 6 and 4
+       cell times, with a single credit 12 and 12, against 16.
    * - R17
      - An output idles while another group requests it on a free link.
        Group 0 is backlogged for all 16 outputs and group 1 for outputs 0
@@ -425,7 +429,9 @@ Findings
      - Scheduler unit test: a case of this pattern, a check of every named grant
        against the snapshot, and an RTL assertion that no output is granted
        to its named group without priority while the snapshot holds a
-       priority queue for it.
+       priority queue for it. The bench on the final revision adds a
+       monitor at the ports in every run and the pattern's three cases in
+       ``fairness`` (run 160, passed).
    * - R19
      - A spare grant takes an output from a priority queue that would have
        been granted it later in the same cell time (final revision). With
