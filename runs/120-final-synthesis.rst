@@ -283,6 +283,57 @@ reset.
 Not run: the bench with thresholds programmed, the directed bench runs of R19, R20 and R22,
 placement of the new netlist and equivalence.
 
+The bench with thresholds programmed gives 15.500 cells per cell time on
+the R15 pattern in its ``one_group`` run, against the 16.0 that it expects
+(run 180, the same figures as run 160):
+
+.. code-block:: text
+
+   FIGURE spare_cells_per_ct 15.500
+   one_group: group 0 with priority and groups 1 to 3 without delivered 500 469 500 468 cells
+   BENCH FAIL one_group: R15 pattern delivered 15.500 cells per cell time, expected 16.0
+
+A trace of the grant word in a scratch copy of the bench shows that the
+RTL follows the specification and that the R22 term plays no part. Every
+output pointer names group 0, the only group with priority queues, so no
+other priority group can bar a spare grant. The bench starts the pattern
+after group 0 alone has filled the receivers, which leaves group 0's link
+pointers at 1, 1, 1 and 0. From there the grants repeat every four cell
+times as 15, 16, 16 and 15. In the short cell times one group keeps three
+free links for round 3, one of which carries a diagonal whose outputs are
+all granted, and one output (15, then 12) idles with credit. The turn of
+``P3`` chooses the spare winner without regard to the links that a group
+has left. The specification's 16 for R15 holds only when group 0's link
+pointers stand equal, as from a reset.
+
+The scheduler unit test now has this start as a directed case (run 181).
+Group 0 alone requests the outputs off diagonal 3 until its first round 0
+grant, and then the R15 pattern follows. The RTL matches the reference
+model in every cycle, and the model gives 15.48 grants per cell time, with
+746 of 1,492 cell times short of 16. The case fails, and it stays in the
+unit test as a listed miss. The R15 case from a reset still gives 16 in
+every cell time after the first 8.
+
+.. list-table:: R15 pattern
+   :header-rows: 1
+
+   * - Start
+     - Unit test, reference model
+     - Plane bench
+   * - all pointers from a reset
+     - 16 in every cell time after the first 8
+     - not run
+   * - group 0's link pointers 1, 1, 1, 0
+     - 15.48
+     - 15.500
+
+Either the statement of R15 in the specification or the spare selection
+must change, and a change of rule needs an independent review first. The
+specification, the RTL and the bench are unchanged, and the bench's
+``one_group`` run stays on ``signoff/pending``. Whether the rules before
+R22 gave 16.0 on this bench because of another pointer state after the
+preamble was not checked.
+
 What was not checked
 --------------------
 

@@ -123,3 +123,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 156,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision on the RTL in parts, seeds 1 to 3: 276092 checks passed and 0 failed with each; same figures as runs 133 and 135 (threshold 3 in group 0: 13.84 grants per cell time with seed 1)"
 157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed"
 158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0; signoff --only bench on a copy of the configuration naming the scratch bench passes 16 of 16 in Verilator (uniform 15.535, build/signoff/158-bench) and --only design passes 14 of 14 (build/signoff/158-design)"
+180,2026-12-20,c1ebb6b,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench -j 1 on signoff/xbs_plane_final.toml after make final-source: design 14 of 14, bench 15 of 16; one_group gives 15.500 cells per cell time on the R15 pattern (groups 500 469 500 468), as run 160; a trace in a scratch copy of the bench shows P2 on group 0 for every output, group 0 link pointers 1 1 1 0 at the start and a 4 cell time cycle of 15 16 16 15 grants; the RTL matches the specification and the R22 term is inert"
+181,2026-12-20,c1ebb6b,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision, seed 1, with a new R15 case started from group 0 link pointers 1 1 1 0 as the bench leaves them: 282100 checks passed and 0 failed, and the reference model gives 15.48 grants per cell time with 746 of 1492 cell times short of 16, so the case fails as a listed miss; the R15 case from reset gives 16 in every cell time after the first 8"
