@@ -145,3 +145,5 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 163,2026-12-20,de11d66,xbs_group,final,,,-0.182,,0.0095,,0,trial: the routed ECO of run 077 with one repair round on extracted wires after its first reroute (repair_design and repair_timing -setup without cell moves or tree changes; 65 cells changed and 416 nets routed again with no router fault); the repair read -166.5 ps and cured it by estimate but the router gave the new crossing net of egress 1's select the same detour over stacks A1 and B0 (42.7 fF extracted against 10.3 fF at global route); final report -182.2 ps and 7 slew violations; not kept
 164,2026-12-20,de11d66,xbs_group,final,,,,,,,10,trial: as 163 with up to three rounds of extraction and repair; round 2 read -180.4 ps and 7 slew violations and its reroute of 351 nets left 10 router violations which the extraction refused (RCX-0577); stopped
 165,2026-12-20,de11d66,xbs_group,final,,,-0.168,,0.0098,,0,run 077 built again from the unchanged script: DEF equal to run 077's; make clock-report fails at SS with register skew 72.9 ps against its 55 ps limit (insertion 357.9 to 430.8 ps) and reads 37.7 ps at FF (199.2 to 236.9 ps); port registers not reported apart
+180,2026-12-20,c1ebb6b,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench -j 1 on signoff/xbs_plane_final.toml after make final-source: design 14 of 14, bench 15 of 16; one_group gives 15.500 cells per cell time on the R15 pattern (groups 500 469 500 468), as run 160; a trace in a scratch copy of the bench shows P2 on group 0 for every output, group 0 link pointers 1 1 1 0 at the start and a 4 cell time cycle of 15 16 16 15 grants; the RTL matches the specification and the R22 term is inert"
+181,2026-12-20,c1ebb6b,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision, seed 1, with a new R15 case started from group 0 link pointers 1 1 1 0 as the bench leaves them: 282100 checks passed and 0 failed, and the reference model gives 15.48 grants per cell time with 746 of 1492 cell times short of 16, so the case fails as a listed miss; the R15 case from reset gives 16 in every cell time after the first 8"
