@@ -359,7 +359,11 @@ Findings
        time with those thresholds, against at least 13.6. Open: the
        directed ``one_group`` run with group 0's priority queues for all
        16 outputs and the other groups backlogged gives 15.500 against
-       16 with the rule of R22 (run 160), listed as pending.
+       16 (runs 160 and 180). The RTL matches the reference model there,
+       whose spare selection gives 16 only when group 0's link pointers
+       stand equal, and 15.48 from the pointers that the bench's preamble
+       leaves (unit-test case of run 181, a listed miss). Listed as
+       pending until the rule or its statement is changed and reviewed.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues
