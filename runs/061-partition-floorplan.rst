@@ -293,3 +293,9 @@ the one layout with both that routes with no fault, misses setup by
 145 ps at global route (run 078). The partition is laid out as in run 060,
 with the 4 seam faults and the plane's 46 M4.S.2 markers listed, until a
 floorplan holds the placement and carries both changes.
+
+Run 166 tried the V4 cuts alone on the floorplan and clock tree of run 060.
+Its detailed routing ended its sixth iteration with 1,064 violations,
+where the same commit without the cuts (run 167, the clean sign-off of
+this record's last section) had 250, so it was stopped. The cuts change
+the placement little, but their effect on routing goes with the draw.

@@ -147,3 +147,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 165,2026-12-20,de11d66,xbs_group,final,,,-0.168,,0.0098,,0,run 077 built again from the unchanged script: DEF equal to run 077's; make clock-report fails at SS with register skew 72.9 ps against its 55 ps limit (insertion 357.9 to 430.8 ps) and reads 37.7 ps at FF (199.2 to 236.9 ps); port registers not reported apart
 180,2026-12-20,c1ebb6b,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench -j 1 on signoff/xbs_plane_final.toml after make final-source: design 14 of 14, bench 15 of 16; one_group gives 15.500 cells per cell time on the R15 pattern (groups 500 469 500 468), as run 160; a trace in a scratch copy of the bench shows P2 on group 0 for every output, group 0 link pointers 1 1 1 0 at the start and a 4 cell time cycle of 15 16 16 15 grants; the RTL matches the specification and the R22 term is inert"
 181,2026-12-20,c1ebb6b,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision, seed 1, with a new R15 case started from group 0 link pointers 1 1 1 0 as the bench leaves them: 282100 checks passed and 0 failed, and the reference model gives 15.48 grants per cell time with 746 of 1492 cell times short of 16, so the case fails as a listed miss; the R15 case from reset gives 16 in every cell time after the first 8"
+166,2026-12-20,a49f7a8,xbs_group,route,,,,,,,1064,"trial: the V4 cuts beside the memories pin bands alone on the floorplan and tree of run 060, 4 threads: detailed routing had 15,528, 5,640, 1,824, 1,649, 1,479 and 1,064 violations after its first six iterations against 13,194, 2,044, 1,019, 869, 505 and 250 for the same commit without the cuts (run 167); stopped"
