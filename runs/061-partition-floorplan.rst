@@ -296,6 +296,6 @@ floorplan holds the placement and carries both changes.
 
 Run 166 tried the V4 cuts alone on the floorplan and clock tree of run 060.
 Its detailed routing ended its sixth iteration with 1,064 violations,
-where the same commit without the cuts (run 167, the clean sign-off of
-this record's last section) had 250, so it was stopped. The cuts change
+where the same commit without the cuts had 250 (run 167, the clean
+sign-off in ``runs/167-clean-signoff.rst``), so it was stopped. The cuts change
 the placement little, but their effect on routing goes with the draw.
