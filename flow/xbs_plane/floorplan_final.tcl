@@ -213,3 +213,104 @@ foreach {region side} {scheduler centre scheduler_west west scheduler_east east}
   }
   puts [format "Region %s: %.1f um2 of cells" $region $cell_area]
 }
+
+# Pass-through stages and repeaters by band. The base regions span the full
+# width of each strip and both sides of the horizontal arm, so the placer
+# was free to put a bit's stages beyond the counter memories from its pins
+# (186 north stage bits in run 155), and the chains to the pins then
+# crossed both memories on M6. Each band now keeps to the columns of its
+# pins, whose centres pins.tcl uses as well.
+set band_half_width 18.0
+set band_centres [list [expr {($west_left + $west_right) / 2.0}] $centre_x \
+  [expr {($east_left + $east_right) / 2.0}]]
+set band_bits 192
+
+proc pass_bit {cell} {
+  set pattern {^u_pass_(?:north|south)\.q\\?\[([0-9]+)\\?\]}
+  if {[regexp $pattern [$cell getName] -> bit]} {
+    return $bit
+  }
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[regexp $pattern [[$other getInst] getName] -> bit]} {
+        return $bit
+      }
+    }
+  }
+  return -1
+}
+
+# Split the stages into one region per band
+foreach stage {pass_north pass_south} {
+  set group [$block findGroup $stage]
+  foreach band {0 1 2} {
+    set members($band) {}
+  }
+  foreach cell [$group getInsts] {
+    set bit [pass_bit $cell]
+    if {$bit < 0} {
+      error "$stage: no pass-through bit found for [$cell getName]"
+    }
+    lappend members([expr {$bit / $band_bits}]) $cell
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion $stage]
+  if {$stage eq "pass_north"} {
+    set y1 [expr {$die_height - $pass_band}]
+    set y2 $die_height
+  } else {
+    set y1 0
+    set y2 $pass_band
+  }
+  foreach band {0 1 2} side {west centre east} {
+    set centre [lindex $band_centres $band]
+    guide_region ${stage}_$side [list [list [expr {$centre - $band_half_width}] $y1 \
+      [expr {$centre + $band_half_width}] $y2]] $members($band)
+  }
+}
+
+# Put the side bands' repeaters in the restored rows under their pins,
+# between the outer column hops and the scheduler's arm regions
+set group [$block findGroup pass_repeaters]
+set west_repeaters {}
+set east_repeaters {}
+foreach cell [$group getInsts] {
+  set bit [pass_bit $cell]
+  if {$bit < 0} {
+    error "pass_repeaters: no pass-through bit found for [$cell getName]"
+  }
+  if {$bit < $band_bits} {
+    lappend west_repeaters $cell
+  } elseif {$bit >= 2 * $band_bits} {
+    lappend east_repeaters $cell
+  } else {
+    error "pass_repeaters: bit $bit of the centre band found among the side repeaters"
+  }
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy [$block findRegion pass_repeaters]
+guide_region pass_repeaters_west [list [list $rows_west $south_top \
+  [expr {$west_right - $scheduler_reach_horizontal}] $north_bottom]] $west_repeaters
+guide_region pass_repeaters_east [list [list [expr {$east_left + $scheduler_reach_horizontal}] \
+  $south_top $rows_east $north_bottom]] $east_repeaters
+
+# Rejoin every region's cells in name order, because global placement
+# follows the order in which cells join a region. Runs 154 and 155 placed
+# one netlist with two orders and differed by 70 ps on the round path.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    set name [$group getName]
+    set ordered [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+      [$group getInsts]]
+    odb::dbGroup_destroy $group
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $ordered {
+      $group addInst $cell
+    }
+    puts "Region [$region getName]: [llength $ordered] cells in name order"
+  }
+}
