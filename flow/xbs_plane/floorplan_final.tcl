@@ -2,6 +2,23 @@
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
+set memory_halo 1.08
+
+# Move the counter memories to the ends of the north strip, pins facing the
+# centre. Their M5 to M8 supply vias leave few M6 tracks across a memory,
+# and the final counters spilled past both memories from the gap between
+# them, so that run 170 still overflowed over the east memory. At the ends
+# the strip between them is one free space for the counters.
+foreach name $memories orient {MY R0} left [list $memory_halo \
+  [expr {$die_width - $memory_halo - $memory_width}]] {
+  set core_top [expr {$die_height - $row_inset}]
+  set y [expr {$core_top - $memory_height}]
+  while {[lindex [set placed [place_on_track $name $left $y $orient]] 3] > $core_top} {
+    set y [expr {$y - 0.004}]
+  }
+  puts [format "Memory %s %s moved to (%.3f, %.3f)" $name $orient {*}[lrange $placed 0 1]]
+}
+
 # The final scheduler does not fit the base region, whose horizontal arm
 # ends 17 um from the centre at the first column hop pin. The column hops
 # cross that arm on M3 and M5, at right angles to the rails, so rows can
