@@ -86,7 +86,7 @@ puts [format "Restored %d horizontal arm rows from %.3f to %.3f um" $restored $r
 # Scheduler regions, longer along the horizontal arm, the only arm whose
 # rows can grow. Taking every restored row spreads it further and crowds the
 # arm more.
-set scheduler_reach_horizontal 45.0
+set scheduler_reach_horizontal 51.0
 set scheduler_cells [[$block findGroup scheduler] getInsts]
 odb::dbGroup_destroy [$block findGroup scheduler]
 odb::dbRegion_destroy [$block findRegion scheduler]
@@ -100,7 +100,11 @@ odb::dbRegion_destroy [$block findRegion scheduler]
 # parts of the vertical arm they crowded that arm, which also carries the
 # pass-through bus, to 4,174 and 2,935 of overflow at the trial global
 # route, against 998 and 2,065 with them in the centre.
-set arm_root 6.0
+# The centre keeps 12 um of each horizontal arm, whose vertical layers have
+# room, for the link groups' wiring. With 6 um and the blocks reaching 45 um,
+# the trial global route gave 7,156 of overflow in the vertical arm and
+# 2,088 in the horizontal arms (run 176), against 5,670 and 3,640 here.
+set arm_root 12.0
 set arm_side [dict create]
 foreach cell $scheduler_cells {
   set name [$cell getName]
@@ -214,6 +218,26 @@ foreach cell $scheduler_cells {
   set name [$cell getName]
   lappend cells([dict get $arm_side $name]) $cell
 }
+
+# Put the threshold registers and their write logic in the centre, between
+# the partitions' sc_thresh pins. Left free, they strung out along the
+# vertical arm between the APB slave and the pins, and their write path
+# was the worst path of run 171 (-91.2 ps).
+set threshold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {u_threshold[./]*} [$inst getName]] && ![dict exists $arm_side [$inst getName]]} {
+    lappend threshold_cells $inst
+    dict set arm_side [$inst getName] centre
+  }
+}
+foreach cell [driving_logic [input_nets $threshold_cells] $registers] {
+  if {[$cell getGroup] eq "NULL" && ![dict exists $arm_side [$cell getName]]} {
+    lappend threshold_cells $cell
+    dict set arm_side [$cell getName] centre
+  }
+}
+set cells(centre) [concat $cells(centre) $threshold_cells]
+puts "Scheduler: [llength $threshold_cells] threshold cells added"
 
 guide_region scheduler [list \
   [list [expr {$west_right - $arm_root}] $south_top [expr {$east_left + $arm_root}] $north_bottom] \
