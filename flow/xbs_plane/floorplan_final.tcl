@@ -273,7 +273,8 @@ proc pass_bit {cell} {
   }
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    # Skip the clock, whose net reaches every register before the tree
+    if {$net eq "NULL" || [llength [$net getITerms]] > 3} {
       continue
     }
     foreach other [$net getITerms] {
@@ -338,6 +339,51 @@ guide_region pass_repeaters_west [list [list $rows_west $south_top \
   [expr {$west_right - $scheduler_reach_horizontal}] $north_bottom]] $west_repeaters
 guide_region pass_repeaters_east [list [list [expr {$east_left + $scheduler_reach_horizontal}] \
   $south_top $rows_east $north_bottom]] $east_repeaters
+
+# Drive the centre band's two long wires from strong cells and keep repair
+# off them, as hops.tcl does for the link hops. Repair put its buffers on
+# these wires in the nearest rows, which are the vertical arm's, and the
+# chains between them then made a third of the nets that cross the arm's
+# centre on M3, M5 and M7 (run 175).
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set strong_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_R]
+set north_group [$block findGroup pass_north_centre]
+set driven 0
+foreach flop [$north_group getInsts] {
+  if {![[$flop getMaster] isSequential]} {
+    continue
+  }
+  set flop_output NULL
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set flop_output $iterm
+    }
+  }
+  set wire [$flop_output getNet]
+  set repeater NULL
+  foreach iterm [$wire getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "INVx1_ASAP7_75t_R"} {
+      set repeater [$iterm getInst]
+    }
+  }
+  if {$repeater eq "NULL" || [llength [$wire getITerms]] != 2} {
+    error "[$flop getName] does not drive a lone repeater"
+  }
+  set name "pass_driver_[pass_bit $flop]"
+  set driver [odb::dbInst_create $block $strong_buffer $name]
+  set short [odb::dbNet_create $block "${name}_net"]
+  $flop_output disconnect
+  $flop_output connect $short
+  [$driver findITerm A] connect $short
+  [$driver findITerm Y] connect $wire
+  $north_group addInst $driver
+  $repeater swapMaster $strong_inverter
+  $wire setDoNotTouch 1
+  [[$repeater findITerm Y] getNet] setDoNotTouch 1
+  incr driven
+}
+global_connect
+puts "Pass-through: $driven centre band bits driven by strong cells, kept from repair"
 
 # Rejoin every region's cells in name order, because global placement
 # follows the order in which cells join a region. Runs 154 and 155 placed
