@@ -1479,15 +1479,27 @@ diverged (run 142). A longer or shorter region did not lower that count
 
 With the scheduler in the parts described above, the floorplan places
 output blocks 0 and 1 in the west arm and blocks 2 and 3 in the east arm,
-from 6 um to 45 um of the vertical arm, each with its outputs' credit
-counters, and keeps the link groups, the grant word and the selects in the
-centre. Then 440 nets cross the arm at the same place and the horizontal
-arms route (run 155). After placement repair the round path meets the clock
-at SS by 83.2 ps in run 154 and by 10.8 ps in run 155, whose placement
-differs only in the order in which cells join the regions. Detailed routing
-still rests at 10,060 violations, 5,235 in the centre and the vertical arm
-and 4,612 over the counter memories in the north strip, so the final plane
-is not yet routed in this outline.
+from 12 um to 51 um of the vertical arm, each with its outputs' credit
+counters, and keeps the link groups, the grant word, the selects and the
+threshold registers in the centre, which takes 12 um of each horizontal
+arm. Then 440 nets cross the arm 5.75 um from the vertical arm and the
+horizontal arms route (run 155).
+
+The final floorplan also differs from the base one in the north strip and
+in the pass-through bus. The counter memories stand at the two ends of the
+north strip, pins facing the centre, because few M6 tracks cross a memory
+under its own supply grid and the final counters spilled past memories
+placed 20 um from the centre. Each band of 192 pass-through bits keeps its
+stages within 18 um of the centre of its pins, and the side bands'
+repeaters sit below their pins in the horizontal arm. Each bit of the
+centre band is driven by a BUFx12f beside its north stage register and
+repeated by an INVx8, and repair may not buffer its two long wires,
+because its buffers would land in the vertical arm's rows. The cells join
+every region in name order, so that a placement depends on the netlist
+alone. After placement repair every path meets the clock at SS, the round
+path by 87.3 ps, and the trial global route overflows by 5,206 tracks,
+against 1,772 for the base revision (run 178). The final plane is not yet
+routed in this outline.
 
 The partition gains only its threshold register and the priority compare
 (27 flops), and its synthesis gives 18,188 cells in 2,872.2 um2 against

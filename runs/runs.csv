@@ -123,6 +123,13 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 156,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision on the RTL in parts, seeds 1 to 3: 276092 checks passed and 0 failed with each; same figures as runs 133 and 135 (threshold 3 in group 0: 13.84 grants per cell time with seed 1)"
 157,2026-12-20,92f9b20,xbs_plane,test,,,,,,,,"plane bench (tb/xbs_plane_tb.sv) on the RTL in parts with thresholds at reset in the simulator, with the final ID and the THRESH addresses taken off the unmapped list in a scratch copy of the bench: 12 of 12 runs pass; permutation 16.000 and uniform 15.541 cells per cell time; four-state reset check 6363 passed 0 failed"
 158,2026-12-20,c81953e,xbs_plane,place,24449,,,,,,,"checks of run 155's placement: signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading the placed DEF passes 3 of 3 (build/signoff/155-frozen); the committed sources and scripts rebuild run 155's netlist and placed DEF byte for byte; make equivalence is inconclusive on the plane's two clocks, and a scratch job with both clocks and the clock and reset control rule off proves the placed netlist equal to the RTL with scan_en at 0; signoff --only bench on a copy of the configuration naming the scratch bench passes 16 of 16 in Verilator (uniform 15.535, build/signoff/158-bench) and --only design passes 14 of 14 (build/signoff/158-design)"
-170,2026-12-20,112033d,xbs_plane,place,,,0.061,0.000,,10374,,"final plane with the pass-through stages in one region per pin band (north and south), the side repeaters under their bands in the restored arm rows, and every region's cells in name order: all 576 north stage registers on their pins' side of the counter memories (run 155: 186 beyond both); trial global route 10374 (strips 1144, vertical arm and centre 6928, horizontal arms 1487); round path +90.3 ps, worst +61.4 ps; not routed"
-171,2026-12-20,fcbec67,xbs_plane,place,,,-0.091,-0.521,,9707,,"run 170 with the counter memories moved to the ends of the north strip: strips 13, vertical arm and centre 6655, horizontal arms 1826, trial global route 9707; round path -6.3 ps, worst -91.2 ps (u_counters.core_ready to u_threshold.threshold_value[3]); not routed"
-172,2026-12-20,fcbec67,xbs_plane,place,,,-0.309,-1.869,,8454,,"working copy of run 171's script with the centre band's 192 pass-through repeaters in four rows of their own across the crossing: vertical arm and centre 6302, trial global route 8454; round path -21.3 ps, worst -308.8 ps (pclk to clk, u_apb.threshold_index[1] to u_threshold.threshold_value[7]); not committed, not routed"
+170,2026-12-20,112033d,xbs_plane,place,,,0.061,0.000,,10374,,"final plane with the pass-through stages in one region per pin band in each strip, the side repeaters under their bands in the restored arm rows, and every region's cells rejoined in name order: the 576 north stage registers sit 8 um from their pins on average (run 155: 75 um, 186 beyond both counter memories); trial global route 10374 (strips 1144, vertical arm 6928, horizontal arms 1487); round path +90.3 ps, worst +61.4 ps; not routed"
+171,2026-12-20,fcbec67,xbs_plane,place,,,-0.091,-0.521,,9707,,"run 170 with the counter memories at the ends of the north strip: strips 13, vertical arm 6655, horizontal arms 1826; round path -6.3 ps, worst -91.2 ps (u_counters.core_ready to u_threshold.threshold_value[3]); the committed script rebuilt the placed DEF byte for byte; not routed"
+172,2026-12-20,fcbec67,xbs_plane,place,,,-0.309,-1.869,,8454,,"trial from a working copy: run 171 with the centre band's 192 repeaters in four rows of their own across the crossing: vertical arm 6302, horizontal arms 1220; round path -21.3 ps, worst -308.8 ps (APB crossing u_apb.threshold_index[1] to u_threshold.threshold_value[7]); not committed"
+173,2026-12-20,fcbec67,xbs_plane,place,,,-0.377,-0.377,,11857,,"trial from a working copy: run 171 with the centre band's stages off the vertical arm: vertical arm 7580, horizontal arms 2455, M7 2879; repair chains still in the arm's rows; round path +4.1 ps, worst -376.9 ps (APB crossing into u_threshold); not committed"
+174,2026-12-20,fcbec67,xbs_plane,place,,,0.047,0.000,,9728,,"trial from a working copy: run 171 with the scheduler's centre 12 um into each horizontal arm and the blocks reaching 51 um: vertical arm 5640, horizontal arms 3676; round path +68.4 ps, worst +47.4 ps"
+175,2026-12-20,04c636b,xbs_plane,place,,,0.065,0.000,,9566,,"run 174 with u_threshold and its write logic in the scheduler's centre region: vertical arm 5670, horizontal arms 3640, strips 6; round path +83.3 ps, worst +64.9 ps; the committed script rebuilt the placed DEF byte for byte; a third of the nets across the vertical arm's centre are repair chains of the centre pass-through band (guides of the trial route)"
+176,2026-12-20,04c636b,xbs_plane,place,,,0.084,0.000,,10097,,"trial from a working copy: run 175 with the centre 6 um into each arm and the blocks reaching 45 um: vertical arm 7156, horizontal arms 2088; round path +84.1 ps, worst +83.8 ps; not committed"
+177,2026-12-20,04c636b,xbs_plane,place,,,0.076,0.000,,17453,,"trial from a working copy: run 175 with the centre band's repeaters (INVx8) in eight rows of their own in the horizontal arm beside the vertical arm, strong drivers and no repair on their wires: vertical arm 4589 but horizontal arms 12413 under the repeaters' via stacks; not committed"
+178,2026-12-20,fab7f9f,xbs_plane,place,,,0.087,0.000,,5206,,"run 175 with each centre band bit driven by a BUFx12f beside its north stage register, its repeater an INVx8, and repair kept off both long wires: vertical arm 2468, horizontal arms 2613, strips 25; round path +87.3 ps, pass-through path +171.3 ps, worst +87.0 ps; not rebuilt to check its bytes"
+179,2026-12-20,04c636b,xbs_plane,place,,,,,,,,"signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading run 175's placed DEF: 3 of 3 passed (build/signoff/175-frozen)"
