@@ -39,7 +39,8 @@ Order of the cells
 
 From run 170 on, every region's cells rejoin it in name order after the
 regions are built. The committed scripts of runs 171 and 175 each rebuilt
-their own placed DEF byte for byte.
+their own placed DEF byte for byte, and that of run 178 its floorplan
+database.
 
 Threshold registers
 -------------------
@@ -112,15 +113,40 @@ the script and are not committed. ``signoff run`` with ``--only frozen`` on
 a copy of ``signoff/xbs_plane_final.toml`` that reads run 175's placed DEF
 passed 3 of 3 in ``build/signoff/175-frozen`` (run 179).
 
+Route stage
+-----------
+
+Run 178 was taken through the clock tree and the route stage's global
+route, to judge it before detailed routing, and stopped when detailed
+routing began. The global route overflowed by 6,376 tracks, against 2,524
+for the base revision and 18,081 in run 155::
+
+   M3              751080        261253           34.78%             0 /  4 / 1208
+   M6              401312        126496           31.52%             3 /  0 / 1070
+   M7             1671182        191903           11.48%             0 /  3 / 1213
+   Total          4484566       1031787           23.01%            10 / 10 / 6376
+
+Repair inserted 1,199 hold buffers after the clock tree and 4,626 after the
+global route, whose hold repair started from -1.748 ns at
+``u_sched.sc_xsel[76]``. Run 155 inserted 648 and 3,361. After the global
+route the worst setup slack is -57.7 ps, with 32 failing endpoints and a
+total of -1,052 ps. The guides of run 178's trial route still show the
+centre band's wires on M3 and M5 near the crossing, where their INVx8
+repeaters sit in the scheduler's region (212 of the 605 crossings of the
+line y = 184 um on M3, M5 and M7).
+
 What is open
 ------------
 
 Run 178's trial global route (5,206) is still three times the base's
 1,772, and its overflow lies at the centre, in both arms within about
-15 um of the crossing. The final partition's views at its final stage were
+15 um of the crossing. Its detailed routing was not run. The hold repair
+after the global route, which adds thousands of buffers around the centre,
+was not analysed. The final partition's views at its final stage were
 not built, so no routed sign-off was run. The counter memories now stand at
 the die's north-west and north-east corners, and the top's static drop,
 which was worst at ``u_count_ram1``, was not analysed with them there. The
 pass-through wires that repair may no longer touch rely on the sizes above
 for their slew, which the electrical check has not yet judged. Run 178's
-placement was not rebuilt to confirm it byte for byte.
+floorplan was rebuilt from the committed script and its database came out
+byte for byte the same, so its placement was not repeated.
