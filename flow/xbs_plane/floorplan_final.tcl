@@ -343,8 +343,8 @@ guide_region pass_repeaters_east [list [list [expr {$east_left + $scheduler_reac
 # Drive the centre band's two long wires from strong cells and keep repair
 # off them, as hops.tcl does for the link hops. Repair put its buffers on
 # these wires in the nearest rows, which are the vertical arm's, and the
-# chains between them then made a third of the nets that cross the arm's
-# centre on M3, M5 and M7 (run 175).
+# chains between them then made a quarter to a third of the nets that
+# cross the arm's centre on M3, M5 and M7 (run 175).
 set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set strong_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_R]
 set north_group [$block findGroup pass_north_centre]
