@@ -111,7 +111,8 @@ into ``u_threshold`` under their maximum delay, from
 ``u_apb.threshold_index[1]``. The trials were run from working copies of
 the script and are not committed. ``signoff run`` with ``--only frozen`` on
 a copy of ``signoff/xbs_plane_final.toml`` that reads run 175's placed DEF
-passed 3 of 3 in ``build/signoff/175-frozen`` (run 179).
+passed 3 of 3 in ``build/signoff/175-frozen``, and on run 178's placed DEF
+in ``build/signoff/178-frozen`` (run 179).
 
 Route stage
 -----------
@@ -147,6 +148,8 @@ not built, so no routed sign-off was run. The counter memories now stand at
 the die's north-west and north-east corners, and the top's static drop,
 which was worst at ``u_count_ram1``, was not analysed with them there. The
 pass-through wires that repair may no longer touch rely on the sizes above
-for their slew, which the electrical check has not yet judged. Run 178's
+for their slew, which the electrical check has not yet judged. The placed
+netlist of run 178, which gained 192 buffers in the floorplan, was not
+checked for equivalence with the RTL. Run 178's
 floorplan was rebuilt from the committed script and its database came out
 byte for byte the same, so its placement was not repeated.
