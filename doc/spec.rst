@@ -1492,9 +1492,10 @@ under its own supply grid and the final counters spilled past memories
 placed 20 um from the centre. Each band of 192 pass-through bits keeps its
 stages within 18 um of the centre of its pins, and the side bands'
 repeaters sit below their pins in the horizontal arm. Each bit of the
-centre band is driven by a BUFx12f beside its north stage register and
-repeated by an INVx8, and repair may not buffer its two long wires,
-because its buffers would land in the vertical arm's rows. The cells join
+centre band is driven by a BUFx12f beside its north stage register, its
+repeater starts as an INVx8, and repair may size these cells but not buffer
+the two long wires, because its buffers would land in the vertical arm's
+rows. The cells join
 every region in name order, so that a placement depends on the netlist
 alone. After placement repair every path meets the clock at SS, the round
 path by 87.3 ps, and the trial global route overflows by 5,206 tracks,

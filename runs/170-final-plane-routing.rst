@@ -71,8 +71,9 @@ on both of its 190 um wires in the nearest rows, which are the ends of the
 vertical arm's rows at y = 157 um and y = 230 um. Each bit then crossed
 the centre on the lower layers. Run 178 drives each of these bits from a
 BUFx12f next to its north stage register, makes the repeater an INVx8,
-and keeps repair off both long wires, as the link hops are. The bits now
-cross the centre as single wires, and the pass-through path meets the
+and keeps repair off both long wires, as the link hops are. Repair may
+still size the cells, and it made every repeater a CKINVDCx20. The bits
+now cross the centre as single wires, and the pass-through path meets the
 clock by 171.3 ps after placement.
 
 Two other trials did worse. Run 173 moved the centre band's stages off the
@@ -112,7 +113,11 @@ into ``u_threshold`` under their maximum delay, from
 the script and are not committed. ``signoff run`` with ``--only frozen`` on
 a copy of ``signoff/xbs_plane_final.toml`` that reads run 175's placed DEF
 passed 3 of 3 in ``build/signoff/175-frozen``, and on run 178's placed DEF
-in ``build/signoff/178-frozen`` (run 179).
+in ``build/signoff/178-frozen`` (run 179). Run 178's placed netlist, with
+its 192 added buffers, was proved equal to the RTL by a scratch copy of the
+equivalence job with both clocks and the rule on clock and reset controls
+turned off, as in run 158 (``build/equiv178``). Glitches on clocks and
+resets went unchecked there.
 
 Route stage
 -----------
@@ -148,8 +153,9 @@ not built, so no routed sign-off was run. The counter memories now stand at
 the die's north-west and north-east corners, and the top's static drop,
 which was worst at ``u_count_ram1``, was not analysed with them there. The
 pass-through wires that repair may no longer touch rely on the sizes above
-for their slew, which the electrical check has not yet judged. The placed
-netlist of run 178, which gained 192 buffers in the floorplan, was not
-checked for equivalence with the RTL. Run 178's
+for their slew, which the electrical check has not yet judged. The
+repeaters of run 178 sit low in the centre region (median y = 165 um), so
+the upper wire of every bit crosses the crossing, and keeping them nearer
+the crossing was not tried. Run 178's
 floorplan was rebuilt from the committed script and its database came out
 byte for byte the same, so its placement was not repeated.

@@ -132,4 +132,4 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 176,2026-12-20,04c636b,xbs_plane,place,,,0.084,0.000,,10097,,"trial from a working copy: run 175 with the centre 6 um into each arm and the blocks reaching 45 um: vertical arm 7156, horizontal arms 2088; round path +84.1 ps, worst +83.8 ps; not committed"
 177,2026-12-20,04c636b,xbs_plane,place,,,0.076,0.000,,17453,,"trial from a working copy: run 175 with the centre band's repeaters (INVx8) in eight rows of their own in the horizontal arm beside the vertical arm, strong drivers and no repair on their wires: vertical arm 4589 but horizontal arms 12413 under the repeaters' via stacks; not committed"
 178,2026-12-20,fab7f9f,xbs_plane,place,,,0.087,0.000,,5206,,"run 175 with each centre band bit driven by a BUFx12f beside its north stage register, its repeater an INVx8, and repair kept off both long wires: vertical arm 2468, horizontal arms 2613, strips 25; round path +87.3 ps, pass-through path +171.3 ps, worst +87.0 ps; the committed script rebuilt its floorplan database byte for byte; route stage: clock tree with 1199 hold buffers, global route overflow 6376 (base 2524) with 4626 hold buffers and worst setup -57.7 ps (32 endpoints, total -1052 ps); stopped as detailed routing began; not routed"
-179,2026-12-20,04c636b,xbs_plane,place,,,,,,,,"signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading run 175's placed DEF: 3 of 3 passed (build/signoff/175-frozen); the same on run 178's placed DEF: 3 of 3 passed (build/signoff/178-frozen)"
+179,2026-12-20,04c636b,xbs_plane,place,,,,,,,,"signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading run 175's placed DEF: 3 of 3 passed (build/signoff/175-frozen); the same on run 178's placed DEF: 3 of 3 passed (build/signoff/178-frozen); run 178's placed netlist proved equal to the RTL by a scratch equivalence job with both clocks and the clock and reset control rule off, scan_en at 0 (build/equiv178)"
