@@ -148,3 +148,13 @@ run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 180,2026-12-20,c1ebb6b,xbs_plane,bench,,,,,,,,"final revision: signoff --only lock,design,bench -j 1 on signoff/xbs_plane_final.toml after make final-source: design 14 of 14, bench 15 of 16; one_group gives 15.500 cells per cell time on the R15 pattern (groups 500 469 500 468), as run 160; a trace in a scratch copy of the bench shows P2 on group 0 for every output, group 0 link pointers 1 1 1 0 at the start and a 4 cell time cycle of 15 16 16 15 grants; the RTL matches the specification and the R22 term is inert"
 181,2026-12-20,c1ebb6b,xbs_plane,test,,,,,,,,"scheduler unit test of the final revision, seed 1, with a new R15 case started from group 0 link pointers 1 1 1 0 as the bench leaves them: 282100 checks passed and 0 failed, and the reference model gives 15.48 grants per cell time with 746 of 1492 cell times short of 16, so the case fails as a listed miss; the R15 case from reset gives 16 in every cell time after the first 8"
 166,2026-12-20,a49f7a8,xbs_group,route,,,,,,,1064,"trial: the V4 cuts beside the memories pin bands alone on the floorplan and tree of run 060, 4 threads: detailed routing had 15,528, 5,640, 1,824, 1,649, 1,479 and 1,064 violations after its first six iterations against 13,194, 2,044, 1,019, 869, 505 and 250 for the same commit without the cuts (run 167); stopped"
+170,2026-12-20,112033d,xbs_plane,place,,,0.061,0.000,,10374,,"final plane with the pass-through stages in one region per pin band in each strip, the side repeaters under their bands in the restored arm rows, and every region's cells rejoined in name order: the 576 north stage registers sit 8 um from their pins on average (run 155: 75 um, 186 beyond both counter memories); trial global route 10374 (strips 1144, vertical arm 6928, horizontal arms 1487); round path +90.3 ps, worst +61.4 ps; not routed"
+171,2026-12-20,fcbec67,xbs_plane,place,,,-0.091,-0.521,,9707,,"run 170 with the counter memories at the ends of the north strip: strips 13, vertical arm 6655, horizontal arms 1826; round path -6.3 ps, worst -91.2 ps (u_counters.core_ready to u_threshold.threshold_value[3]); the committed script rebuilt the placed DEF byte for byte; not routed"
+172,2026-12-20,fcbec67,xbs_plane,place,,,-0.309,-1.869,,8454,,"trial from a working copy: run 171 with the centre band's 192 repeaters in four rows of their own across the crossing: vertical arm 6302, horizontal arms 1220; round path -21.3 ps, worst -308.8 ps (APB crossing u_apb.threshold_index[1] to u_threshold.threshold_value[7]); not committed"
+173,2026-12-20,fcbec67,xbs_plane,place,,,-0.377,-0.377,,11857,,"trial from a working copy: run 171 with the centre band's stages off the vertical arm: vertical arm 7580, horizontal arms 2455, M7 2879; repair chains still in the arm's rows; round path +4.1 ps, worst -376.9 ps (APB crossing into u_threshold); not committed"
+174,2026-12-20,fcbec67,xbs_plane,place,,,0.047,0.000,,9728,,"trial from a working copy: run 171 with the scheduler's centre 12 um into each horizontal arm and the blocks reaching 51 um: vertical arm 5640, horizontal arms 3676; round path +68.4 ps, worst +47.4 ps"
+175,2026-12-20,04c636b,xbs_plane,place,,,0.065,0.000,,9566,,"run 174 with u_threshold and its write logic in the scheduler's centre region: vertical arm 5670, horizontal arms 3640, strips 6; round path +83.3 ps, worst +64.9 ps; the committed script rebuilt the placed DEF byte for byte; a third of the nets across the vertical arm's centre are repair chains of the centre pass-through band (guides of the trial route)"
+176,2026-12-20,04c636b,xbs_plane,place,,,0.084,0.000,,10097,,"trial from a working copy: run 175 with the centre 6 um into each arm and the blocks reaching 45 um: vertical arm 7156, horizontal arms 2088; round path +84.1 ps, worst +83.8 ps; not committed"
+177,2026-12-20,04c636b,xbs_plane,place,,,0.076,0.000,,17453,,"trial from a working copy: run 175 with the centre band's repeaters (INVx8) in eight rows of their own in the horizontal arm beside the vertical arm, strong drivers and no repair on their wires: vertical arm 4589 but horizontal arms 12413 under the repeaters' via stacks; not committed"
+178,2026-12-20,fab7f9f,xbs_plane,place,,,0.087,0.000,,5206,,"run 175 with each centre band bit driven by a BUFx12f beside its north stage register, its repeater an INVx8, and repair kept off both long wires: vertical arm 2468, horizontal arms 2613, strips 25; round path +87.3 ps, pass-through path +171.3 ps, worst +87.0 ps; the committed script rebuilt its floorplan database byte for byte; route stage: clock tree with 1199 hold buffers, global route overflow 6376 (base 2524) with 4626 hold buffers and worst setup -57.7 ps (32 endpoints, total -1052 ps); stopped as detailed routing began; not routed"
+179,2026-12-20,04c636b,xbs_plane,place,,,,,,,,"signoff --only frozen on a copy of signoff/xbs_plane_final.toml reading run 175's placed DEF: 3 of 3 passed (build/signoff/175-frozen); the same on run 178's placed DEF: 3 of 3 passed (build/signoff/178-frozen); run 178's placed netlist proved equal to the RTL by a scratch equivalence job with both clocks and the clock and reset control rule off, scan_en at 0 (build/equiv178)"
