@@ -208,9 +208,11 @@ Findings
        relayed links' row pins by the corner
        (``runs/017-partition-routing.rst``,
        ``runs/036-partition-layout.rst``). Open: 4 router faults at the seam
-       between the two macros of a stack (run 058). A row between the
-       macros moved the placement, whose global route then crowded far
-       more (run 055).
+       between the two macros of a stack (runs 058 and 167). A row between
+       the macros moved the placement, whose global route then crowded far
+       more (run 055). Lifting the upper macro by two M4 pitches clears the
+       faults, but its layout missed setup by 148 ps on one detoured net
+       (runs 077 to 079, 163 to 165).
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%
@@ -224,8 +226,9 @@ Findings
      - Passed for the base revision: 51.4% from the synthesized netlist and
        59.9% in the routed layout, in the same outline (``make
        utilization`` on the layout of run 036). The outline is frozen as a
-       goal of the partition's sign-off configuration. To run: the final
-       revision in that outline.
+       goal of the specification's limits. Open for the final revision: its
+       partition's netlist reads 51.3% in that outline, since its added
+       logic lies in the top's scheduler (run 130).
    * - R10
      - A next-pointer fetch takes longer than a cell time. Four grants leave
        four new heads in bank group A, whose register file has one read
