@@ -160,6 +160,7 @@ versions and steps. `.ci/run` installs the rest.
 | `sim/` | own simulation models of the three SRAM macros, with the pins of their LEF |
 | `tb/` | top-level testbench and the reference model of the scheduler and cell flow |
 | `tests/` | scheduler unit test, four-state reset check, floorplan check, the own sign-off checks (`checks.mk`) and their broken cases |
+| `eco/final/` | the final revision: patches of the RTL, the reference model and unit test, and the testbench, applied by `make final-source` to a copy, with the scripts that write them |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts by level |
