@@ -69,10 +69,13 @@ register of ``u_group0`` or ``u_group2`` to a plane output ``eg_data``,
 which the top's own sign-off, timing the partitions by their views, passes.
 The flow's final report had already read -30.3 ps on
 ``u_group0/eg_data[30]`` when the grid was tried (run 114), where the
-sign-off read +36.3 ps. The flat check reads the flow's parasitics of both
-levels, and the top's sign-off its own extraction and the partition's
-views, so the two disagree on the top's wires from those pins to the plane's
-outputs. The cause has not been traced. The flat hold miss is a path of the
+sign-off read +36.3 ps. The flat check reads the sign-off's parasitics of
+both levels and times each partition by its netlist, while the top's
+sign-off times the partitions by their Liberty views, so the two differ in
+how the partition's clock and output paths are counted. The top's hold
+repair put a delay cell ahead of 1,010 of the 1,024 egress outputs (812 in
+run 060), which the setup paths through the partitions then carry. The
+cause of the 86.8 ps between the two readings has not been traced. The flat hold miss is a path of the
 top alone, a pass-through input to its first stage, which the flat check
 has read 10 to 16 ps worse than the top's sign-off in both runs. Neither
 check was run on the new grid before it was adopted, which is how the miss

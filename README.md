@@ -70,7 +70,7 @@ documents and records.
 | plane, ir | 4.540% on VDD, 3.218% on VSS in the sign-off's model, against the top's share of 1.1% (run 167) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.827% and 0.766% |
 | plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others (run 167) | all at the buffer memories of stack A1 inside the partitions, where a wire end on a pin stands 39 nm from the partition grid's V4 via on the memory's supply bar (`runs/090-plane-memory-pins.rst`); taking those cuts off clears the cause, but the layouts with it routed worse (runs 071 to 079, 161, 166) |
 | plane, levels | the partition's run says OPEN | follows from the partition's routing row |
-| own check, flat timing | setup -50.5 ps at SS from `u_group0`'s egress register to the plane output `eg_data[30]`, hold -7.1 ps at FF on `pt_in[504]` (run 167) | the top's own sign-off reads +36.3 ps and +9.0 ps on these ends; the flat check reads the flow's parasitics and disagrees on the top's wires from the egress pins, not yet traced; run 060's plane, before the grid change, read +60.4 ps and +1.8 ps |
+| own check, flat timing | setup -50.5 ps at SS from `u_group0`'s egress register to the plane output `eg_data[30]`, hold -7.1 ps at FF on `pt_in[504]` (run 167) | the top's own sign-off, which times the partitions by their views, reads +36.3 ps and +9.0 ps on these ends; the top's hold repair put delay cells ahead of 1,010 of the 1,024 egress outputs (812 in run 060); the cause is not yet traced; run 060's plane, before the grid change, read +60.4 ps and +1.8 ps |
 | own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (run 167) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
 | final revision, bench `one_group` | 15.500 cells per cell time against 16.0 (runs 160, 180) | from the link pointers that the bench's preamble leaves, the specification's spare rules give 15.5; R15's 16 holds only from equal pointers, and the rule or its statement must change after a review (run 181) |
