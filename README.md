@@ -38,10 +38,9 @@ timing fails. Every miss is on `signoff/pending` and in the table below.
 The base RTL is frozen at commit fd2cb5d. `runs/runs.csv` gives each run's
 commit, and `runs/167-clean-signoff.rst` describes run 167.
 
-`make ci` passed all 16 of its steps at commit aeeb7db, in a fresh clone
-with an empty home folder, in 18.3 minutes. Later commits change only the
-final revision's plane floorplan script, which CI does not run, and
-documents and records.
+`make ci` passed all 16 of its steps at commit ad9f4a7, in a fresh clone
+with an empty home folder, in 17.6 minutes (and at aeeb7db in 18.3
+minutes). Later commits change only this README.
 
 | Work | State |
 |---|---|
