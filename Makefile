@@ -136,7 +136,7 @@ $(STAMPS)/synth.hash: FORCE
 
 $(STAMPS)/floorplan.hash: $(OUT)/synth.v FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/synth.hash --stage floorplan $(STAGE_SETTINGS) \
-	  --files $(OUT)/synth.v $(SDC) flow/common/scan.tcl $(FLOORPLAN_BASE)
+	  --files $(OUT)/synth.v $(SDC) flow/common/set_rc.tcl flow/common/scan.tcl $(FLOORPLAN_BASE)
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/floorplan.hash --stage place $(STAGE_SETTINGS) \

@@ -53,7 +53,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
+# Wire values for every stage's estimates, in place of the platform's own
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/set_rc.tcl
 export FLOW_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -52,7 +52,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_fast.lib
-export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
+# Wire values for every stage's estimates, in place of the platform's own
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/set_rc.tcl
 export FLOW_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
