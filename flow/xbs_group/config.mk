@@ -53,8 +53,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Wire values for every stage's estimates, in place of the platform's own
-export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/set_rc.tcl
+# The partition's stages estimate wires by the platform's layer values.
+# With the project's values and the kit's extraction rules (as at the
+# plane) its placement moved and the route kept 44 faults, 614 with the
+# stacks lifted (runs 184, 185).
 export FLOW_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -53,9 +53,19 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(GROUP_VIEWS)/xbs_group_fast.lib
 # Wire values for every stage's estimates, in place of the platform's own
+# (the stock flow reads LAYER_PARASITICS_FILE, not SET_RC_TCL). With the
+# kit's extraction rules the global route prices the top's clock trunks as
+# the routed extraction does; with the platform's values alone it put them
+# 60 ps late at FF, and hold repair padded the egress outputs for a clock
+# that the routed plane does not have (runs 167, 182).
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/set_rc.tcl
 export FLOW_SDC := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold repair keeps 25 ps. Flat timing counts the port budgets from the
+# mean clock arrival over every register, the partitions' included, which
+# lies some 20 ps before the mean over the top's own registers at FF; with
+# 25 ps at the top the pass-through inputs keep at least 5 ps flat, where
+# 10 ps left 4.5 ps (runs 182, 188, 189).
+export HOLD_SLACK_MARGIN = 25
 
 # clock tree: the partitions stay on the tree, which drives each one's
 # clock pin early by the insertion delay of its timing view; the counter
