@@ -64,7 +64,7 @@ VERILOG_FILES := $(abspath $(sort $(wildcard $(FINAL_SOURCE)/rtl/$(subst xbs_,,$
 endif
 SETTINGS := $(sort $(if $(wildcard $(CONFIG)),$(shell sed -n \
   's/^[[:space:]]*\(override[[:space:]]\+\)\?\(export[[:space:]]\+\)\?\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*[:?+]\?=.*/\3/p' $(CONFIG))) \
-  $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE REVISION FINAL_PATCH_DIR,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
+  $(filter-out NAME THREADS VIEW_STAGE CHECK_STAGE REVISION REVISIONS SIGNOFF_ARGS FINAL_PATCH_DIR,$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)))))
 
 # Synthesis settings for a level whose flow file does not give them yet
 MACROS.xbs_group := fakeram_256x128 fakeregfile_128x64

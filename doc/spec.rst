@@ -1683,7 +1683,12 @@ skew either.
 Internal registers are timed path by path, and at FF their skew is paid in
 hold. Every hold check keeps the 8 ps of hold uncertainty, and the partition
 keeps at least 5 ps more, which hold can lose in flat timing across the
-levels. At FF the scan flop's clock to
+levels. The plane's repair keeps 25 ps of hold at its own ports and
+registers: flat timing counts the port budgets from the mean arrival over
+every register, the partitions' included, and at FF that mean lies some
+20 ps before the mean over the top's own registers, which the plane's
+sign-off counts from, so a pass-through input with 25 ps at the top keeps
+about 5 ps flat (runs 182 to 189). At FF the scan flop's clock to
 QN is 26.5 ps with the early derate, and its hold time at SI 9.2 ps (hold
 report of run 060). A link from one register to the next with no cell
 between therefore absorbs only
