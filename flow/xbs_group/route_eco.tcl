@@ -253,5 +253,8 @@ detailed_route -output_drc $drc_report -verbose 1
 filler_placement $filler_masters
 global_connect
 
+# Take the grid's cuts off the memories' pin bands
+source [file join [file dirname [info script]] pdn_cuts.tcl]
+
 # Renaming and threshold ECO
 source [file join [file dirname [info script]] .. common final_eco.tcl]
