@@ -1996,7 +1996,11 @@ and M9 carry power only.
 
 The partition grid has M1 and M2 rails with M5 and M6 straps. It brings 16
 supply pins of each rail out on M6, 10.8 um apart, each across the
-partition's core width. The top's grid is built by ``flow/xbs_plane/pdn.tcl``
+partition's core width. Its M5 straps reach each memory's M4 supply bars
+through V4 cuts, except within 40 nm of the memory's pin band. There a cut's
+M4 enclosure would stand 39 nm from a wire end on the next pin, against the
+40 nm of rule M4.S.2, so the final stage takes those cuts off the routed
+design. The top's grid is built by ``flow/xbs_plane/pdn.tcl``
 from the following straps, and a bump array at 20 um pitch, with VDD and VSS
 alternating, feeds its M9 straps.
 
