@@ -14,7 +14,7 @@ the plane's hold margin, and lay the plane out again. The figures of the
 trials come from the flow's own extraction of each layout
 (``6_final.spef``) with run 167's partition, whose layout the trials do
 not change; ``signoff run --only slack,electrical`` was run on three of
-them. The whole sign-off of the chosen layout is run 190.
+them. The whole sign-off of the chosen layout is run 200.
 
 Setup on the egress outputs
 ---------------------------
