@@ -6,7 +6,10 @@ EQCHECK_EXE ?= eqcheck
 SIM_EXE ?= poppy
 
 # Scheduler unit test against the reference model, in the revision's source
-SCHEDULER_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1
+SCHEDULER_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/sched/files.f --top xbs_scheduler_tb --seed 1 --threads $(THREADS)
+
+# Reference model alone on the R15 pattern from random pointer starts, final revision
+SPARE_STARTS_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/sched/spare_starts.f --top xbs_spare_starts_tb --seed 1 --threads 1
 
 # Plane control outputs after reset
 RESET_X_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
