@@ -105,7 +105,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(REVISION_FLOW_ARGS) $(FLOW_TOOLS)
 
 .PHONY: help final-source synth floorplan place cts route final views clock-report signoff flow-check report equivalence floorplan-check \
-  test test-floorplan-cases test-scheduler test-reset-x placed-partition model ci handoff clean FORCE
+  test test-floorplan-cases test-scheduler test-spare-starts test-reset-x placed-partition model ci handoff clean FORCE
 
 help:
 	@echo "make synth|floorplan|place [NAME=xbs_group|xbs_plane] [REVISION=base|final] [THREADS=8]"
@@ -338,6 +338,13 @@ placed-partition:
 SCHEDULER_TEST ?=
 test-scheduler:
 	$(if $(strip $(SCHEDULER_TEST)),$(SCHEDULER_TEST),@echo "test-scheduler: no command yet"; exit 1)
+
+# Spare grants of the final revision's reference model on the R15 pattern
+# from random pointer starts, with the uniform and permutation figures
+SPARE_STARTS_TEST ?=
+test-spare-starts:
+	@test "$(REVISION)" = final || { echo "test-spare-starts: the study is part of the final revision, run it with REVISION=final"; exit 1; }
+	$(if $(strip $(SPARE_STARTS_TEST)),$(SPARE_STARTS_TEST),@echo "test-spare-starts: no command yet"; exit 1)
 
 # Control outputs of the plane known from reset on
 RESET_X_TEST ?=
