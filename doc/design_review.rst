@@ -359,14 +359,56 @@ Findings
        seeds (runs 123 and 129). Random
        priority bits. In the bench on the final revision (run 160) the
        ``workload`` run gives 14.492, 15.105 and 14.480 cells per cell
-       time with those thresholds, against at least 13.6. Open: the
-       directed ``one_group`` run with group 0's priority queues for all
-       16 outputs and the other groups backlogged gives 15.500 against
-       16 (runs 160 and 180). The RTL matches the reference model there,
-       whose spare selection gives 16 only when group 0's link pointers
-       stand equal, and 15.48 from the pointers that the bench's preamble
-       leaves (unit-test case of run 181, a listed miss). Listed as
-       pending until the rule or its statement is changed and reviewed.
+       time with those thresholds, against at least 13.6. The directed
+       ``one_group`` run gave 15.500 against 16 (runs 160 and 180), which
+       the update of R15 below takes up.
+   * - R15, update
+     - The spare grants of R15 give 15.5 cells per cell time from the link
+       pointers that the plane bench's preamble leaves (final revision).
+       Take the R15 pattern with group 0's link pointers at 1, 1, 1 and 0
+       and those of groups 1 to 3 at 0. A spare grant moved no link
+       pointer, so all links of groups 1 to 3 that carry one diagonal
+       picked the same block, and a diagonal got at most one spare grant
+       a round. In every fourth cell time three diagonals lose their round
+       0 spare grant to group 0's named pick. Each of them then needs a
+       grant in every one of rounds 1 to 3, and in round ``r`` the
+       ``r``-th of them after the fourth diagonal is carried only by the
+       three links that carried the fourth diagonal in round 0, one of
+       which round 0 has already granted. At most 15 outputs
+       are then granted, whatever step 2 chooses. The bench gives 15.500
+       (runs 160 and 180) and the reference model 15.48 (run 181). From
+       4,000 random starts of every pointer the model leaves a short cell
+       time in 3,901 starts, with 13 grants at worst and 15.26 on average
+       (run 196).
+     - minor, final revision
+     - A spare grant of round 0 moves the link pointer of its link, as a
+       named grant does. A link that wins looks one block further in the
+       next cell time and one that loses stays, so the four groups'
+       pointers on a diagonal come apart and then every pick of round 0 is
+       granted. A spare pick of round 0 is made only on a link without a
+       named candidate, so the move never passes a queue that its output
+       pointer names, and the service rules keep their argument. Choosing
+       the spare pick of the group with the most free links, with ``P3``
+       for ties, was tried first and still gave 15.5 from the bench's
+       start and a short cell time in 3,914 of the 4,000 starts (run 196).
+       The pointer's select now waits for step 2, like the link-free
+       register. Synthesis puts the worst link pointer path at -101.8 ps
+       against +212.9 ps, and the worst round path at -105.5 ps against
+       -91.9 ps, with 233 cells more (run 198). The rule has not yet had
+       an independent review.
+     - Passed in the reference model alone (``make test-spare-starts``):
+       16 grants in every cell time after the first 32 from the bench's
+       pointers in each phase and from 4,000 random starts, permutations
+       16, saturated uniform traffic with thresholds 13.78 to 15.35 against
+       at least 13.6 (run 197). The same study fails on the earlier rule
+       (run 196). Scheduler unit test, seeds 1 to 3: the RTL matches the
+       model in 282,100 checks each, both R15 cases give 16 grants, all
+       in round 0, after the first 8 cell times, and the R16, R17, R19,
+       R20, R22 and R23 cases give the figures of the earlier rule (run
+       197). The check of round 0 fails on the earlier rule. Bench on the
+       final revision: ``one_group`` gives 16.000 and all 16 runs pass
+       (run 199). Open: an independent review of the rule, and the round
+       path after placement.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues

@@ -997,14 +997,36 @@ level.
 Pointer update
 ~~~~~~~~~~~~~~
 
-Link pointers move as in the base revision, at the end of round 0, for every
-named grant of round 0, whatever its level. At the end of round 0,
-``F[g][d]`` is set when the link of group ``g`` that carries diagonal ``d``
-was granted a level 1 candidate, and cleared otherwise.
+Link pointers move at the end of round 0 for every grant of round 0, named
+or spare and at any level, by the rule of the base revision
+(``P1[g][d] = (j + 1) mod 4`` for a grant in block ``j``). Grants of rounds
+1 to 3 move no link pointer. At the end of round 0, ``F[g][d]`` is set when
+the link of group ``g`` that carries diagonal ``d`` was granted a level 1
+candidate, and cleared otherwise.
 
 A spare grant of output ``o`` to group ``h`` sets ``P3[o] = (h + 1) mod 4``
-at the end of its round. It moves no link pointer and no output pointer, and
-a spare grant of round 0 sets no ``F``.
+at the end of its round. It moves no output pointer, and a spare grant of
+round 0 sets no ``F``.
+
+A spare grant of round 0 moves its link pointer because otherwise the links
+of the groups that are served by spare grants keep their pointers for good.
+All their links that carry one diagonal then pick the same block in every
+round, so a diagonal gets at most one spare grant a round, and round 0
+spends those links in a way that rounds 1 to 3 cannot always make up. In
+the R15 pattern, with group 0's link pointers at 1, 1, 1 and 0 and the other
+groups' at 0, every fourth cell time has three diagonals whose spare picks
+of round 0 all fall on group 0's named pick, so each of them needs a spare
+grant in every one of rounds 1 to 3. In round ``r`` the ``r``-th of them
+after the fourth diagonal is carried only by the three links that carried
+the fourth diagonal in round 0, and one of these has already been granted
+there. At most 15 outputs are then granted, whichever spare pick step 2
+chooses (run 196). With the
+pointer moved, a link that wins a spare grant looks one block further in
+the next cell time and a link that loses stays, so the pointers of the
+four groups on one diagonal come apart within a few cell times. A spare
+pick of round 0 is made only on a link with no named candidate, so the
+move never passes a queue that the output pointer names, and rule 2 under
+"Properties" keeps its argument.
 
 Output pointers move at the end of every round. The search of the base
 revision is made over the priority queues first:
@@ -1087,15 +1109,22 @@ R15, spare grants. Group 0 keeps priority queues for all 16 outputs, groups
 more credits. From the end of the first round, every output pointer names
 group 0 and every output is mixed. In round 0 group 0's four links each take
 one output of their diagonal at level 1, so group 0 spends all four links.
-The links of groups 1 to 3 have no named candidate and pick at level 4.
-Spare grants move no link pointer, so these groups' link pointers stay at 0
-from reset, and the three links that carry one diagonal in a round pick the
-same block, the first one not yet granted. One of them wins it in the turn
-of ``P3``, in round 0 unless group 0 took that output. In rounds 1 to 3
-group 0 has no free link, so every spare candidate passes the reach test,
-and the remaining outputs are granted there. The plane carries
-16 cells per cell time against 4 without spare grants. The reference model
-gives 16 grants in each of the 1,491 cell times after the first 8.
+The links of groups 1 to 3 have no named candidate and pick at level 4, each
+from its own link pointer. A pick that meets group 0's named pick or
+another group's spare pick of the same output loses, and among spare picks
+the turn of ``P3`` decides. A link that wins moves its pointer one block
+on, and one that loses keeps it, so the four groups' pointers on a diagonal
+come apart. From reset they stand on four different blocks after four cell
+times, and from then on every pick of round 0 is granted and moves its
+pointer by one block, so they stay apart and round 0 grants all 16
+outputs. The plane carries 16 cells per cell time against 4 without spare
+grants. The reference model gives 16 grants, all of them in round 0, in
+each of the 1,491 cell times after the first 8, and the same in each of the
+1,492 after the first 8 from the link pointers that the plane bench's
+preamble leaves (1, 1, 1 and 0 in group 0), where the earlier rule gave
+15.48. Over 4,000 random starts of every pointer and the phase, the
+reference model alone gives 16 in every cell time after the first 32
+(``make test-spare-starts``). These figures are from run 197.
 
 R16, yield. At phase 0, group 0 keeps priority queues for outputs 0, 7 and
 10 (diagonal 0) and 3 (diagonal 3), and a queue without priority for
@@ -1206,7 +1235,7 @@ Throughput with thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the reference model in the scheduler unit test
-(runs 133 and 135, seeds 1 to 3), with one arriving cell per ingress port in
+(run 197, seeds 1 to 3), with one arriving cell per ingress port in
 every cell time, each to an output drawn at random, and credits returned 12
 to 20 cycles after their grant. The queues have no limit, so they grow from
 reset and the figure is the saturated throughput over 1,500 cell times.
@@ -1221,39 +1250,41 @@ Thresholds of 2,047 give no priority. The specification asks for at least
      - Seed 2
      - Seed 3
    * - 0, 0, 0, 0 (reset value)
-     - 15.38
+     - 15.34
+     - 15.39
      - 15.35
-     - 15.29
    * - 2,047 in all four
      - 15.36
-     - 15.38
-     - 15.42
-   * - 3, 2,047, 2,047, 2,047
-     - 13.84
-     - 13.84
-     - 13.80
-   * - 4, 2,047, 2,047, 2,047
-     - 13.89
-     - 13.96
-     - 13.90
-   * - 8, 2,047, 2,047, 2,047
-     - 14.34
-     - 14.37
-     - 14.36
-   * - 32, 32, 2,047, 2,047
-     - 15.30
-     - 15.31
-     - 15.27
-   * - 62 in all four
-     - 15.31
+     - 15.36
      - 15.35
+   * - 3, 2,047, 2,047, 2,047
+     - 13.78
+     - 13.79
+     - 13.73
+   * - 4, 2,047, 2,047, 2,047
+     - 13.92
+     - 13.87
+     - 14.00
+   * - 8, 2,047, 2,047, 2,047
+     - 14.59
+     - 14.48
+     - 14.45
+   * - 32, 32, 2,047, 2,047
      - 15.33
+     - 15.20
+     - 15.32
+   * - 62 in all four
+     - 15.34
+     - 15.36
+     - 15.36
 
 A threshold of 3 or 4 in one group is the hardest case found, because that
 group's priority queues take most outputs in round 0 while the other groups
 queue deep behind them. The rules of R22 moved these figures by less than
 the spread between seeds (13.83 for a threshold of 3 with seed 1 on the
-earlier rules, run 134). With a buffer of 1,024 cells per group the queues
+earlier rules, run 134), and so did the move of the link pointer on a
+spare grant of round 0 (13.78 for a threshold of 3 with seed 1 in the same
+unit test before the change, run 196). With a buffer of 1,024 cells per group the queues
 stop growing, and the second review's cell-time model gave 13.71 to 13.75
 for a threshold of 3 over three seeds, with and without the rules of R22.
 That is less than 1% above the specification's 13.6. No bench run has
@@ -1363,9 +1394,8 @@ pending and output-done registers when any group picks it, because one of
 the picks always wins. Only a spare pick of round 0 can lose without a
 winner, so that term adds the round 0 test, which is ready early. The
 select of ``P2`` keeps the round's named grant as its one late term, and
-the yield adds a term formed from registers. ``P1`` moves on the named
-picks of round 0 without waiting for step 2, because every named pick of
-round 0 is granted.
+the yield adds a term formed from registers. ``P1`` moves on every grant
+of round 0, so its select waits for step 2 like the link-free register.
 
 Parts of the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~
