@@ -45,7 +45,7 @@ minutes). Later commits change only this README.
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
-| Design review R1 to R24, including two independent reviews of the final revision's specification (R19 to R24) | done; covers in `doc/design_review.rst`; R15's directed bench run open, R17 and R23 stated in the specification |
+| Design review R1 to R24, including two independent reviews of the final revision's specification (R19 to R24) | done; covers in `doc/design_review.rst`; R17 and R23 stated in the specification; the round 0 spare rule of R15's update (runs 196 to 199) awaits an independent review |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, base frozen at fd2cb5d, `rtl/` |
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; all 12 bench runs pass on the base revision |
@@ -57,7 +57,7 @@ minutes). Later commits change only this README.
 | Plane: whole sign-off | run 167: OPEN, 25 checks pass; ir (`tool:` rows), drc and levels open |
 | Own checks (`tests/checks.mk`) | 8 of 10 pass in run 167; flat timing fails; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105) |
-| Final revision: specification, two independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes 15 of 16 items on the final RTL (runs 160, 180) |
+| Final revision: specification, two independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 199) |
 | Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% against about 55% (run 130); the plane places in a floorplan of its own with every path met, but its global route still overflows at the centre (5,206 in the trial route against 1,772 for the base, runs 140 to 179); not routed, not signed off |
 | Release 1.0 | not made |
 
@@ -72,7 +72,6 @@ minutes). Later commits change only this README.
 | own check, flat timing | setup -50.5 ps at SS from `u_group0`'s egress register to the plane output `eg_data[30]`, hold -7.1 ps at FF on `pt_in[504]` (run 167) | the top's own sign-off, which times the partitions by their views, reads +36.3 ps and +9.0 ps on these ends; the top's hold repair put delay cells ahead of 1,010 of the 1,024 egress outputs (812 in run 060); the cause is not yet traced; run 060's plane, before the grid change, read +60.4 ps and +1.8 ps |
 | own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (run 167) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
-| final revision, bench `one_group` | 15.500 cells per cell time against 16.0 (runs 160, 180) | from the link pointers that the bench's preamble leaves, the specification's spare rules give 15.5; R15's 16 holds only from equal pointers, and the rule or its statement must change after a review (run 181) |
 | final revision, plane | not routed | the scheduler's nets crowd the centre of the cross (runs 140 to 179) |
 
 ### Known weaknesses
@@ -94,9 +93,10 @@ minutes). Later commits change only this README.
   again (run 105).
 - The bench expects `COUNT_HI` to read 0 in every run, since no run counts
   past 2^32 cells.
-- The final revision's scheduler unit test holds a listed miss (R15 from the
-  bench's start, run 181), and CI runs only the lock and design checks of
-  the final configurations.
+- The final revision's round 0 spare rule (R15's update) has had no
+  independent review, and its round path has been timed only by synthesis
+  (run 198). CI runs only the lock and design checks of the final
+  configurations.
 
 ## Targets and results
 
