@@ -1020,10 +1020,10 @@ grant in every one of rounds 1 to 3. In round ``r`` the ``r``-th of them
 after the fourth diagonal is carried only by the three links that carried
 the fourth diagonal in round 0, and one of these has already been granted
 there. At most 15 outputs are then granted, whichever spare pick step 2
-chooses (run 196). With the
-pointer moved, a link that wins a spare grant looks one block further in
-the next cell time and a link that loses stays, so the pointers of the
-four groups on one diagonal come apart within a few cell times. A spare
+chooses (run 196). With the pointer moved, a link that wins a spare grant
+looks one block further in the next cell time and a link that loses stays,
+so the pointers of the four groups on one diagonal come apart within a few
+cell times. A spare
 pick of round 0 is made only on a link with no named candidate, so the
 move never passes a queue that the output pointer names, and rule 2 under
 "Properties" keeps its argument.
@@ -1114,10 +1114,10 @@ from its own link pointer. A pick that meets group 0's named pick or
 another group's spare pick of the same output loses, and among spare picks
 the turn of ``P3`` decides. A link that wins moves its pointer one block
 on, and one that loses keeps it, so the four groups' pointers on a diagonal
-come apart. From reset they stand on four different blocks after four cell
-times, and from then on every pick of round 0 is granted and moves its
-pointer by one block, so they stay apart and round 0 grants all 16
-outputs. The plane carries 16 cells per cell time against 4 without spare
+come apart. From reset they stand on four different blocks within the
+first 8 cell times. From then on every pick of round 0 is granted and
+moves its pointer by one block, so they stay apart and round 0 grants all
+16 outputs. The plane carries 16 cells per cell time against 4 without spare
 grants. The reference model gives 16 grants, all of them in round 0, in
 each of the 1,491 cell times after the first 8, and the same in each of the
 1,492 after the first 8 from the link pointers that the plane bench's

@@ -60,7 +60,7 @@ A spare grant of round 0 now moves the link pointer of its link past the
 granted block, as a named grant does. A link that wins looks one block
 further in the next cell time and a link that loses keeps its pointer, so
 the four groups' pointers on one diagonal come apart, from reset within
-four cell times. Once apart every pick of round 0 is granted and moves its
+the first 8 cell times of the unit test's R15 case. Once apart every pick of round 0 is granted and moves its
 pointer by one block, so they stay apart and round 0 grants all 16. A spare
 pick of round 0 is made only on a link without a named candidate, so the
 move never passes a queue that its output pointer names, and the service
