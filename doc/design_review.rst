@@ -51,6 +51,20 @@ serves no APB request during a core reset or the initialization, and the
 registers of the round loop (the frame, the pending, link-free and
 output-done registers) are defined under "Round loop".
 
+Findings R25 to R27 come from a third independent review, of the move of
+the link pointer on a spare grant of round 0 (R15's update, commit
+f93d032), made against the requirements, the plan and the scheduling
+chapters of the specification. Its figures come from a cell-time model
+written from the specification alone, which reproduces the worked example
+and the R15 to R23 cases within one grant. The fix of R25 is the one that
+the review proposed and tested in its model. The figures given for it come
+from the reference model, in the scheduler unit test and in the
+spare-grant study (``make test-spare-starts``). The fixed rule has not had
+a second independent review. The same review found two statements that
+two engineers could build differently, and the specification now settles
+them: a named candidate is a candidate at level 1 or 3, and a link pointer
+moves to one past the granted block, not one past its old value.
+
 Findings
 ========
 
@@ -382,20 +396,21 @@ Findings
        (run 196).
      - minor, final revision
      - A spare grant of round 0 moves the link pointer of its link, as a
-       named grant does. A link that wins looks one block further in the
-       next cell time and one that loses stays, so the four groups'
+       named grant does. A link that wins starts one past the granted block
+       in the next cell time and one that loses stays, so the four groups'
        pointers on a diagonal come apart and then every pick of round 0 is
        granted. A spare pick of round 0 is made only on a link without a
-       named candidate, so the move never passes a queue that its output
-       pointer names, and the service rules keep their argument. Choosing
+       named candidate, so the move never passes a priority queue that its
+       output pointer names, and the service rules keep their argument for
+       priority queues. Choosing
        the spare pick of the group with the most free links, with ``P3``
        for ties, was tried first and still gave 15.5 from the bench's
        start and a short cell time in 3,914 of the 4,000 starts (run 196).
        The pointer's select now waits for step 2, like the link-free
        register. Synthesis puts the worst link pointer path at -101.8 ps
        against +212.9 ps, and the worst round path at -105.5 ps against
-       -91.9 ps, with 233 cells more (run 198). The rule has not yet had
-       an independent review.
+       -91.9 ps, with 233 cells more (run 198). The third independent
+       review found R25 and R26 in this rule.
      - Passed in the reference model alone (``make test-spare-starts``):
        16 grants in every cell time after the first 32 from the bench's
        pointers in each phase and from 4,000 random starts, permutations
@@ -407,8 +422,7 @@ Findings
        R20, R22 and R23 cases give the figures of the earlier rule (run
        197). The check of round 0 fails on the earlier rule. Bench on the
        final revision: ``one_group`` gives 16.000 and all 16 runs pass
-       (run 199). Open: an independent review of the rule, and the round
-       path after placement.
+       (run 199). Open: the round path after placement.
    * - R16
      - Queues without priority starve on an output that has no priority
        request (final revision). At phase 0, group 0 keeps priority queues
@@ -528,7 +542,8 @@ Findings
        granted only when the named group holds a priority queue for the
        output and makes a named pick on all four of its links, which are
        then all granted. Such a grant moves no link pointer and sets no
-       ``F``. The review proposed a round 0 spare for an output that idled
+       ``F``. R25 later moved this test into the spare masks of round 0.
+       The review proposed a round 0 spare for an output that idled
        in the previous cell time. That rule can still take an output from
        a named priority queue that would reach it in rounds 1 to 3, against
        R19. The review's cell-time model, run with each rule, served the
@@ -658,6 +673,84 @@ Findings
        ``THRESH`` reads 0 afterwards. The plane bench's ``core_reset`` run
        passes on the patched RTL with thresholds at reset (run 139), but it
        makes no such access.
+   * - R25
+     - A queue without priority starves while its output idles beside a
+       free link, because a spare pick of round 0 that can never win holds
+       its link pointer (final revision). Group 0 keeps priority queues for
+       outputs 0 to 3, group 2 for outputs 7 and 10 (diagonal 0) and 4, 5
+       and 6, and group 1 for outputs 11, 8 and 9 and queues without
+       priority for outputs 0 and 7 (diagonal 0, blocks 0 and 1). Group 1's
+       round 0 grants take the links that carry diagonal 0 in rounds 1 to
+       3, so its queues for 0 and 7 are offered in round 0 only. Its pick
+       of output 0 loses in every cell time to group 0's only level 1
+       candidate on that diagonal, and since R15's update a link pointer
+       moves only when its pick wins, so the pointer stays on block 0 and
+       the link never picks output 7. Output 7 idles with credit in every
+       other cell time, against the specification's statement that such a
+       queue is served by spare grants whenever neither the named group
+       nor another group with a priority queue can still take it. The
+       review's model gives queue (1, 7) no grant from 200 random starts,
+       where the rule before R15's update served it from 52.
+     - serious, final revision
+     - In round 0 a candidate stands at level 2 or 4 only when the named
+       group holds a priority queue for the output and a named candidate
+       on each of its four links, and the output is not the only level 1
+       candidate of the named group's link for its diagonal. Both terms
+       come from the masks of levels 1 and 3. The step 2 gate of R20 goes,
+       and every output with a pick is granted in every round. The link
+       groups send ``named_full`` and ``single_priority`` to the blocks, and
+       the blocks send ``spare_open`` back, so round 0 gains two crossings
+       ahead of step 1. Synthesis puts the worst round path at -107.7 ps
+       before repair against -105.5 ps, with 301 cells more (runs 198 and
+       205). The fix and its form come from the review, which found in its
+       model 24 patterns better and 9 worse than without it over 400
+       random standing patterns, with R15 and the uniform figures kept.
+     - Passed in the scheduler unit test, seeds 1 to 3: the directed case
+       grants output 7 748 times to group 1, with a longest wait of 2 cell
+       times, and 750 times to group 2, the RTL matches the model in
+       312,109 checks, and the R15, R16, R17, R19, R20, R22 and R23 cases
+       keep their figures (run 203). The spare-grant study serves the
+       queue every other cell time from every phase and start of group 1's
+       link pointer and from 1,000 random starts, and R15 gives 16 in every
+       settled cell time from 4,000 random starts (run 203). Both fail on
+       the rule of R15's update, with no grant of queue (1, 7) (run 202).
+       Bench on the final revision: all 16 runs pass and ``one_group``
+       gives 16.000 (run 204). Open: a second independent review of the
+       fixed rule, and the round path after placement.
+   * - R26
+     - The move of the link pointer does not bring the pointers apart when
+       a group served by spare grants lacks candidates in some blocks of a
+       diagonal (final revision). Take R15 with group 3 queued for outputs
+       0 to 3 only (block 0 of each diagonal). Group 3's pick stays on
+       block 0, the pointers of groups 0 to 2 step together, and in three
+       cell times of four one of them takes block 0 first. The plane
+       carries 13.00 cells per cell time from every start, where the rule
+       before R15's update gave 13.00 to 15.00 in the review's model. Over
+       800 random standing patterns that model found the new rule lower by
+       more than 0.05 in 81 and higher in 58, with means within 0.03.
+     - minor, final revision
+     - None. No target is missed, since these are standing patterns, and
+       the review found no simple rule that recovers them. The
+       specification states the loss with the case under "Worked cases of
+       the final revision", as it does for R17, and no longer presents the
+       move as a general remedy.
+     - Stated. The spare-grant study runs the case from 1,000 random
+       starts and fails below 13.00: 13.00 at every start (run 203).
+   * - R27
+     - Uniform traffic with low thresholds in two groups falls below the
+       figure that the specification gave as its hardest case (final
+       revision, not caused by R15's update). Thresholds of 3 and 6, or 4
+       and 6, in groups 0 and 1 gave 13.60 to 13.75 cells per cell time in
+       the review's model over three seeds, against 13.71 to 13.75 for a
+       threshold of 3 in one group, and 0% to 1.1% above the
+       specification's 13.6.
+     - minor, final revision
+     - The throughput table lists both settings. The reference model gives
+       13.68 to 13.72 in the unit test and 13.66 to 13.72 in the
+       spare-grant study, which fails below 13.6.
+     - Measured in the reference model (run 203). Open: a bench run with
+       such thresholds, since the bench's lowest is 8.
+
 
 Bench runs
 ==========

@@ -914,17 +914,22 @@ none, in which case it is not eligible:
      - ``P2[o] = g`` and ``prio[g][o]``
    * - 2
      - spare, priority
-     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in rounds
-       1 to 3 the named group cannot still reach ``o``, and ``prio[g][o]``
+     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in round 0
+       the round 0 test below holds, in rounds 1 to 3 the named group
+       cannot still reach ``o``, and ``prio[g][o]``
    * - 3
      - named, without priority
      - ``P2[o] = g``, ``prio[g][o]`` clear and ``has_prio[o]`` clear
    * - 4
      - spare, without priority
-     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in rounds
-       1 to 3 the named group cannot still reach ``o``, no group other than
-       ``P2[o]`` with ``prio[h][o]`` can still reach ``o``, and
-       ``prio[g][o]`` clear
+     - ``P2[o] != g``, ``mixed[o]``, credit of ``o`` at least 2, in round 0
+       the round 0 test below holds, in rounds 1 to 3 the named group
+       cannot still reach ``o``, no group other than ``P2[o]`` with
+       ``prio[h][o]`` can still reach ``o``, and ``prio[g][o]`` clear
+
+A candidate at level 1 or 3 is a named candidate, and one at level 2 or 4
+a spare candidate. An open candidate of the named group that stands at no
+level is neither.
 
 The levels are formed again in every round. Each round reads the snapshot
 terms, which are held for the cell time, the pointers ``P2`` and ``P3`` and
@@ -939,10 +944,29 @@ is 1, 3, 2, 4, so that every named candidate of round 0 is picked and
 granted, as in the base revision. Levels 1 and 3 are not merged there, so a
 link with named candidates at both levels takes the one at level 1, whatever
 their blocks. Within a level the link takes the first block in the order
-from ``s1 = P1[g][d]``. A named candidate without priority is left out while
-any group holds a priority queue for its output, so that no grant without
-priority goes to the named group ahead of a priority queue (R18 of
-``doc/design_review.rst``).
+from ``s1 = P1[g][d]``. A candidate of the named group without priority is
+left out while any group holds a priority queue for its output, so that no
+grant without priority goes to the named group ahead of a priority queue
+(R18 of ``doc/design_review.rst``).
+
+In round 0 every link is free, so the reach test cannot tell whether the
+named group ``h = P2[o]`` will still have a link for ``o``. There a
+candidate of ``o`` stands at level 2 or 4 only when both of the following
+hold (the round 0 test):
+
+* ``h`` holds a priority queue for ``o`` and a named candidate on each of
+  its four links.
+* Output ``o`` is not the only level 1 candidate of the link of ``h`` that
+  carries the diagonal of ``o``.
+
+Round 0 picks a named candidate on every link that has one, and every
+named pick is granted, so under the first term ``h`` has no free link
+after round 0. The second term leaves out a spare candidate that must lose,
+because ``h``'s link will pick ``o`` itself. A link pointer moves only on a
+grant, so a link whose spare pick of round 0 loses in every cell time
+keeps its pointer on that block and never offers the later blocks of the
+diagonal, whose outputs may idle (R25). Both terms are formed from the
+masks of levels 1 and 3, which in round 0 read registers alone.
 
 The last condition of level 4 keeps a spare grant without priority from
 taking an output that another group's priority queue could still be
@@ -960,14 +984,6 @@ picks: those at level 2 first, taking the first group in the order
 ``P3[o]``, ``P3[o] + 1``, ``P3[o] + 2``, ``P3[o] + 3`` (mod 4), and only when
 there is none, those at level 4 in the same order. A link whose pick loses
 stays free for the later rounds.
-
-In round 0 the reach test cannot be made from the link-free register,
-because every link is free. A spare pick of round 0 is therefore granted
-only when, in addition, the named group ``h = P2[o]`` holds a priority
-queue for ``o`` and makes a named pick on each of its four links in that
-round. Every named pick of round 0 is granted, so ``h`` then has no free
-link for the rest of the cell time. Otherwise every spare pick of the
-output loses.
 
 A spare grant leaves the named group at least one credit, because an output
 is granted at most once per cell time and the counter read at least 2. Spare
@@ -1021,12 +1037,21 @@ after the fourth diagonal is carried only by the three links that carried
 the fourth diagonal in round 0, and one of these has already been granted
 there. At most 15 outputs are then granted, whichever spare pick step 2
 chooses (run 196). With the pointer moved, a link that wins a spare grant
-looks one block further in the next cell time and a link that loses stays,
-so the pointers of the four groups on one diagonal come apart within a few
-cell times. A spare
-pick of round 0 is made only on a link with no named candidate, so the
-move never passes a queue that the output pointer names, and rule 2 under
-"Properties" keeps its argument.
+starts one past the granted block in the next cell time and a link that
+loses keeps its pointer, so in R15 the pointers of the four groups on one
+diagonal come apart within a few cell times. That holds only while every
+group served by spare grants has a candidate in every block of the
+diagonal, as the second R15 case under "Worked cases of the final
+revision" shows.
+
+A spare pick of round 0 is made only on a link without a named candidate,
+so the move never passes a priority queue that its output pointer names,
+and rule 2 under "Properties" keeps its argument for priority queues. It
+can pass a queue without priority that the output pointer names while
+another group holds a priority queue for the output, because that queue
+stands at no level. Such a queue has no bound while priority traffic
+lasts (see the next section), and without priority queues no output is
+mixed and no spare pick is made.
 
 Output pointers move at the end of every round. The search of the base
 revision is made over the priority queues first:
@@ -1094,7 +1119,8 @@ Properties of the final revision
   priority cells on its diagonal. It can then wait for as long as that
   priority traffic lasts. On a mixed output it is also served by spare
   grants, in any round, whenever neither the named group nor another group
-  with a priority queue for the output can still take it in the cell time.
+  with a priority queue for the output can still take it in the cell time
+  (R20 and R25).
 
 Worked cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1110,21 +1136,38 @@ more credits. From the end of the first round, every output pointer names
 group 0 and every output is mixed. In round 0 group 0's four links each take
 one output of their diagonal at level 1, so group 0 spends all four links.
 The links of groups 1 to 3 have no named candidate and pick at level 4, each
-from its own link pointer. A pick that meets group 0's named pick or
-another group's spare pick of the same output loses, and among spare picks
-the turn of ``P3`` decides. A link that wins moves its pointer one block
-on, and one that loses keeps it, so the four groups' pointers on a diagonal
-come apart. From reset they stand on four different blocks within the
-first 8 cell times. From then on every pick of round 0 is granted and
-moves its pointer by one block, so they stay apart and round 0 grants all
-16 outputs. The plane carries 16 cells per cell time against 4 without spare
-grants. The reference model gives 16 grants, all of them in round 0, in
-each of the 1,491 cell times after the first 8, and the same in each of the
-1,492 after the first 8 from the link pointers that the plane bench's
-preamble leaves (1, 1, 1 and 0 in group 0), where the earlier rule gave
-15.48. Over 4,000 random starts of every pointer and the phase, the
-reference model alone gives 16 in every cell time after the first 32
-(``make test-spare-starts``). These figures are from run 197.
+from its own link pointer. A pick that meets group 0's named pick or another
+group's spare pick of the same output loses, and among spare picks the turn
+of ``P3`` decides. A link that wins starts one past the granted block in the
+next cell time, and one that loses keeps its pointer, so the four groups'
+pointers on a diagonal come apart. From reset they stand on four different
+blocks within the first 8 cell times. From then on every pick of round 0 is
+granted and each pointer moves one block a cell time, so they stay apart and
+round 0 grants all 16 outputs. The plane carries 16 cells per cell time
+against 4 without spare grants. The reference model gives 16 grants, all of
+them in round 0, in each of the 1,491 cell times after the first 8, and the
+same in each of the 1,492 after the first 8 from the link pointers that the
+plane bench's preamble leaves (1, 1, 1 and 0 in group 0), where the earlier
+rule gave 15.48. Over 4,000 random starts of every pointer and the phase,
+the reference model alone gives 16 in every cell time after the first 32
+(``make test-spare-starts``). These figures are from runs 197 and 203.
+
+R15 with a partial backlog. The pointers come apart only when every group
+served by spare grants has a candidate in every block of the diagonal.
+Take R15 with group 3 queued for outputs 0 to 3 alone, which are block 0
+of the four diagonals. Group 3's link then picks block 0 in every cell
+time, while the pointers of groups 1 and 2 step one block a cell time
+together with group 0's, so in three cell times of four one of them falls
+on block 0 and group 3's pick loses. Every link of groups 0 to 2 is spent
+in round 0 and the outputs that group 3 needs are granted, so rounds 1 to
+3 grant nothing. From 1,000 random starts the reference model alone gives
+13.00 cells per cell time at every start (run 203), where the review's
+cell-time model gave 13.00 to 15.00 under the earlier rule. Over 800
+random standing patterns that model found the rule of R15's update lower
+than the earlier rule by more than 0.05 cells per cell time in 81
+patterns and higher in 58, with means within 0.03 of each other. This
+loss is stated and not fixed, as that of R17, and the spare-grant study
+fails if a start of this case falls below 13.00.
 
 R16, yield. At phase 0, group 0 keeps priority queues for outputs 0, 7 and
 10 (diagonal 0) and 3 (diagonal 3), and a queue without priority for
@@ -1144,7 +1187,7 @@ single credit, the figures are 158 and 156 grants and a longest wait of 10
 cell times. Group 0's own queue for output 13 is granted in neither run,
 as the last property above says.
 
-R18, level of the named candidate. At phase 0, ``P2[5]`` names group 0,
+R18, level of the named group's candidate. At phase 0, ``P2[5]`` names group 0,
 whose queue for output 5 has no priority, and group 1's queue for output 5
 has priority. No other queue is backlogged. In round 0 group 0's link 2
 carries diagonal 2, which holds output 5 in block 1, but the candidate
@@ -1159,8 +1202,8 @@ and 7 (diagonal 0, blocks 0 and 1) and 3 (diagonal 3), and group 1 a queue
 without priority for output 7, so output 7 is mixed. Take reset pointers
 and ``p = 0``. In round 0 group 0's link 0 carries diagonal 0 and takes
 output 0 at level 1, and its link 3 takes output 3. Group 1's candidate for
-output 7 lies on its link 3, below no named candidate, and makes a spare
-pick, which loses because group 0's links 1 and 2 make no named pick. In
+output 7 lies on its link 3 and stands at no level, because group 0's
+links 1 and 2 hold no named candidate, so the round 0 test fails. In
 round 1 group 0's links for diagonal 0 in rounds 2 and 3 (links 2 and 1)
 are free, so group 1's candidate stands at no level. In round 2 group 0's
 link 2 carries diagonal 0 from ``P1[0][0] = 1`` and takes output 7 at level
@@ -1223,6 +1266,27 @@ patterns then took an output while the named group's link for its diagonal
 ended the cell time free, which is the fault that R19 removed, so the
 stricter priority rule is kept.
 
+R25, spare pick that must lose. Group 0 keeps priority queues for outputs 0
+to 3, one on each diagonal. Group 2 keeps priority queues for outputs 7 and
+10 (diagonal 0) and 4, 5 and 6. Group 1 keeps priority queues for outputs
+11, 8 and 9 and queues without priority for outputs 0 and 7 (diagonal 0,
+blocks 0 and 1). ``P2[0]`` names group 0 and ``P2[7]`` group 2. Group 1's
+round 0 grants of 11, 8 and 9 take exactly the links that carry diagonal 0
+in rounds 1 to 3, so its queues for 0 and 7 are offered in round 0 only, on
+a link without a named candidate. Output 0 is the only level 1 candidate of
+group 0's link for diagonal 0, so group 1's spare candidate for it stands at
+no level, and the link picks output 7. That pick is granted whenever group
+2's link for diagonal 0 takes output 10. The reference model grants output 7
+748 times to group 1 and 750 times to group 2 in 1,500 cell times, with a
+longest wait of 2 cell times for group 1, and gives 11.48 cells per cell
+time (run 203). Under the rule of R15's update without the round 0 test,
+group 1's link came to rest on block 0. Its pick of output 0 lost to group 0
+in every cell time, so its pointer never moved past that block, and queue
+(1, 7) was never granted while output 7 idled with credit in every other
+cell time (run 202). From 1,000 random starts and from every phase and start
+of that link pointer the reference model alone serves the queue every other
+cell time (run 203).
+
 R17, idle output. Group 0 is backlogged for all 16 outputs and group 1 for
 outputs 0 to 3, with credit everywhere. When both groups' queues stand at
 one level, the final revision grants as the base revision, and the
@@ -1235,7 +1299,7 @@ Throughput with thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the reference model in the scheduler unit test
-(run 197, seeds 1 to 3), with one arriving cell per ingress port in
+(run 203, seeds 1 to 3), with one arriving cell per ingress port in
 every cell time, each to an output drawn at random, and credits returned 12
 to 20 cycles after their grant. The queues have no limit, so they grow from
 reset and the figure is the saturated throughput over 1,500 cell times.
@@ -1250,45 +1314,61 @@ Thresholds of 2,047 give no priority. The specification asks for at least
      - Seed 2
      - Seed 3
    * - 0, 0, 0, 0 (reset value)
-     - 15.34
-     - 15.39
-     - 15.35
+     - 15.38
+     - 15.37
+     - 15.38
    * - 2,047 in all four
-     - 15.36
-     - 15.36
-     - 15.35
-   * - 3, 2,047, 2,047, 2,047
-     - 13.78
-     - 13.79
-     - 13.73
-   * - 4, 2,047, 2,047, 2,047
-     - 13.92
-     - 13.87
-     - 14.00
-   * - 8, 2,047, 2,047, 2,047
-     - 14.59
-     - 14.48
-     - 14.45
-   * - 32, 32, 2,047, 2,047
      - 15.33
-     - 15.20
-     - 15.32
+     - 15.39
+     - 15.41
+   * - 3, 2,047, 2,047, 2,047
+     - 13.79
+     - 13.83
+     - 13.82
+   * - 4, 2,047, 2,047, 2,047
+     - 13.86
+     - 13.94
+     - 13.91
+   * - 8, 2,047, 2,047, 2,047
+     - 14.46
+     - 14.43
+     - 14.49
+   * - 32, 32, 2,047, 2,047
+     - 15.29
+     - 15.31
+     - 15.18
    * - 62 in all four
-     - 15.34
      - 15.36
      - 15.36
+     - 15.29
+   * - 3, 6, 2,047, 2,047
+     - 13.72
+     - 13.70
+     - 13.68
+   * - 4, 6, 2,047, 2,047
+     - 13.70
+     - 13.69
+     - 13.71
 
-A threshold of 3 or 4 in one group is the hardest case found, because that
-group's priority queues take most outputs in round 0 while the other groups
-queue deep behind them. The rules of R22 moved these figures by less than
-the spread between seeds (13.83 for a threshold of 3 with seed 1 on the
-earlier rules, run 134), and so did the move of the link pointer on a
-spare grant of round 0 (13.78 for a threshold of 3 with seed 1 in the same
-unit test before the change, run 196). With a buffer of 1,024 cells per group the queues
-stop growing, and the second review's cell-time model gave 13.71 to 13.75
-for a threshold of 3 over three seeds, with and without the rules of R22.
-That is less than 1% above the specification's 13.6. No bench run has
-measured it yet.
+Low thresholds in two groups are the hardest cases found, at 13.68 to
+13.72 cells per cell time, 0.6% to 0.9% above the specification's 13.6.
+A threshold of 3 or 4 in one group follows at 13.79 to 13.94. In both, the
+groups with low thresholds take most outputs in round 0 with their
+priority queues while the other groups queue deep behind them. The third
+review's cell-time model gave 13.60 to 13.75 for thresholds of 3 and 6, 4
+and 6, 4 and 4, 5 and 5, and 3 and 12 in two groups. The spare-grant study
+(``make test-spare-starts``) runs the settings of the table on the
+reference model alone and fails below 13.6, and it gives 13.66 to 13.72 for
+the two settings in two groups (run 203).
+
+None of the spare rules has moved these figures by more than the spread
+between seeds. A threshold of 3 with seed 1 gave 13.83 on the rules before
+R22 (run 134), 13.78 before the move of the link pointer on a spare grant
+of round 0 (run 196), and 13.78 before the round 0 test of R25 (run 202).
+With a buffer of 1,024 cells per group the queues stop growing, and the
+second review's cell-time model gave 13.71 to 13.75 for a threshold of 3
+over three seeds, with and without the rules of R22. No bench run has
+measured a threshold below 8.
 
 Round loop
 ~~~~~~~~~~
@@ -1375,15 +1455,15 @@ the link-free register and the round counter, so both join the spare masks
 in parallel with the request. The path that closes a round runs as follows:
 
 #. The open candidates (the snapshot in round 0, the pending register
-   after it) and the link-free register are ANDed with the four masks.
+   after it) and the link-free register are ANDed with the four masks. In
+   round 0 the spare masks also take the round 0 test, which each block
+   forms from the link groups' ``named_full`` and ``single_priority``,
+   which come in turn from the named masks.
 #. Four round-robins per link run in parallel from ``s1``, and the lowest
    level that holds a candidate is chosen.
 #. At each output, where the picks of all four groups meet, the named pick
    is found by an OR, and two round-robins over the spare picks, one per
-   level, run in parallel from ``P3[o]``. In round 0 the spare winner is
-   also gated by the named group's test, whose terms (a named candidate on
-   each of the group's links) come from the masks of step 1 and are ready
-   before the picks.
+   level, run in parallel from ``P3[o]``.
 #. The result returns to each link as granted or not, and loads the
    link-free and pending registers, the grant's output number, ``P3`` and
    the select of ``P2``.
@@ -1391,8 +1471,11 @@ in parallel with the request. The path that closes a round runs as follows:
 Compared with the base revision, a round gains the choice of level in step
 1 and the spare selection in step 2. An output counts as granted for the
 pending and output-done registers when any group picks it, because one of
-the picks always wins. Only a spare pick of round 0 can lose without a
-winner, so that term adds the round 0 test, which is ready early. The
+the picks always wins, in round 0 as in the later rounds. The round 0
+test lengthens the start of round 0's path instead. The named masks go to
+the link groups and the test returns to the blocks before the spare masks
+are complete, so in round 0 two crossings between blocks and link groups
+stand ahead of step 1. The
 select of ``P2`` keeps the round's named grant as its one late term, and
 the yield adds a term formed from registers. ``P1`` moves on every grant
 of round 0, so its select waits for step 2 like the link-free register.
@@ -1453,8 +1536,17 @@ also takes ``sc_req_valid``, ``sc_req_multi`` and ``sc_req_prio`` of its
    * - ``named_full``
      - link group, every block
      - 4
-     - the group makes a named pick on all four links, for round 0's spare
-       grants
+     - the group holds a named candidate on all four links, for the round 0
+       test
+   * - ``single_priority``
+     - link group, every block
+     - 16
+     - the link holds at most one level 1 candidate, for the round 0 test
+   * - ``spare_open``
+     - block, link group
+     - 16
+     - the output's spare levels are open: the round 0 test in round 0,
+       always in rounds 1 to 3
 
 A link finds its four masks from these bits and its own link-free bit:
 level 1 is ``eligible_priority`` with ``named``, level 2
@@ -1462,7 +1554,8 @@ level 1 is ``eligible_priority`` with ``named``, level 2
 ``eligible_plain``. A block sorts the picks of its outputs by its own
 ``P2`` and priority bits, since only the named group can pick at level 1
 or 3 and a spare pick's level is its own priority bit. One bit per queue
-therefore crosses in each direction for the picks and the grants.
+therefore crosses in each direction for the picks and the grants. A link
+also ANDs its spare masks with ``spare_open`` of each candidate's output.
 
 At synthesis the final revision's plane meets the clock by synthesis's
 estimate of the layout, as the base revision does (runs 120, 125 and 136).
@@ -1475,7 +1568,13 @@ final revision before the reach test and the round 0 spare grants gave
 -28.5 ps and -123.1 ps (runs 125 and 127). These figures move by 20 to
 50 ps between versions of the RTL that differ off the loop. Removing the
 reset of the 11-bit ``THRESH`` read register alone moved them by 16 ps, so
-the round path's real margin is known only from a placed layout.
+the round path's real margin is known only from a placed layout. In the
+same setting with the partitions' views, the move of the link pointer on
+a spare grant of round 0 put the worst round path at -105.5 ps (run 198),
+and the round 0 test of R25 at -107.7 ps, with 301 cells more (run 205).
+Its worst path now ends at a link pointer after five crossings between
+blocks and link groups, where it had three. No placed layout has timed
+either rule.
 
 The scheduler alone synthesizes to 7,481 cells with 942 flops in 905.5 um2
 (run 137), against 7,561 cells and 910.6 um2 under the rules before R22 in
