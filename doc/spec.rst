@@ -968,6 +968,22 @@ keeps its pointer on that block and never offers the later blocks of the
 diagonal, whose outputs may idle (R25). Both terms are formed from the
 masks of levels 1 and 3, which in round 0 read registers alone.
 
+Note that ``o`` is itself a level 1 candidate of that link whenever the
+first term holds and the credit of ``o`` is at least 2, because
+``prio[h][o]`` is set and the request reads the same counter in the same
+cycle. The second term is therefore the same as the link holding at least
+two level 1 candidates, and the RTL forms it without a match on ``o``
+(``single_priority`` under "Parts of the scheduler").
+
+The first term asks more than the reason above needs. A link of ``h``
+without a named candidate can also be spent in round 0, by a spare grant
+of another output, and the test then keeps the spare levels of ``o``
+closed although ``h`` has no link left for ``o``. Whether that spare pick
+is granted is known only after step 2 of round 0, and its level depends on
+the round 0 test of its own output, so an exact test needs a second step 1
+and step 2 in series ahead of round 0's. The loss is accepted and stated
+with the R28 case under "Worked cases of the final revision".
+
 The last condition of level 4 keeps a spare grant without priority from
 taking an output that another group's priority queue could still be
 granted as a spare at level 2 in a later round (R22). In round 0 it bars
@@ -988,7 +1004,9 @@ stays free for the later rounds.
 A spare grant leaves the named group at least one credit, because an output
 is granted at most once per cell time and the counter read at least 2. Spare
 grants fill outputs that the priority level leaves idle and that the named
-group can no longer reach in the cell time (R15, R19 and R20). A spare
+group can no longer reach in the cell time, as far as the reach test and
+the round 0 test can tell (R15, R19 and R20). Both tests err toward
+leaving the output idle (R23 and R28). A spare
 grant never takes an output from a named group that could still have been
 granted it in the same cell time, and a spare grant without priority never
 takes one from another group with a priority queue for it that could still
@@ -1100,13 +1118,14 @@ Properties of the final revision
 * No named grant without priority is made while a group's snapshot holds a
   priority queue for the output. The RTL asserts this.
 * No spare grant of an output is made in round ``r`` while a link of the
-  named group that carries the output's diagonal in a later round is still
-  free. The scheduler unit test checks every spare grant for this.
+  named group that carries the output's diagonal in a later round is free
+  at the end of round ``r``. The scheduler unit test checks every spare
+  grant for this.
 * No spare grant without priority is made in round 0 while a group other
   than the named one holds a priority queue for the output, nor in round 1
-  or 2 while such a group has a free link that carries the output's diagonal
-  in a later round. The scheduler unit test checks every spare grant without
-  priority for this.
+  or 2 while such a group has a link that carries the output's diagonal in
+  a later round and is free at the end of the round. The scheduler unit
+  test checks every spare grant without priority for this.
 * Rules 1 to 3 under "Properties" hold for a queue that stays backlogged
   with priority, counting named grants only: at most three named grants of
   its output to other groups before its own, and a grant within four cell
@@ -1117,10 +1136,14 @@ Properties of the final revision
   snapshot has priority. Otherwise it waits for the priority queues of its
   output, and a yield passes it while its own group's round 0 link serves
   priority cells on its diagonal. It can then wait for as long as that
-  priority traffic lasts. On a mixed output it is also served by spare
-  grants, in any round, whenever neither the named group nor another group
-  with a priority queue for the output can still take it in the cell time
-  (R20 and R25).
+  priority traffic lasts. On a mixed output its candidate also stands at
+  a spare level, in rounds 1 to 3 while neither the named group nor
+  another group with a priority queue for the output has a free link for
+  it in a later round, and in round 0 while the round 0 test holds (R20
+  and R25). Spare levels promise no grant. A queue that its group offers
+  in round 0 alone waits for as long as the named group leaves one of its
+  links without a named candidate, even when that link is spent in round
+  0, and its output can idle meanwhile (R28).
 
 Worked cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1285,7 +1308,47 @@ in every cell time, so its pointer never moved past that block, and queue
 (1, 7) was never granted while output 7 idled with credit in every other
 cell time (run 202). From 1,000 random starts and from every phase and start
 of that link pointer the reference model alone serves the queue every other
-cell time (run 203).
+cell time (run 203). The round 0 test serves the queue here because the
+named group of output 0 makes a named pick on all four links. When the
+named group spends a link on a spare grant instead, the test stays closed
+(R28).
+
+R28, last link spent by a spare grant. Group 0 keeps priority queues for
+outputs 1, 2, 7 and 10 and a queue without priority for output 3. Group 1
+keeps priority queues for outputs 8, 9 and 11 and a queue without priority
+for output 7, and group 2 priority queues for outputs 3, 4, 5, 6 and 13.
+``P2[7]`` names group 0 and ``P2[3]`` group 2, and every output has 3 or
+more credits. Group 1's round 0 grants of 8, 9 and 11 take the links that
+carry diagonal 0 in rounds 1 to 3, so queue (1, 7) is offered in round 0
+only. Start from ``p = 0`` with every pointer at 0 except ``P1[2][3] =
+1``. In the next cell time (``p = 1``) group 0's link 2 carries diagonal 3
+and holds no named candidate, so the round 0 test of output 7 fails and
+group 1's candidate stands at no level. That link picks output 3 at level 4
+and is granted, because group 2's link for diagonal 3 picks output 6, so
+group 0 spends all four links in round 0 and cannot take output 7 later. Output 7 idles with credit beside
+group 1's free link. In the next cell time group 0 takes output 7 at level
+1, and the pattern repeats with a period of 2. Queue (1, 7) is never
+granted, output 7 idles in every other cell time, and the plane carries
+11.00 cells per cell time. The unit test reaches ``P1[2][3] = 1`` from
+reset by queueing group 2 for output 3 alone until round 0 grants it. The
+reference model then grants output 7 750 times to group 0 and never to
+group 1 and leaves it idle in 750 of 1,500 cell times, with a longest wait
+of 1 cell time for group 0 (run 207). From 1,000 random starts the
+reference model alone gives 11.000 cells per cell time at every start and
+never grants queue (1, 7). Output 7 idles in 533 of those starts,
+and in the others group 0 takes it in every cell time (run 206).
+
+The same loss stands on the rule of R15's update, whose step 2 gate made
+the same test, and on the rule before it. A round 0 spare level without
+the test serves queue (1, 7) in every other cell time at 11.50 cells per
+cell time, but it grants spares in round 0 while the named group keeps a
+free link for the output, which the R19 case and the reach check of the
+unit test reject (run 208). An exact test would have to know which spare
+picks of round 0 are granted before round 0's own step 1. This loss is
+stated and not fixed, as that of R23. The unit test and the spare-grant
+study fail if queue (1, 7) is granted, if output 7 is granted in other
+than every other cell time from the stated start, or if the pattern
+carries fewer than 11 cells per cell time.
 
 R17, idle output. Group 0 is backlogged for all 16 outputs and group 1 for
 outputs 0 to 3, with credit everywhere. When both groups' queues stand at
@@ -1356,10 +1419,12 @@ A threshold of 3 or 4 in one group follows at 13.79 to 13.94. In both, the
 groups with low thresholds take most outputs in round 0 with their
 priority queues while the other groups queue deep behind them. The third
 review's cell-time model gave 13.60 to 13.75 for thresholds of 3 and 6, 4
-and 6, 4 and 4, 5 and 5, and 3 and 12 in two groups. The spare-grant study
+and 6, 4 and 4, 5 and 5, and 3 and 12 in two groups, and the fourth
+review's 13.64 to 13.71 for thresholds of 3 and 6 and of 4 and 6, its
+lowest over 25 settings in one to four groups. The spare-grant study
 (``make test-spare-starts``) runs the settings of the table on the
 reference model alone and fails below 13.6, and it gives 13.66 to 13.72 for
-the two settings in two groups (run 203).
+the two settings in two groups (runs 203 and 206).
 
 None of the spare rules has moved these figures by more than the spread
 between seeds. A threshold of 3 with seed 1 gave 13.83 on the rules before
@@ -1574,7 +1639,9 @@ a spare grant of round 0 put the worst round path at -105.5 ps (run 198),
 and the round 0 test of R25 at -107.7 ps, with 301 cells more (run 205).
 Its worst path now ends at a link pointer after five crossings between
 blocks and link groups, where it had three. No placed layout has timed
-either rule.
+either rule. The round 0 path, from ``P2`` and the credit counters through
+the round 0 test, step 1 and step 2 to ``P1``, must be timed on a placed
+layout before the final revision is released.
 
 The scheduler alone synthesizes to 7,481 cells with 942 flops in 905.5 um2
 (run 137), against 7,561 cells and 910.6 um2 under the rules before R22 in
