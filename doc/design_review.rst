@@ -65,6 +65,18 @@ two engineers could build differently, and the specification now settles
 them: a named candidate is a candidate at level 1 or 3, and a link pointer
 moves to one past the granted block, not one past its old value.
 
+Findings R28 to R32 come from a fourth independent review, of the move of
+the link pointer and the round 0 test of R25, made against the
+requirements, the plan and the specification alone. Its figures come from
+a cell-time model written from the specification, which reproduces the
+worked example exactly and the R15 to R25 cases and the throughput table
+within the spread between seeds. It found one loss of service (R28), three
+statements open to two readings (R29 to R31) and a timing risk (R32), and
+no fault in R16 to R23, permutations or uniform traffic, where its lowest
+figure was 13.64 cells per cell time for thresholds of 4 and 6 in two
+groups. The figures given for R28 come from the reference model, in the
+scheduler unit test and in the spare-grant study.
+
 Findings
 ========
 
@@ -715,8 +727,8 @@ Findings
        settled cell time from 4,000 random starts (run 203). Both fail on
        the rule of R15's update, with no grant of queue (1, 7) (run 202).
        Bench on the final revision: all 16 runs pass and ``one_group``
-       gives 16.000 (run 204). Open: a second independent review of the
-       fixed rule, and the round path after placement.
+       gives 16.000 (run 204). The fourth review found R28 in the fixed
+       rule. Open: the round path after placement (R32).
    * - R26
      - The move of the link pointer does not bring the pointers apart when
        a group served by spare grants lacks candidates in some blocks of a
@@ -750,6 +762,101 @@ Findings
        spare-grant study, which fails below 13.6.
      - Measured in the reference model (run 203). Open: a bench run with
        such thresholds, since the bench's lowest is 8.
+   * - R28
+     - A queue without priority is never granted while its output idles
+       beside a free link, because the named group spends its last link on
+       a round 0 spare grant, which the round 0 test cannot see (final
+       revision). Group 0 keeps priority queues for outputs 1, 2, 7 and 10
+       and a queue without priority for output 3, group 1 priority queues
+       for 8, 9 and 11 and a queue without priority for 7, and group 2
+       priority queues for 3, 4, 5, 6 and 13. Group 1 offers queue (1, 7)
+       in round 0 only. From ``p = 0`` with every pointer at 0 except
+       ``P1[2][3] = 1``, in every other cell time group 0's link for
+       diagonal 3 has no named candidate, so the round 0 test of output 7
+       fails, and then takes output 3 as a spare. Output 7 idles with
+       credit, and the plane carries 11.00 cells per cell time. The
+       review's model gave the same from 220 of 400 random starts and
+       counted the class in 2 of 100 and 5 of 150 random standing
+       patterns.
+     - minor, final revision
+     - None. The specification states the loss with the R28 case, and the
+       last property and the reason of the round 0 test no longer promise
+       service whenever the named group cannot take the output. An exact
+       test must know which round 0 spare picks are granted before round
+       0's step 1, since a spare pick's level depends on the round 0 test
+       of its own output. That takes a second step 1 and step 2 in series,
+       about twice round 0's path, where the round path already misses by
+       107.7 ps in synthesis (run 205). The loss is not caused by R25's
+       fix: the reference models of R15's update (step 2 gate) and of the
+       rule before it give the same 11.000 and no grant of queue (1, 7).
+       The review's 11.50 for its rule without the test comes from a round
+       0 spare level with no gate at all, which in the unit test takes
+       output 7 from group 0's priority queue in the R19 case and makes
+       7,721 spare grants against the reach property (run 208).
+     - Stated. The unit test (seeds 1 to 3) and the spare-grant study run
+       the case and fail if queue (1, 7) is granted, if output 7 is
+       granted in other than every other cell time from the stated start,
+       if the pattern carries fewer than 11 cells per cell time, or if
+       priority queue (0, 7) waits more than 16 cell times. The unit test
+       gives 750 grants of output 7 to group 0, none to group 1 and 750
+       idle cell times (run 207), and the study 11.000 from the stated
+       start and from 1,000 random starts, with no grant of queue (1, 7)
+       (run 206). On a model that serves the queue the unit test fails
+       with 5 grants, and without the step that sets ``P1[2][3]`` it fails
+       with output 7 granted in 1,498 cell times (run 208).
+   * - R29
+     - The reach property can be read at the start of round ``r``, when
+       every link is free in round 0 and no round 0 spare grant could be
+       made, or at its end (final revision). The unit test judged it at
+       the end of the cell time, which lets a link granted in a later
+       round hide a miss.
+     - minor, final revision
+     - The specification states both reach properties at the end of the
+       grant's round, and the unit test judges every spare grant against
+       the links as they stand at the end of its round.
+     - Passed in the unit test, seeds 1 to 3, with 58,448 to 59,008 spare
+       grants judged and no miss (run 207). On a model whose reach test
+       reads round 3's link alone, the check finds 661 misses where the
+       earlier one found 200 (run 208).
+   * - R30
+     - The last property of the final revision promised spare service
+       whenever neither the named group nor another priority group could
+       still take the output, while the round 0 test is narrower (final
+       revision). A checker written from the property flags R28, and one
+       written from the levels table does not.
+     - minor, final revision
+     - The property now promises spare levels, in rounds 1 to 3 by the
+       reach tests and in round 0 by the round 0 test, and names R28 as a
+       queue that can wait for as long as the pattern lasts. The step 2
+       section says that both tests err toward an idle output.
+     - Stated (specification only).
+   * - R31
+     - The second term of the round 0 test ("``o`` is not the only level 1
+       candidate") and the RTL's ``single_priority`` ("at most one level 1
+       candidate") agree only because ``o`` is a level 1 candidate of that
+       link whenever the test can open (final revision). An engineer could
+       build the literal test with an extra match on ``o``.
+     - minor, final revision
+     - The specification says that ``o`` is a level 1 candidate there,
+       since ``prio[h][o]`` is set and its request reads the same credit
+       counter in the same cycle, so the term equals two or more level 1
+       candidates and is formed without a match on ``o``. No RTL changed.
+     - Stated. The RTL matches the reference model in 318,121 checks on
+       each seed (run 207), but both count the level 1 candidates, so no
+       check compares the term with its literal form.
+   * - R32
+     - The round 0 test lengthens round 0's path by about 5 to 6 gate
+       levels and two crossings between output blocks and link groups, each
+       from an arm 12 to 51 um from the centre (final revision). It reads
+       ``P2`` after round 3's grants and yield, so it cannot be formed a
+       cycle early without lengthening round 3.
+     - risk, final revision
+     - None yet. The specification asks for the round 0 path, from ``P2``
+       and the credit counters through the round 0 test, step 1 and step
+       2 to ``P1``, to be timed on a placed layout before release.
+     - Open. Synthesis alone: -107.7 ps against -105.5 ps before the test
+       (run 205). The only placed figure, +87.3 ps (run 178), predates
+       R15's update and R25's fix. Unplaced.
 
 
 Bench runs
