@@ -45,7 +45,7 @@ minutes). Later commits change only this README.
 | Work | State |
 |---|---|
 | Specification, interface, integration notes | done, `doc/` |
-| Design review R1 to R27, including three independent reviews of the final revision (R19 to R27) | done; covers in `doc/design_review.rst`; R17, R23 and R26 stated in the specification; the round 0 test of R25 (runs 202 to 205) is the third review's fix and has had no second review |
+| Design review R1 to R32, including four independent reviews of the final revision (R19 to R32) | done; covers in `doc/design_review.rst`; R17, R23, R26 and R28 stated in the specification; the fourth review of R25's round 0 test found the loss of R28 (runs 206 to 208) and left its round path open (R32) |
 | Murphi models of the queue manager and of the request and credit messages | done, `make model` (not in CI) |
 | Full-size RTL of both levels, with SRAM, clock-gate and synchronizer wrappers | done, base frozen at fd2cb5d, `rtl/` |
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; all 12 bench runs pass on the base revision |
@@ -57,7 +57,7 @@ minutes). Later commits change only this README.
 | Plane: whole sign-off | run 167: OPEN, 25 checks pass; ir (`tool:` rows), drc and levels open |
 | Own checks (`tests/checks.mk`) | 8 of 10 pass in run 167; flat timing fails; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105) |
-| Final revision: specification, three independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204) |
+| Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
 | Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% against about 55% (run 130); the plane places in a floorplan of its own with every path met, but its global route still overflows at the centre (5,206 in the trial route against 1,772 for the base, runs 140 to 179); not routed, not signed off |
 | Release 1.0 | not made |
 
@@ -93,10 +93,13 @@ minutes). Later commits change only this README.
   again (run 105).
 - The bench expects `COUNT_HI` to read 0 in every run, since no run counts
   past 2^32 cells.
-- The final revision's round 0 test of the spare levels (R25) has had no
-  independent review, and its round path, which in round 0 now crosses
-  between the scheduler's output blocks and link groups five times, has
-  been timed only by synthesis (run 205). No bench run sets a threshold
+- The final revision's round 0 test of the spare levels (R25) leaves a
+  queue without priority unserved when the named group spends a link on a
+  round 0 spare grant (R28, 11.00 cells per cell time in its pattern, run
+  206). The loss is stated, since an exact test needs a second step 1 in
+  series. The round path, which in round 0 now crosses between the
+  scheduler's output blocks and link groups five times, has been timed
+  only by synthesis (run 205). No bench run sets a threshold
   below 8, where the unit test gives 13.68 to 13.72 cells per cell time
   with low thresholds in two groups (run 203). CI runs only the lock and
   design checks of the final configurations.
