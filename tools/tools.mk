@@ -14,12 +14,14 @@ SPARE_STARTS_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/sched/spare_starts
 # Plane control outputs after reset
 RESET_X_TEST = cd ./$(SOURCE) && $(SIM_EXE) sim -f tests/reset_x/files.f --top xbs_plane_reset_tb --threads $(THREADS)
 
-# The stock flow runs its layout steps in the router. Its repair buffers
+# The stock flow runs its layout steps in the router. A level whose flow
+# file sets ESTIMATE_BY_RULES has its estimates follow the kit's extraction
+# rules (tools/estimate_rules.tcl, from flow/common/set_rc.tcl). Its repair buffers
 # nets into and over hardened blocks against crosstalk, which no limit of
 # the design asks for; at the plane's global route that took 10,000
 # buffers in 9,008 nets (RSZ-9972), so those cures are off.
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_GLOBAL_PLACE_TCL=$(abspath tools/place_parts.tcl) \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_parts.tcl)
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_parts.tcl) ESTIMATE_RULES_TCL=$(abspath tools/estimate_rules.tcl)
 
 # Synthesis of one level; tools/synth.tcl reads these settings
 SYNTH_SCRIPT := tools/synth.tcl
