@@ -53,8 +53,8 @@ The flow meant to estimate with ``flow/common/set_rc.tcl``, named as
 ``SET_RC_TCL`` in both levels' settings, but the stock flow reads
 ``LAYER_PARASITICS_FILE``: every stage had estimated with the platform's
 own layer values, and the script was never read. The router's estimator
-foretells the extraction once it is given the kit's extraction rules
-(``set_extraction_rules_file``), as the table shows.
+foretells the extraction once it is given the kit's extraction rules, as
+the table shows.
 
 Hold on the pass-through inputs
 -------------------------------
@@ -112,8 +112,9 @@ Change
 ------
 
 - The plane's stages read ``flow/common/set_rc.tcl`` as
-  ``LAYER_PARASITICS_FILE``; it ends with
-  ``set_extraction_rules_file -flow`` on the kit's rules (544cf50).
+  ``LAYER_PARASITICS_FILE``, which ends by giving the router the kit's
+  extraction rules (544cf50; the command now stands in the tools' hook
+  that ``ESTIMATE_BY_RULES`` calls).
 - The plane's hold repair keeps 25 ps (``HOLD_SLACK_MARGIN``), the least
   of the trials that kept flat hold at 5 ps or more and setup at the
   sign-off at +18.5 ps (6cad00e).

@@ -12,12 +12,12 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47030E-01
 
-# Estimate from the kit's extraction rules, so that the estimates at
-# placement, after the tree and at global route foretell the routed
-# extraction. With the layer values alone, the global route priced the
-# plane's clock trunks some 60 ps above their extracted delay at FF (387 ps
-# against 326 ps at a top register of the port budgets), and hold repair
-# there padded the egress outputs against a clock that the routed plane
-# does not have. -flow keeps the rules when the platform's scripts set layer
-# values again.
-set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Estimate from the kit's extraction rules where the level asks for it, so
+# that the estimates at placement, after the tree and at global route
+# foretell the routed extraction. With the layer values alone the global
+# route priced the plane's clock trunks some 60 ps above their extracted
+# delay at FF, and hold repair padded the egress outputs against a clock
+# that the routed plane does not have.
+if {[info exists ::env(ESTIMATE_BY_RULES)] && $::env(ESTIMATE_BY_RULES)} {
+  source $::env(ESTIMATE_RULES_TCL)
+}

@@ -59,6 +59,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_1
 # 60 ps late at FF, and hold repair padded the egress outputs for a clock
 # that the routed plane does not have (runs 167, 182).
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/set_rc.tcl
+export ESTIMATE_BY_RULES = 1
 export FLOW_SDC := $(SDC_FILE)
 # Hold repair keeps 25 ps. Flat timing counts the port budgets from the
 # mean clock arrival over every register, the partitions' included, which
