@@ -123,8 +123,8 @@ Findings
        netlists (``make latency``, run 047). The routed partition, relay
        included, meets its budgets at SS and FF (run 042, setup +32.3 ps),
        and flat timing across the routed plane and its partitions, the
-       spine's hops included, gives +50.7 ps of setup at SS and +9.0 ps of
-       hold at FF (run 048).
+       spine's hops included, gives +46.5 ps of setup at SS and +6.4 ps of
+       hold at FF (run 200).
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
@@ -234,7 +234,7 @@ Findings
        relayed links' row pins by the corner
        (``runs/017-partition-routing.rst``,
        ``runs/036-partition-layout.rst``). Open: 4 router faults at the seam
-       between the two macros of a stack (runs 058 and 167). A row between
+       between the two macros of a stack (runs 058, 167 and 200). A row between
        the macros moved the placement, whose global route then crowded far
        more (run 055). Lifting the upper macro by two M4 pitches clears the
        faults, but its layout missed setup by 148 ps on one detoured net

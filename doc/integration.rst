@@ -267,28 +267,29 @@ and are estimates. The specification shares the 3% static drop per rail as
      - Final
    * - Power of one partition
      - 143.6 mW
-     - 060
+     - 200
      - to be measured
    * - Power of the plane, partitions included
-     - 603.5 mW
-     - 060
+     - 603.2 mW
+     - 200
      - to be measured
    * - Drop in the partition, VDD and VSS
      - 1.576% and 1.644%
-     - 060
+     - 200
      - to be measured
    * - Drop in the top, VDD and VSS (``make ir-top``)
-     - 0.911% and 0.887%
-     - 060
+     - 0.826% and 0.766%
+     - 200
      - to be measured
    * - Drop of both levels, VDD and VSS (``make ir-sum``)
-     - 2.486% and 2.531%
-     - 060
+     - 2.402% and 2.410%
+     - 200
      - to be measured
 
 The drop of the top is read by ``make ir-top``, which spreads each
 partition's current over the crossings of its M6 supply pins with the top's
 M7 straps. The sign-off's own analysis puts each partition's whole current on
-one node and reads 5.615% on VDD, which is listed as a fault of that check.
+one node and reads 4.540% on VDD and 3.218% on VSS (run 200), which is listed
+as a fault of that check.
 Feed the plane's M9 bumps as the sign-off configuration of the plane gives
 them, or the drop will be higher than these figures.
