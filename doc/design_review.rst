@@ -59,8 +59,8 @@ written from the specification alone, which reproduces the worked example
 and the R15 to R23 cases within one grant. The fix of R25 is the one that
 the review proposed and tested in its model. The figures given for it come
 from the reference model, in the scheduler unit test and in the
-spare-grant study (``make test-spare-starts``). The fixed rule has not had
-a second independent review. The same review found two statements that
+spare-grant study (``make test-spare-starts``). The fourth review below
+took up the fixed rule. The same review found two statements that
 two engineers could build differently, and the specification now settles
 them: a named candidate is a candidate at level 1 or 3, and a link pointer
 moves to one past the granted block, not one past its old value.

@@ -47,8 +47,13 @@ fails any more::
            fail pending/rule/M4.S.2: nothing fails under the pending row xbs_plane:drc:rule/M4.S.2: remove the row
 
 The 46 markers of run 167 are gone in the same draw of 208 windows, so the
-row was removed (the sign-off of the plane alone on this layout, run 209,
-reads OPEN). The drop rows are still ``tool:`` rows: tried again, the
+row was removed. The sign-off of the plane alone on this layout, with the
+row off, then reads::
+
+   SIGNOFF OPEN xbs_plane (not signed off): 27 passed; open: ir, levels
+
+in run 209, whose record check passed all 17 figures against those that
+run 200 recorded. The drop rows are still ``tool:`` rows: tried again, the
 check reads 4.540% and 3.218% as in runs 115 and 167, because it still
 lumps each partition's current at its centre. Levels follows the
 partition's OPEN, whose only open row is the 4 router faults at the seam.
@@ -80,6 +85,7 @@ at SS and 28.8 ps at FF against 25 ps.
 What was not run
 ----------------
 
-The partition's drc was run with its default draw only, on the layout
-without the 220 cuts. The final revision's levels, their hand-off views
+The partition's drc ran on the layout without the 220 cuts with its
+default draw and with seeds 2 and 3 (run 211): each passed, and together
+they drew 85 of the die's 216 windows. The final revision's levels, their hand-off views
 and ``signoff run --release`` were not run.
