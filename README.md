@@ -14,11 +14,12 @@ slave and a 576-bit pass-through pipeline).
 
 ![The routed plane](doc/images/xbs_plane_routed.png)
 
-*The routed plane (run 167): the four partitions in grey, 2 x 2 around the
+*The routed plane (run 200): the four partitions in grey, 2 x 2 around the
 cross-shaped spine, the scheduler and credit counters in the centre and the
 30 um of each arm next to it, the APB slave, statistics counters and their
 two memories along the north edge, and the pass-through stages in the north
-and south strips. The routed partition, whose layout in run 167 equals that of run 060, is in
+and south strips. The routed partition, whose layout in run 200 is that of
+runs 060 and 167 less 220 grid cuts, is in
 `doc/images/xbs_group_routed.png`. Both are drawn by
 `flow/common/picture.py` from the routed DEF.*
 
@@ -27,20 +28,24 @@ and south strips. The routed partition, whose layout in run 167 equals that of r
 The design is **not signed off**. `make signoff` rebuilds every level from
 a clean checkout to GDS and views, runs the sign-off command on each in
 both modes at SS, TT and FF, and then the own checks. Its last whole run,
-run 167 at commit c9ef8f2, covered the base revision
-(`REVISIONS=base`, with `SIGNOFF_ARGS=--record`, which wrote its figures to
-`runs/signoff.csv`), because the final revision's plane does not route yet.
-The partition ends OPEN with 26 checks passed, on its 4 router faults at
-the seam between stacked macros. The plane ends OPEN with 25 checks passed,
-on its drop (`tool:` rows), 46 M4 spacing markers at the partitions'
-buffer memories, and levels. Eight of the ten own checks pass, and flat
-timing fails. Every miss is on `signoff/pending` and in the table below.
-The base RTL is frozen at commit fd2cb5d. `runs/runs.csv` gives each run's
-commit, and `runs/167-clean-signoff.rst` describes run 167.
+run 200 at commit 28a9db6, covered the base revision (`REVISIONS=base`,
+with `SIGNOFF_ARGS=--record`, which wrote its figures to
+`runs/signoff.csv`), because neither level of the final revision routes
+yet. The partition ends OPEN with 26 checks passed, on its 4 router faults
+at the seam between stacked macros. The plane passed 25 checks and failed
+only on the pending row of its former M4 spacing markers, which no longer
+occur, so the row was taken off. The plane's sign-off alone on the same
+layout then ends OPEN with 27 checks passed, on its drop (`tool:` rows)
+and levels (run 209). All ten own checks pass, flat timing
+included, and the partition's clock report fails. Every miss is on
+`signoff/pending` and in the table below. The base RTL is frozen at commit
+fd2cb5d. `runs/runs.csv` gives each run's commit, and
+`runs/200-clean-signoff.rst` describes run 200.
 
-`make ci` passed all 16 of its steps at commit ad9f4a7, in a fresh clone
-with an empty home folder, in 17.6 minutes (and at aeeb7db in 18.3
-minutes). Later commits change only this README.
+`make ci` passed all 16 of its steps at commit 927bab7, in a fresh clone
+with an empty home folder, in 18.9 minutes (and at 2ecd094 in 17.0
+minutes). Later commits change only run records, one paragraph of the
+design review and this README.
 
 | Work | State |
 |---|---|
@@ -51,28 +56,27 @@ minutes). Later commits change only this README.
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; all 12 bench runs pass on the base revision |
 | Coverage and mutants, in CI | done: partition 100% of lines and branches, mutants 30 of 30 and 20 of 20; plane 98.6% and 98.4%, 29 of 30 and 20 of 20 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
-| Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; 4 router faults at the macros' seam |
-| Partition: whole sign-off | run 167: OPEN, 26 checks pass, routing open |
-| Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault; the top's grid has 21 V6 cuts at each partition pin crossing and M5 pairs over the counter memories (runs 106 to 118) |
-| Plane: whole sign-off | run 167: OPEN, 25 checks pass; ir (`tool:` rows), drc and levels open |
-| Own checks (`tests/checks.mk`) | 8 of 10 pass in run 167; flat timing fails; each check seen to fail on broken inputs (31 cases) |
-| Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105) |
+| Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; 4 router faults at the macros' seam; the grid's V4 cuts beside the buffer memories' pins come off the routed design, which cleared the plane's 46 M4.S.2 markers (runs 195, 200) |
+| Partition: whole sign-off | run 200: OPEN, 26 checks pass, routing open |
+| Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault; the top's grid has 21 V6 cuts at each partition pin crossing and M5 pairs over the counter memories (runs 106 to 118); its stages estimate wires by the kit's extraction rules and its hold repair keeps 25 ps (runs 182 to 189) |
+| Plane: whole sign-off | run 209: OPEN, 27 checks pass; ir (`tool:` rows) and levels open (run 200 failed only on the stale M4.S.2 row) |
+| Own checks (`tests/checks.mk`) | 10 of 10 pass in run 200; each check seen to fail on broken inputs (31 cases) |
+| Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105); the options that only choose what `make signoff` runs stay out of them |
 | Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
-| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% against about 55% (run 130); the plane places in a floorplan of its own with every path met, but its global route still overflows at the centre (5,206 in the trial route against 1,772 for the base, runs 140 to 179); not routed, not signed off |
+| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% against about 55% (run 130) and routes with 3,520 faults (run 191); the plane, on the new estimates, routes with 1,054 faults at the centre of the cross (run 194); not signed off |
 | Release 1.0 | not made |
 
 ### Misses
 
 | Level, check | Miss | Cause and state |
 |---|---|---|
-| partition, routing | 4 router faults on M4 at the seam between the two macros of a stack (run 167) | the lower macro's obstruction counts as wide M4, which asks 72 nm to the upper macro's lowest pin 48 nm above it; lifting the upper macro by two M4 pitches clears them, but every change before placement moves the placement, and that layout missed setup by 148 ps on one detoured net (runs 061 to 079, 163 to 165), so it is not adopted |
-| plane, ir | 4.540% on VDD, 3.218% on VSS in the sign-off's model, against the top's share of 1.1% (run 167) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.827% and 0.766% |
-| plane, drc | 46 of M4.S.2 (40 nm spacing), at (206.25, 362.94) um and others (run 167) | all at the buffer memories of stack A1 inside the partitions, where a wire end on a pin stands 39 nm from the partition grid's V4 via on the memory's supply bar (`runs/090-plane-memory-pins.rst`); taking those cuts off clears the cause, but the layouts with it routed worse (runs 071 to 079, 161, 166) |
+| partition, routing | 4 router faults on M4 at the seam between the two macros of a stack (run 200) | the lower macro's obstruction counts as wide M4, which asks 72 nm to the upper macro's lowest pin 48 nm above it; lifting the upper macro by two M4 pitches clears them, but every change before placement moves the placement, and that layout missed setup by 148 ps on one detoured net (runs 061 to 079, 163 to 165), so it is not adopted |
+| plane, ir | 4.540% on VDD, 3.218% on VSS in the sign-off's model, against the top's share of 1.1% (run 200, tried again) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.826% and 0.766% (run 200) |
 | plane, levels | the partition's run says OPEN | follows from the partition's routing row |
-| own check, flat timing | setup -50.5 ps at SS from `u_group0`'s egress register to the plane output `eg_data[30]`, hold -7.1 ps at FF on `pt_in[504]` (run 167) | the top's own sign-off, which times the partitions by their views, reads +36.3 ps and +9.0 ps on these ends; the top's hold repair put delay cells ahead of 1,010 of the 1,024 egress outputs (812 in run 060); the cause is not yet traced; run 060's plane, before the grid change, read +60.4 ps and +1.8 ps |
-| own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (run 167) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted |
+| own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (runs 167 and 200) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted; the router's repair of the routed tree undid every round (runs 192, 193), and larger branch roots leave 51.7 ps, because the wire from root to leaf costs the time (run 201) |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
-| final revision, plane | not routed | the scheduler's nets crowd the centre of the cross (runs 140 to 179) |
+| final revision, partition | 3,520 router faults, setup -139.5 ps at global route (run 191) | its netlist differs little from the base's, but its placement moved and crowds far more, as the base partition's did after most changes before placement (runs 061 to 079); the cause was not analysed |
+| final revision, plane | 1,054 router faults after 900 s of further rounds, 7,973 tracks of global-route overflow (run 194) | the scheduler's nets crowd the centre of the cross (runs 140 to 179); the new estimates cut the hold padding after global route from 4,626 to 1,591 buffers, but not the overflow |
 
 ### Known weaknesses
 
@@ -82,7 +86,17 @@ minutes). Later commits change only this README.
   055, 061 to 079).
 - The partition's drc draws 44 of its 216 windows a run. Nine seeds drew
   115 of them, each passing, and the later seeds added few, so 101 windows
-  have never been checked (run 168).
+  have never been checked (run 168). On the layout without the pin-band
+  grid cuts the default draw and seeds 2 and 3 drew 85 windows, each
+  passing (runs 200 and 211).
+- The partition's stages estimate wires by the platform's layer values and
+  the plane's by the kit's extraction rules, because the partition's
+  placement moved with the rules and routed worse (runs 184, 185). The
+  partition's grid cuts beside the memory pins come off after routing, for
+  the same reason (run 195).
+- Flat hold at the pass-through inputs keeps 6.4 ps (run 200), because the
+  top's registers are clocked some 20 ps after the mean of all registers at
+  FF and the top's hold repair keeps 25 ps against its own mean.
 - The pass-through pins of the plane are placed on M7 tracks free of supply
   shapes, so a change of the top's M7 straps moves them.
 - `make ir-top` splits a partition pin's current evenly among the pin's
@@ -108,23 +122,23 @@ minutes). Later commits change only this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | partition: setup +31.3 ps at SS, hold +10.3 ps at FF, extracted; plane with the partitions' views: setup +36.3 ps (`func`) and +97.2 ps (`shift`) at SS, hold +9.0 ps at FF | run 167 |
-| | | flat across both levels: fails, -50.5 ps setup at SS, -7.1 ps hold at FF | `make flat-timing`, run 167 |
-| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench, run 167 |
-| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench, run 167 |
-| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 167 |
-| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,020 routed, 12 macros | run 167 |
-| Size, top | about 17,000 cells, 2 macros | 12,335 cells at synthesis, 25,790 routed, 2 macros | run 167 |
-| Partition utilization | 51% (base), about 55% (final), in one outline | base 51.4% from the synthesized netlist, 59.9% routed; final 51.3% from its netlist | `make utilization`, runs 167 and 130 |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 167 |
-| SLVT share | at most 25% of cells | 11.3% in the partition, 9.7% in the whole plane | `make threshold`, run 167 |
-| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS; top 0.827% VDD, 0.766% VSS by `make ir-top` (the sign-off's model: 4.540% and 3.218%); both levels together 2.402% VDD, 2.410% VSS | run 167, `make ir-top`, `make ir-sum` |
-| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 167 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 167 |
-| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 167 |
-| Clock tree, partition | all registers within 50 ps, port registers within 25 ps of the mean, at SS and FF (specification's budget, derived under "Clock skew") | fails: 54.9 ps and 34.9 ps at SS, 43.7 ps and 28.8 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 167 |
-| DRC, LVS | per the kit | partition DRC and LVS pass; plane LVS pass, DRC 46 M4 spacing faults at the partitions' memory pins | run 167 |
-| Power | about 0.45 W estimated | partition 143.6 mW each, plane 603.9 mW in all | run 167 |
+| Core clock | 900 MHz (1.111 ns) | partition: setup +31.3 ps at SS, hold +10.3 ps at FF, extracted; plane with the partitions' views: setup +18.5 ps (`func`) and +172.6 ps (`shift`) at SS, hold +21.0 ps at FF | run 200 |
+| | | flat across both levels: setup +46.5 ps at SS, hold +6.4 ps at FF | `make flat-timing`, run 200 |
+| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench, run 200 |
+| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench, run 200 |
+| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 200 |
+| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,020 routed, 12 macros | run 200 |
+| Size, top | about 17,000 cells, 2 macros | 12,335 cells at synthesis, 23,948 routed, 2 macros | run 200 |
+| Partition utilization | 51% (base), about 55% (final), in one outline | base 51.4% from the synthesized netlist, 59.9% routed; final 51.3% from its netlist | `make utilization`, runs 200 and 130 |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 200 |
+| SLVT share | at most 25% of cells | 11.3% in the partition, 9.6% in the whole plane | `make threshold`, run 200 |
+| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS; top 0.826% VDD, 0.766% VSS by `make ir-top` (the sign-off's model: 4.540% and 3.218%); both levels together 2.402% VDD, 2.410% VSS | run 200, `make ir-top`, `make ir-sum` |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 200 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 200 |
+| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 200 |
+| Clock tree, partition | all registers within 50 ps, port registers within 25 ps of the mean, at SS and FF (specification's budget, derived under "Clock skew") | fails: 54.9 ps and 34.9 ps at SS, 43.7 ps and 28.8 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 200 |
+| DRC, LVS | per the kit | partition DRC (44 windows) and LVS pass; plane DRC (208 windows) and LVS pass | run 200 |
+| Power | about 0.45 W estimated | partition 143.6 mW each, plane 603.2 mW in all | run 200 |
 
 The outline is frozen with the RTL: the partition is 111.672 um by 174.96 um
 with its core inset by 1.08 um (51.4% standard-cell utilization on the base
