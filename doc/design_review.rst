@@ -855,8 +855,11 @@ Findings
        and the credit counters through the round 0 test, step 1 and step
        2 to ``P1``, to be timed on a placed layout before release.
      - Open. Synthesis alone: -107.7 ps against -105.5 ps before the test
-       (run 205). The only placed figure, +87.3 ps (run 178), predates
-       R15's update and R25's fix. Unplaced.
+       (run 205). Placed with both changes, the worst round path reads
+       -0.2 ps with ideal clocks, from a priority queue register of output
+       block 0 to a grant register of link group 0, where run 178 read
+       +87.3 ps before them, and the trial global route of that placement
+       overflows by 21,707 tracks (run 212).
 
 
 Bench runs

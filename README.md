@@ -112,8 +112,10 @@ design review and this README.
   round 0 spare grant (R28, 11.00 cells per cell time in its pattern, run
   206). The loss is stated, since an exact test needs a second step 1 in
   series. The round path, which in round 0 now crosses between the
-  scheduler's output blocks and link groups five times, has been timed
-  only by synthesis (run 205). No bench run sets a threshold
+  scheduler's output blocks and link groups five times, misses by 0.2 ps
+  at placement, where it had 87.3 ps before the spare rule changes, and
+  that placement's trial global route overflows by 21,707 tracks (run
+  212). No bench run sets a threshold
   below 8, where the unit test gives 13.68 to 13.72 cells per cell time
   with low thresholds in two groups (run 203). CI runs only the lock and
   design checks of the final configurations.
