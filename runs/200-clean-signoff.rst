@@ -86,6 +86,7 @@ What was not run
 ----------------
 
 The partition's drc ran on the layout without the 220 cuts with its
-default draw and with seeds 2 and 3 (run 211): each passed, and together
-they drew 85 of the die's 216 windows. The final revision's levels, their hand-off views
+default draw and with seeds 2 to 7 (run 211): each passed, and together
+they drew 112 of the die's 216 windows, seed 7 adding only one, so the
+other 104 were not checked. The final revision's levels, their hand-off views
 and ``signoff run --release`` were not run.

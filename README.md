@@ -44,8 +44,8 @@ fd2cb5d. `runs/runs.csv` gives each run's commit, and
 
 `make ci` passed all 16 of its steps at commit 927bab7, in a fresh clone
 with an empty home folder, in 18.9 minutes (and at 2ecd094 in 17.0
-minutes). Later commits change only run records, one paragraph of the
-design review and this README.
+minutes). Later commits change only run records, the text of the design
+review and this README.
 
 | Work | State |
 |---|---|
@@ -87,8 +87,8 @@ design review and this README.
 - The partition's drc draws 44 of its 216 windows a run. Nine seeds drew
   115 of them, each passing, and the later seeds added few, so 101 windows
   have never been checked (run 168). On the layout without the pin-band
-  grid cuts the default draw and seeds 2 and 3 drew 85 windows, each
-  passing (runs 200 and 211).
+  grid cuts the default draw and seeds 2 to 7 drew 112 windows, each
+  passing, seed 7 adding one (runs 200 and 211).
 - The partition's stages estimate wires by the platform's layer values and
   the plane's by the kit's extraction rules, because the partition's
   placement moved with the rules and routed worse (runs 184, 185). The
