@@ -229,7 +229,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 
 # Final report, GDS, and the routed design as DEF and netlist
 FINAL_FILES = flow/common/final_eco.tcl flow/common/port_nets.tcl flow/common/eco_vt.tcl \
-  $(wildcard flow/$(NAME)/drop_analysis.tcl flow/$(NAME)/route_eco.tcl flow/$(NAME)/pdn_cuts.tcl) $(ADDITIONAL_GDS)
+  $(wildcard flow/$(NAME)/drop_analysis.tcl flow/$(NAME)/route_eco.tcl flow/$(NAME)/pdn_cuts.tcl flow/$(NAME)/seam_lift.tcl) \
+  $(if $(wildcard flow/$(NAME)/seam_lift.tcl),flow/$(NAME)/pdn.tcl) $(ADDITIONAL_GDS)
 final: $(OUT)/final.def
 
 $(OUT)/final.def: $(STAMPS)/final.hash

@@ -92,8 +92,30 @@ foreach port $strong_ports {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set driver [eco_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "Routed ECO: $port has no buffer as its driver"
+  if {$driver eq "NULL"} {
+    error "Routed ECO: $port has no driver"
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [$block micronsToDbu 1.0]
+  set x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+
+  # Give a port that the repairs left on an inverter or a gate a buffer
+  # of its own beside its pin
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    set net_hold [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_R \
+      -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
+      -buffer_name port_drive -net_name port_drive]
+    set new_inst [eco_db_inst $buffer]
+    $net setDoNotTouch $net_hold
+    lappend eco_changed $new_inst
+    incr port_buffers
+    puts "Routed ECO: $port was driven by [$driver getName] ([[$driver getMaster] getName]), now by [$new_inst getName] beside its pin"
+    continue
   }
   set hold [$driver isDoNotTouch]
   $driver setDoNotTouch 0
@@ -105,15 +127,9 @@ foreach port $strong_ports {
   # can move the new buffer some rows away. Scan outputs
   # alone get this, because shift has nanoseconds of slack and the
   # functional ports have little.
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {![string match scan_out* $port] || [eco_distance $driver $pin_x $pin_y] < $far_port_um} {
     continue
   }
-  set margin [$block micronsToDbu 1.0]
-  set x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
-  set y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
   set net_hold [$net isDoNotTouch]
   $net setDoNotTouch 0
   set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_R \
@@ -213,9 +229,12 @@ foreach {inst status} $statuses {
 }
 check_placement
 
+# Lift each stack's upper macro off the seam
+source [file join [file dirname [info script]] seam_lift.tcl]
+
 # Destroy the wires of the nets whose pins changed or moved
 set reroute {}
-foreach inst $eco_changed {
+foreach inst [concat $eco_changed $seam_lifted] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute $net] < 0} {
@@ -225,10 +244,8 @@ foreach inst $eco_changed {
 }
 
 # Add the nets of the route stage's violations between nets
-# Violations against an instance, which are those at the memories' seam,
-# are left as they are. The upper memory's lowest pin stands within M4
-# spacing of the memory below, so they stayed when routed again, and the
-# router left new shorts nearby.
+# Violations against an instance are those at the memories' seam, whose
+# nets the lift has taken already.
 set faulty 0
 foreach net [eco_report_nets [file join $::env(REPORTS_DIR) 5_route_drc.rpt] 1] {
   if {[lsearch -exact $reroute $net] < 0} {
@@ -242,12 +259,70 @@ foreach net $reroute {
   }
 }
 puts "Routed ECO: [llength $eco_changed] cells changed, $port_buffers port and $split_leaves leaf buffers added,\
-  [llength $reroute] nets to route again, $faulty of them for violations"
+  [llength $seam_lifted] macros lifted, [llength $reroute] nets to route again, $faulty of them for violations"
 
 # Route the changed nets
 set drc_report [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $drc_report -verbose 1
+
+# Mend slew on the extracted wires
+# The new routes of the lifted macros' nets can go round a crowded pin
+# edge, and a long one then reaches its loads over the slew limit. The
+# design is extracted, the slew misses are repaired, and the changed
+# cells are legalized alone and their nets routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) route_eco.spef]
+write_spef $spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+file delete $spef
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters $inst [$inst getMaster]
+}
+global_route -start_incremental -allow_congestion
+repair_design
+set slew_changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters $inst] || [dict get $masters $inst] ne [$inst getMaster]} {
+    lappend slew_changed $inst
+  }
+}
+puts "Routed ECO: [llength $slew_changed] cells changed for slew"
+if {[llength $slew_changed] > 0} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $slew_changed $inst] < 0} {
+      lappend statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+  set reroute {}
+  foreach inst $slew_changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute $net] < 0} {
+        lappend reroute $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "Routed ECO: [llength $reroute] nets to route again for slew"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+} else {
+  global_route -end_incremental -allow_congestion
+}
 
 # Fill the rows again
 filler_placement $filler_masters
