@@ -115,7 +115,7 @@ foreach cell $scheduler_cells {
   }
 }
 
-# Add the logic whose loads or drivers all lie in one arm's part
+# Name the one part that holds every given pin's cell, if there is one
 proc single_side {iterms side_of} {
   set sides {}
   foreach iterm $iterms {
@@ -129,41 +129,55 @@ proc single_side {iterms side_of} {
   return [expr {[llength $sides] == 1 ? [lindex $sides 0] : ""}]
 }
 
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach cell $scheduler_cells {
-    set name [$cell getName]
-    if {[dict exists $arm_side $name] || [[$cell getMaster] isSequential]} {
-      continue
-    }
-    set loads {}
-    set drivers {}
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# Add the cells whose loads or drivers all lie in one part, until no more
+# join
+proc join_sides {cells side_of} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell $cells {
+      set name [$cell getName]
+      if {[dict exists $side_of $name]} {
         continue
       }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $cell} {
+      set loads {}
+      set drivers {}
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
-        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
-          lappend loads $other
-        } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
-          lappend drivers $other
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $cell} {
+            continue
+          }
+          if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+            lappend loads $other
+          } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+            lappend drivers $other
+          }
         }
       }
-    }
-    foreach terms [list $loads $drivers] {
-      if {[llength $terms] > 0 && [set side [single_side $terms $arm_side]] ne ""} {
-        dict set arm_side $name $side
-        set changed 1
-        break
+      foreach terms [list $loads $drivers] {
+        if {[llength $terms] > 0 && [set side [single_side $terms $side_of]] ne ""} {
+          dict set side_of $name $side
+          set changed 1
+          break
+        }
       }
     }
   }
+  return $side_of
 }
+
+# Add the logic whose loads or drivers all lie in one arm's part
+set logic_cells {}
+foreach cell $scheduler_cells {
+  if {![[$cell getMaster] isSequential]} {
+    lappend logic_cells $cell
+  }
+}
+set arm_side [join_sides $logic_cells $arm_side]
 
 # Add the cells that hang free off the scheduler, such as the inverters
 # before the grant and select pins and the capture registers of the grant
@@ -211,12 +225,49 @@ while {$changed} {
 }
 puts "Scheduler: $added free cells added after the parts that drive them"
 
-foreach side {centre west east} {
+# Give each output block a stretch of its arm of its own, the inner one
+# by the root. In one region per arm the placer pulled each block's round
+# logic towards the centre and left its registers outside, so that the two
+# blocks of an arm lay interleaved and the wires inside each block crossed
+# the other (run 212).
+set block_side [dict create]
+foreach cell $scheduler_cells {
+  set name [$cell getName]
+  if {[regexp {^u_sched\.g_block\\\[(\d)\\\]} $name -> block_index]} {
+    dict set block_side $name block$block_index
+  } elseif {[regexp {^u_credit\.(count|returned)\\\[(\d+)\\\]} $name -> kind output]} {
+    dict set block_side $name block[expr {$output / 4}]
+  }
+}
+# Add the logic of each arm whose loads or drivers all lie in one block
+set arm_cells {}
+foreach cell $scheduler_cells {
+  if {[dict get $arm_side [$cell getName]] ne "centre"} {
+    lappend arm_cells $cell
+  }
+}
+set block_side [join_sides $arm_cells $block_side]
+
+# Leave the logic that two blocks of an arm share to the inner block
+set shared 0
+foreach cell $scheduler_cells {
+  set name [$cell getName]
+  if {![dict exists $block_side $name]} {
+    switch [dict get $arm_side $name] {
+      west {dict set block_side $name block1; incr shared}
+      east {dict set block_side $name block2; incr shared}
+      default {dict set block_side $name centre}
+    }
+  }
+}
+puts "Scheduler: $shared cells shared by the two blocks of an arm"
+
+foreach side {centre block0 block1 block2 block3} {
   set cells($side) {}
 }
 foreach cell $scheduler_cells {
   set name [$cell getName]
-  lappend cells([dict get $arm_side $name]) $cell
+  lappend cells([dict get $block_side $name]) $cell
 }
 
 # Put the threshold registers and their write logic in the centre, between
@@ -242,11 +293,17 @@ puts "Scheduler: [llength $threshold_cells] threshold cells added"
 guide_region scheduler [list \
   [list [expr {$west_right - $arm_root}] $south_top [expr {$east_left + $arm_root}] $north_bottom] \
   [list $west_right $scheduler_south $east_left $scheduler_north]] $cells(centre)
-guide_region scheduler_west [list [list [expr {$west_right - $scheduler_reach_horizontal}] $south_top \
-  [expr {$west_right - $arm_root}] $north_bottom]] $cells(west)
-guide_region scheduler_east [list [list [expr {$east_left + $arm_root}] $south_top \
-  [expr {$east_left + $scheduler_reach_horizontal}] $north_bottom]] $cells(east)
-foreach {region side} {scheduler centre scheduler_west west scheduler_east east} {
+set block_split [expr {($arm_root + $scheduler_reach_horizontal) / 2.0}]
+guide_region scheduler_block0 [list [list [expr {$west_right - $scheduler_reach_horizontal}] $south_top \
+  [expr {$west_right - $block_split}] $north_bottom]] $cells(block0)
+guide_region scheduler_block1 [list [list [expr {$west_right - $block_split}] $south_top \
+  [expr {$west_right - $arm_root}] $north_bottom]] $cells(block1)
+guide_region scheduler_block2 [list [list [expr {$east_left + $arm_root}] $south_top \
+  [expr {$east_left + $block_split}] $north_bottom]] $cells(block2)
+guide_region scheduler_block3 [list [list [expr {$east_left + $block_split}] $south_top \
+  [expr {$east_left + $scheduler_reach_horizontal}] $north_bottom]] $cells(block3)
+foreach {region side} {scheduler centre scheduler_block0 block0 scheduler_block1 block1 \
+  scheduler_block2 block2 scheduler_block3 block3} {
   set cell_area 0.0
   foreach cell $cells($side) {
     set master [$cell getMaster]
