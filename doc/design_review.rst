@@ -859,7 +859,13 @@ Findings
        -0.2 ps with ideal clocks, from a priority queue register of output
        block 0 to a grant register of link group 0, where run 178 read
        +87.3 ps before them, and the trial global route of that placement
-       overflows by 21,707 tracks (run 212).
+       overflows by 21,707 tracks (run 212). With a region for each
+       output block the round path meets the clock by 46.7 ps after
+       placement repair, but the trial global route still overflows by
+       21,012 tracks, 12,575 of them in the horizontal arms (run 231). The
+       same flow and floorplan gave 6,190 on the rules before R15's update
+       and 9,964 with that update alone (runs 230 and 236), so the round 0
+       test is what fills the arms (``runs/230-final-plane-arms.rst``).
 
 
 Bench runs

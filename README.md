@@ -115,7 +115,9 @@ review and this README.
   scheduler's output blocks and link groups five times, misses by 0.2 ps
   at placement, where it had 87.3 ps before the spare rule changes, and
   that placement's trial global route overflows by 21,707 tracks (run
-  212). No bench run sets a threshold
+  212). With a region for each output block the round path meets by
+  46.7 ps, but the overflow stays at 21,012, against 6,190 for the rules
+  before R15's update in the same floorplan (runs 230 to 236). No bench run sets a threshold
   below 8, where the unit test gives 13.68 to 13.72 cells per cell time
   with low thresholds in two groups (run 203). CI runs only the lock and
   design checks of the final configurations.
