@@ -2073,6 +2073,18 @@ and M4. The column hop pins lie under the channels, so that their wires run
 straight up into the logic. Under the stacks they had only the band to reach
 either channel, and the band overflowed there (``runs/017-partition-routing.rst``).
 
+In the routed partition the upper macro of each stack stands two M4
+pitches (96 nm) above the lower one. Abutted, the upper macro's lowest pin
+(``rd_out[0]``, 48 nm above its edge) would lie within the 72 nm that the
+lower macro's wide M4 obstruction asks of any wire. The placement is made
+with the macros abutted, and the final stage's routed ECO lifts the upper
+macros, lays the grid's vias onto their supply bars again and routes the
+nets on their pins again. The lift stays inside the rows that the halos
+cut, so no placed cell moves. Made in the floorplan or before the clock
+tree, the lift changed the placement or the route, and M6 then crowded at
+the pin edges of channel B (``runs/061-partition-floorplan.rst``,
+``runs/213-partition-seam.rst``).
+
 The placer spreads the standard cells, the link and egress registers
 included, along the two channels. A trial that held the link registers and
 the egress select registers in a region beside the hop pins raised the
