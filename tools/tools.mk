@@ -75,7 +75,8 @@ FLAT_TIMING = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # Static drop of the top with distributed partition loads
 IR_TOP_ANALYSIS = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
-# The router's own command that has a routed layout take on a new netlist,
-# for the final revision's routed ECO (flow/xbs_group/eco_route.tcl)
-ECO_HOOK := tools/netlist_eco.tcl
-ECO_TOOLS = NETLIST_ECO_TCL=$(abspath $(ECO_HOOK))
+# The router's own commands that have a routed layout take on a new
+# netlist and repair it on extracted wires, for the final revision's routed
+# ECO (flow/xbs_group/eco_route.tcl)
+ECO_HOOKS := tools/netlist_eco.tcl tools/routed_repair.tcl
+ECO_TOOLS = NETLIST_ECO_TCL=$(abspath tools/netlist_eco.tcl) ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl)
