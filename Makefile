@@ -30,6 +30,15 @@ FLOW := $(BUILD)/flow
 RESULTS := $(FLOW)/results/asap7/$(NAME)/base
 CONFIG := flow/$(NAME)/config.mk
 
+# The final revision of a level named here is an ECO of the base
+# revision's routed layout: its route stage takes the base's routed
+# database and the final netlist, and it has no floorplan, placement or
+# clock tree stage of its own
+ECO_LEVELS := xbs_group
+ECO := $(if $(filter final,$(REVISION)),$(filter $(NAME),$(ECO_LEVELS)))
+ECO_BASE_RESULTS := build/$(NAME)/flow/results/asap7/$(NAME)/base
+NO_OWN_STAGE = $(if $(ECO),@echo "$(NAME): the final revision takes the base revision's routed layout and has no $(1) stage of its own"; exit 1)
+
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
@@ -104,7 +113,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(REVISION_FLOW_ARGS) $(FLOW_TOOLS)
 
-.PHONY: help final-source synth floorplan place cts route final views clock-report signoff flow-check report equivalence floorplan-check \
+.PHONY: help final-source synth floorplan place cts route base-routed final views clock-report signoff flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler test-spare-starts test-reset-x placed-partition model ci handoff clean FORCE
 
 help:
@@ -147,9 +156,16 @@ $(STAMPS)/cts.hash: $(OUT)/placed.def FORCE
 	  --files $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_FILES)
 
 # The stock flow lists the global route's settings under a stage of their own
+ifeq ($(ECO),)
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/cts.hash --stage grt route $(STAGE_SETTINGS) \
 	  --files $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_FILES)
+else
+$(STAMPS)/route.hash: $(OUT)/synth.v base-routed FORCE
+	+@$(STAGE_HASH) $@ --after $(STAMPS)/synth.hash --stage grt route $(STAGE_SETTINGS) \
+	  --files $(OUT)/synth.v $(SDC) $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_FILES) \
+	  --values "eco_tools=$(ECO_TOOLS)"
+endif
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/route.hash --stage final $(STAGE_SETTINGS) \
@@ -191,6 +207,7 @@ FLOORPLAN_BASE = $(if $(filter final,$(REVISION)),$(wildcard flow/$(NAME)/floorp
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call NO_OWN_STAGE,floorplan)
 	@echo "floorplan: $(NAME)"
 	$(NEEDS_CONFIG)
 	@mkdir -p $(RESULTS)
@@ -204,6 +221,7 @@ PLACE_FILES = flow/common/export.tcl flow/common/scan.tcl $(if $(filter xbs_plan
 place: $(OUT)/placed.def
 
 $(OUT)/placed.def: $(STAMPS)/place.hash
+	$(call NO_OWN_STAGE,placement)
 	@echo "placement: $(NAME)"
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
@@ -216,6 +234,7 @@ CTS_FILES = flow/common/set_rc.tcl flow/common/cts_macro_clocks.tcl flow/common/
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call NO_OWN_STAGE,clock tree)
 	@echo "clock tree: $(NAME)"
 	$(ORFS) do-cts
 
@@ -223,9 +242,42 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 ROUTE_FILES = $(wildcard flow/$(NAME)/fastroute.tcl)
 route: $(RESULTS)/5_route.odb
 
+ifeq ($(ECO),)
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	@echo "routing: $(NAME)"
 	$(ORFS) do-route
+else
+# Routed ECO of the final revision: the base's scan chains are read from
+# its routed database, the final netlist gets scan flops on the same
+# chains, and the routed database takes that netlist on. The base is
+# built first where it is not current, with the thread count of its
+# signed-off layout.
+ECO_FILES = flow/$(NAME)/eco_chains.tcl flow/$(NAME)/eco_netlist.tcl flow/$(NAME)/eco_route.tcl \
+  flow/$(NAME)/fastroute.tcl flow/common/scan.tcl flow/common/route_more.tcl $(ECO_HOOKS)
+ECO_WORK = $(BUILD)/eco
+ECO_ARGS = ECO_BASE_DB=base_5_route.odb ECO_BASE_SDC=base_5_route.sdc \
+  ECO_CHAINS=$(abspath $(ECO_WORK)/chains.txt) ECO_NETLIST=$(abspath $(ECO_WORK)/netlist.v)
+
+define ECO_STEP
+$(ORFS) run RUN_SCRIPT=$(abspath flow/$(NAME)/eco_$(1).tcl) $(ECO_ARGS) $(ECO_TOOLS) \
+  > $(ECO_WORK)/$(1).log 2>&1 || { tail -30 $(ECO_WORK)/$(1).log; exit 1; }
+@grep -h "^ECO" $(ECO_WORK)/$(1).log
+endef
+
+base-routed:
+	+@$(MAKE) --no-print-directory REVISION=base NAME=$(NAME) THREADS=$(LAYOUT_THREADS.$(NAME)) route
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	@echo "routing: $(NAME), the final netlist on the base revision's routed layout"
+	@mkdir -p $(RESULTS) $(ECO_WORK)
+	cp $(ECO_BASE_RESULTS)/5_route.odb $(RESULTS)/base_5_route.odb
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(RESULTS)/base_5_route.sdc
+	cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call ECO_STEP,chains)
+	$(call ECO_STEP,netlist)
+	$(call ECO_STEP,route)
+endif
 
 # Final report, GDS, and the routed design as DEF and netlist
 FINAL_FILES = flow/common/final_eco.tcl flow/common/port_nets.tcl flow/common/eco_vt.tcl \

@@ -2610,3 +2610,54 @@ sign-off configuration, which holds the pins, pin order and outline frozen.
 Its partition utilization is about 55%. Both revisions are delivered, the
 base first, because the final one waits for the customer's approval of its
 traffic behaviour. Software tells them apart by the ``ID`` register.
+
+Final partition as an ECO
+-------------------------
+
+The final revision's partition is not laid out again from its netlist. It
+is an ECO of the base revision's routed partition, as a metal-and-placement
+revision would be: the base's placement, clock tree and routing stay, the
+cells that the final netlist needs are added or removed, and only the nets
+whose pins change are routed again. Laid out from scratch, the partition's
+placement moves with any change to the netlist, and the final netlist
+placed that way routed with 3,520 faults (run 191).
+
+``make REVISION=final NAME=xbs_group route`` first builds the base's routed
+partition where it is not current, with the base's thread count, and then
+runs three steps on the base's routed database:
+
+#. ``flow/xbs_group/eco_chains.tcl`` reads the order of the base's four
+   scan chains from the routed database, through the buffers and inverter
+   pairs that repair left on them.
+#. ``flow/xbs_group/eco_netlist.tcl`` swaps the flops of the final
+   synthesized netlist for scan flops and stitches the base's chains in the
+   base's order. The 27 new registers of the request unit follow the last
+   request register on the chains, in name order, so chain 3 grows from
+   1,343 to 1,370 flops. The other chains keep their flops and order.
+#. ``flow/xbs_group/eco_route.tcl`` has the routed database take on that
+   netlist. Registers pair by name, and every cell that still serves keeps
+   its place and its wires. The new cells are legalized with every kept
+   cell locked, and repair buffers and sizes the new logic while every kept
+   cell and every net whose pins stay is held. The wires of the nets whose
+   pins changed are destroyed, and the global and detailed routers route
+   those nets alone. The router then repairs setup, hold and the limits on
+   the extracted layout, routing each round and taking back a round that
+   ends worse, before the rows are filled again.
+
+Every wire between the request unit, at the south end of channel A, and
+its ``sc_`` pins on the east edge crosses the two middle stacks on M6. In
+the base's routed layout 113 to 129 horizontal M6 wires cross the middle
+of the die in each 10 um below y = 110 um, and 86 to 98 above it. The new
+registers and the new cells between them and the ports are therefore
+moved to y = 120 um above the new logic before they are legalized, so that
+their wires cross the stacks where M6 has room. Left beside the request
+unit, those wires crossed low and the router kept over 900 faults (run
+223).
+
+The final stage then runs on the result exactly as for the base: the
+driver ECO, the grid cuts beside the memory pins, the renaming of port
+nets, the threshold-voltage ECO, the final report and the GDS. The final
+revision of the partition has no floorplan, placement or clock tree stage
+of its own, and those targets stop with a message. The route stage's stamp
+takes in the final synthesized netlist, the base's routed database and the
+ECO scripts, so a change of the base's layout redoes the ECO.
