@@ -63,7 +63,7 @@ review and this README.
 | Own checks (`tests/checks.mk`) | 10 of 10 pass in run 200; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105); the options that only choose what `make signoff` runs stay out of them |
 | Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
-| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition places at 51.3% against about 55% (run 130) and routes with 3,520 faults (run 191); the plane, on the new estimates, routes with 1,054 faults at the centre of the cross (run 194); not signed off |
+| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's routed partition, keeps the base's pins and outline and passes equivalence, but misses setup by 278.9 ps and leaves 6 router faults at the seams (runs 226, 227); the plane, on the new estimates, routes with 1,054 faults at the centre of the cross (run 194); not signed off |
 | Release 1.0 | not made |
 
 ### Misses
@@ -75,7 +75,7 @@ review and this README.
 | plane, levels | the partition's run says OPEN | follows from the partition's routing row |
 | own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (runs 167 and 200) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted; the router's repair of the routed tree undid every round (runs 192, 193), and larger branch roots leave 51.7 ps, because the wire from root to leaf costs the time (run 201) |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
-| final revision, partition | 3,520 router faults, setup -139.5 ps at global route (run 191) | its netlist differs little from the base's, but its placement moved and crowds far more, as the base partition's did after most changes before placement (runs 061 to 079); the cause was not analysed |
+| final revision, partition | setup -278.9 ps at SS on 14 link store registers, 73 pins over the slew limit, 6 router faults at the stacks' seams against the base's 4 (runs 226, 227) | laid out from scratch, its placement moved and routed with 3,520 faults (run 191), so it is now an ECO of the base's routed partition; M6 is full across the middle stacks below y = 110 um, and the incremental route took kept nets round the new wires (`runs/220-final-partition-eco.rst`) |
 | final revision, plane | 1,054 router faults after 900 s of further rounds, 7,973 tracks of global-route overflow (run 194) | the scheduler's nets crowd the centre of the cross (runs 140 to 179); the new estimates cut the hold padding after global route from 4,626 to 1,591 buffers, but not the overflow |
 
 ### Known weaknesses
