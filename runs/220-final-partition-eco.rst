@@ -107,6 +107,17 @@ frozen,equiv,rtl,structure,crossings,slack,clocks,electrical,constrained,sdc,exc
            fail slew/func/SS: 73 pins over; worst u_link_output.store2_q[17]$_DFF_P_/D 1.153 ns (at most 0.32)
    FAIL  routing      5 of 7 items passed
            fail rules/Metal_Spacing/M4: 5 ... fail rules/Short/M4: 1
+   FAIL  clocks       5 of 10 items passed
+           fail port_skew/func/SS/clk: 0.16048 ns (at most 0.05555), u_request.threshold[5]$_DFF_P_/CLK
+           at 0.2126, mean 0.3731; 20 of 1443 port registers over
+           fail slew/func/TT: 172.09 ps (at most 60), u_request.sc_req_prio[2]$_DFF_P_/CLK; 39 of 5399 pins over
+   SIGNOFF FAIL xbs_group_final (not signed off): 12 passed; failed: routing, slack, clocks, electrical
+
+Structure, crossings, placement, grid, corners, parasitics, constrained,
+sdc and exceptions pass as well. ``make scan-shift NAME=xbs_group
+REVISION=final`` on the final netlist traced and shifted all four chains
+(1,343, 1,343, 1,343 and 1,370 flops, 5,399 of 5,399 scan flops chained)
+and passed.
 
 Pins, pin order and outline are the base's, and the routed netlist is
 proved equal to the final synthesized netlist and to the final RTL with
@@ -126,7 +137,9 @@ to 523,575 um. Among those nets are three clock leaves and three scan
 enable nets that the new registers joined. The netlist step hung each new
 register on the leaves nearest to where it first put it, beside the
 request unit, and the register was then moved 110 um north, so those
-leaves now stretch there. The 27 new scan enable pins are
+leaves now stretch there. That is the clocks check's failure: the new
+threshold registers are clocked up to 160 ps before the mean, and 39 clock
+pins have slow edges. The 27 new scan enable pins are
 among the 73 pins over the slew limit, because repair leaves the scan
 enable alone while the functional constraints hold it at 0, and
 ``flow/common/cts_repair.tcl`` frees it only during the clock tree stage.
@@ -149,14 +162,15 @@ What failed or was not checked
 ------------------------------
 
 The final partition does not meet its targets: setup misses by 278.9 ps
-at SS, 73 pins break the slew limit, and the router leaves 6 faults at
-the seams against the base's 4. The next steps follow from the causes
+at SS, 73 pins break the slew limit, 20 port registers lie too far from
+the mean clock arrival, and the router leaves 6 faults at the seams
+against the base's 4. The next steps follow from the causes
 above: hang each moved register on the clock and scan enable leaves
 nearest its new place, free the scan enable during the repair of the new
 logic, and keep the incremental global route from routing kept nets
 again, or route those nets back along their old paths once the new wires
-stand. The clock report, the scan shift check and the layout's DRC and
-LVS were not run on it, and neither were its views.
+stand. The clock report, the layout's DRC and LVS, gate simulation, power and
+drop were not run on it, and neither were its views.
 
 Runs 220 to 225 used copies of the ECO scripts in the build folder while
 they were written, and runs 222 and 223 were stopped before their route
