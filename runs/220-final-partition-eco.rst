@@ -158,6 +158,22 @@ Worst setup, router's extraction       -139.5 ps (GR)  -203.2 ps       -353.0 ps
 Worst hold, router's extraction                        -37.4 ps        +8.5 ps
 =====================================  ==============  ==============  ==============  ==============
 
+Trial of the next step
+----------------------
+
+Run 228 repeated run 226's ECO in a scratch folder with 2 threads, with
+two changes to a copy of ``flow/xbs_group/eco_route.tcl`` that are not
+committed: each moved register was hung on the clock and scan enable nets
+of the nearest kept register that reaches the same port through buffers
+alone (54 pins), and the scan enable was freed during the repair of the
+new logic. After the route stage's second call the router's extraction
+read -215.6 ps and 47 pins over a limit, against -351.1 ps and 95 in run
+226, and its repair rounds reached -27.5 ps and 13 pins. But the kept
+repair rounds left 36 router violations and 45 open connections, the
+final stage's driver ECO still left 41 violations, and the final report
+stopped because the extraction refused the layout's 49 faults. Neither the
+change nor that layout is kept.
+
 What failed or was not checked
 ------------------------------
 
