@@ -152,10 +152,11 @@ Figure                                 Run 191         Run 221         Run 225  
 =====================================  ==============  ==============  ==============  ==============
 Method                                 from scratch    one command     ECO, repaired   ECO, make
 Cells kept in place, of the base's     none            28,312          all             all
-Nets routed again                      all             1,811           577
-Router faults after route stage        3,520           456             7
-Worst setup, router's extraction       -139.5 ps (GR)  -203.2 ps       -353.0 ps
-Worst hold, router's extraction                        -37.4 ps        +8.5 ps
+Nets routed again                      all             1,811           577             577
+Router faults after route stage        3,520           456             7               7
+Worst setup, router's extraction       -139.5 ps (GR)  -203.2 ps       -353.0 ps       -323.3 ps
+Worst hold, router's extraction                        -37.4 ps        +8.5 ps         +10.3 ps
+Sign-off setup, hold (run 227)                                                         -278.9, +8.5 ps
 =====================================  ==============  ==============  ==============  ==============
 
 Trial of the next step
