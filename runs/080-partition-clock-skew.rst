@@ -253,3 +253,131 @@ With hold at +0.6 ps and setup at +7.6 ps on its own layout, and this
 result beside the new floorplan, the tree change needs another round
 before it can join the partition's flow. The skew of the signed-off
 partition is given in the README with its run.
+
+Late leaves mended in the routed ECO (runs 241 to 244)
+------------------------------------------------------
+
+The routed partition that the final stage builds since the seam lift
+(commit 9f6d493, the layout of runs 216 and 217) fails the budget by more
+than run 200 did::
+
+   slow  registers: insertion mean 371.8 ps, min 349.8, max 410.9, skew
+         61.2; port registers within 39.1 of the mean
+   FAIL: fast: port register u_link_output.g_link[1].data_q[39]$_DFF_P_/CLK
+         lies 31.9 ps from the mean, over the budget of 25 ps
+
+The latest registers hang on leaves of the link output's gated branches.
+Behind the gate of link 1 one ``BUFx12`` drives 209 um of wire to five leaf
+buffers. Its edge leaves it at 79 ps and reaches the two far leaves at 132
+and 148 ps, so the far leaf buffers take up to 76 ps, and their registers
+come 38 ps and 28 ps after the mean at SS. The leaves of the other late
+branches (the second store's gate, the ungated leaf beside the memories of
+``clknet_6_5__f_clk``) lose 10 to 17 ps on the wire of their parent net in
+the same way. No leaf of link 1's gate lies near the far registers, so a
+move to another leaf alone cannot mend it.
+
+A trial step, ``flow/xbs_group/clock_skew.tcl`` at commit acb5e43, which
+is not in the flow, ran first in the routed ECO on extracted wires. Each register more than 22 ps after the mean (late
+arrival at SS) moves to the earliest leaf of the same parent net whose
+buffer stands within 25 um of it, and a leaf takes at most a quarter more
+registers than it drives. A late leaf with registers left, whose parent's
+wire costs it at least 10 ps, gets a copy of the parent's driver beside
+that driver, on the same input net, so that it stays behind the same
+clock gate. The copies are legalized with the other ECO cells, and the
+changed clock nets are routed with the nets of the lift.
+
+====== ============================================ ======== ========= ===============================
+Run    Rule                                         Moves,   Router    Result
+                                                    copies   faults
+====== ============================================ ======== ========= ===============================
+241    20 ps, 20 um, every register of a late leaf  41, 9    0         hold -17.3 ps at the ECO's check;
+       moves                                                           overwritten before the report
+242    20 ps, 20 um, late registers alone, a        10, 8    0         SS 49.2 ps, port 26.3 ps (fail)
+       quarter more at most
+243    22 ps, 20 um                                 3, 7     not run   stopped after the selection
+244    22 ps, 25 um                                 7, 6     0         passes at SS and FF
+====== ============================================ ======== ========= ===============================
+
+Run 241 moved 26 registers from one leaf of the first store's gate onto
+its neighbour, which then drove 62 registers, and the ECO's own check read
+hold at -17.3 ps. Run 242 cleared link 1's far leaves (+3 to +10 ps), but
+gave link 2's gate two copies, and the gate's ``ICGx1`` then drove three
+buffers: its output came 13 ps later, and the leaves of link 2 that the
+ECO had not touched moved from +2 to +25 ps::
+
+   FAIL: slow: port register u_link_output.g_link[2].data_q[16]$_DFF_P_/CLK
+         lies 26.3 ps from the mean, over the budget of 25 ps
+
+With 22 ps the one late register of link 2 lay 24.7 um from the buffer of
+its neighbour leaf, so run 243 gave that gate a copy again and was stopped.
+Run 244 reaches 25 um, and link 2 keeps its tree apart from that move.
+Link 1's gate drives two copies as well and its output comes 13 ps later,
+but the net of its root buffer shrank from 209 um to 67 um, so every leaf
+of that gate still comes earlier.
+
+``make clock-report`` on the layout of run 244 (the final stage redone
+from run 217's route, 2 threads)::
+
+   slow  registers: insertion mean 372.1 ps, min 351.0, max 397.6, skew
+         46.6; port registers within 22.4 of the mean; memories 372.7 to
+         415.0 ps
+   fast  registers: insertion mean 202.3 ps, min 186.8, max 223.9, skew
+         37.0; port registers within 17.4 of the mean
+
+================================== ================ ============ ============
+Figure                             Before (9f6d493) Run 242      Run 244
+================================== ================ ============ ============
+skew at SS                         61.2 ps          49.2 ps      46.6 ps
+port registers from the mean, SS   39.1 ps          26.3 ps      22.4 ps
+skew at FF                         47.8 ps          39.3 ps      37.0 ps
+port registers from the mean, FF   31.9 ps          16.4 ps      17.4 ps
+mean insertion, SS and FF          371.8, 202.1     371.4, 202.1 372.1, 202.3
+worst hold at the ECO's check      10.5 ps          4.2 ps       5.5 ps
+router faults after the ECO        0                0            0
+================================== ================ ============ ============
+
+``signoff run signoff/xbs_group.toml --only slack,electrical,routing,clocks
+-j 2`` on the layout of run 244 (folder ``so_244`` of the build) passes
+routing, electrical and slack, and fails clocks on one pin::
+
+   PASS  routing      6 of 6 items passed, 506 s
+   PASS  electrical   13 of 13 items passed, 904 s
+   PASS  slack        36 of 36 items passed, 904 s
+   FAIL  clocks       8 of 10 items passed, 2680 s
+     fail slew/func/TT: 60.155 ps (at most 60), u_crossbar_slice.g_egress[3].
+          u_egress_port.eg_data[11]$_DFF_P_/CLK; 1 of 5372 pins over
+
+Setup at SS is +28.9 ps and hold at FF +4.5 ps. The worst hold path runs
+from ``u_link_output.g_link[1].data_q[1]`` to the scan input of
+``u_link_output.g_double[0].g_store[1].data_q[63]``, whose launching leaf
+of link 1 now comes earlier. Before the step the routed ECO left hold at
++10.5 ps.
+
+The pin that fails clocks hangs on ``clknet_leaf_3__06675_``, a leaf of
+the fourth egress port's output gate that the step did not touch. Its
+``BUFx10`` drives 100 um of wire, and the register lies 44 um from it. At
+SS its edge there was 70.2 ps before the step and is 71.0 ps after it,
+because the copies load the nets above that gate and the leaf buffer's
+input edge slowed. The pin was therefore within a fraction of a
+picosecond of the limit at TT before.
+
+What is open
+~~~~~~~~~~~~
+
+The specification's skew budget is met at SS and FF on the routed
+partition, with no router fault, and setup and hold pass at sign-off. Two
+misses are left, so the step is not yet fit to land on its own:
+
+* the sign-off's clock-pin slew at TT, 60.155 ps against 60 ps on one pin
+  of a long leaf that the step did not change (above). A larger leaf
+  buffer, or a move of the far register to a nearer leaf of the same gate,
+  would mend it in the same ECO, but neither was tried.
+* hold at FF, +4.5 ps, is under the 5 ps that the specification keeps in
+  the partition for flat timing. The routed ECO does no hold repair after
+  the reroute.
+
+The clock report and the sign-off were run on the layout of run 244 alone.
+Runs 241 and 242 were judged by the clock report and the ECO's own timing,
+not by the sign-off. The whole sign-off, the views and the plane's flat
+timing were not run on this layout, and the pending row of the clock
+report stays until they are.
