@@ -123,8 +123,8 @@ Findings
        netlists (``make latency``, run 047). The routed partition, relay
        included, meets its budgets at SS and FF (run 042, setup +32.3 ps),
        and flat timing across the routed plane and its partitions, the
-       spine's hops included, gives +46.5 ps of setup at SS and +6.4 ps of
-       hold at FF (run 200).
+       spine's hops included, gives +66.6 ps of setup at SS and +5.0 ps of
+       hold at FF (run 240).
    * - R3
      - One cell store per link is overwritten. Under full permutation load,
        link 0's next cell is read at T0+5 and lands at T0+6, while beats 2
@@ -227,18 +227,21 @@ Findings
      - serious
      - Two logic channels, one per bank group, each between an MY stack and
        an R0 stack.
-     - Partly passed: the floorplan check (macro orientation and pin-edge
+     - Passed: the floorplan check (macro orientation and pin-edge
        sides) on the placed partition, and the routed partition of run 036,
        whose global route leaves 135 tracks of overflow after the stacks
        moved to the south edge, the column hops under the channels and the
        relayed links' row pins by the corner
        (``runs/017-partition-routing.rst``,
-       ``runs/036-partition-layout.rst``). Open: 4 router faults at the seam
-       between the two macros of a stack (runs 058, 167 and 200). A row between
-       the macros moved the placement, whose global route then crowded far
-       more (run 055). Lifting the upper macro by two M4 pitches clears the
-       faults, but its layout missed setup by 148 ps on one detoured net
-       (runs 077 to 079, 163 to 165).
+       ``runs/036-partition-layout.rst``). The 4 router faults at the seam
+       between the two macros of a stack (runs 058, 167 and 200) are gone:
+       the final stage's routed ECO lifts each upper macro by two M4
+       pitches and routes the nets on its pins again, and lifts of three
+       and four pitches route clean as well (runs 216, 217, 219 and 237,
+       ``runs/213-partition-seam.rst``). The partition's sign-off passes
+       on that layout (run 240). Made in the floorplan or before
+       the clock tree, the lift moved the placement or the route, which then
+       crowded (runs 055, 077 to 079, 213 to 215).
    * - R9
      - The utilization measure does not reach 55%. Counting macros, 51% of a
        30,450 um2 core is 15,530 um2, of which 12,360 um2 is macros, and 8%

@@ -266,30 +266,30 @@ and are estimates. The specification shares the 3% static drop per rail as
      - Run
      - Final
    * - Power of one partition
-     - 143.6 mW
-     - 200
+     - 143.7 mW
+     - 240
      - to be measured
    * - Power of the plane, partitions included
-     - 603.2 mW
-     - 200
+     - 603.8 mW
+     - 240
      - to be measured
    * - Drop in the partition, VDD and VSS
      - 1.576% and 1.644%
-     - 200
+     - 240
      - to be measured
    * - Drop in the top, VDD and VSS (``make ir-top``)
-     - 0.826% and 0.766%
-     - 200
+     - 0.823% and 0.764%
+     - 240
      - to be measured
    * - Drop of both levels, VDD and VSS (``make ir-sum``)
-     - 2.402% and 2.410%
-     - 200
+     - 2.399% and 2.409%
+     - 240
      - to be measured
 
 The drop of the top is read by ``make ir-top``, which spreads each
 partition's current over the crossings of its M6 supply pins with the top's
 M7 straps. The sign-off's own analysis puts each partition's whole current on
-one node and reads 4.540% on VDD and 3.218% on VSS (run 200), which is listed
+one node and reads 4.543% on VDD and 3.220% on VSS (run 240), which is listed
 as a fault of that check.
 Feed the plane's M9 bumps as the sign-off configuration of the plane gives
 them, or the drop will be higher than these figures.

@@ -14,38 +14,39 @@ slave and a 576-bit pass-through pipeline).
 
 ![The routed plane](doc/images/xbs_plane_routed.png)
 
-*The routed plane (run 200): the four partitions in grey, 2 x 2 around the
+*The routed plane (run 240): the four partitions in grey, 2 x 2 around the
 cross-shaped spine, the scheduler and credit counters in the centre and the
 30 um of each arm next to it, the APB slave, statistics counters and their
 two memories along the north edge, and the pass-through stages in the north
-and south strips. The routed partition, whose layout in run 200 is that of
-runs 060 and 167 less 220 grid cuts, is in
-`doc/images/xbs_group_routed.png`. Both are drawn by
+and south strips. The routed partition of run 240, whose upper macros stand
+96 nm above the lower ones, is in `doc/images/xbs_group_routed.png`. Both are drawn by
 `flow/common/picture.py` from the routed DEF.*
 
 ## Status
 
-The design is **not signed off**. `make signoff` rebuilds every level from
-a clean checkout to GDS and views, runs the sign-off command on each in
-both modes at SS, TT and FF, and then the own checks. Its last whole run,
-run 200 at commit 28a9db6, covered the base revision (`REVISIONS=base`,
-with `SIGNOFF_ARGS=--record`, which wrote its figures to
-`runs/signoff.csv`), because neither level of the final revision routes
-yet. The partition ends OPEN with 26 checks passed, on its 4 router faults
-at the seam between stacked macros. The plane passed 25 checks and failed
-only on the pending row of its former M4 spacing markers, which no longer
-occur, so the row was taken off. The plane's sign-off alone on the same
-layout then ends OPEN with 27 checks passed, on its drop (`tool:` rows)
-and levels (run 209). All ten own checks pass, flat timing
-included, and the partition's clock report fails. Every miss is on
-`signoff/pending` and in the table below. The base RTL is frozen at commit
-fd2cb5d. `runs/runs.csv` gives each run's commit, and
-`runs/200-clean-signoff.rst` describes run 200.
+The base revision's partition `xbs_group` is **signed off**; the plane and
+the final revision are not. `make signoff` rebuilds every level from a
+clean checkout to GDS and views, runs the sign-off command on each in both
+modes at SS, TT and FF, and then the own checks. Its last whole run, run
+240, covered the base revision (`REVISIONS=base`, with
+`SIGNOFF_ARGS=--record`, which wrote its figures to `runs/signoff.csv`).
+It started at commit a324c75, and before the plane's layout the clone moved
+on to 4065216, which changes only `signoff/pending`. The partition ends
+SIGNOFF PASS with 27 checks passed: each stack's upper macro is now lifted
+off the seam in the routed ECO, which cleared the 4 seam faults. The plane
+ends SIGNOFF FAIL with 26 checks passed, on 31 slew pins over the limit
+after it was laid out again on the partition's new views, with its drop
+still open on the `tool:` rows. All ten own checks pass, and the
+partition's clock report fails. Every miss is on `signoff/pending` and in
+the table below. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv`
+gives each run's commit, and `runs/240-clean-signoff.rst` describes run
+240.
 
-`make ci` passed all 16 of its steps at commit 927bab7, in a fresh clone
-with an empty home folder, in 18.9 minutes (and at 2ecd094 in 17.0
-minutes). Later commits change only run records, the text of the design
-review and this README.
+`make ci` passed all 16 of its steps at commit 2e2f773, in a fresh clone
+with an empty home folder, in 24.9 minutes while run 240's plane sign-off
+shared the machine (17.0 to 18.9 minutes at 2ecd094 and 927bab7 on a
+quieter machine). Later commits change only run records, the text of the
+design review, the pictures and this README.
 
 | Work | State |
 |---|---|
@@ -56,11 +57,11 @@ review and this README.
 | Reference model, scheduler unit test, top-level bench with 12 runs | done; all 12 bench runs pass on the base revision |
 | Coverage and mutants, in CI | done: partition 100% of lines and branches, mutants 30 of 30 and 20 of 20; plane 98.6% and 98.4%, 29 of 30 and 20 of 20 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
-| Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; 4 router faults at the macros' seam; the grid's V4 cuts beside the buffer memories' pins come off the routed design, which cleared the plane's 46 M4.S.2 markers (runs 195, 200) |
-| Partition: whole sign-off | run 200: OPEN, 26 checks pass, routing open |
+| Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; no router fault: the routed ECO lifts each stack's upper macro by two M4 pitches and routes its pins' nets again (runs 213 to 219, 237); the grid's V4 cuts beside the buffer memories' pins come off the routed design, which cleared the plane's 46 M4.S.2 markers (runs 195, 200) |
+| Partition: whole sign-off | run 240: SIGNOFF PASS, 27 checks pass |
 | Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault; the top's grid has 21 V6 cuts at each partition pin crossing and M5 pairs over the counter memories (runs 106 to 118); its stages estimate wires by the kit's extraction rules and its hold repair keeps 25 ps (runs 182 to 189) |
-| Plane: whole sign-off | run 209: OPEN, 27 checks pass; ir (`tool:` rows) and levels open (run 200 failed only on the stale M4.S.2 row) |
-| Own checks (`tests/checks.mk`) | 10 of 10 pass in run 200; each check seen to fail on broken inputs (31 cases) |
+| Plane: whole sign-off | run 240: FAIL, 26 checks pass; electrical fails on 31 slew pins, ir open on its `tool:` rows |
+| Own checks (`tests/checks.mk`) | 10 of 10 pass in run 240; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105); the options that only choose what `make signoff` runs stay out of them |
 | Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
 | Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's routed partition, keeps the base's pins and outline and passes equivalence, but misses setup by 278.9 ps and leaves 6 router faults at the seams (runs 226, 227); the plane, on the new estimates, routes with 1,054 faults at the centre of the cross (run 194); not signed off |
@@ -70,33 +71,38 @@ review and this README.
 
 | Level, check | Miss | Cause and state |
 |---|---|---|
-| partition, routing | 4 router faults on M4 at the seam between the two macros of a stack (run 200) | the lower macro's obstruction counts as wide M4, which asks 72 nm to the upper macro's lowest pin 48 nm above it; lifting the upper macro by two M4 pitches clears them, but every change before placement moves the placement, and that layout missed setup by 148 ps on one detoured net (runs 061 to 079, 163 to 165), so it is not adopted |
-| plane, ir | 4.540% on VDD, 3.218% on VSS in the sign-off's model, against the top's share of 1.1% (run 200, tried again) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.826% and 0.766% (run 200) |
-| plane, levels | the partition's run says OPEN | follows from the partition's routing row |
-| own check, clock report | 54.9 ps of skew at SS against the specification's 50 ps, a link register 34.9 ps from the mean against 25 ps (runs 167 and 200) | the link output's gated branches are the tree's longest nets and routing slows them; a tree with split gated branches and memory buffers as sinks reached 47.2 ps and 29.5 ps but left hold at +0.6 ps (runs 080 to 088, 161), so it is not adopted; the router's repair of the routed tree undid every round (runs 192, 193), and larger branch roots leave 51.7 ps, because the wire from root to leaf costs the time (run 201) |
+| plane, electrical | 31 pins over the 0.32 ns slew limit at SS, worst `rebuffer3488/A` 0.391 ns; 20 of them scan enable pins of `u_counters` behind one leaf, 8 the partitions' `lk_row_in[63]` and `lk_row_out[63]` by under 4 ps (run 240) | the plane was laid out again on the partition's new views and came out with 533,364 um of wire against 518,688 um in run 200, which had no slew miss; its final stage has no slew step of its own; not traced further |
+| plane, ir | 4.543% on VDD, 3.220% on VSS in the sign-off's model, against the top's share of 1.1% (run 240, tried again) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.823% and 0.764% (run 240) |
+| own check, clock report | 61.2 ps of skew at SS against the specification's 50 ps, a link register 39.1 ps from the mean at SS and 31.9 ps at FF against 25 ps (runs 217, 240; run 200 read 54.9 and 34.9 ps) | the link output's gated branches come late after routing, behind clock gates whose first buffer drives 140 to 240 um of wire, and the lift's new routes beside the clock nets added 6 ps; a routed step that moves late registers to earlier leaves met the budget (46.6 ps and 22.4 ps at SS) but broke the sign-off's clock slew on one pin by 0.16 ps and left hold at +4.5 ps, so it is not in the flow (runs 241 to 244); earlier trees and repairs are in runs 080 to 088, 192, 193, 201 and 218 |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
 | final revision, partition | setup -278.9 ps at SS on 14 link store registers, 73 pins over the slew limit, 6 router faults at the stacks' seams against the base's 4 (runs 226, 227) | laid out from scratch, its placement moved and routed with 3,520 faults (run 191), so it is now an ECO of the base's routed partition; M6 is full across the middle stacks below y = 110 um, and the incremental route took kept nets round the new wires (`runs/220-final-partition-eco.rst`) |
-| final revision, plane | 1,054 router faults after 900 s of further rounds, 7,973 tracks of global-route overflow (run 194) | the scheduler's nets crowd the centre of the cross (runs 140 to 179); the new estimates cut the hold padding after global route from 4,626 to 1,591 buffers, but not the overflow |
+| final revision, plane | placed, the trial global route overflows by 21,012 tracks, against about 1,772 for the base (run 231); the round path meets by 46.7 ps there | the round 0 test of R25 and the link pointer of R15's update need about 550 horizontal tracks at a column in the arms against 400 to 450 (runs 230 to 236); the same flow gave 6,190 on the rules before R15's update, so the overflow needs a rule or RTL decision with its own review |
 
 ### Known weaknesses
 
 - The partition's placement moves widely with any change before placement,
   even a 48 nm move of one macro or another placer seed, and lands in one
   of two unit arrangements; rules tried to hold it routed worse (runs 052 to
-  055, 061 to 079).
-- The partition's drc draws 44 of its 216 windows a run. Nine seeds drew
-  115 of them, each passing, and the later seeds added few, so 101 windows
-  have never been checked (run 168). On the layout without the pin-band
-  grid cuts the default draw and seeds 2 to 7 drew 112 windows, each
-  passing, seed 7 adding one (runs 200 and 211).
+  055, 061 to 079). Its route moves too: the seam lift made before the
+  clock tree, on the same placement, left 31 to 81 faults on M6 at channel
+  B's pin edges (runs 213 to 215), so the lift is made on the routed design,
+  and the placement still sees the stacks abutted.
+- Flat hold at the pass-through inputs keeps exactly the 5.0 ps asked (run
+  240), and the partition's hold at FF is +9.4 ps.
+- A change of the partition's views lays the plane out again, and run 240's
+  plane came out with 31 slew misses where run 200's had none.
+- The partition's drc draws 44 of its 216 windows a run. On run 240's
+  layout the default draw and seeds 2 to 4 drew 96 windows, each passing
+  (run 238), and on earlier layouts up to 115 windows were drawn with the
+  later seeds adding few (runs 168, 211), so the die is not covered.
 - The partition's stages estimate wires by the platform's layer values and
   the plane's by the kit's extraction rules, because the partition's
   placement moved with the rules and routed worse (runs 184, 185). The
   partition's grid cuts beside the memory pins come off after routing, for
   the same reason (run 195).
-- Flat hold at the pass-through inputs keeps 6.4 ps (run 200), because the
-  top's registers are clocked some 20 ps after the mean of all registers at
-  FF and the top's hold repair keeps 25 ps against its own mean.
+- Flat hold at the pass-through inputs is the flat worst, because the top's
+  registers are clocked some 20 ps after the mean of all registers at FF
+  and the top's hold repair keeps 25 ps against its own mean.
 - The pass-through pins of the plane are placed on M7 tracks free of supply
   shapes, so a change of the top's M7 straps moves them.
 - `make ir-top` splits a partition pin's current evenly among the pin's
@@ -126,23 +132,23 @@ review and this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | partition: setup +31.3 ps at SS, hold +10.3 ps at FF, extracted; plane with the partitions' views: setup +18.5 ps (`func`) and +172.6 ps (`shift`) at SS, hold +21.0 ps at FF | run 200 |
-| | | flat across both levels: setup +46.5 ps at SS, hold +6.4 ps at FF | `make flat-timing`, run 200 |
-| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench, run 200 |
-| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench, run 200 |
-| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 200 |
-| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,020 routed, 12 macros | run 200 |
-| Size, top | about 17,000 cells, 2 macros | 12,335 cells at synthesis, 23,948 routed, 2 macros | run 200 |
-| Partition utilization | 51% (base), about 55% (final), in one outline | base 51.4% from the synthesized netlist, 59.9% routed; final 51.3% from its netlist | `make utilization`, runs 200 and 130 |
-| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 200 |
-| SLVT share | at most 25% of cells | 11.3% in the partition, 9.6% in the whole plane | `make threshold`, run 200 |
-| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS; top 0.826% VDD, 0.766% VSS by `make ir-top` (the sign-off's model: 4.540% and 3.218%); both levels together 2.402% VDD, 2.410% VSS | run 200, `make ir-top`, `make ir-sum` |
-| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 200 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 200 |
-| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 200 |
-| Clock tree, partition | all registers within 50 ps, port registers within 25 ps of the mean, at SS and FF (specification's budget, derived under "Clock skew") | fails: 54.9 ps and 34.9 ps at SS, 43.7 ps and 28.8 ps at FF; mean insertion 368.3 ps and 200.4 ps | `make clock-report`, run 200 |
-| DRC, LVS | per the kit | partition DRC (44 windows) and LVS pass; plane DRC (208 windows) and LVS pass | run 200 |
-| Power | about 0.45 W estimated | partition 143.6 mW each, plane 603.2 mW in all | run 200 |
+| Core clock | 900 MHz (1.111 ns) | partition: setup +29.1 ps at SS, hold +9.4 ps at FF, extracted; plane with the partitions' views: setup +38.3 ps (`func`) and +28.5 ps (`shift`) at SS, hold +19.2 ps at FF | run 240 |
+| | | flat across both levels: setup +66.6 ps at SS, hold +5.0 ps at FF | `make flat-timing`, run 240 |
+| Throughput, permutation traffic | 16 cells per cell time | 16.000 | bench, run 240 |
+| Throughput, uniform random traffic | at least 13.6 | 15.535 | bench, run 240 |
+| Grant to first egress beat | at most 9 cycles | 9 cycles, asserted on every cell in every bench run, and 9 on the routed netlists | `make latency`, run 240 |
+| Size, partition | about 22,000 cells, 12 macros | 18,558 cells at synthesis, 25,022 routed, 12 macros | run 240 |
+| Size, top | about 17,000 cells, 2 macros | 12,274 cells at synthesis, 24,417 routed, 2 macros | run 240 |
+| Partition utilization | 51% (base), about 55% (final), in one outline | base 51.4% from the synthesized netlist, 59.9% routed; final 51.3% from its netlist | `make utilization`, runs 240 and 130 |
+| Channels between partitions | at most 12 um | 11.97 um and 11.87 um | `make channels`, run 240 |
+| SLVT share | at most 25% of cells | 11.4% in the partition, 9.4% in the whole plane | `make threshold`, run 240 |
+| Static IR drop | 3% per rail, shared as 1.9% in the partition and 1.1% in the top | partition 1.576% VDD, 1.644% VSS; top 0.823% VDD, 0.764% VSS by `make ir-top` (the sign-off's model: 4.543% and 3.220%); both levels together 2.399% VDD, 2.409% VSS | run 240, `make ir-top`, `make ir-sum` |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20, plane 29 of 30 and 20 of 20 (the survivor is equivalent, `runs/014-signoff-function.rst`) | run 240 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, plane 98.6% and 98.4% | run 240 |
+| Scan chains | every chain shifts | 4 of 4 partition chains (1,343 flops each), 20 of 20 plane chains | `make scan-shift`, run 240 |
+| Clock tree, partition | all registers within 50 ps, port registers within 25 ps of the mean, at SS and FF (specification's budget, derived under "Clock skew") | fails: 61.2 ps and 39.1 ps at SS, 47.8 ps and 31.9 ps at FF; mean insertion 371.8 ps and 202.1 ps | `make clock-report`, run 240 |
+| DRC, LVS | per the kit | partition DRC (44 windows, 96 with seeds 2 to 4 in run 238) and LVS pass; plane DRC (208 windows) and LVS pass | run 240 |
+| Power | about 0.45 W estimated | partition 143.7 mW each, plane 603.8 mW in all | run 240 |
 
 The outline is frozen with the RTL: the partition is 111.672 um by 174.96 um
 with its core inset by 1.08 um (51.4% standard-cell utilization on the base
