@@ -59,6 +59,18 @@ The partition's lock check is not applicable in a clone outside the
 project's folder, where no lock is found. Its clock check passes with a
 port register 40.1 ps from the mean at SS against the check's 55.6 ps.
 
+Release run of the partition
+----------------------------
+
+Every check of the partition passes, so ``signoff run
+signoff/xbs_group.toml --release -j 6`` ran on its layout from a checkout
+of 4065216 beside the specification's lock (run 246)::
+
+   SIGNOFF PASS xbs_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock check passes there, and its record check compares all 16
+figures with those that run 240 recorded.
+
 Own checks
 ----------
 

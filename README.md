@@ -37,16 +37,18 @@ off the seam in the routed ECO, which cleared the 4 seam faults. The plane
 ends SIGNOFF FAIL with 26 checks passed, on 31 slew pins over the limit
 after it was laid out again on the partition's new views, with its drop
 still open on the `tool:` rows. All ten own checks pass, and the
-partition's clock report fails. Every miss is on `signoff/pending` and in
-the table below. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv`
+partition's clock report fails. The partition's release run (`signoff
+run --release`, from a checkout of 4065216 with the specification's lock)
+also gives SIGNOFF PASS, 29 checks passed (run 246). Every miss is on
+`signoff/pending` and in the table below; the plane's slew rows were added
+there after run 240. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv`
 gives each run's commit, and `runs/240-clean-signoff.rst` describes run
 240.
 
-`make ci` passed all 16 of its steps at commit 2e2f773, in a fresh clone
-with an empty home folder, in 24.9 minutes while run 240's plane sign-off
-shared the machine (17.0 to 18.9 minutes at 2ecd094 and 927bab7 on a
-quieter machine). Later commits change only run records, the text of the
-design review, the pictures and this README.
+`make ci` passed all 16 of its steps at commit e5ed8f6, in a fresh clone
+with an empty home folder, in 19.0 minutes (and at 2e2f773 in 24.9 minutes
+while run 240's plane sign-off shared the machine). Later commits change
+only run records and this README.
 
 | Work | State |
 |---|---|
@@ -58,7 +60,7 @@ design review, the pictures and this README.
 | Coverage and mutants, in CI | done: partition 100% of lines and branches, mutants 30 of 30 and 20 of 20; plane 98.6% and 98.4%, 29 of 30 and 20 of 20 |
 | Constraints of both levels in the functional and shift modes, sign-off configurations | done |
 | Partition: floorplan, power grid, scan, placement, clock tree, routing, routed ECO, GDS, views | done; no router fault: the routed ECO lifts each stack's upper macro by two M4 pitches and routes its pins' nets again (runs 213 to 219, 237); the grid's V4 cuts beside the buffer memories' pins come off the routed design, which cleared the plane's 46 M4.S.2 markers (runs 195, 200) |
-| Partition: whole sign-off | run 240: SIGNOFF PASS, 27 checks pass |
+| Partition: whole sign-off | run 240: SIGNOFF PASS, 27 checks pass; `--release` passes too, 29 checks (run 246) |
 | Plane: synthesis, placement, clock tree, routing, final ECO, GDS, views | done; no router fault; the top's grid has 21 V6 cuts at each partition pin crossing and M5 pairs over the counter memories (runs 106 to 118); its stages estimate wires by the kit's extraction rules and its hold repair keeps 25 ps (runs 182 to 189) |
 | Plane: whole sign-off | run 240: FAIL, 26 checks pass; electrical fails on 31 slew pins, ir open on its `tool:` rows |
 | Own checks (`tests/checks.mk`) | 10 of 10 pass in run 240; each check seen to fail on broken inputs (31 cases) |
