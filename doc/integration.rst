@@ -96,7 +96,8 @@ Clocks and resets
    * - ``clk``
      - core clock, 900 MHz (1.111 ns) in ``func`` and 100 MHz in ``shift``
    * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. It must run while
+       ``presetn`` is low.
    * - ``rst_n``
      - core reset, active low, may be asserted at any time and released on
        any edge
@@ -106,7 +107,16 @@ Clocks and resets
      - 0 in ``func``, 1 in ``shift``
 
 The plane synchronizes the release of each reset to its own clock, so you
-need no synchronizer outside it. The two resets are independent. What each
+need no synchronizer outside it. At power-up the APB side holds random state
+until the third ``pclk`` edge that samples ``presetn`` low, and the clk side
+serves whatever request that state holds once its initialization ends. That
+can be a read of a random counter address, beyond the 96 totals as well, or
+in the final revision a write of a random value into a ``THRESH`` register,
+which an APB reset does not clear. Apply ``presetn`` with ``pclk`` running,
+so that this edge comes before the 129th ``clk`` edge that samples ``rst_n``
+high. The clk side can serve a request from the 131st, and the cleared
+request takes two ``clk`` edges to reach it. Once both resets have acted,
+they are independent. What each
 reset alone does, and what the ports show while it is asserted, is given in
 ``doc/spec.rst`` and ``doc/interface.rst``. The timing models carry the
 plane's clock insertion delay, so your clock tree can balance the ``clk`` pin

@@ -409,8 +409,9 @@ APB registers
 =============
 
 The slave is APB3 with 32-bit data and byte addresses. ``apb_paddr[1:0]`` is
-ignored. Registers held on ``pclk`` answer with no wait state. An access to
-core state holds ``apb_pready`` low while it crosses the handshake to
+ignored. Registers held on ``pclk`` answer with no wait state. A
+``COUNT_LO`` read and a ``THRESH`` read or write are accesses to core state.
+Such an access holds ``apb_pready`` low while it crosses the handshake to
 ``clk``, and the number of wait states depends on the phase of the two
 clocks and on the traffic of the counter memory. ``apb_pready`` is low while
 the slave is in reset, so no transfer completes then.
@@ -485,7 +486,8 @@ after a core reset returns 0.
      - ignored, no wait state, ``apb_pslverr`` low
    * - Access to an unmapped address
      - no wait state, ``apb_pslverr`` high, ``apb_prdata`` 0
-   * - Access to core state while ``STATUS.CORE_READY`` reads 0
+   * - A ``COUNT_LO`` read or a ``THRESH`` access while
+       ``STATUS.CORE_READY`` reads 0
      - ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0
    * - Access to core state when a core reset arrives during it
      - ends with ``apb_pslverr`` high and ``apb_prdata`` 0, or without an
@@ -553,12 +555,14 @@ resource, the outcome or that the order is free.
      - a read (granted cell) and a write (ingress cell)
      - The write goes to the other bank group, so both complete. Without a
        read the write goes to the group with more free cells, group A on a
-       tie. If the chosen group has no free cell the write waits, even when
-       the other group has one.
+       tie. If the chosen group has no free cell that a write can take, the
+       write waits, even when the other group has one.
    * - Buffer write slot
      - completed cells on several ingress ports of a group
-     - One write per cycle, ports served round robin. The others wait in
-       their cell registers.
+     - One write per cycle, ports served round robin, starting with the
+       port after the one last written. The others wait in their cell
+       registers. A cell whose fourth beat is taken at edge A can be
+       written from A+1.
    * - Buffer read slot
      - the four grants of a group's grant word
      - One read per cycle, links 0 to 3 in the cycles T0+2 to T0+5.
@@ -576,8 +580,10 @@ resource, the outcome or that the order is free.
      - push (a cell released one cycle after its read) and pop (a write
        allocated)
      - Both take effect. A pop takes the oldest free cell of the group. A
-       pop from an empty list waits, even if a cell is pushed in the same
-       cycle.
+       released cell counts as free, for the choice of the bank group, from
+       the edge of its push, and a write can take it from the third edge
+       after the push. A pop from an empty list waits, even if a cell is
+       pushed in the same cycle.
    * - One VOQ
      - a cell linked at the tail and a pop at the head
      - Both are handled in one update, so the count is unchanged. If the
@@ -638,9 +644,11 @@ Resets against traffic
 Each reset pin passes through two flops on its own clock, for its assertion
 as well as its release. Every register therefore enters and leaves reset at a
 clock edge, and no output changes between edges. A pulse on ``rst_n`` must
-span at least four ``clk`` cycles and one on ``presetn`` two ``pclk`` cycles.
-A shorter pulse can be missed, and a core reset that reaches the flops for one
-edge only leaves the partitions and the top out of step.
+span at least four ``clk`` cycles and one on ``presetn`` two ``pclk`` cycles,
+with ``pclk`` running. A shorter pulse can be missed, and a core reset that
+reaches the flops for one edge only leaves the partitions and the top out of
+step. At power-up ``presetn`` must act before the core's initialization ends,
+as the integration notes give.
 
 Core reset timing
 -----------------
@@ -668,6 +676,8 @@ high still reaches logic that is out of reset.
      - The rest of each partition is reset from this edge on.
    * - high 3
      - The top leaves reset. ``eg_credit`` pulses count again from high 4.
+       The scheduler's first snapshot is taken at high 6, and then at every
+       fourth edge.
    * - high 4
      - The partitions leave reset and sweep their free lists for 128
        cycles.

@@ -149,9 +149,10 @@ Ingress
 Each of the four local ports assembles beats into a 256-bit cell register.
 A port has two cell registers and can take in the next cell while the
 previous one waits for a write slot. When several ports hold a completed cell,
-the buffer serves them round robin. The port raises ``sc_ig_cell`` for one
-cycle, from a register, for each cell whose fourth beat it has accepted. The
-framing rule and the conditions under which ``ig_ready`` is low are part of
+the buffer serves them round robin, starting with the port after the one last
+written. A cell whose fourth beat is taken at edge A can be written from A+1.
+The port raises ``sc_ig_cell`` for one cycle, from a register, for each cell
+whose fourth beat it has accepted. The framing rule and the conditions under which ``ig_ready`` is low are part of
 the port protocol in ``doc/interface.rst``.
 
 Cell buffer
@@ -169,7 +170,8 @@ In each cycle the buffer performs at most one read (a granted cell) and at
 most one write (an ingress cell). The write goes to the bank group that the
 read does not use. In a cycle without a read, the write goes to the group with
 more free cells, and to group A on a tie. If the chosen group has no free
-cell, the write waits, even when the other group has free cells.
+cell that a write can take, the write waits, even when the other group has
+one.
 
 Queue manager
 -------------
@@ -215,7 +217,10 @@ read at T0+2 or later.
 
 A cell is released one cycle after its read, since its data is then held in
 the link store. Each free list is a FIFO, so a write takes the oldest free
-cell of its group. A cell is counted in its VOQ only once it has been
+cell of its group. A released cell counts as free, for the choice of the bank
+group, from the edge of its push, and a write can take it from the third edge
+after the push, because the list is read through its register file into a
+queue of three free cells. A cell is counted in its VOQ only once it has been
 written and linked, so a grant that follows can always read it.
 
 These rules were decided with the Murphi model of the queue manager
@@ -1946,9 +1951,10 @@ When you assert ``rst_n`` without ``presetn``, the following happens:
   rebuilt in this time and the counter totals are cleared in its first 48
   cycles. No ingress beat is accepted until it ends, and ``STATUS.CORE_READY``
   reads 1 only after it.
-* APB accesses to core state end at once with an error while the core is in
-  reset or initializing, and an access in progress when the reset arrives
-  ends with an error. The registers on ``pclk`` keep their values.
+* A ``COUNT_LO`` read or a ``THRESH`` access ends at once with an error
+  while the core is in reset or initializing, and one in progress when the
+  reset arrives ends as the access rules in ``doc/interface.rst`` give. The
+  registers on ``pclk`` keep their values.
 * The pass-through pipeline keeps running, because it has no reset.
 
 APB reset alone
