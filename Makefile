@@ -382,7 +382,8 @@ test: $(TESTS)
 # Floorplan check on inputs that must fail
 test-floorplan-cases: placed-partition
 	CHECK_DEF=build/xbs_group/out/placed.def CHECK_CONFIG=flow/xbs_group/config.mk \
-	  CHECK_LEFS="$(LEFS)" CHECK_WORK=build/tests $(OPENROAD) tests/cases/floorplan_bad_inputs.tcl
+	  CHECK_LEFS="$(LEFS)" CHECK_LISTED=tests/floorplan_listed CHECK_WORK=build/tests \
+	  $(OPENROAD) tests/cases/floorplan_bad_inputs.tcl
 
 placed-partition:
 	@$(MAKE) --no-print-directory NAME=xbs_group place

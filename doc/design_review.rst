@@ -348,8 +348,11 @@ Findings
        044, 046, 047). The hops of channel B still cross the scheduler's
        part of the arm.
      - Passed: routing and LVS of the plane's sign-off (run 048). The
-       floorplan check still names these pins as a listed miss
-       (``tests/floorplan_listed``), because they break the plan's rule.
+       floorplan check lists the 152 pins that lie within 30 um of the
+       corner (bits 0 to 75 of ``lk_col_in`` and ``lk_col_out``, 19.1 to
+       29.9 um) as a miss of its corner rule alone
+       (``tests/floorplan_listed``, run 247), and fails on any other rule
+       that they break.
    * - R15
      - Programmed thresholds cut the throughput (final revision). Group 0
        keeps queues at or above its threshold for all 16 outputs, groups 1

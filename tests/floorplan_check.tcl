@@ -218,6 +218,7 @@ foreach bterm [$block getBTerms] {
   incr signals
   lassign [pin_place $bterm] edge along x y layer
   set name [$bterm getName]
+  set broken {}
   set matched 0
   foreach {pattern side reach} $rules {
     if {![string match $pattern $name]} {
@@ -225,55 +226,74 @@ foreach bterm [$block getBTerms] {
     }
     incr counted
     set matched 1
-    set bad 0
-    if {$side eq "any"} {
-      if {$edge ni {east south}} {
-        set bad 1
-      }
-    } elseif {$edge ne $side} {
-      set bad 1
+    if {$side eq "any" ? $edge ni {east south} : $edge ne $side} {
+      lappend broken edge
     }
-    if {$reach eq "near" && $along > $corner} {
-      set bad 1
-    }
-    if {$reach eq "far" && $along <= $corner} {
-      set bad 1
+    if {($reach eq "near" && $along > $corner) || ($reach eq "far" && $along <= $corner)} {
+      lappend broken corner
     }
     if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $max_level} {
-      set bad 1
-    }
-    if {$bad} {
-      lappend misplaced "$name on $edge at [microns $along] um from the corner on $layer"
+      lappend broken layer
     }
     break
   }
   if {!$matched} {
-    lappend misplaced "$name, which no rule names"
+    lappend broken unnamed
+  }
+  if {[llength $broken]} {
+    lappend misplaced [list $name $broken $along "on $edge at [microns $along] um from the corner on $layer"]
   }
 }
-# Set apart the pins of a listed miss, which the check names but does not
-# count as a failure
+
+# Set apart the misses that the listing names, each by one rule, its pins
+# and the range of their distance from the corner. Any other miss, or a pin
+# that breaks a further rule, still fails.
 set listed {}
+set listing_ok 1
+set listing_detail "no listing"
 if {[info exists ::env(CHECK_LISTED)]} {
+  set listing_detail "listing $::env(CHECK_LISTED)"
   set stream [open $::env(CHECK_LISTED)]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^pin-sides\s+(\S+)\s+(.+)$} $line -> pattern reason]} {
-      set kept {}
-      foreach entry $misplaced {
-        if {[string match $pattern [lindex $entry 0]]} {
-          lappend listed $entry
-        } else {
-          lappend kept $entry
-        }
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^pin-sides\s+(edge|corner|layer|unnamed)\s+(\w+)\[(\d+):(\d+)\]\s+([\d.]+)\s+([\d.]+)\s+(\S.*)$} \
+        $line -> rule bus first last low high reason]} {
+      set listing_ok 0
+      set listing_detail "unparsed line: $line"
+      break
+    }
+    set kept {}
+    set covered 0
+    foreach entry $misplaced {
+      lassign $entry name broken along
+      set um [expr {$along / double($dbu)}]
+      if {$broken eq $rule && [regexp {^(\w+)\[(\d+)\]$} $name -> entry_bus index]
+          && $entry_bus eq $bus && $index >= $first && $index <= $last
+          && $um >= $low && $um <= $high} {
+        lappend listed $entry
+        incr covered
+      } else {
+        lappend kept $entry
       }
-      set misplaced $kept
-      puts "floorplan check: pin-sides: listed $pattern: $reason"
+    }
+    set misplaced $kept
+    puts "floorplan check: pin-sides: listed $rule $bus\[$first:$last\] $low to $high um, $covered pins: $reason"
+    if {$covered == 0} {
+      set listing_ok 0
+      set listing_detail "the listing of $rule $bus\[$first:$last\] covers no pin"
     }
   }
   close $stream
 }
+verdict listing $listing_ok $listing_detail
+foreach entry $misplaced {
+  lassign $entry name broken along where
+  puts "floorplan check: pin-sides: $name breaks [join $broken {, }], $where"
+}
 verdict pin-sides [expr {[llength $misplaced] == 0}] \
-  "$counted pins checked, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}], [llength $listed] listed"
+  "$counted pins checked, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0 0]" : ""}], [llength $listed] listed"
 
 # Hops: each output lies within one pitch of the input of the same index,
 # so that a mirrored neighbour's pins meet it across the arm

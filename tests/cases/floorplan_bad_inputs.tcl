@@ -46,6 +46,44 @@ lappend cases moved-pin pin-sides [broken_copy moved_pin {
   set box [odb::dbBox_create $pin $layer {*}$old]
 }]
 
+# Move a column hop pair of channel A to the north edge, in step so that the
+# pair stays together
+set north {}
+foreach name {lk_col_out[200] lk_col_in[200]} {
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  lappend north [list $pin [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+set die [$block getDieArea]
+lappend cases north-hops pin-sides [broken_copy north_hops {
+  foreach item $north {
+    lassign $item pin layer old
+    lassign $old x0 y0 x1 y1
+    odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+    odb::dbBox_create $pin $layer $x0 [expr {[$die yMax] - ($y1 - $y0)}] $x1 [$die yMax]
+  }
+} {
+  foreach item $north {
+    lassign $item pin layer old
+    odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+    odb::dbBox_create $pin $layer {*}$old
+  }
+}]
+
+# Lift a listed column hop of channel B onto M7, above the partition's layers
+set pin [lindex [[$block findBTerm {lk_col_in[10]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set hop_layer [$box getTechLayer]
+set hop_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set m7 [[ord::get_db_tech] findLayer M7]
+lappend cases hop-on-m7 pin-sides [broken_copy hop_on_m7 {
+  odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+  odb::dbBox_create $pin $m7 {*}$hop_box
+} {
+  odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+  odb::dbBox_create $pin $hop_layer {*}$hop_box
+}]
+
 # Cut the first scan chain after its first flop
 set first ""
 set nets [list [[$block findBTerm {scan_in[0]}] getNet]]
@@ -77,12 +115,25 @@ lappend cases cut-chain scan-chains [broken_copy cut_chain {
   $second connect $chain_net
 }]
 
-# Each broken copy must fail the check on its own item
+# Keep the unchanged layout with a listing line that the check cannot read
+set listing $::env(CHECK_LISTED)
+set bad_listing $work/bad_listing
+set stream [open $bad_listing w]
+puts $stream "pin-sides lk_col_* the column hops of channel B"
+close $stream
+set unchanged $work/unchanged.def
+write_def $unchanged
+lappend cases unreadable-listing listing $unchanged
+
+# Each broken copy must fail the check on its own item, with the listing in
+# place
 set missed 0
 foreach {name item def} $cases {
   set log $work/$name.log
+  set case_listing [expr {$name eq "unreadable-listing" ? $bad_listing : $listing}]
   set status [catch {
-    exec env CHECK_DEF=$def openroad -no_init -no_splash -exit tests/floorplan_check.tcl > $log 2>@1
+    exec env CHECK_DEF=$def CHECK_LISTED=$case_listing \
+      openroad -no_init -no_splash -exit tests/floorplan_check.tcl > $log 2>@1
   }]
   set text [read [set stream [open $log]]]
   close $stream

@@ -76,6 +76,7 @@ only run records and this README.
 | plane, electrical | 31 pins over the 0.32 ns slew limit at SS, worst `rebuffer3488/A` 0.391 ns; 20 of them scan enable pins of `u_counters` behind one leaf, 8 the partitions' `lk_row_in[63]` and `lk_row_out[63]` by under 4 ps (run 240) | the plane was laid out again on the partition's new views and came out with 533,364 um of wire against 518,688 um in run 200, which had no slew miss; its final stage has no slew step of its own; not traced further |
 | plane, ir | 4.543% on VDD, 3.220% on VSS in the sign-off's model, against the top's share of 1.1% (run 240, tried again) | a fault of the check's model (a `tool:` row): it puts each partition's 0.2 A on one node at the partition's centre (runs 102 and 115). `make ir-top` stands in and reads 0.823% and 0.764% (run 240) |
 | own check, clock report | 61.2 ps of skew at SS against the specification's 50 ps, a link register 39.1 ps from the mean at SS and 31.9 ps at FF against 25 ps (runs 217, 240; run 200 read 54.9 and 34.9 ps) | the link output's gated branches come late after routing, behind clock gates whose first buffer drives 140 to 240 um of wire, and the lift's new routes beside the clock nets added 6 ps; a routed step that moves late registers to earlier leaves met the budget (46.6 ps and 22.4 ps at SS) but broke the sign-off's clock slew on one pin by 0.16 ps and left hold at +4.5 ps, so it is not in the flow (runs 241 to 244); earlier trees and repairs are in runs 080 to 088, 192, 193, 201 and 218 |
+| partition, floorplan check (`make floorplan-check`) | 152 column hop pins of channel B, bits 0 to 75 of `lk_col_in` and `lk_col_out`, lie 19.1 to 29.9 um from the south-east corner, inside the 30 um kept for the scheduler (run 247) | listed in `tests/floorplan_listed` by the corner rule, bus range and distance alone, so any other rule they break fails; they moved under the channels for the partition's routing, and the plane routes with them (runs 022, 027, 044 to 048) |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
 | final revision, partition | setup -278.9 ps at SS on 14 link store registers, 73 pins over the slew limit, 6 router faults at the stacks' seams against the base's 4 (runs 226, 227) | laid out from scratch, its placement moved and routed with 3,520 faults (run 191), so it is now an ECO of the base's routed partition; M6 is full across the middle stacks below y = 110 um, and the incremental route took kept nets round the new wires (`runs/220-final-partition-eco.rst`) |
 | final revision, plane | placed, the trial global route overflows by 21,012 tracks, against about 1,772 for the base (run 231); the round path meets by 46.7 ps there | the round 0 test of R25 and the link pointer of R15's update need about 550 horizontal tracks at a column in the arms against 400 to 450 (runs 230 to 236); the same flow gave 6,190 on the rules before R15's update, so the overflow needs a rule or RTL decision with its own review |
