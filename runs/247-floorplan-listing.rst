@@ -36,11 +36,12 @@ Broken cases
 ------------
 
 ``make test-floorplan-cases`` now runs every case with the listing in
-place, and has three new ones: the pair ``lk_col_out[200]`` and
+place, and has four new ones: the pair ``lk_col_out[200]`` and
 ``lk_col_in[200]`` of channel A moved together to the north edge (so the
 hop-pair item stays clean), ``lk_col_in[10]``, a listed pin, lifted onto M7
-at the same place, and the unchanged layout with the old one-pattern
-listing line, which the check can no longer read.
+at the same place, the unchanged layout with the old one-pattern listing
+line, which the check can no longer read, and the unchanged layout with a
+listing line that covers no pin.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +58,11 @@ listing line, which the check can no longer read.
    * - ``unreadable-listing``
      - not applicable
      - fails listing: unparsed line
+   * - ``stale-listing``
+     - not applicable
+     - fails listing: the line covers no pin
 
-The run gives ``floorplan cases: 6 of 6 caught``. The old column was run
+The run gives ``floorplan cases: 7 of 7 caught``. The old column was run
 with the check and listing of fbd6d0e on the broken DEFs that the new case
 script wrote. The moved-pin case had run without any listing, so its
 ``lk_row_out[0]`` was caught among the 152 column hop misses. It now runs

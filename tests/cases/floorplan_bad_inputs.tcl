@@ -115,7 +115,7 @@ lappend cases cut-chain scan-chains [broken_copy cut_chain {
   $second connect $chain_net
 }]
 
-# Keep the unchanged layout with a listing line that the check cannot read
+# Pair the unchanged layout with a listing line that the check cannot read
 set listing $::env(CHECK_LISTED)
 set bad_listing $work/bad_listing
 set stream [open $bad_listing w]
@@ -125,12 +125,24 @@ set unchanged $work/unchanged.def
 write_def $unchanged
 lappend cases unreadable-listing listing $unchanged
 
+# Pair it with a listing line that covers no pin
+set stale_listing $work/stale_listing
+set stream [open $stale_listing w]
+puts $stream "pin-sides layer lk_col_in\[0:75\] 0.0 200.0 a rule that these pins do not break"
+close $stream
+lappend cases stale-listing listing $unchanged
+
 # Each broken copy must fail the check on its own item, with the listing in
 # place
 set missed 0
 foreach {name item def} $cases {
   set log $work/$name.log
-  set case_listing [expr {$name eq "unreadable-listing" ? $bad_listing : $listing}]
+  set case_listing $listing
+  if {$name eq "unreadable-listing"} {
+    set case_listing $bad_listing
+  } elseif {$name eq "stale-listing"} {
+    set case_listing $stale_listing
+  }
   set status [catch {
     exec env CHECK_DEF=$def CHECK_LISTED=$case_listing \
       openroad -no_init -no_splash -exit tests/floorplan_check.tcl > $log 2>@1
