@@ -560,8 +560,8 @@ resource, the outcome or that the order is free.
    * - Buffer write slot
      - completed cells on several ingress ports of a group
      - One write per cycle, ports served round robin, starting with the
-       port after the one last written. The others wait in their cell
-       registers. A cell whose fourth beat is taken at edge A can be
+       port after the one last written, or with port 0 after a core reset.
+       The others wait in their cell registers. A cell whose fourth beat is taken at edge A can be
        written from A+1.
    * - Buffer read slot
      - the four grants of a group's grant word

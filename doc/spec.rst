@@ -146,13 +146,14 @@ Partition units
 Ingress
 -------
 
-Each of the four local ports assembles beats into a 256-bit cell register.
-A port has two cell registers and can take in the next cell while the
-previous one waits for a write slot. When several ports hold a completed cell,
-the buffer serves them round robin, starting with the port after the one last
-written. A cell whose fourth beat is taken at edge A can be written from A+1.
-The port raises ``sc_ig_cell`` for one cycle, from a register, for each cell
-whose fourth beat it has accepted. The framing rule and the conditions under which ``ig_ready`` is low are part of
+Each of the four local ports assembles beats into a 256-bit cell register. A
+port has two cell registers and can take in the next cell while the previous
+one waits for a write slot. When several ports hold a completed cell, the
+buffer serves them round robin, starting with the port after the one last
+written, or with port 0 after a core reset. A cell whose fourth beat is taken
+at edge A can be written from A+1. The port raises ``sc_ig_cell`` for one
+cycle, from a register, for each cell whose fourth beat it has accepted. The
+framing rule and the conditions under which ``ig_ready`` is low are part of
 the port protocol in ``doc/interface.rst``.
 
 Cell buffer
