@@ -561,8 +561,8 @@ resource, the outcome or that the order is free.
      - completed cells on several ingress ports of a group
      - One write per cycle, ports served round robin, starting with the
        port after the one last written, or with port 0 after a core reset.
-       The others wait in their cell registers. A cell whose fourth beat is taken at edge A can be
-       written from A+1.
+       The others wait in their cell registers. A cell whose fourth beat
+       is taken at edge A can be written from A+1.
    * - Buffer read slot
      - the four grants of a group's grant word
      - One read per cycle, links 0 to 3 in the cycles T0+2 to T0+5.
