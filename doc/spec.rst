@@ -1915,7 +1915,9 @@ Each passes through the two flops of its reset synchronizer on its own clock,
 for the assertion as well as the release, so every register enters and leaves
 reset at a clock edge and no output changes between edges. ``rst_n`` must
 stay low for at least four ``clk`` cycles and ``presetn`` for at least two
-``pclk`` cycles, because a shorter pulse can be missed. In ``test_mode`` both
+``pclk`` cycles with ``pclk`` running, because a shorter pulse can be missed.
+At power-up ``presetn`` must act before the core's initialization ends, as
+the integration notes give. In ``test_mode`` both
 synchronizers are bypassed. Flops use a synchronous reset, because the kit's
 scan flop has no reset pin, and the flops of ``xbs_reset_sync`` and
 ``xbs_sync`` have none. The large data registers (cell registers, link
