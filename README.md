@@ -45,10 +45,10 @@ there after run 240. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv`
 gives each run's commit, and `runs/240-clean-signoff.rst` describes run
 240.
 
-`make ci` passed all 16 of its steps at commit e5ed8f6, in a fresh clone
-with an empty home folder, in 19.0 minutes (and at 2e2f773 in 24.9 minutes
-while run 240's plane sign-off shared the machine). Later commits change
-only run records and this README.
+`make ci` passed all 16 of its steps at commit 52ff6ed, in a fresh clone
+with an empty home folder, in 22.0 minutes, with the floorplan check's
+listed misses by rule and its 7 broken cases (run 247). Later commits change
+only the documents and this README.
 
 | Work | State |
 |---|---|
@@ -114,6 +114,9 @@ only run records and this README.
 - The views follow the date of the level's layout rather than a stage
   stamp, so a change of `flow/common/views.tcl` alone does not write them
   again (run 105).
+- The floorplan check's listing lets a listed column hop move within its
+  bus range and its 19.0 to 30.0 um of distance from the corner without a
+  failure (run 247).
 - The bench expects `COUNT_HI` to read 0 in every run, since no run counts
   past 2^32 cells.
 - The final revision's round 0 test of the spare levels (R25) leaves a
