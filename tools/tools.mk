@@ -80,3 +80,9 @@ IR_TOP_ANALYSIS = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # ECO (flow/xbs_group/eco_route.tcl)
 ECO_HOOKS := tools/netlist_eco.tcl tools/routed_repair.tcl
 ECO_TOOLS = NETLIST_ECO_TCL=$(abspath tools/netlist_eco.tcl) ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl)
+
+# The router's extraction keeps no parasitics of a layout with faults
+# between nets; the final stage's hooks have it extract such a layout with
+# the faults kept (tools/extraction_faults.tcl)
+FINAL_HOOKS := tools/extraction_faults.tcl
+FINAL_TOOLS = EXTRACTION_FAULTS_TCL=$(abspath tools/extraction_faults.tcl)
