@@ -31,7 +31,7 @@ RESULTS := $(FLOW)/results/asap7/$(NAME)/base
 CONFIG := flow/$(NAME)/config.mk
 
 # The final revision of a level named here is an ECO of the base
-# revision's routed layout: its route stage takes the base's routed
+# revision's final layout: its route stage takes the base's final
 # database and the final netlist, and it has no floorplan, placement or
 # clock tree stage of its own
 ECO_LEVELS := xbs_group
@@ -113,7 +113,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(FLOW)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(REVISION_FLOW_ARGS) $(FLOW_TOOLS)
 
-.PHONY: help final-source synth floorplan place cts route base-routed final views clock-report signoff flow-check report equivalence floorplan-check \
+.PHONY: help final-source synth floorplan place cts route base-final final views clock-report signoff flow-check report equivalence floorplan-check \
   test test-floorplan-cases test-scheduler test-spare-starts test-reset-x placed-partition model ci handoff clean FORCE
 
 help:
@@ -161,9 +161,9 @@ $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/cts.hash --stage grt route $(STAGE_SETTINGS) \
 	  --files $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_FILES)
 else
-$(STAMPS)/route.hash: $(OUT)/synth.v base-routed FORCE
+$(STAMPS)/route.hash: $(OUT)/synth.v base-final FORCE
 	+@$(STAGE_HASH) $@ --after $(STAMPS)/synth.hash --stage grt route $(STAGE_SETTINGS) \
-	  --files $(OUT)/synth.v $(SDC) $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_FILES) \
+	  --files $(OUT)/synth.v $(SDC) $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_FILES) \
 	  --values "eco_tools=$(ECO_TOOLS)"
 endif
 
@@ -248,14 +248,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	$(ORFS) do-route
 else
 # Routed ECO of the final revision: the base's scan chains are read from
-# its routed database, the final netlist gets scan flops on the same
-# chains, and the routed database takes that netlist on. The base is
-# built first where it is not current, with the thread count of its
-# signed-off layout.
+# its final database, the final netlist gets scan flops on the same
+# chains, and the final database, with the base's routed ECO, lifted
+# macros and grid cuts, takes that netlist on. The base is built first
+# where it is not current, with the thread count of its signed-off
+# layout.
 ECO_FILES = flow/$(NAME)/eco_chains.tcl flow/$(NAME)/eco_netlist.tcl flow/$(NAME)/eco_route.tcl \
   flow/$(NAME)/fastroute.tcl flow/common/scan.tcl flow/common/route_more.tcl $(ECO_HOOKS)
 ECO_WORK = $(BUILD)/eco
-ECO_ARGS = ECO_BASE_DB=base_5_route.odb ECO_BASE_SDC=base_5_route.sdc \
+ECO_ARGS = ECO_BASE_DB=base_6_final.odb ECO_BASE_SDC=base_6_final.sdc \
   ECO_CHAINS=$(abspath $(ECO_WORK)/chains.txt) ECO_NETLIST=$(abspath $(ECO_WORK)/netlist.v)
 
 define ECO_STEP
@@ -264,14 +265,14 @@ $(ORFS) run RUN_SCRIPT=$(abspath flow/$(NAME)/eco_$(1).tcl) $(ECO_ARGS) $(ECO_TO
 @grep -h "^ECO" $(ECO_WORK)/$(1).log
 endef
 
-base-routed:
-	+@$(MAKE) --no-print-directory REVISION=base NAME=$(NAME) THREADS=$(LAYOUT_THREADS.$(NAME)) route
+base-final:
+	+@$(MAKE) --no-print-directory REVISION=base NAME=$(NAME) THREADS=$(LAYOUT_THREADS.$(NAME)) final
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	@echo "routing: $(NAME), the final netlist on the base revision's routed layout"
 	@mkdir -p $(RESULTS) $(ECO_WORK)
-	cp $(ECO_BASE_RESULTS)/5_route.odb $(RESULTS)/base_5_route.odb
-	cp $(ECO_BASE_RESULTS)/5_route.sdc $(RESULTS)/base_5_route.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(RESULTS)/base_6_final.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS)/base_6_final.sdc
 	cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(call ECO_STEP,chains)
@@ -282,12 +283,12 @@ endif
 # Final report, GDS, and the routed design as DEF and netlist
 FINAL_FILES = flow/common/final_eco.tcl flow/common/port_nets.tcl flow/common/eco_vt.tcl \
   $(wildcard flow/$(NAME)/drop_analysis.tcl flow/$(NAME)/route_eco.tcl flow/$(NAME)/pdn_cuts.tcl flow/$(NAME)/seam_lift.tcl) \
-  $(if $(wildcard flow/$(NAME)/seam_lift.tcl),flow/$(NAME)/pdn.tcl) $(ADDITIONAL_GDS)
+  $(if $(wildcard flow/$(NAME)/seam_lift.tcl),flow/$(NAME)/pdn.tcl) $(FINAL_HOOKS) $(ADDITIONAL_GDS)
 final: $(OUT)/final.def
 
 $(OUT)/final.def: $(STAMPS)/final.hash
 	@echo "final: $(NAME)"
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish do-gds $(FINAL_TOOLS)
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.def $@

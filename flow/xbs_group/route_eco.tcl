@@ -1,5 +1,10 @@
 # Routed ECO of the partition
 
+# A layout that the router left with faults between nets is extracted
+# with the faults kept, so that the final stage ends and the sign-off's
+# routing check lists them
+source $::env(EXTRACTION_FAULTS_TCL)
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 global eco_changed
@@ -62,6 +67,40 @@ proc eco_report_nets {file {between_nets 0}} {
   }
   close $stream
   return $nets
+}
+
+# Route again the nets of the violations between nets that a detailed
+# route left, as long as their count falls, up to four times. Each pass
+# takes those nets' wires off and routes them alone.
+proc eco_violation_count {file} {
+  set stream [open $file]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc eco_route_again {drc_report} {
+  set left [eco_violation_count $drc_report]
+  for {set pass 1} {$pass <= 4 && $left > 0} {incr pass} {
+    set nets [eco_report_nets $drc_report 1]
+    if {[llength $nets] == 0} {
+      break
+    }
+    global_route -start_incremental -allow_congestion
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -verbose 1
+    set now [eco_violation_count $drc_report]
+    puts "Routed ECO: pass $pass routed the [llength $nets] nets of $left violations again, $now violations left"
+    if {$now >= $left} {
+      break
+    }
+    set left $now
+  }
 }
 
 # Take out the fillers, noting their masters
@@ -265,6 +304,7 @@ puts "Routed ECO: [llength $eco_changed] cells changed, $port_buffers port and $
 set drc_report [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $drc_report -verbose 1
+eco_route_again $drc_report
 
 # Mend slew on the extracted wires
 # The new routes of the lifted macros' nets can go round a crowded pin
@@ -320,6 +360,7 @@ if {[llength $slew_changed] > 0} {
   puts "Routed ECO: [llength $reroute] nets to route again for slew"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1
+  eco_route_again $drc_report
 } else {
   global_route -end_incremental -allow_congestion
 }

@@ -18,22 +18,34 @@ set dbu [$block getDbUnitsPerMicron]
 set pitches 2
 set lift [expr {$pitches * [[$tech findLayer M4] getPitchY]}]
 
-# Find the upper macros: a buffer macro that stands on another one
+# Find the upper macros: a buffer macro that stands on another one, or
+# that stands the lift above it. The final revision's partition is an ECO
+# of the base's final layout, whose upper macros stand lifted already.
 set buffers [lsearch -all -inline -exact -index 1 \
   [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] fakeram_256x128]
 set seam_lifted {}
+set seam_standing {}
 foreach pair $buffers {
   set inst [lindex $pair 0]
   set box [$inst getBBox]
   foreach other $buffers {
     set below [[lindex $other 0] getBBox]
-    if {[$below yMax] == [$box yMin] && [$below xMin] == [$box xMin] && [$below xMax] == [$box xMax]} {
+    if {[$below xMin] != [$box xMin] || [$below xMax] != [$box xMax]} {
+      continue
+    }
+    if {[$below yMax] == [$box yMin]} {
       lappend seam_lifted $inst
+    } elseif {[$below yMax] + $lift == [$box yMin]} {
+      lappend seam_standing $inst
     }
   }
 }
-if {[llength $seam_lifted] != 4} {
-  error "Seam lift: found [llength $seam_lifted] stacked upper macros, expected 4"
+if {[llength $seam_standing] == 4 && [llength $seam_lifted] == 0} {
+  puts "Seam lift: the 4 upper macros stand lifted already"
+  return
+}
+if {[llength $seam_lifted] != 4 || [llength $seam_standing] != 0} {
+  error "Seam lift: found [llength $seam_lifted] stacked upper macros and [llength $seam_standing] lifted ones, expected 4 of either"
 }
 
 # Check that no placed cell lies within a row of the new top edges
