@@ -2636,26 +2636,27 @@ Final partition as an ECO
 -------------------------
 
 The final revision's partition is not laid out again from its netlist. It
-is an ECO of the base revision's routed partition, as a metal-and-placement
-revision would be: the base's placement, clock tree and routing stay, the
-cells that the final netlist needs are added or removed, and only the nets
-whose pins change are routed again. Laid out from scratch, the partition's
+is an ECO of the base revision's final partition, as a metal-and-placement
+revision of a finished layout would be: the base's placement, clock tree,
+routing, routed ECO, lifted macros and grid cuts stay, the cells that the
+final netlist needs are added or removed, and only the nets whose pins
+change are routed again. Laid out from scratch, the partition's
 placement moves with any change to the netlist, and the final netlist
 placed that way routed with 3,520 faults (run 191).
 
-``make REVISION=final NAME=xbs_group route`` first builds the base's routed
+``make REVISION=final NAME=xbs_group route`` first builds the base's final
 partition where it is not current, with the base's thread count, and then
-runs three steps on the base's routed database:
+runs three steps on the base's final database:
 
 #. ``flow/xbs_group/eco_chains.tcl`` reads the order of the base's four
-   scan chains from the routed database, through the buffers and inverter
+   scan chains from the final database, through the buffers and inverter
    pairs that repair left on them.
 #. ``flow/xbs_group/eco_netlist.tcl`` swaps the flops of the final
    synthesized netlist for scan flops and stitches the base's chains in the
    base's order. The 27 new registers of the request unit follow the last
    request register on the chains, in name order, so chain 3 grows from
    1,343 to 1,370 flops. The other chains keep their flops and order.
-#. ``flow/xbs_group/eco_route.tcl`` has the routed database take on that
+#. ``flow/xbs_group/eco_route.tcl`` has the final database take on that
    netlist. Registers pair by name, and every cell that still serves keeps
    its place and its wires. The new cells are legalized with every kept
    cell locked, and repair buffers and sizes the new logic while every kept
@@ -2675,10 +2676,27 @@ their wires cross the stacks where M6 has room. Left beside the request
 unit, those wires crossed low and the router kept over 900 faults (run
 223).
 
-The final stage then runs on the result exactly as for the base: the
-driver ECO, the grid cuts beside the memory pins, the renaming of port
-nets, the threshold-voltage ECO, the final report and the GDS. The final
-revision of the partition has no floorplan, placement or clock tree stage
-of its own, and those targets stop with a message. The route stage's stamp
-takes in the final synthesized netlist, the base's routed database and the
-ECO scripts, so a change of the base's layout redoes the ECO.
+The final stage then runs the base's routed ECO on the result. The port
+drivers and the scan enable leaves are those that the base's routed ECO
+left, unless the ECO changed them; the upper macros stand lifted already,
+so the lift finds them so and lays no grid; and no grid cut beside a
+memory pin is left to take. The nets of the violations between nets that
+the route stage left are routed again, and the routed ECO then routes the
+nets of any violations between nets that a detailed route leaves again,
+alone, as long as their count falls, up to four times. Then come the
+renaming of port nets, the threshold-voltage ECO, the final report and the
+GDS. The final revision of the partition has no floorplan, placement or
+clock tree stage of its own, and those targets stop with a message. The
+route stage's stamp takes in the final synthesized netlist, the base's
+final database and the ECO scripts, so a change of the base's layout
+redoes the ECO.
+
+Made on the base's route database instead, before the base's lift, the
+ECO had to be lifted in its own final stage, and the router left 576
+faults between nets after routing the lifted macros' 944 nets again (run
+248). On the base's final database the ECO's route left 33 violations
+after the router's repair rounds, the final stage's reroute of their 61
+nets left 25, and one further pass on their 43 nets left none (run 258).
+The router's repair rounds end when a round is undone or gains too
+little, not at a time limit, whose end followed the machine's load (runs
+251 and 256).

@@ -27,28 +27,54 @@ and south strips. The routed partition of run 240, whose upper macros stand
 The base revision's partition `xbs_group` is **signed off**; the plane and
 the final revision are not. `make signoff` rebuilds every level from a
 clean checkout to GDS and views, runs the sign-off command on each in both
-modes at SS, TT and FF, and then the own checks. Its last whole run, run
-240, covered the base revision (`REVISIONS=base`, with
-`SIGNOFF_ARGS=--record`, which wrote its figures to `runs/signoff.csv`).
-It started at commit a324c75, and before the plane's layout the clone moved
-on to 4065216, which changes only `signoff/pending`. The partition ends
-SIGNOFF PASS with 27 checks passed: each stack's upper macro is now lifted
-off the seam in the routed ECO, which cleared the 4 seam faults. The plane
-ends SIGNOFF FAIL with 26 checks passed, on 31 slew pins over the limit
-after it was laid out again on the partition's new views, with its drop
-still open on the `tool:` rows. All ten own checks pass, and the
-partition's clock report fails. The partition's release run (`signoff
-run --release`, from a checkout of 4065216 with the specification's lock)
-also gives SIGNOFF PASS, 29 checks passed (run 246). Every miss is on
-`signoff/pending` and in the table below; the plane's slew rows were added
-there after run 240. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv`
-gives each run's commit, and `runs/240-clean-signoff.rst` describes run
-240.
+modes at SS, TT and FF, and then the own checks. A level whose router
+leaves faults between nets still reaches GDS and views: its final stage
+extracts the layout with the faults kept, and its sign-off lists them.
 
-`make ci` passed all 16 of its steps at commit 52ff6ed, in a fresh clone
-with an empty home folder, in 22.0 minutes, with the floorplan check's
-listed misses by rule and its 7 broken cases (run 247). Later commits change
-only the documents and this README.
+Its last run, run 254, covered both revisions (`make signoff THREADS=6`
+in the project's checkout, without `--record`). It started at commit
+814ff99; before the final revision's layout the checkout moved on to
+28d5287, which changes only the final partition's routed repair. The base
+levels' stages came from the checkout's build (runs 249 and 250, made at
+99c6b40 from an empty build), but for their final stages, which ran again
+on the new files; the base partition's final DEF is that of run 240. The
+final revision's layouts were built
+by the same make targets in a second make beside it (runs 258 and 259),
+which `make signoff` then found current; it was held between its steps
+while they ran.
+
+* Base partition: SIGNOFF PASS, 29 checks passed, lock and record
+  included.
+* Base plane: SIGNOFF OPEN, 28 checks passed; electrical (31 slew pins)
+  and ir (the `tool:` rows) are open on `signoff/pending`, as in run 240.
+* Base own checks: 10 of 10 pass; the partition's clock report fails
+  (61.2 ps and 39.1 ps at SS).
+* Final partition: SIGNOFF FAIL, 28 checks passed, on clocks (the ECO's
+  new request registers 150 ps from the mean at SS against 55.6 ps, and
+  198.7 ps clock edges at TT on 39 pins) and record (no recorded figures
+  of the final partition yet). Slack, electrical and routing pass: the
+  router left no fault.
+* Final plane: its layout stops in the route stage, at the stock flow's
+  check for unrouted nets: the global route overflows by 24,187 tracks
+  (run 259; 21,012 in run 231's placement) and the detailed router rests
+  at 45,579 violations with nets left open. `make signoff` therefore ends
+  there, with exit status 2, and neither the final plane's sign-off nor
+  the final revision's own checks run. A look-ahead on an earlier state
+  of the final partition's views routed with 48,030 violations and went
+  through the final stage with 5,577 faults between nets (run 252).
+
+The partition's release run (`signoff run --release`, from a checkout of
+4065216 with the specification's lock) gives SIGNOFF PASS, 29 checks
+passed (run 246). Every miss is on `signoff/pending` or in the table
+below. The base RTL is frozen at commit fd2cb5d. `runs/runs.csv` gives
+each run's commit, `runs/240-clean-signoff.rst` describes the base's last
+recorded sign-off and `runs/248-final-partition-stop.rst` the final
+partition's stop at 99c6b40 and its cure.
+
+`make ci` passed all 16 of its steps at commit 814ff99, in a fresh clone
+with an empty home folder, in 20.5 minutes (run 257). The later commits
+change only the final partition's routed repair, which CI does not run,
+the documents and the run records.
 
 | Work | State |
 |---|---|
@@ -66,7 +92,7 @@ only the documents and this README.
 | Own checks (`tests/checks.mk`) | 10 of 10 pass in run 240; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105); the options that only choose what `make signoff` runs stay out of them |
 | Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
-| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's routed partition, keeps the base's pins and outline and passes equivalence, but misses setup by 278.9 ps and leaves 6 router faults at the seams (runs 226, 227); the plane, on the new estimates, routes with 1,054 faults at the centre of the cross (run 194); not signed off |
+| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's final partition, keeps the base's pins and outline, routes with no fault and passes slack, electrical and routing, but fails clocks (run 254); the plane does not route (run 259); neither is signed off |
 | Release 1.0 | not made |
 
 ### Misses
@@ -78,11 +104,22 @@ only the documents and this README.
 | own check, clock report | 61.2 ps of skew at SS against the specification's 50 ps, a link register 39.1 ps from the mean at SS and 31.9 ps at FF against 25 ps (runs 217, 240; run 200 read 54.9 and 34.9 ps) | the link output's gated branches come late after routing, behind clock gates whose first buffer drives 140 to 240 um of wire, and the lift's new routes beside the clock nets added 6 ps; a routed step that moves late registers to earlier leaves met the budget (46.6 ps and 22.4 ps at SS) but broke the sign-off's clock slew on one pin by 0.16 ps and left hold at +4.5 ps, so it is not in the flow (runs 241 to 244); earlier trees and repairs are in runs 080 to 088, 192, 193, 201 and 218 |
 | partition, floorplan check (`make floorplan-check`) | 152 column hop pins of channel B, bits 0 to 75 of `lk_col_in` and `lk_col_out`, lie 19.1 to 29.9 um from the south-east corner, inside the 30 um kept for the scheduler (run 247) | listed in `tests/floorplan_listed` by the corner rule, bus range and distance alone, so any other rule they break fails; they moved under the channels for the partition's routing, and the plane routes with them (runs 022, 027, 044 to 048) |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
-| final revision, partition | setup -278.9 ps at SS on 14 link store registers, 73 pins over the slew limit, 6 router faults at the stacks' seams against the base's 4 (runs 226, 227) | laid out from scratch, its placement moved and routed with 3,520 faults (run 191), so it is now an ECO of the base's routed partition; M6 is full across the middle stacks below y = 110 um, and the incremental route took kept nets round the new wires (`runs/220-final-partition-eco.rst`) |
-| final revision, plane | placed, the trial global route overflows by 21,012 tracks, against about 1,772 for the base (run 231); the round path meets by 46.7 ps there | the round 0 test of R25 and the link pointer of R15's update need about 550 horizontal tracks at a column in the arms against 400 to 450 (runs 230 to 236); the same flow gave 6,190 on the rules before R15's update, so the overflow needs a rule or RTL decision with its own review |
+| final revision, partition | clocks: the ECO's new request registers lie 150 ps from the mean at SS against 55.6 ps (32 of 1,443 port registers over; 95.8 ps at TT, 64.6 ps at FF), and 39 of their clock pins see 198.7 ps edges at TT against 60 ps; record: no recorded figures of the final partition yet; the clock report reads 242.3 ps of skew at SS (run 254) | the 27 new registers are moved to y = 120 um in channel A for their wires' sake and hang on the clock nets that the ECO gave them, far from their leaf buffers; the first sign-off of the final partition ran without `--record` |
+| final revision, plane | the route stage stops at the stock flow's check for unrouted nets: global route overflow 24,187 tracks, 45,579 router violations (run 259) | the round 0 test of R25 and the link pointer of R15's update need about 550 horizontal tracks at a column in the arms against 400 to 450 (runs 230 to 236); the same flow gave 6,190 tracks of trial overflow on the rules before R15's update, so the overflow needs a rule or RTL decision with its own review; `make signoff` ends here |
 
 ### Known weaknesses
 
+- The route stage's further detailed routing runs up to 900 s of wall
+  time, so a layout that does not converge in that time, such as the final
+  plane's, can come out differently on a loaded machine (by reasoning; not
+  measured). The final partition's routed repair had the same limit and
+  kept another round on a loaded machine, and no longer has it (runs 251,
+  256).
+- A layout with faults between nets is extracted with the faults kept, so
+  its final report, views and parasitics describe a layout that does not
+  work; its sign-off's routing check fails on the faults.
+- `make signoff` ends at the first level whose layout stops, and nothing
+  after it runs, the later revision's levels and own checks included.
 - The partition's placement moves widely with any change before placement,
   even a 48 nm move of one macro or another placer seed, and lands in one
   of two unit arrangements; rules tried to hold it routed worse (runs 052 to
