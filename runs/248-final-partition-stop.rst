@@ -117,3 +117,8 @@ partition yet. Its clock report reads 242.3 ps of register skew at SS. The
 final plane's layout then stopped in its route stage as in run 259, so
 ``make signoff`` ended with exit status 2 before the final plane's
 sign-off and the final revision's own checks.
+
+Run 260, ``signoff run signoff/xbs_group_final.toml -j 4 --record`` on the
+same layout, wrote the final partition's figures to ``runs/signoff.csv``
+and ends ``SIGNOFF FAIL xbs_group_final (not signed off): 28 passed;
+failed: clocks``, with setup +3.3 ps at SS and hold +8.5 ps at FF.

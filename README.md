@@ -53,7 +53,10 @@ while they ran.
   new request registers 150 ps from the mean at SS against 55.6 ps, and
   198.7 ps clock edges at TT on 39 pins) and record (no recorded figures
   of the final partition yet). Slack, electrical and routing pass: the
-  router left no fault.
+  router left no fault. A sign-off of the same layout with `--record`
+  (run 260) wrote its figures to `runs/signoff.csv` and fails on clocks
+  alone: setup +3.3 ps at SS, hold +8.5 ps at FF, 144.4 mW, 521,438 um of
+  wire.
 * Final plane: its layout stops in the route stage, at the stock flow's
   check for unrouted nets: the global route overflows by 24,187 tracks
   (run 259; 21,012 in run 231's placement) and the detailed router rests
@@ -92,7 +95,7 @@ the documents and the run records.
 | Own checks (`tests/checks.mk`) | 10 of 10 pass in run 240; each check seen to fail on broken inputs (31 cases) |
 | Stage stamps | hash content alone, so a build copied into another checkout redoes no stage (run 105); the options that only choose what `make signoff` runs stay out of them |
 | Final revision: specification, four independent reviews, patches in `eco/final` (RTL, model and unit test, bench) | done; the bench passes all 16 runs on the final RTL (run 204), and the unit test passes with R28 (run 207) |
-| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's final partition, keeps the base's pins and outline, routes with no fault and passes slack, electrical and routing, but fails clocks (run 254); the plane does not route (run 259); neither is signed off |
+| Final revision: build, sign-off configurations with `[frozen]`, hand-off target | done (`make final-source`, `REVISION=final`, `signoff/*_final.toml`, `make handoff`); the partition, laid out as an ECO of the base's final partition, keeps the base's pins and outline, routes with no fault and passes slack (+3.3 ps), electrical and routing, but fails clocks (runs 254, 260); the plane does not route (run 259); neither is signed off |
 | Release 1.0 | not made |
 
 ### Misses
@@ -104,7 +107,7 @@ the documents and the run records.
 | own check, clock report | 61.2 ps of skew at SS against the specification's 50 ps, a link register 39.1 ps from the mean at SS and 31.9 ps at FF against 25 ps (runs 217, 240; run 200 read 54.9 and 34.9 ps) | the link output's gated branches come late after routing, behind clock gates whose first buffer drives 140 to 240 um of wire, and the lift's new routes beside the clock nets added 6 ps; a routed step that moves late registers to earlier leaves met the budget (46.6 ps and 22.4 ps at SS) but broke the sign-off's clock slew on one pin by 0.16 ps and left hold at +4.5 ps, so it is not in the flow (runs 241 to 244); earlier trees and repairs are in runs 080 to 088, 192, 193, 201 and 218 |
 | partition, floorplan check (`make floorplan-check`) | 152 column hop pins of channel B, bits 0 to 75 of `lk_col_in` and `lk_col_out`, lie 19.1 to 29.9 um from the south-east corner, inside the 30 um kept for the scheduler (run 247) | listed in `tests/floorplan_listed` by the corner rule, bus range and distance alone, so any other rule they break fails; they moved under the channels for the partition's routing, and the plane routes with them (runs 022, 027, 044 to 048) |
 | final revision, utilization | 51.3% on the final partition's netlist against about 55% (run 130) | the final revision adds its logic in the top's scheduler, and no logic is added to reach a size |
-| final revision, partition | clocks: the ECO's new request registers lie 150 ps from the mean at SS against 55.6 ps (32 of 1,443 port registers over; 95.8 ps at TT, 64.6 ps at FF), and 39 of their clock pins see 198.7 ps edges at TT against 60 ps; record: no recorded figures of the final partition yet; the clock report reads 242.3 ps of skew at SS (run 254) | the 27 new registers are moved to y = 120 um in channel A for their wires' sake and hang on the clock nets that the ECO gave them, far from their leaf buffers; the first sign-off of the final partition ran without `--record` |
+| final revision, partition | clocks: the ECO's new request registers lie 150 ps from the mean at SS against 55.6 ps (32 of 1,443 port registers over; 95.8 ps at TT, 64.6 ps at FF), and 39 of their clock pins see 198.7 ps edges at TT against 60 ps; the clock report reads 242.3 ps of skew at SS (runs 254, 260) | the 27 new registers are moved to y = 120 um in channel A for their wires' sake and hang on the clock nets that the ECO gave them, far from their leaf buffers; run 254's record check failed because no figures of the final partition were recorded, and run 260 recorded them |
 | final revision, plane | the route stage stops at the stock flow's check for unrouted nets: global route overflow 24,187 tracks, 45,579 router violations (run 259) | the round 0 test of R25 and the link pointer of R15's update need about 550 horizontal tracks at a column in the arms against 400 to 450 (runs 230 to 236); the same flow gave 6,190 tracks of trial overflow on the rules before R15's update, so the overflow needs a rule or RTL decision with its own review; `make signoff` ends here |
 
 ### Known weaknesses
