@@ -74,10 +74,10 @@ each run's commit, `runs/240-clean-signoff.rst` describes the base's last
 recorded sign-off and `runs/248-final-partition-stop.rst` the final
 partition's stop at 99c6b40 and its cure.
 
-`make ci` passed all 16 of its steps at commit 814ff99, in a fresh clone
-with an empty home folder, in 20.5 minutes (run 257). The later commits
-change only the final partition's routed repair, which CI does not run,
-the documents and the run records.
+`make ci` passed all 16 of its steps at commit 856485b, in a fresh clone
+with an empty home folder, in 19.4 minutes (run 261), and at 814ff99 in
+20.5 minutes (run 257). Later commits change only this README and the run
+records.
 
 | Work | State |
 |---|---|
